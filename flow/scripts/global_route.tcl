@@ -24,7 +24,9 @@ set top_layer $settings($level,top_layer)
 # M1 carries only the rails and cell pins. Part of every layer is held back
 # for the detailed router. Overflow that is left is reported and goes to
 # the detailed router rather than stopping the run.
-set_routing_layers -signal $min_signal_layer-$top_layer -clock $min_signal_layer-$top_layer
+# Clock nets keep to the level's clock layers where it names them
+set clock_layers [expr {[info exists settings($level,clock_layers)] ? $settings($level,clock_layers) : "$min_signal_layer-$top_layer"}]
+set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
 set_global_routing_layer_adjustment $min_signal_layer-$top_layer $settings($level,grt_adjustment)
 
 pin_access
@@ -38,11 +40,17 @@ global_route -congestion_iterations 50 -allow_congestion \
 estimate_parasitics -global_routing
 report_stage $level_dir/reports/5_grt_before_repair.rpt
 
-repair_stage_timing
-global_route -start_incremental
-detailed_placement
-check_legal_placement
-global_route -end_incremental -congestion_report_file $level_dir/reports/5_grt_congestion_repaired.rpt
+# GRT_REPAIR=0 leaves the repair out, for a first pass whose timing is
+# repaired later
+if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
+  repair_stage_timing
+  global_route -start_incremental
+  detailed_placement
+  check_legal_placement
+  global_route -end_incremental -congestion_report_file $level_dir/reports/5_grt_congestion_repaired.rpt
+} else {
+  utl::warn FLW 98 "Timing repair after global routing left out (GRT_REPAIR=0)."
+}
 
 # ----------------------------------------------------------------------------
 # Checks and save

@@ -95,6 +95,13 @@ set settings(tou_top,chains)           {core_clk {scan_in[20] scan_in[21] scan_i
                                         ring_clk {scan_in[24]}}
 set settings(tou_top,grt_adjustment)   0.25
 
+# The top's clock wires run hundreds of um, and its tree is built for wires
+# on M5. Routed on M2 to M7, they put the port flops' clock 237 ps late for
+# hold at FF after global routing, and on M4 to M7 still 120 ps (a row
+# buffer output flop clocked at 639 ps at FF, against a mean of 447 ps in
+# the tree's estimate). They are kept on M5 to M7.
+set settings(tou_top,clock_layers)     M5-M7
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
