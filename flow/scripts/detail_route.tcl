@@ -8,7 +8,7 @@ read_db $level_dir/5_grt.odb
 
 set top_layer $settings($level,top_layer)
 
-# The search-and-repair iterations end at DRT_END_ITER (64 unless set), so
+# The search-and-repair iterations run from 0 to DRT_END_ITER (64 unless set), so
 # that a routed database with its violations listed comes out in time. With
 # DRT_CHUNKS above 1 the router runs that many times, each time on the
 # wires that the last run left, and the database is written after each run,

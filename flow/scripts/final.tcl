@@ -71,9 +71,16 @@ utl::info FLW 90 "Removed $removed tie cells and buffers that drive no load."
 # ----------------------------------------------------------------------------
 
 # Decaps first, fillers in what is left. Both carry only the rails in
-# metal, so the routed wires stay clean.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# metal, so the routed wires stay clean. The gaps lie between cells of all
+# three threshold voltages, and the placer fills each with cells of the same
+# implant, so every size comes in L, R and SL.
+set fill_masters {}
+foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+  foreach flavor {L R SL} {
+    lappend fill_masters ${size}_ASAP7_75t_$flavor
+  }
+}
+filler_placement $fill_masters
 check_legal_placement
 check_supplies $block [expr {$level eq "tou_top" ? {VDD VSS VDD_SNS VSS_SNS} : {VDD VSS}}]
 

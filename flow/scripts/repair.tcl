@@ -56,5 +56,10 @@ proc report_stage {report_file} {
   report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $paths_file
   report_checks -path_delay min -group_path_count 5 -digits 1 >> $paths_file
   report_design_area
-  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  # report_check_types stopped the top's global-route stage once, after its
+  # report, with 'invalid command name' on a line of dashes; the report is
+  # kept and the stage goes on
+  if {[catch {report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1} message]} {
+    utl::warn FLW 99 "report_check_types: $message"
+  }
 }
