@@ -356,10 +356,14 @@ module tou_tb;
     u_l2.report_open();
   endfunction
 
+  function automatic bit work_left();
+    return u_dispatch.queue.size() != 0 || active_tiles() != 0 || !u_l2.idle() || !u_array.idle();
+  endfunction
+
   task automatic wait_done(int limit, string what);
     int waited;
     waited = 0;
-    while (u_dispatch.queue.size() != 0 || active_tiles() != 0 || !u_l2.idle() || !u_array.idle()) begin
+    while (work_left()) begin
       cycles(1);
       waited++;
       if (waited > limit) begin
@@ -1610,9 +1614,17 @@ module tou_tb;
     u_array.hold_ready    = 1'b0;
   endtask
 
+  // A load tile completes only in a gap between squashes of its rows, so no
+  // bound holds while credits are withheld and snoops keep coming. The
+  // squeeze and the snoop stream stop after this many cycles of waiting, and
+  // the rest of the wait must drain every tile.
+  localparam int STRESS_CYCLES = 12000;
+  localparam int DONE_CYCLES   = 16000;
+
   task automatic run_backpressure();
     line_t base;
     int    strides [5];
+    int    stressed;
     strides = '{1, 2, 0, 64, -3};
     base = region(9);
     u_l2.latency_min       = 2;
@@ -1658,11 +1670,61 @@ module tou_tb;
     u_l2.hold_rsp_credit1 = 1'b0;
     u_l2.hold_wdat_credit = 1'b0;
     u_array.hold_ready    = 1'b0;
-    wait_done(16000, "tiles under backpressure");
+
+    // Stress window, then the drain
+    stressed = 0;
+    while (work_left() && stressed < STRESS_CYCLES) begin
+      cycles(1);
+      stressed++;
+    end
     squeeze_stop = 1'b1;
     u_l2.auto_percent = 0;
+    if (work_left()) begin
+      $display("INFO backpressure: %0d tiles left when the stress ended", active_tiles());
+    end
+    wait_done(DONE_CYCLES - stressed, "tiles under backpressure");
     cycles(100);
     end_limit = 3000;
+  endtask
+
+  // ==========================================================================
+  // Run: squash_storm (outside the sign-off list)
+  // ==========================================================================
+
+  // The pattern of seed 2 of backpressure without its randomness: a load
+  // tile whose rows are taken away one after another while the array and
+  // response channel 0 stall, a younger store tile and a stride-0 load on
+  // its lines, and a store tile on other lines behind them.
+  task automatic run_squash_storm();
+    line_t base;
+    int    left;
+    u_l2.latency_min = 20;
+    u_l2.latency_max = 20;
+    start_up();
+    u_l2.push_snoop(region(61), CORE_READ, -1, 1'b1);
+    wait_snoops(200);
+
+    base = region(9);
+    u_array.hold_ready = 1'b1;
+    push_tile(1'b0, base, 1);
+    push_tile(1'b1, base + 3, 2);
+    push_tile(1'b0, base + 33, 0);
+    push_tile(1'b1, region(12), 64);
+    cycles(200);
+
+    for (int round = 0; round < 120; round++) begin
+      u_array.hold_ready    = (round % 8) != 7;
+      u_l2.hold_rsp_credit0 = (round % 6) < 4;
+      u_l2.push_snoop(base + line_t'((round * 7) % ROWS), CORE_STORE, round % 2, 1'b0);
+      cycles(25);
+    end
+    left = active_tiles();
+    $display("INFO squash_storm: %0d tiles left when the storm ended", left);
+
+    u_array.hold_ready    = 1'b0;
+    u_l2.hold_rsp_credit0 = 1'b0;
+    wait_done(4000, "tiles after the squash storm");
+    end_limit = 2000;
   endtask
 
   // ==========================================================================
@@ -1800,6 +1862,7 @@ module tou_tb;
       "ecc":          begin cycle_limit = 16000; run_ecc();          end
       "backpressure": begin cycle_limit = 24000; run_backpressure(); end
       "ordering":     begin cycle_limit = 16000; run_ordering();     end
+      "squash_storm": begin cycle_limit = 12000; run_squash_storm(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();

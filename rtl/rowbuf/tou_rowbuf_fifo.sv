@@ -62,7 +62,17 @@ module tou_rowbuf_fifo #(
   assign head_valid = (count != '0);
   assign head_data  = entries[read_ptr];
 
+  // The checks wait for a first reset edge, because rst_n comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Flag a push into a full FIFO, which would lose an entry
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == (PTR_BITS+1)'(DEPTH))));
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (count == (PTR_BITS+1)'(DEPTH))));
 
 endmodule

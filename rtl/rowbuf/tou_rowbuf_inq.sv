@@ -77,8 +77,18 @@ module tou_rowbuf_inq #(
   assign head_valid = (occupancy != '0);
   assign head_data  = entries[read_index];
 
+  // The checks wait for a first reset edge, because rst_n comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The producer's flow control must leave the entry being written free
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) occupancy < COUNT_BITS'(DEPTH));
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(pop && !head_valid));
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) occupancy < COUNT_BITS'(DEPTH));
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && !head_valid));
 
 endmodule

@@ -310,8 +310,18 @@ module tou_rowbuf_tracker
     tile_done_slot <= emit_slot;
   end
 
+  // The checks wait for a first reset edge, because rst_n comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A final beat is cancelled only for a squash that marked rows to redeliver
-  cancel_check : assert property (@(posedge clk) disable iff (!rst_n)
+  cancel_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !(verdict_valid && !verdict_final && (redo[verdict_slot] == '0)));
 
 endmodule

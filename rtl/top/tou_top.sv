@@ -635,7 +635,17 @@ module tou_top
     end
   end
 
-  wb_check : assert property (@(posedge core_clk) disable iff (!core_rst_n_q) $onehot0(wb_valid));
+  // The checks wait for a first reset edge, because core_rst_n_q comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n_q) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  wb_check : assert property (@(posedge core_clk) disable iff (!core_rst_n_q || !reset_seen) $onehot0(wb_valid));
 
   // ============================================================================
   // Requests and completions

@@ -63,9 +63,19 @@ module tou_top_fifo #(
   assign empty     = (count == '0);
   assign head_data = entries[read_ptr];
 
+  // The checks wait for a first reset edge, because rst_n comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A push into a full FIFO is a design fault, because every producer is
   // bounded by credits or a reservation
-  overflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && (count == COUNT_BITS'(DEPTH))));
-  underflow_check : assert property (@(posedge clk) disable iff (!rst_n) !(pop && empty));
+  overflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(push && !pop && (count == COUNT_BITS'(DEPTH))));
+  underflow_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(pop && empty));
 
 endmodule

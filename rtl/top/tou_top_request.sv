@@ -497,7 +497,17 @@ module tou_top_request
     end
   end
 
-  route_check : assert property (@(posedge clk) disable iff (!rst_n) !(table_write && (route_busy == '1)));
+  // The checks wait for a first reset edge, because rst_n comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  route_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) !(table_write && (route_busy == '1)));
 
   // The beat goes to the row buffer straight from the input flops, whose
   // port queue registers it, and the bank completion follows two cycles

@@ -120,7 +120,17 @@ module tou_top_response
     .count     ()
   );
 
-  ack_check : assert property (@(posedge clk) disable iff (!rst_n) $onehot0(ack_valid));
+  // The checks wait for a first reset edge, because rst_n comes from a
+  // flip-flop that holds any value until the reset reaches it
+  bit reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  ack_check : assert property (@(posedge clk) disable iff (!rst_n || !reset_seen) $onehot0(ack_valid));
 
   // ----------------------------------------------------------------------------
   // Flit slots per channel
