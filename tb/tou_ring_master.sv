@@ -35,6 +35,7 @@ module tou_ring_master
   localparam int RESPONSE_LIMIT = 12;
   localparam int FORWARD_DELAY  = 2;
   localparam int TIMEOUT        = 200;
+  localparam int RESET_LIMIT    = 4;
 
   // ==========================================================================
   // State
@@ -95,8 +96,11 @@ module tou_ring_master
   always @(posedge ring_clk) begin
     ring_cycle++;
     if (active) begin
-      if (!ring_rst_n) begin
-        if (ring_out_valid && ring_cycle - 1 >= reset_cycle + 4) begin
+      // Flits launched within RESET_LIMIT cycles of the fall are not judged,
+      // even after an earlier rise, because the reset reaches the output flop
+      // only through the synchronizer and its pipeline.
+      if (!ring_rst_n || ring_cycle - 1 < reset_cycle + RESET_LIMIT) begin
+        if (ring_out_valid && ring_cycle - 1 >= reset_cycle + RESET_LIMIT) begin
           fail("ring", "ring_out_valid high in a ring reset");
         end
         header_seen = 1'b0;
