@@ -198,3 +198,23 @@ covering test marked open does not exist yet. The cases are listed below.
        I that the bank pairs with it.
      - bench run snoop_data (its last case, also run alone as
        snoop_order)
+   * - A2
+     - Under withheld credits and a steady stream of invalidating snoops,
+       the oldest load tile loses a row about every 60 cycles, and each
+       refetch waits behind the responses owed for its line, so the tile
+       completes only when the snoops let up. The specification bounds no
+       completion under such a stream.
+     - low
+     - Open. The bench's run backpressure ends its stress after 12,000
+       cycles, and every tile must then drain.
+     - bench run squash_storm (outside the sign-off list), backpressure with
+       seed 2
+   * - A3
+     - Every assertion was disabled by a reset taken from a flip-flop, so
+       from an all-ones or random start it fired on the first clock, before
+       the reset had reached it (gate simulation of run R1).
+     - low
+     - Each module holds its assertions off until its reset has been low
+       once (commit 25cf582). The synthesized logic is unchanged.
+     - gate simulation of the sign-off, and a bench run with a forced double
+       write-back valid

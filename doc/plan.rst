@@ -999,3 +999,9 @@ finding A1 and a rewrite of one assignment in ``tou_top_request`` that the
 four-state simulation needed. A later RTL change needs a reason from a
 report, a review or a failing test, and that reason is recorded with the
 change in the design review table.
+
+Commit 25cf582 changed assertions only. Gate simulation from an all-ones or
+random start (run R1) fired them before reset had acted, because each was
+disabled by a reset taken from a flip-flop. Every module now holds its
+assertions off until its reset has been low once, and the synthesized logic
+is unchanged.

@@ -9,29 +9,35 @@ Flow runs
 Every run that decided something is listed below with its record. Slack is
 setup slack at the SS corner with the func SDC, and hold the worst at SS and
 FF. From C1 on the clocks are propagated. The routed figures stay empty until
-a level has been routed. Area is the standard-cell
-area that OpenROAD reports after detailed placement.
+a level has been routed. Area is the standard-cell area that OpenROAD
+reports after detailed placement, or sign-off's cell area for R1. DRV is the
+detailed router's count of violations left.
 
-======  ==========  ==========  ==========  ========  =========  ====  ========  ===  ============
-Run     Commit      Level       Stage       WNS (ps)  TNS (ps)   Hold  Overflow  DRC  Area (um2)
-======  ==========  ==========  ==========  ========  =========  ====  ========  ===  ============
-P1      bbde6fc     tou_bank    placement   -117.3    -2,775     --    0         --   7,560
-P1      bbde6fc     tou_rowbuf  placement   +30.7     0          --    578       --   10,239
-P1      bbde6fc     tou_top     placement   -234.3    -1,390     --    350       --   --
-P1      a74a1d4     tou_bank    placement   -90.0     -1,470     --    0         --   5,495
-P1      b9e74b1     tou_rowbuf  placement   +4.4      0          --    152       --   10,268
-P1      f609d7a     tou_bank    placement   -278.2    -17,642    --    0         --   5,860
-P1      f609d7a     tou_rowbuf  placement   +80.6     0          --    562       --   10,196
-P1      934e568     tou_top     placement   -259.9    -33,445    --    292       --   59,395
-P2      a0aa850     tou_bank    placement   +17.1     0          --    0         --   5,933
-P3      190943a     tou_top     placement   +22.0     0          --    438       --   59,449
-C1      59ee30b     tou_bank    clock tree  -14.1     -114       +8.9  --        --   --
-C1      59ee30b     tou_bank    global rt.  +11.1     0          -0.5  0         --   --
-C1      59ee30b     tou_rowbuf  clock tree  -21.9     -22        +8.0  --        --   --
-C1      59ee30b     tou_rowbuf  global rt.  -32.6     -185       +1.4  0         --   --
-T1      59ee30b     tou_top     placement   +32.3     0          --    --        --   --
-T1      59ee30b     tou_top     clock tree  -248.3    -1,964     -9.7  --        --   --
-======  ==========  ==========  ==========  ========  =========  ====  ========  ===  ============
+======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
+Run     Commit   Level       Stage       WNS (ps)  TNS (ps)  Hold    Overflow  DRV     Area (um2)
+======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
+P1      bbde6fc  tou_bank    placement   -117.3    -2,775    --      0         --      7,560
+P1      bbde6fc  tou_rowbuf  placement   +30.7     0         --      578       --      10,239
+P1      bbde6fc  tou_top     placement   -234.3    -1,390    --      350       --      --
+P1      a74a1d4  tou_bank    placement   -90.0     -1,470    --      0         --      5,495
+P1      b9e74b1  tou_rowbuf  placement   +4.4      0         --      152       --      10,268
+P1      f609d7a  tou_bank    placement   -278.2    -17,642   --      0         --      5,860
+P1      f609d7a  tou_rowbuf  placement   +80.6     0         --      562       --      10,196
+P1      934e568  tou_top     placement   -259.9    -33,445   --      292       --      59,395
+P2      a0aa850  tou_bank    placement   +17.1     0         --      0         --      5,933
+P3      190943a  tou_top     placement   +22.0     0         --      438       --      59,449
+C1      59ee30b  tou_bank    clock tree  -14.1     -114      +8.9    --        --      --
+C1      59ee30b  tou_bank    global rt.  +11.1     0         -0.5    0         --      --
+C1      59ee30b  tou_rowbuf  clock tree  -21.9     -22       +8.0    --        --      --
+C1      59ee30b  tou_rowbuf  global rt.  -32.6     -185      +1.4    0         --      --
+T1      59ee30b  tou_top     placement   +32.3     0         --      --        --      --
+T1      59ee30b  tou_top     clock tree  -248.3    -1,964    -9.7    --        --      --
+T2      61a6a7f  tou_top     clock tree  -142.8    -1,259    +8.6    --        --      --
+T2      61a6a7f  tou_top     global rt.  -70.0     -1,781    -47.8   0         --      --
+R1      8afede9  tou_bank    sign-off    -16.7     -93       -4.0    --        727     5,729
+R1      8afede9  tou_rowbuf  sign-off    -63.1     -647      -3.9    --        2,099   5,176
+R1      8afede9  tou_top     sign-off    -71.8     -1,811    -123.6  --        13,679  --
+======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
 
@@ -46,6 +52,8 @@ The records are:
   routing
 * ``top-clock-trial.rst`` (T1): the top's clock tree on early partition
   views
+* ``route-signoff.rst`` (T2, R1): the top's clock and global routing again,
+  detailed routing, GDS and the first full sign-off runs of every level
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

@@ -64,3 +64,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Fields that the bank's messages never use in full (Chiredzi-TOU interface
+# specification, sections 3.1 and 3.2)
+[[allow]]
+what   = "constant_output"
+names  = ["req_opcode[3]", "srsp_resp[1]", "wb_resp[0]"]
+reason = "the bank's requests are opcodes 1 to 4, its snoop responses RESP_I or RESP_SC, and its CopyBackWrData WRESP_I or WRESP_UD"
+
+[[allow]]
+what   = "unread_input"
+names  = ["cmp_resp"]
+reason = "the completion's opcode implies the granted state, and a CompDBIDResp's resp field is ignored"

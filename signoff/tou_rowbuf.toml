@@ -64,3 +64,16 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the flow swaps flops for scan flops and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# The top passes the whole snoop data request to the row buffer, channel bit
+# included, and counts the answers of each channel itself. SnpRespData for a
+# snoop of either channel leaves on l2_wdat (Chiredzi-TOU interface
+# specification, section 3.1), so the row buffer has no use for the bit.
+[[allow]]
+what   = "unread_input"
+names  = ["sdat_chan"]
+reason = "SnpRespData of either snoop channel leaves on l2_wdat, and the top counts each channel's answers itself"

@@ -5,6 +5,10 @@
 include = "signoff/tou_top.limits.toml"
 design  = "design.json"
 
+# The top's layout holds both partitions' GDS, about 160,000 cells in all,
+# so every tool gets three times its usual time
+patience = 3
+
 [files]
 synth = "build/tou_top/1_synth.v"
 odb   = "build/tou_top/6_final.odb"
@@ -72,11 +76,20 @@ from   = ["core_rst_n", "ring_rst_n"]
 modes  = ["func"]
 reason = "outside pins, asserted at any time and released through tou_reset_sync"
 
+# Partition output bits that every bank ties low, so the banks' timing
+# views carry no arc to them
 [[crossing]]
-scheme = "other"
-from   = ["core_rst_n", "ring_rst_n"]
-modes  = ["shift"]
-reason = "in shift, test_mode drives each reset straight from its pin past its synchronizer"
+scheme = "static"
+from   = ["u_bank*.srsp_resp", "u_bank*.wb_resp"]
+modes  = ["func"]
+reason = "srsp_resp[1] and wb_resp[0] are tied low in each bank, since its snoop responses are RESP_I or RESP_SC and its CopyBackWrData WRESP_I or WRESP_UD"
+
+# Scan inputs pass straight to the partitions' chains
+[[crossing]]
+scheme = "static"
+from   = ["scan_in"]
+modes  = ["func"]
+reason = "scan_in is captured only while scan_en is 1, which the functional mode holds at 0"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -102,8 +115,24 @@ from   = ["u_registers.cross_status*", "u_registers.cross_rdata*"]
 modes  = ["func"]
 reason = "held by the core side while its acknowledge is high and read by the ring only after u_core_sync shows the acknowledge"
 
-[[crossing]]
-scheme = "other"
-from   = ["u_ring.cross_*", "u_ring.response_addr*", "u_registers.cross_*", "u_registers.core_alive*"]
-modes  = ["shift"]
-reason = "in shift every flop takes its own chain, and the chains never mix clock domains"
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Fields that the unit never uses in full (Chiredzi-TOU interface
+# specification, sections 3.1, 3.2, 3.4 and 4.1)
+[[allow]]
+what   = "constant_output"
+names  = ["l2_req_opcode[3]", "l2_req_txnid[7]", "l2_rsp0_snp_resp[1]", "l2_rsp1_snp_resp[1]"]
+reason = "requests are opcodes 1 to 4, bit 7 of a TxnID is always 0, and snoop responses are RESP_I or RESP_SC"
+
+[[allow]]
+what   = "unread_input"
+names  = ["disp_desc[63]", "disp_desc[64]", "disp_desc[65]", "disp_desc[66]", "disp_desc[67]",
+          "disp_desc[68]", "disp_desc[69]", "disp_desc[70]", "disp_desc[71]", "disp_desc[72]",
+          "disp_desc[73]", "disp_desc[74]", "disp_desc[75]", "disp_desc[76]", "disp_desc[77]",
+          "disp_desc[78]", "disp_desc[79]", "disp_desc[80]", "disp_desc[81]", "disp_desc[82]",
+          "disp_desc[83]", "disp_desc[84]", "disp_desc[85]", "disp_desc[86]", "disp_desc[87]",
+          "disp_desc[88]", "disp_desc[89]", "disp_desc[90]", "disp_desc[91]", "disp_desc[92]",
+          "disp_desc[93]", "disp_desc[94]", "disp_desc[95]"]
+reason = "bits 95 to 63 of a descriptor are reserved and ignored"

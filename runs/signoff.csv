@@ -1,0 +1,29 @@
+name,figure,value
+tou_bank,bench_snoop_cycles,9
+tou_bank,bench_tile_cycles,62.11
+tou_bank,cell_area_um2,5728.85
+tou_bank,core_area_um2,9468.84
+tou_bank,die_area_um2,9681
+tou_bank,excepted_endpoints,0
+tou_bank,exceptions,1
+tou_bank,hold_slack_ns,-0.003951
+tou_bank,period_ns,1.176
+tou_bank,power_mw,18.7317
+tou_bank,setup_slack_ns,-0.016746
+tou_bank,synth_cells,31290
+tou_bank,timed_endpoints,30646
+tou_bank,wire_length_um,264624
+tou_rowbuf,bench_snoop_cycles,9
+tou_rowbuf,bench_tile_cycles,62.11
+tou_rowbuf,cell_area_um2,5175.93
+tou_rowbuf,core_area_um2,14559.2
+tou_rowbuf,die_area_um2,14840.2
+tou_rowbuf,excepted_endpoints,0
+tou_rowbuf,exceptions,1
+tou_rowbuf,hold_slack_ns,-0.003853
+tou_rowbuf,period_ns,1.176
+tou_rowbuf,power_mw,53.2917
+tou_rowbuf,setup_slack_ns,-0.063091
+tou_rowbuf,synth_cells,28685
+tou_rowbuf,timed_endpoints,29192
+tou_rowbuf,wire_length_um,350277

@@ -16,11 +16,13 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 ![Top level after placement (commit 190943a): banks west and east, row buffer south, sensor in the centre, power mesh over all](runs/top_place_190943a.png)
 
-The design is not signed off. The RTL is frozen at commit 83c882b (doc/plan.rst
-section 11.1). Both partitions have clock trees and global routing, and their
-detailed routing is the current work. The top is placed, and its clock tree
-has been tried on early partition views only. No level has a GDS or a full
-`signoff run` yet.
+The design is not signed off. The RTL logic is frozen at commit 83c882b
+(doc/plan.rst section 11.1), and since then only assertions have changed
+(25cf582). Every level has been through detailed routing, fill and GDS, and `signoff run`
+has run in full on each (run R1, runs/route-signoff.rst). No level passes:
+detailed routing was stopped after a few iterations to bound its run time, so
+routing, DRC and LVS fail at every level, and the top was routed against early
+partition views. The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
