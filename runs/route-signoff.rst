@@ -100,7 +100,88 @@ synthesized logic (commit 25cf582 fixes them):
 6. Sign-off
 ===========
 
-.. SIGNOFF-RESULTS
+The partitions were run at 8afede9 with the configurations of 2da746f
+(``--record``), and the top at 8afede9 with its configuration of 8afede9
+plus ``patience = 3``. The top's run had not ended when this record was
+written: its drc had finished 37 of 177 windows after 45 minutes, and its
+ir, rtl, mutants and levels checks had not reported, so the top has no
+verdict and no recorded figures yet. The results of each check are listed
+below.
+
+===========  ==========  ==========  ==========
+Check        tou_bank    tou_rowbuf  tou_top
+===========  ==========  ==========  ==========
+lock         pass        pass        pass
+design       pass        pass        pass
+structure    pass        pass        fail
+placement    pass        pass        pass
+grid         pass        pass        pass
+size         pass        pass        pass
+equiv        pass        pass        pass
+macros       pass        pass        fail
+crossings    pass        pass        fail
+parasitics   pass        pass        pass
+corners      pass        pass        pass
+sdc          pass        pass        pass
+exceptions   pass        pass        pass
+constrained  pass        pass        pass
+slack        fail        fail        fail
+clocks       fail        fail        fail
+electrical   fail        fail        fail
+power        pass        pass        pass
+ir           pass        pass        running
+routing      fail        fail        fail
+drc          fail        fail        running
+lvs          fail        fail        fail
+rtl          pass        pass        running
+bench        pass        pass        pass
+coverage     pass        pass        pass
+gatesim      fail        fail        pass
+mutants      fail        pass        running
+levels       n/a         n/a         running
+verdict      FAIL        FAIL        running
+===========  ==========  ==========  ==========
+
+The main figures are listed below (SS for setup, the worst corner for hold).
+
+===============================  ==========  ==========  ==========
+Figure                           tou_bank    tou_rowbuf  tou_top
+===============================  ==========  ==========  ==========
+Setup slack (ps)                 -16.7       -63.1       -71.8
+Hold slack (ps)                  -4.0        -3.9        -123.6
+Cell area (um2)                  5,729       5,176       --
+Power at TT (mW)                 18.7        53.3        --
+IR drop                          0.53%       0.50%       runningPCT
+Mutants caught, all / control    70% / 85%   90% / 90%   runningPCT
+===============================  ==========  ==========  ==========
+
+Flat timing (``scripts/flat_timing.tcl``, all three final netlists with the
+parasitics of these runs) gave the figures below, in ps.
+
+=====  ======  =========  ========  ========  ============  ===========
+Mode   Corner  Setup WNS  Hold WNS  Hold TNS  Sensor setup  Sensor hold
+=====  ======  =========  ========  ========  ============  ===========
+func   SS      -63.1      -20.8     -20.8     +466.7        +384.3
+func   FF      +281.4     -40.5     -2,488    +527.5        +397.6
+shift  SS      +528.4     -20.8     -20.8     +8,232.8      +384.3
+shift  FF      +832.9     -40.5     -2,488    +8,268.1      +397.6
+=====  ======  =========  ========  ========  ============  ===========
+
+The worst setup path lies inside the row buffer, as in its own run. The worst
+hold paths lie inside the top, from the array output's skid entries into
+``arr_out_data``. Every path out of the row buffer therefore holds at -40.5 ps
+or better in flat timing, while the top's run with the partition views reads
+-120.0 ps at FF on them, a gap of at least 80 ps that has not been traced.
+The script warned of 4,099 drivers without parasitics, the unread reserved
+descriptor inputs among them, and that list has not been gone through, so
+flat timing may read some paths too well.
+
+The scan shift simulation (``scripts/scan_shift.sh``) shifted every chain of
+the final netlists: 4 of 4 in each partition and 25 of 25 at the top, flat.
+The own layout checks on the final databases passed the SLVT share (13.63% in
+the bank, 7.87% in the row buffer) and every floorplan and sensor item of the
+top, the sensor halo's routed wires included, except one: the flop of
+``arr_out_ready`` lies 10.2 um from its pin, against 10 um.
 
 7. Not covered
 ==============

@@ -19,7 +19,8 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 The design is not signed off. The RTL logic is frozen at commit 83c882b
 (doc/plan.rst section 11.1), and since then only assertions have changed
 (25cf582). Every level has been through detailed routing, fill and GDS, and `signoff run`
-has run in full on each (run R1, runs/route-signoff.rst). No level passes:
+has run in full on each partition and in part on the top, whose run had not
+ended at this commit (run R1, runs/route-signoff.rst). No level passes:
 detailed routing was stopped after a few iterations to bound its run time, so
 routing, DRC and LVS fail at every level, and the top was routed against early
 partition views. The misses are listed in `signoff/pending`.
@@ -37,12 +38,18 @@ was measured on.
 | Coverage, lines / branches | 90% / 90% | 99.06% / 98.29% | mutants M1, 99d5abf |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | mutants M1, 99d5abf |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
-| SLVT share of cells | at most 35% | 9.8% (row buffer) and 13.8% (bank) when placed | `check_slvt.tcl` on the placed partitions of bc4c9a7 |
+| SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
-| Top outline | 2:1, channels at most 12 um | 417.02 x 208.51 um, channels 11.68 and 6.09 um | placement P3, 190943a |
+| Top outline | 2:1, channels at most 12 um | 418.18 x 209.09 um, widest channel 11.88 um | `check_floorplan.tcl` on the routed top of run R1, 8afede9 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup and hold after global routing, SS and FF | 0 ps or better | bank +11.1 / -0.5 ps, row buffer -32.6 / +1.4 ps (estimates) | clock tree C1, 59ee30b |
-| Routing, DRC, LVS, IR drop, power, flat timing, scan shift | as the limits state | not run yet | none |
+| Setup slack at SS, routed | 0 ps or better | bank -16.7, row buffer -63.1, top -71.8 ps | sign-off R1, 8afede9 |
+| Hold slack, routed, worst corner | 0 ps or better | bank -4.0, row buffer -3.9, top -123.6 ps | sign-off R1, 8afede9 |
+| Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
+| Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left | run R1, 8afede9 |
+| IR drop | as the limits state | bank 0.53%, row buffer 0.50%, top not judged yet | sign-off R1, 8afede9 |
+| Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, top not recorded yet | sign-off R1, 8afede9 |
+| Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | FAIL at both partitions, the top's run still running at this commit | sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -50,24 +57,40 @@ The misses and the checks that have not run yet are listed below. Those that
 the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
-* Detailed routing converges slowly (run C1): the bank fell from 22,402
-  violations to 288 over five iterations of 15 to 60 minutes, and the row
-  buffer from 25,266 to 7,660 over three. Fill, GDS, the partitions' final
-  views and the full `signoff run` of every level have not completed. Nor have the scan shift
-  simulation and flat timing on final netlists (both scripts exist and were
-  tried on placed netlists).
-* The top's clock tree leaves its port flops late at the die edge (hold at FF
-  about -238 ps after global routing on early views, run T1), which also
-  breaks the sign-off rule for port registers. It has not been built on the
-  partitions' final views.
+* Detailed routing is slow at these densities (67% in the bank and 75% in
+  the row buffer after repair), about an hour an iteration on 6 to 8 threads.
+  Run R1 stopped it after iteration 3 in the partitions and iteration 0 at the
+  top, so routing, DRC and LVS fail at every level (run R1). A second run of
+  the router goes on from the wires that the first left.
+* The top was built on the partitions' early views. Its tree was balanced to
+  a row buffer latency about 60 ps above the routed one, so hold fails by up
+  to 124 ps on paths out of the row buffer in the run with views, and its
+  layout holds an older bank abstract (the macros check). Its tree, routing
+  and sign-off are to be redone on the final views.
+* The top's port registers reach 110 ps after the mean clock arrival at SS,
+  against 58.8 ps, and 66 of its clock pins exceed the 60 ps slew limit
+  (run R1). `arr_out_ready` misses setup by 71.8 ps into the array output's
+  clock gates, and its flop lies 10.2 um from its pin.
 * The stock tree spreads gated and free branches over about 130 ps at SS,
   which costs the partitions 3,700 to 5,500 hold cells (run C1).
+* Gate simulation failed at both partitions in run R1, from the all-ones
+  start only, because the bench judged the ring output before its reset had
+  reached it. The bench fix (fa66b7e) passes 60 of 60 runs in RTL but has
+  not been through sign-off yet.
+* The bank's own mutant run catches 21 of 30 (limit 85%). The survivors need
+  better tests.
+* A load tile has no completion bound while invalidating snoops keep taking
+  its rows (review case A2). The bench's run backpressure ends its stress
+  after 12,000 cycles, and run squash_storm repeats the pattern.
+* Flat timing warned of 4,099 drivers without parasitics, and that list has
+  not been gone through. It reads 80 ps better hold than the run with views
+  on paths out of the row buffer, which has not been traced.
 * The unit maps to 185,577 cells against the planned 113,000. Each level is
   within the size bar of its locked limits, and doc/plan.rst section 1.2
   gives the cause.
-* No bench run reaches a generation crossing (review case S5). Three mutants
-  and two control mutants survive (runs/mutants.rst), and the Murphi pipeline
-  model has not been updated for the bank's issue register.
+* No bench run reaches a generation crossing (review case S5). At the top,
+  three mutants and two control mutants survive (runs/mutants.rst), and the
+  Murphi pipeline model has not been updated for the bank's issue register.
 * The layout stages are rebuilt when their inputs are newer, not when their
   contents change. Synthesis and the partition abstracts are kept by content.
 
@@ -107,7 +130,9 @@ holds it to the floorplan and scan targets, and runs `signoff run --early` on
 every level. It also runs the four-state simulation (`check-xprop`) and holds
 every own check to its bad case (`own-check-cases`). It ends with a line
 `N passed, N failed`. On commit 7690201 a clean clone with an empty HOME gave
-14 passed, 0 failed in 918 s at 4 threads, beside two detailed-routing runs.
+14 passed, 0 failed in 918 s at 4 threads, beside two detailed-routing runs,
+and on commit 2da746f 14 passed, 0 failed in 833 s at 4 threads, beside the
+top's sign-off run.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
@@ -121,6 +146,12 @@ outside CI. `make handoff` writes each level's GDS, LEF, Liberty, netlists,
 SPEF and SDC to `build/handoff/LEVEL`. Other targets: `make synth`,
 `make cells`, `make model`. `THREADS` sets the thread count of every tool
 (default 8).
+
+Detailed routing runs iterations 0 to `DRT_END_ITER` (64 unless set), and
+`DRT_CHUNKS` above 1 runs the router that many times, each on the wires that
+the last run left, with the database written after each. Run R1 used
+`DRT_END_ITER=3` in the partitions and `DRT_END_ITER=0 DRT_CHUNKS=4` at the
+top. `GRT_REPAIR=0` leaves out the timing repair after global routing.
 
 The `signoff` command is the project's sign-off and is not part of the
 repository. Where it cannot judge an item, the item stays open in
