@@ -18,12 +18,12 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 The design is not signed off. The RTL logic is frozen at commit 83c882b
 (doc/plan.rst section 11.1), and since then only assertions have changed
-(25cf582). Every level has been through detailed routing, fill and GDS, and `signoff run`
-has run in full on each partition and in part on the top, whose run had not
-ended at this commit (run R1, runs/route-signoff.rst). No level passes:
-detailed routing was stopped after a few iterations to bound its run time, so
-routing, DRC and LVS fail at every level, and the top was routed against early
-partition views. The misses are listed in `signoff/pending`.
+(25cf582). Every level has been through detailed routing, fill and GDS.
+`signoff run` has run in full on each partition and in part on the top, whose
+run had not ended at this commit (run R1, runs/route-signoff.rst). No level
+passes. Detailed routing was stopped after a few iterations to bound its run
+time, so routing, DRC and LVS fail at every level, and the top was routed
+against early partition views. The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
