@@ -56,11 +56,18 @@ set_dont_use $repair_dont_use
 # M5 (set_wire_parasitics), where the platform default would double them.
 estimate_parasitics -placement
 repair_clock_inverters
+# A level may add options of its own (settings(LEVEL,cts_args))
+set cts_args [expr {[info exists settings($level,cts_args)] ? $settings($level,cts_args) : {}}]
+if {[info exists ::env(CTS_ARGS)]} {
+  set cts_args $::env(CTS_ARGS)
+}
+utl::info FLW 83 "Clock tree options: $cts_args"
 clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
-  -repair_clock_nets
+  -repair_clock_nets \
+  {*}$cts_args
 
 # Each SRAM clock pin joins the leaf net of its nearest flop
 proc pin_center {iterm} {
@@ -170,8 +177,12 @@ estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $level_dir/reports/5_cts_skew.rpt
-# Tree before repair, for clock studies
-write_db $level_dir/5_cts_tree.odb
+# Tree before repair, for clock studies; CTS_TREE_ONLY stops here
+set tree_db [expr {[info exists ::env(CTS_TREE_DB)] ? $::env(CTS_TREE_DB) : "$level_dir/5_cts_tree.odb"}]
+write_db $tree_db
+if {[info exists ::env(CTS_TREE_ONLY)] && $::env(CTS_TREE_ONLY)} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # Repair

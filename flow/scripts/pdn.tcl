@@ -98,8 +98,24 @@ if {$level eq "tou_top"} {
   add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
   add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
   add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.000
+  # M7 straps come in VDD and VSS pairs, 0.3 um apart, every 10.8 um. The
+  # pairs are aligned so that a VDD strap lies over the row buffer's vertical
+  # centre line, with its VSS strap just west of it: sign-off feeds each
+  # partition's current into its M6 pins along that line, and the row
+  # buffer draws nearly three times a bank's current. Run R1, with the
+  # straps 5.4 um apart and none on that line, read 4.0% of drop there,
+  # most of it in 3.4 um of M6 pin to the nearest M7 strap.
   set core       [$block getCoreArea]
+  set m7_width   0.544
+  set m7_gap     0.3
+  set m7_pitch   10.8
+  set rowbuf_box [[$block findInst u_rowbuf] getBBox]
+  set rowbuf_cx  [expr {([$rowbuf_box xMin] + [$rowbuf_box xMax]) / 2.0 / $dbu}]
+  # The offset places the centre line of the first (VSS) strap
+  set vss_centre [expr {$rowbuf_cx - $m7_width - $m7_gap}]
+  set m7_offset  [expr {fmod($vss_centre - double([$core xMin]) / $dbu + 100 * $m7_pitch, $m7_pitch)}]
+  add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
+    -offset [format %.3f $m7_offset] -starts_with GROUND
   set m9_offset  [expr {fmod(double($sensor_x - [$core xMin]) / $dbu - $mesh_pitch / 4 + 10 * $mesh_pitch, $mesh_pitch)}]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset 2.0
@@ -115,8 +131,11 @@ if {$level eq "tou_top"} {
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+  # The core straps stop at the halo. With 1.0 um, the first rail above the
+  # row buffer (0.014 um outside the halo) had no M5 strap to reach, and
+  # its row read 6.7% of drop on VSS in run R1.
   define_pdn_grid -macro -name partitions -cells {tou_bank tou_rowbuf} \
-    -voltage_domains CORE -grid_over_boundary -halo {1.0 1.0 1.0 1.0}
+    -voltage_domains CORE -grid_over_boundary -halo {0.5 0.5 0.5 0.5}
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.34 0.08}
 
   pdngen
@@ -202,19 +221,30 @@ if {$level eq "tou_top"} {
   }
   utl::info FLW 50 "Bump pins on M9 straps: [dict get $pins VDD] VDD, [dict get $pins VSS] VSS."
 
-  # Sensor pads, each joined to its M9 pin by a straight M9 run
+  # Sensor pads, each joined to its M9 pin by straight M9 runs. M9 may be
+  # 2 um wide at most (M9.W.5), and run R1's single 16 um run broke that
+  # rule, so each pad column is made of runs as wide as the mesh straps,
+  # with a pin box on each under the pad.
+  set run_width [um $mesh_width]
+  set run_pitch [um [expr {$mesh_width + 0.8}]]
+  set run_count [expr {($column_right - $column_left - $run_width) / $run_pitch + 1}]
+  set run_first [expr {($column_left + $column_right - ($run_count - 1) * $run_pitch - $run_width) / 2}]
   foreach {net_name type direction} {VDD_SNS POWER 1 VSS_SNS GROUND -1} {
     set net [$block findNet $net_name]
     $net setSpecial
     set bump_y [expr {$sensor_y + $direction * $pitch / 2}]
     set near   [expr {$sensor_y + $direction * ([$sensor_box yMax] - [$sensor_box yMin]) / 4}]
     set far    [expr {$bump_y + $direction * $pad / 2}]
-    set run    [list $column_left [expr {min($near, $far)}] $column_right [expr {max($near, $far)}]]
     set swire  [odb::dbSWire_create $net ROUTED]
-    odb::dbSBox_create $swire $m9 {*}$run STRIPE
-    pad_pin [supply_pin $net_name $type] $m9 \
-      [list $column_left [expr {$bump_y - $pad / 2}] $column_right [expr {$bump_y + $pad / 2}]]
+    set bterm  [supply_pin $net_name $type]
+    for {set index 0} {$index < $run_count} {incr index} {
+      set left  [expr {$run_first + $index * $run_pitch}]
+      set right [expr {$left + $run_width}]
+      odb::dbSBox_create $swire $m9 $left [expr {min($near, $far)}] $right [expr {max($near, $far)}] STRIPE
+      pad_pin $bterm $m9 [list $left [expr {$bump_y - $pad / 2}] $right [expr {$bump_y + $pad / 2}]]
+    }
   }
+  utl::info FLW 51 "Sensor pads: $run_count M9 runs of [expr {$run_width / double($dbu)}] um each."
 }
 
 # ----------------------------------------------------------------------------

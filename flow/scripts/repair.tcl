@@ -7,14 +7,23 @@
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF* TIE*}
 
 # Margins for what flat timing and extraction take away later
-set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : 10}]
+# (settings(LEVEL,setup_margin), slew_margin and cap_margin, in ps and %)
+proc level_setting {key default} {
+  if {[info exists ::settings($::level,$key)]} {
+    return $::settings($::level,$key)
+  }
+  return $default
+}
+set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : [level_setting setup_margin 10]}]
 set hold_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+set slew_margin  [level_setting slew_margin 0]
+set cap_margin   [level_setting cap_margin 0]
 
 # Design rules and setup under the functional case analysis. The constraints
 # hold scan_en and test_mode at 0, which hides the shift paths, so hold is
 # repaired with both free and the case analysis is set again after it.
 proc repair_stage_timing {} {
-  repair_design
+  repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -max_passes 10
 
   set held {}

@@ -102,6 +102,29 @@ set settings(tou_top,grt_adjustment)   0.25
 # the tree's estimate). They are kept on M5 to M7.
 set settings(tou_top,clock_layers)     M5-M7
 
+# The stock tree left the port registers up to 62 ps after the mean arrival
+# at SS in its own estimate (76 of 1,372 over the 58.8 ps rule), because
+# long branches to the die's edges were buffered after the tree was
+# balanced. Buffers every 50 um while the tree is built, and sink clusters
+# of 25 um at most, brought every port register within 41 ps of the mean
+# (run T3, placement estimate).
+set settings(tou_top,cts_args)         {-distance_between_buffers 50 -sink_clustering_max_diameter 25}
+
+# ----------------------------------------------------------------------------
+# Repair margins
+# ----------------------------------------------------------------------------
+
+# Setup lost about 30 ps between global and detailed routing in run R1
+# (bank +11.1 to -16.7 ps, row buffer -32.6 to -63.1 ps), and slews over
+# the limit appeared on long routed wires. Levels repaired after run R1
+# keep a 30 ps setup margin and 10% on slew and capacitance; the row
+# buffer keeps the margins it was built with until it is built again.
+foreach level_name {tou_bank tou_top} {
+  set settings($level_name,setup_margin) 30
+  set settings($level_name,slew_margin)  10
+  set settings($level_name,cap_margin)   10
+}
+
 # ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------

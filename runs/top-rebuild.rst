@@ -1,0 +1,87 @@
+.. ============================================================================
+.. top-rebuild.rst : The top rebuilt on the final partition views
+.. ============================================================================
+
+=====================================================================
+Runs T3 and R2: the top's grid and clock tree on final partition views
+=====================================================================
+
+1. What was run
+===============
+
+Run R1 left the top with five faults that its layout scripts can mend
+before routing (runs/route-signoff.rst, section 6):
+
+* its tree was balanced to the partitions' early views, whose internal
+  latency at SS was 73 ps (bank) and 91 ps (row buffer) above the final ones;
+* port registers up to 110 ps after the mean clock arrival at SS;
+* a layout that holds the bank abstract from before routing;
+* 6.70% of drop on one row above the row buffer and 4.02% where sign-off
+  feeds the row buffer's current;
+* sensor pad runs 16 um wide on M9, against 2 um.
+
+The top was therefore rebuilt from its floorplan on the partitions' final
+views and abstracts of run R1, on 4 threads.
+
+2. Grid
+=======
+
+``pdn.tcl`` changes three things:
+
+* The core straps now stop 0.5 um from the partitions, not 1.0 um. With
+  1.0 um, the VSS rail at y = 95.58 um lay 0.014 um outside the halo, the M5
+  straps ended at the next VSS rail at 96.12 um, and the row between x = 130
+  and 280 um was fed only along its M1 rail (6.70% in run R1). In the new
+  grid the M5 VSS straps there start at 95.557 um.
+* The M7 straps come in VDD and VSS pairs 0.3 um apart, every 10.8 um, with a
+  VDD strap centred on the row buffer's vertical centre line (209.05 to
+  209.594 um) and its VSS strap west of it (208.206 to 208.75 um). Sign-off
+  feeds each partition's current into the partition's M6 pins along that
+  line. In run R1 the nearest M7 strap of each net lay 3.4 um away, and the
+  M6 segments to it, at about 3 mA each, made about half of the row buffer's
+  28.1 mV.
+* Each sensor pad is joined to the sensor by seven M9 runs of 1.6 um, 2.4 um
+  apart, each with a pin box under the pad, in place of one run 16 um wide
+  (M9.W.5, four markers in run R1).
+
+The grid check of the stage (``check_supplies``) passes on all four nets. No
+drop figure has been measured on the new grid yet.
+
+3. Clock tree (run T3)
+======================
+
+The top's clock tree was built alone (``CTS_TREE_ONLY=1``) from the new
+placement with several option sets, 2 threads each, and the register
+latencies were read at SS with placement parasitics. A port register is one
+that a path from an input port reaches or that starts a path to an output
+port (1,372 of 3,404 on core_clk).
+
+=====  ==============================================  =====  =====  =====  ========  =====
+Set    Options added                                   Mean   Min    Max    Port max  Late
+=====  ==============================================  =====  =====  =====  ========  =====
+A      none                                            610.0  569.9  671.6  671.6     76
+B      ``-distance_between_buffers 100``               589.9  537.1  655.9  655.9     126
+C      ``-distance_between_buffers 50``                575.1  522.8  643.6  631.8     0
+D      ``-distance_between_buffers 30``                591.8  540.4  647.5  647.5     0
+E      ``-distance_between_buffers 50``                575.9  525.2  643.6  616.1     0
+       ``-sink_clustering_max_diameter 25``
+F      C with ``-balance_levels``                      575.1  522.8  643.6  631.8     0
+=====  ==============================================  =====  =====  =====  ========  =====
+
+Times are in ps; Late counts port registers more than 58.8 ps after the mean
+(5% of the period). With the stock options the latest port registers hang
+below a buffer that ``-repair_clock_nets`` puts on a long branch after the
+tree has been balanced (``ain_data[78]``: 60 ps in that buffer and 55 ps in
+its leaf buffer). Buffers placed while the tree is built keep those branches
+in the balance. Set E brings every port register within 40.2 ps of the mean
+and is now the top's setting (``settings(tou_top,cts_args)``).
+
+The same two option sets on the bank's tree (set E against none) narrowed its
+register latencies only from 261.7 to 317.4 ps to 255.9 to 306.5 ps, so the
+partitions keep the stock options.
+
+The partitions' clock pins are balanced, after the tree, to the top's mean
+register latency less each partition's internal latency, the middle of the
+minimum and maximum clock tree paths of its slow view. Run R1 took 251.5 ps
+(bank) and 333.1 ps (row buffer) from the early views; the final views give
+178.6 ps and 242.0 ps.
