@@ -66,9 +66,11 @@ tou_top     13,679    --        --        --        44 min, 8
 The counts repeat those of run C1 exactly. Most of what is left lies on M2
 to M4 (end-of-line keep-outs, cut spacing and shorts), and the row buffer's
 violations gather in one spot near (64 to 80, 63 to 78) um. A second run of
-the router on the top's database went on from the 13,679 violations left by
-the first, after new pin access and track assignment. It was stopped to give
-the cores to sign-off.
+the router on the top's database, started after new pin access and track
+assignment, was stopped to give the cores to sign-off. A later attempt to go
+on from the row buffer's routed database (section 8) showed that the
+router's iteration 0 routes every net again, so a second run does not carry
+on from the wires of the first.
 
 4. Fill
 =======
@@ -101,12 +103,12 @@ synthesized logic (commit 25cf582 fixes them):
 ===========
 
 The partitions were run at 8afede9 with the configurations of 2da746f
-(``--record``), and the top at 8afede9 with its configuration of 8afede9
-plus ``patience = 3``. The top's run had not ended when this record was
-written: its drc had finished 37 of 177 windows after 45 minutes, and its
-ir, rtl, mutants and levels checks had not reported, so the top has no
-verdict and no recorded figures yet. The results of each check are listed
-below.
+(``--record``). The top's first run, at 8afede9 with its configuration of
+8afede9 plus ``patience = 3``, had not ended when the first version of this
+record was written, and it ended with the session. The top was run again in
+full on the same layout with the configuration and pending list of 2bce9e8,
+11 cores, ``--record``, and took 75 minutes, of which drc took 72 (177
+windows). The results of each check are listed below.
 
 ===========  ==========  ==========  ==========
 Check        tou_bank    tou_rowbuf  tou_top
@@ -129,18 +131,52 @@ slack        fail        fail        fail
 clocks       fail        fail        fail
 electrical   fail        fail        fail
 power        pass        pass        pass
-ir           pass        pass        running
+ir           pass        pass        fail
 routing      fail        fail        fail
-drc          fail        fail        running
+drc          fail        fail        fail
 lvs          fail        fail        fail
-rtl          pass        pass        running
+rtl          pass        pass        pass
 bench        pass        pass        pass
 coverage     pass        pass        pass
 gatesim      fail        fail        pass
-mutants      fail        pass        running
-levels       n/a         n/a         running
-verdict      FAIL        FAIL        running
+mutants      fail        pass        pass
+levels       n/a         n/a         fail
+verdict      FAIL        FAIL        FAIL
 ===========  ==========  ==========  ==========
+
+The top's structure and crossings checks failed only because the pending
+rows written for run R1's first, unfinished attempt no longer matched any
+miss: the ``[[allow]]`` and ``[[crossing]]`` entries added after it cover
+every item. Those two rows have been removed, and a run of
+``--only structure,crossings`` on the same layout confirms both checks.
+Every other failure of the top stands in ``signoff/pending``:
+
+* ir: VDD drops 4.02% (28.1 mV) and VSS 6.70% (46.9 mV), against 2%. Sign-off
+  feeds each partition's current into its M6 pins along the partition's
+  vertical centre line. For the row buffer (53.3 mW) that line lies 3.4 um
+  of M6 from the nearest M7 strap, and that stretch, at about 3 mA a pin
+  line, makes about half of the VDD drop. The VSS figure sits on the first row above the row buffer, from x =
+  130 to 280 um: its rail lies 0.014 um outside the 1.0 um halo at which the
+  core straps stop, and no M5 strap reached it. The bank's feed line reads
+  1.0 to 1.5%.
+* drc: 376 markers in the 177 sampled windows, most of them detailed-routing
+  leftovers on M4 to M6 and V4 to V6, and 4 of M9.W.5 (M9 at most 2 um wide)
+  on the sensor pads' 16 um M9 runs.
+* routing and lvs: sign-off's router check counted 8,147 violations, and lvs
+  810 shorts.
+* clocks: port registers up to 109.7 ps after the mean arrival at SS (536 of
+  1,370 over 58.8 ps), and clock pin slew up to 263 ps at TT (66 pins).
+* slack: setup -71.8 ps at SS from ``arr_out_ready`` into the array
+  output's clock gates, and hold -123.6 ps at SS from the row buffer into
+  the top's port registers; electrical: 89 pins over the 320 ps slew limit
+  at SS; macros: the layout holds the bank abstract from before routing.
+
+With the bench fix of fa66b7e, ``signoff run --only gatesim`` on the
+partitions' final netlists of this run passes 24 of 24 runs at each, where
+the partitions' full runs above had failed it; the top's run passes it too.
+
+``make check-ir-split`` on these reports fails: VDD 4.02% at the top plus
+0.53% in the bank is 4.55%, and VSS 6.70% plus 0.52% is 7.22%, against 3%.
 
 The main figures are listed below (SS for setup, the worst corner for hold).
 
@@ -149,10 +185,10 @@ Figure                           tou_bank    tou_rowbuf  tou_top
 ===============================  ==========  ==========  ==========
 Setup slack (ps)                 -16.7       -63.1       -71.8
 Hold slack (ps)                  -4.0        -3.9        -123.6
-Cell area (um2)                  5,729       5,176       --
-Power at TT (mW)                 18.7        53.3        --
-IR drop                          0.53%       0.50%       runningPCT
-Mutants caught, all / control    70% / 85%   90% / 90%   runningPCT
+Cell area (um2)                  5,729       5,176       6,441
+Power at TT (mW)                 18.7        53.3        139.9
+IR drop                          0.53%       0.50%       6.70%
+Mutants caught, all / control    70% / 85%   90% / 90%   87% / 90%
 ===============================  ==========  ==========  ==========
 
 Flat timing (``scripts/flat_timing.tcl``, all three final netlists with the
@@ -193,3 +229,20 @@ registers about 58 ps after the mean arrival at SS, within the 5% rule by
 less than 1 ps in the tree's estimate. A load tile has no bound on its
 completion while snoops keep taking its rows (section 5), and the
 specification states none.
+
+8. Routing again from a routed database
+=======================================
+
+To finish the partitions' routing without starting over, the router was
+started on the row buffer's routed database of this run (4 threads, beside
+the top's sign-off run), through a ``DRT_SOURCE`` setting that has since been
+removed. Pin access took 12 minutes. Iteration 0 then reached 20% of its
+tiles in 8 minutes with no violation counted, the same course as the first
+run's iteration 0 from global routing (20% in 4 minutes on 6 threads with a
+quieter machine), so it was routing every net again. It stopped there with
+DRT-1231, no access point for ``u_ain_queue.g_entry[0].word[255]$_DFF_P_/SE``,
+a pin that the first run had reached. The same holds for the ``DRT_CHUNKS``
+setting used at the top in this run: each further run of the router starts
+again at iteration 0. Both settings are gone from ``detail_route.tcl``, and a
+level that needs more iterations is routed again from global routing, in
+one run of the router.

@@ -27,3 +27,18 @@ tou_rowbuf,setup_slack_ns,-0.063091
 tou_rowbuf,synth_cells,28685
 tou_rowbuf,timed_endpoints,29192
 tou_rowbuf,wire_length_um,350277
+tou_top,bench_snoop_cycles,9
+tou_top,bench_tile_cycles,62.11
+tou_top,cell_area_um2,6441.21
+tou_top,core_area_um2,86040.4
+tou_top,die_area_um2,87435.6
+tou_top,excepted_endpoints,238
+tou_top,exceptions,11
+tou_top,hold_slack_ns,-0.123545
+tou_top,max_delays_ns,1.176
+tou_top,period_ns,1.176
+tou_top,power_mw,139.86
+tou_top,setup_slack_ns,-0.071755
+tou_top,synth_cells,32044
+tou_top,timed_endpoints,36574
+tou_top,wire_length_um,496029

@@ -18,12 +18,13 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 The design is not signed off. The RTL logic is frozen at commit 83c882b
 (doc/plan.rst section 11.1), and since then only assertions have changed
-(25cf582). Every level has been through detailed routing, fill and GDS.
-`signoff run` has run in full on each partition and in part on the top, whose
-run had not ended at this commit (run R1, runs/route-signoff.rst). No level
-passes. Detailed routing was stopped after a few iterations to bound its run
-time, so routing, DRC and LVS fail at every level, and the top was routed
-against early partition views. The misses are listed in `signoff/pending`.
+(25cf582). Every level has been through detailed routing, fill and GDS, and
+`signoff run` has run in full on each of them (run R1, runs/route-signoff.rst):
+all three fail. Detailed routing was stopped after a few iterations to bound
+its run time, so routing, DRC and LVS fail at every level, and the top was
+routed against early partition views. The misses are listed in
+`signoff/pending`. The top's grid and clock tree have since been reworked
+(runs/top-rebuild.rst) and not yet routed.
 
 ## Targets and results
 
@@ -35,8 +36,8 @@ was measured on.
 | Tile rate, workload run | at most 64 cycles per tile | 62.11 | mutants M1, 99d5abf |
 | Snoop answer without contention | at most 10 cycles | 9 | mutants M1, 99d5abf |
 | Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items) | mutants M1, 99d5abf |
-| Coverage, lines / branches | 90% / 90% | 99.06% / 98.29% | mutants M1, 99d5abf |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 27 of 30 / 18 of 20 | mutants M1, 99d5abf |
+| Coverage, lines / branches | 90% / 90% | 99.07% / 98.33% | sign-off R1 (top), 8afede9 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off R1 (top), 8afede9 |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
 | SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
@@ -46,10 +47,10 @@ was measured on.
 | Hold slack, routed, worst corner | 0 ps or better | bank -4.0, row buffer -3.9, top -123.6 ps | sign-off R1, 8afede9 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
 | Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left | run R1, 8afede9 |
-| IR drop | as the limits state | bank 0.53%, row buffer 0.50%, top not judged yet | sign-off R1, 8afede9 |
-| Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, top not recorded yet | sign-off R1, 8afede9 |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD); 7.22% together | sign-off R1, 8afede9; `make check-ir-split` |
+| Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | FAIL at both partitions, the top's run still running at this commit | sign-off R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | FAIL at all three levels | sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -60,23 +61,32 @@ scripts under keys without a colon.
 * Detailed routing is slow at these densities (67% in the bank and 75% in
   the row buffer after repair), about an hour an iteration on 6 to 8 threads.
   Run R1 stopped it after iteration 3 in the partitions and iteration 0 at the
-  top, so routing, DRC and LVS fail at every level (run R1). A second run of
-  the router goes on from the wires that the first left.
-* The top was built on the partitions' early views. Its tree was balanced to
-  a row buffer latency about 60 ps above the routed one, so hold fails by up
-  to 124 ps on paths out of the row buffer in the run with views, and its
-  layout holds an older bank abstract (the macros check). Its tree, routing
-  and sign-off are to be redone on the final views.
-* The top's port registers reach 110 ps after the mean clock arrival at SS,
-  against 58.8 ps, and 66 of its clock pins exceed the 60 ps slew limit
-  (run R1). `arr_out_ready` misses setup by 71.8 ps into the array output's
-  clock gates, and its flop lies 10.2 um from its pin.
+  top, so routing, DRC and LVS fail at every level (run R1). The router cannot
+  carry on from a routed database, since its iteration 0 routes every net
+  again (runs/route-signoff.rst section 8), so each level is to be routed
+  again from global routing in one run to the end.
+* The top was built on the partitions' early views, whose internal clock
+  latency at SS was 73 ps (bank) and 91 ps (row buffer) above the final ones,
+  so hold fails by up to 124 ps on paths out of the row buffer, and its
+  layout holds an older bank abstract (the macros check). Its port registers
+  reach 110 ps after the mean clock arrival at SS, against 58.8 ps, and 66
+  of its clock pins exceed the 60 ps slew limit. `arr_out_ready` misses setup
+  by 71.8 ps into the array output's clock gates, through hold cells that
+  the late port registers called for, and its flop lies 10.2 um from its pin
+  (run R1). The top is being rebuilt on the final views with a new tree
+  (runs/top-rebuild.rst).
+* The top's drop is 4.02% on VDD and 6.70% on VSS against 2% (run R1): one
+  row above the row buffer had a rail that no strap reached, and sign-off
+  feeds the row buffer's current 3.4 um of M6 away from the nearest M7 strap.
+  The sensor pads' M9 runs were 16 um wide, against 2 um (drc). The grid
+  script now mends all three, and has not been through sign-off since.
 * The stock tree spreads gated and free branches over about 130 ps at SS,
   which costs the partitions 3,700 to 5,500 hold cells (run C1).
 * Gate simulation failed at both partitions in run R1, from the all-ones
   start only, because the bench judged the ring output before its reset had
-  reached it. The bench fix (fa66b7e) passes 60 of 60 runs in RTL but has
-  not been through sign-off yet.
+  reached it. With the bench fix (fa66b7e), `signoff run --only gatesim` on
+  the same final netlists passes 24 of 24 runs at each partition, and the
+  top's full run passes it too (run R1).
 * The bank's own mutant run catches 21 of 30 (limit 85%). The survivors need
   better tests.
 * A load tile has no completion bound while invalidating snoops keep taking
@@ -147,11 +157,10 @@ SPEF and SDC to `build/handoff/LEVEL`. Other targets: `make synth`,
 `make cells`, `make model`. `THREADS` sets the thread count of every tool
 (default 8).
 
-Detailed routing runs iterations 0 to `DRT_END_ITER` (64 unless set), and
-`DRT_CHUNKS` above 1 runs the router that many times, each on the wires that
-the last run left, with the database written after each. Run R1 used
-`DRT_END_ITER=3` in the partitions and `DRT_END_ITER=0 DRT_CHUNKS=4` at the
-top. `GRT_REPAIR=0` leaves out the timing repair after global routing.
+Detailed routing runs iterations 0 to `DRT_END_ITER` (64 unless set; the
+router stops earlier once nothing is left). Run R1 used `DRT_END_ITER=3` in
+the partitions and 0 at the top. `GRT_REPAIR=0` leaves out the timing repair
+after global routing.
 
 The `signoff` command is the project's sign-off and is not part of the
 repository. Where it cannot judge an item, the item stays open in
