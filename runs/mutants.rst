@@ -72,3 +72,150 @@ Two control mutants survive: the last-write register's reservation bypass
 (``lw1_reserve_change``) and the choice of the scrub way. Mutant 27 (a winner
 bit of the snoop-answer arbiter) was caught only in the second round, probably
 by a watchdog, because it changes fairness only. Its catch is weak.
+
+==================================
+Run M2: mutants of the lookup bank
+==================================
+
+1. What was run
+===============
+
+``signoff run signoff/tou_bank.toml --only mutants -j 3`` mutates the bank
+module, which stands four times in the top-level testbench, and runs the
+12 listed runs against each of 30 mutants drawn over the bank's modules and
+20 in its control logic. The draw is the same as that of run R1, because only
+the testbench changed. ``--seed 2`` gives another draw, which was run once on
+the same testbench. The bench and coverage were checked at the top with
+``signoff run signoff/tou_top.toml --only bench,coverage -j 3``.
+
+2. Results
+==========
+
+The bank's figures before and after the testbench changes of this run are
+listed below. The bars are 26 of 30 and 14 of 20. The first row is from
+run R1, and the others ran on b519b9c with the testbench changes in the
+working tree (marked +).
+
+===============  ===========  ==========  =============  ========
+Draw             Bench        All         Control logic  Time
+===============  ===========  ==========  =============  ========
+default          run R1       21 of 30    17 of 20       2,398 s
+default          b519b9c+     27 of 30    20 of 20       291 s
+``--seed 2``     b519b9c+     23 of 30    20 of 20       350 s
+===============  ===========  ==========  =============  ========
+
+Two mutants of the default draw were proved equivalent, as before. The draw
+of seed 2 misses the bar. Its seven survivors are a free bit and a handover
+of the overflow store, the reservation of the second last-write register, a
+location bit of the request table lookup, bit 51 of way 0's read word and of
+the corrected word that is written back, and the snoop run count that gives
+rows their turn. They are not yet answered by tests. All 12 runs pass at the
+top, and the bench covers 99.07% of lines (2,125 of 2,145) and 98.33% of
+branches (705 of 717). The runs take 6.1 s of simulation together.
+
+3. Causes and fixes
+===================
+
+The injected errors landed in way 0 of every bank, and snoops read them soon
+after the injection. Way 1's syndrome, an injection into a second write one
+or two cycles after the first, and a scrub that loses its place when another
+operation takes the pipeline therefore went unseen. The ecc run now injects
+three times under control. A single-bit error goes into set 50 of every bank
+while probe snoops pause the scrub every 40 cycles, and ``ECC_CORR`` must
+count all four. A single-bit error goes into way 1, under a tile held live in
+way 0 of the same sets, and every line of both tiles must answer SnpShared
+with SnpResp_SC while ``ECC_UNCORR`` stays 0. Double-bit errors go into
+stride-4 tiles, whose rows reach their bank in consecutive cycles, and rows 1
+to 31 must still answer SnpShared with SnpResp_SC.
+
+Snoops on lines in WB never met request table entries 23 and 29, which two
+of the survivors changed. The snoop_data run now fills all 32 entries of one
+bank in WB with a stride-4 store tile whose CompDBIDResp are held, and snoops
+every line. The L2 model accepted a CleanUnique up to 64 cycles after the
+unit had answered its line SnpResp_I. It now accepts one only in the cycle
+of the answer, which is what the interface specification, section 8, row 5
+allows. A new case of snoop_data holds the upgrades of 32 store rows of one
+bank in its request queue, snoops two of the lines, and requires exactly two
+MakeUniques and 30 CleanUniques.
+
+No run parked three rows of one line behind each other while a lower place
+was freed, or woke a row in place 1 while place 0 held a row of the next
+generation. The ordering run now parks a row of another line in place 0 and
+three rows of one line behind each other in places 1 and 2, frees place 0,
+and parks a fourth row of the line there. Stride-0 tiles ahead of them set
+the slots, so that the fourth row is one generation ahead of the row in
+place 1.
+
+Each new check was seen to fail on a mutant or on a deliberately wrong
+stimulus. They are listed below with the first lines of the failing runs,
+and the mutant numbers are those of ``mutants/mutants.csv``.
+
+==========================  ============  =====================================
+Check                       Run           Failed on
+==========================  ============  =====================================
+snoop data, full table      snoop_data    mutant 1, ``SnpRespData of line
+                                          00008000384 does not carry tile 3
+                                          row 23``
+data answers, full table    snoop_data    two of the 32 write-backs not held,
+                                          ``30 of 32 snoops on a full request
+                                          table got data``
+CleanUnique after answer    snoop_data    mutant 106, ``CleanUnique for line
+                                          0000c0004f0, which the unit does not
+                                          hold``
+queued upgrade counts       snoop_data    mutant 108, ``29 CleanUnique and 3
+                                          MakeUnique for queued store rows``
+``ECC_CORR``, paused scrub  ecc           mutant 92, ``ECC_CORR is 0 after
+                                          scrub passes over single-bit errors``
+errors in way 1             ecc           mutant 24, ``SnpShared on line
+                                          10000001200, held SC for a live load
+                                          row, answered 0``
+double-bit inject, rows     ecc           mutant 25, ``SnpShared on line
+                                          10000004004, held SC for a live load
+                                          row, answered 0``
+``ECC_UNCORR``, double-bit  ecc           inject code 0 written instead of 2,
+                                          ``ECC_UNCORR 0 and ECC_CORR 8 after
+                                          double-bit errors``
+order of parked rows        ordering      mutant 3, ``ReadShared for tile 31
+                                          row 0 (line 0000800032c) before older
+                                          load tile 30 completed``, and mutant
+                                          29, which hangs the run
+==========================  ============  =====================================
+
+4. Survivors
+============
+
+Three mutants of the default draw survive:
+
+* ``s4_reserve_after`` stuck at 0, which only wakes rows parked for space
+  early, or frees a way whose refetch dies within three cycles of taking it.
+  No listed run differs from the unmutated design even in its cycle count.
+* bit 9 of the generation stored in request table entry 10 stuck at 0, which
+  shows only after 512 completions in one slot (4,096 tiles, about 260,000
+  cycles), beyond the time budget
+* ``lw2_way[1]`` stuck at 0, which is equivalent with ``TRACK_WAYS`` at 2,
+  because every way written in stage 4 is 0 or 1. Its proof did not finish.
+
+5. Open fault
+=============
+
+The first form of the parked-row case found a fault of the frozen RTL. When
+two rows of one line reach the bank three cycles apart, the second looks up
+the parking space before the first has parked, so both park as the tail of
+the line. A later row of the line then parks behind the first, wakes with the
+second when the first leaves, and goes first if its place is lower. The
+second row then waits for the younger tile, which cannot deliver before it,
+and the unit hangs. The run ``+test=park_order`` repeats this case and fails
+on the current RTL. It is not in the sign-off list, because the mutant check
+needs every listed run to pass on the unmutated design, and the ordering run
+keeps the case with a gap of 20 cycles, which the RTL passes.
+
+6. Weak points
+==============
+
+Some of the catches rest on the order of earlier work in their runs. The
+full request table case catches mutant 1 only because its tile takes slot 3,
+the queued CleanUnique case needs rows to take request entries in row order
+(the array model's shuffle is off), and the parked-row case aligns its tiles
+to slots with stride-0 tiles ahead of it. Mutant 29 is caught by the run's
+wait limit, not by an order check, because the L2 model books a ReadShared to
+the oldest row that has none and cannot tell which tile sent it.

@@ -657,7 +657,9 @@ module tou_l2_model
       REQ_CLEANUNIQUE, REQ_MAKEUNIQUE: begin
         if (opcode == REQ_CLEANUNIQUE) begin
           count_cleanunique++;
-          if (state.held == HELD_I && state.invalidated < cycle - 64) begin
+          // A CleanUnique still in the unit when a snoop took its line leaves
+          // as MakeUnique, so only one at the pins with the answer may pass
+          if (state.held == HELD_I && state.invalidated != cycle - 1) begin
             fail("l2", $sformatf("CleanUnique for line %h, which the unit does not hold", line));
           end
         end else begin

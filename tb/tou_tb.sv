@@ -871,6 +871,9 @@ module tou_tb;
                               burst));
     end
 
+    // A full request table in WB, with the tile in slot 3
+    full_table_snoops(region(8));
+
     // One beat of each store row held back: the snoops miss, because no
     // upgrade may leave before both beats, and once the beats are in, the
     // snoop data carries the array's row (C1)
@@ -929,8 +932,94 @@ module tou_tb;
     u_l2.hold_wdat_credit = 1'b0;
     wait_done(2000, "snoops after the CompDBIDResp");
 
+    queued_upgrades_snooped(region(12));
     snoop_order_case();
     end_limit = 3000;
+  endtask
+
+  // A store tile at stride 4 puts every row in one bank, as long as the
+  // base leaves room for 124 lines before the next multiple of 512. With
+  // every CompDBIDResp held, its rows take all 32 request table entries of
+  // that bank in WB, and each snoop must find its own row's entry and data.
+  task automatic full_table_snoops(line_t base);
+    int answered;
+    int expected;
+    int waited;
+    int kinds [3];
+    kinds = '{CORE_STORE, CORE_READ, CORE_FLUSH};
+    for (int row = 0; row < ROWS; row++) begin
+      u_l2.hold_writeback[row_line(base, 20'd4, row)] = 1'b1;
+    end
+    answered = u_l2.data_answers;
+    expected = u_l2.data_expected;
+    push_tile(1'b1, base, 4);
+    waited = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      while (!u_l2.in_writeback(row_line(base, 20'd4, row))) begin
+        cycles(1);
+        waited++;
+        if (waited > 1500) begin
+          fail("bench", $sformatf("store row %0d of a stride-4 tile did not reach WB", row));
+          report_stuck();
+          stop_run();
+        end
+      end
+    end
+    for (int row = 0; row < ROWS; row++) begin
+      u_l2.push_snoop(row_line(base, 20'd4, row), kinds[row % 3], -1, 1'b0);
+    end
+    wait_snoops(800);
+    u_l2.hold_writeback.delete();
+    wait_done(2000, "store tile filling a request table");
+    check_data_answers(answered, expected, "WB");
+    if (u_l2.data_answers - answered != ROWS) begin
+      fail("bench", $sformatf("%0d of %0d snoops on a full request table got data", u_l2.data_answers - answered, ROWS));
+    end
+  endtask
+
+  // Store rows at stride 4 on lines that their bank holds SC wait in its
+  // request queue for credits while snoops take two of the lines. Those two
+  // must leave as MakeUnique, and the rest, whose lines are still held, as
+  // CleanUnique. The base must keep the rows in one bank, as above.
+  task automatic queued_upgrades_snooped(line_t base);
+    int drains;
+    int waited;
+    int cleans;
+    int makes;
+    push_tile(1'b0, base, 4);
+    wait_done(1500, "load tile before queued upgrades");
+
+    // Stride-0 stores spend the request credits down to one
+    waited = 0;
+    while (!u_l2.credits_settled() && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    u_l2.hold_req_credit = 1'b1;
+    cycles(4);
+    drains = (u_l2.request_credits_held() - 1) / 2;
+    for (int tile = 0; tile < drains; tile++) begin
+      push_tile(1'b1, region(51 + tile), 0);
+    end
+    wait_done(1500, "stores spending credits");
+
+    // Rows in order take request table entries in order, so rows 13 and 20
+    // are deep in the bank's queue when their snoops come
+    cleans = u_l2.count_cleanunique;
+    makes  = u_l2.count_makeunique;
+    u_array.shuffle = 1'b0;
+    push_tile(1'b1, base, 4);
+    cycles(300);
+    u_l2.push_snoop(row_line(base, 20'd4, 13), CORE_STORE, -1, 1'b0);
+    u_l2.push_snoop(row_line(base, 20'd4, 20), CORE_READ, -1, 1'b0);
+    wait_snoops(200);
+    u_l2.hold_req_credit = 1'b0;
+    wait_done(3000, "queued upgrades after snoops");
+    u_array.shuffle = 1'b1;
+    if (u_l2.count_cleanunique - cleans != ROWS - 2 || u_l2.count_makeunique - makes != 2) begin
+      fail("bench", $sformatf("%0d CleanUnique and %0d MakeUnique for queued store rows, two of them snooped",
+                              u_l2.count_cleanunique - cleans, u_l2.count_makeunique - makes));
+    end
   endtask
 
   // ==========================================================================
@@ -1503,9 +1592,46 @@ module tou_tb;
     count = int'(value);
   endtask
 
+  // Waits until every row of a tile has been requested and the L2 is idle
+  task automatic wait_requested(int tile, int limit, string what);
+    int waited;
+    waited = 0;
+    while (tile >= tile_count || tiles[tile].requested != '1 || !u_l2.idle()) begin
+      cycles(1);
+      waited++;
+      if (waited > limit) begin
+        fail("bench", $sformatf("%s not fetched", what));
+        report_stuck();
+        stop_run();
+      end
+    end
+  endtask
+
+  // Lines above every region. Rows 0 to 3 of a stride-1 tile at the scrub
+  // base fold to set 50 of banks 0 to 3, which a scrub paused every 40
+  // cycles reaches only if it resumes where it stopped. The probe base plus
+  // a bank number folds to set 68 of that bank. A tile at the way base plus
+  // 0x200 takes the sets of a tile at the way base, and the bank base plus
+  // a bank number keeps a stride-4 tile in that bank.
+  localparam line_t ECC_SCRUB_BASE = 42'h100_0000_00D8;
+  localparam line_t ECC_PROBE_BASE = 42'h100_0000_0100;
+  localparam line_t ECC_WAY_BASE   = 42'h100_0000_1000;
+  localparam line_t ECC_BANK_BASE  = 42'h100_0000_4000;
+
+  bit probe_stop = 1'b0;
+
+  // Probe snoops that miss in every bank
+  task automatic probe_banks();
+    while (!probe_stop) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        u_l2.push_snoop(ECC_PROBE_BASE + line_t'(bank), CORE_READ, -1, 1'b0);
+      end
+      cycles(40);
+    end
+  endtask
+
   task automatic run_ecc();
-    logic [15:0] value;
-    logic [1:0]  status;
+    int tile;
     int corrected;
     int uncorrected;
     int previous;
@@ -1525,50 +1651,87 @@ module tou_tb;
     wait_done(1000, "first tile");
     cycles(1200);
 
-    // Single-bit errors: the inject waits for the next table writes
+    // Single-bit errors that only the scrub reads. The idle banks make no
+    // table write, so the inject waits for the first row of the next tile,
+    // and probe snoops pause the scrub every 40 cycles until the count.
     write_register(REG_CONTROL, 16'h0004);
     expect_register(REG_CONTROL, 16'h0004);
     write_register(REG_CONTROL, 16'h0001);
     expect_register(REG_CONTROL, 16'h0005);
     write_register(REG_CONTROL, 16'h0000);
     expect_register(REG_CONTROL, 16'h0004);
-    read_register(REG_CONTROL, value, status);
-    if (value[3:2] == 2'b00) begin
-      write_register(REG_CONTROL, 16'h0004);
-    end
-    add_tile_lines(region(2), 1);
-    u_l2.auto_percent       = 4;
-    u_l2.auto_store_percent = 60;
-    push_tile(1'b0, region(2), 1);
-    push_tile(1'b1, region(3), 1);
-    wait_done(3000, "tiles after single-bit inject");
-    u_l2.auto_percent = 0;
-    for (int row = 0; row < ROWS; row++) begin
-      u_l2.push_snoop(region(2) + line_t'(row), CORE_READ, -1, 1'b0);
-    end
-    wait_snoops(500);
-    cycles(800);
+    probe_stop = 1'b0;
+    fork
+      probe_banks();
+    join_none
+    push_tile(1'b0, ECC_SCRUB_BASE, 1);
+    wait_done(1000, "tile after single-bit inject");
     wait_inject_done();
+    cycles(800);
     read_count(REG_ECC_CORR, corrected);
     expect_register(REG_ECC_UNCORR, 16'h0000);
+    probe_stop = 1'b1;
+    wait_snoops(200);
     if (corrected < 4) begin
-      fail("ring", $sformatf("ECC_CORR is %0d after single-bit errors in four banks", corrected));
+      fail("ring", $sformatf("ECC_CORR is %0d after scrub passes over single-bit errors in four banks", corrected));
     end
 
-    // Double-bit errors: no invalidating snoop may meet a live line now, and
-    // a SnpShared may miss a line that the lost word held
-    u_l2.exact_shared = 1'b0;
-    write_register(REG_CONTROL, 16'h0008);
-    push_tile(1'b0, region(4), 1);
-    push_tile(1'b0, region(5), 1);
-    wait_done(3000, "tiles after double-bit inject");
+    // Single-bit errors in way 1. The first tile holds way 0 of its sets
+    // live at the array, the rows of the second take way 1, and every line
+    // of both must still answer SnpShared with SnpResp_SC.
+    u_array.hold_ready = 1'b1;
+    tile = tile_count;
+    push_tile(1'b0, ECC_WAY_BASE, 1);
+    wait_requested(tile, 1000, "tile in way 0");
+    write_register(REG_CONTROL, 16'h0004);
+    push_tile(1'b0, ECC_WAY_BASE + line_t'(12'h200), 1);
+    wait_requested(tile + 1, 1000, "tile in way 1");
     for (int row = 0; row < ROWS; row++) begin
-      u_l2.push_snoop(region(4) + line_t'(row), CORE_READ, -1, 1'b0);
-      u_l2.push_snoop(region(5) + line_t'(row), CORE_STORE, -1, 1'b0);
+      u_l2.push_snoop(ECC_WAY_BASE + line_t'(row), CORE_READ, -1, 1'b0);
+      u_l2.push_snoop(ECC_WAY_BASE + line_t'(12'h200 + row), CORE_READ, -1, 1'b0);
     end
     wait_snoops(500);
-    cycles(800);
+    u_array.hold_ready = 1'b0;
+    wait_done(2000, "tiles in both ways");
     wait_inject_done();
+    previous = corrected;
+    read_count(REG_ECC_CORR, corrected);
+    expect_register(REG_ECC_UNCORR, 16'h0000);
+    if (corrected < previous + 4) begin
+      fail("ring", $sformatf("ECC_CORR went from %0d to %0d over single-bit errors in way 1", previous, corrected));
+    end
+
+    // Double-bit errors. A stride-4 tile in each bank writes its rows there
+    // in consecutive cycles, and only row 0 may take the error. The other
+    // rows must answer SnpShared with SnpResp_SC while the tiles are live.
+    cycles(400);
+    write_register(REG_CONTROL, 16'h0008);
+    u_array.hold_ready = 1'b1;
+    tile = tile_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      push_tile(1'b0, ECC_BANK_BASE + line_t'(bank), 4);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_requested(tile + bank, 1500, "stride-4 tile after double-bit inject");
+    end
+    for (int row = 1; row < ROWS; row++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        u_l2.push_snoop(row_line(ECC_BANK_BASE + line_t'(bank), 20'd4, row), CORE_READ, -1, 1'b0);
+      end
+    end
+    wait_snoops(800);
+    u_array.hold_ready = 1'b0;
+    wait_done(3000, "tiles after double-bit inject");
+    wait_inject_done();
+
+    // The lost words answer SnpResp_I, and nothing is squashed because their
+    // tiles have completed
+    u_l2.exact_shared = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      u_l2.push_snoop(ECC_BANK_BASE + line_t'(bank), CORE_STORE, -1, 1'b0);
+    end
+    wait_snoops(200);
+    cycles(400);
     previous = corrected;
     read_count(REG_ECC_CORR, corrected);
     read_count(REG_ECC_UNCORR, uncorrected);
@@ -1578,7 +1741,8 @@ module tou_tb;
 
     // Function after the errors
     add_tile_lines(region(6), 1);
-    u_l2.auto_percent = 4;
+    u_l2.auto_percent       = 4;
+    u_l2.auto_store_percent = 60;
     push_tile(1'b0, region(6), 1);
     push_tile(1'b1, region(6) + 40, 1);
     wait_done(3000, "tiles after the errors");
@@ -1838,6 +2002,75 @@ module tou_tb;
     cycles(200);
     hold_rows(tile, 0, ROWS - 1, 1'b0);
     wait_done(3000, "older store with every row late");
+
+    park_places_case(region(8), 20);
+    end_limit = 2000;
+  endtask
+
+  // Stride-0 load tiles send one row each, all to the bank of the other
+  // line and of line, which is other + 4. A row of the other line parks
+  // first, in place 0, and three rows of line park behind each other in
+  // places 1 and 2. Place 0 is given up before the last of them arrives, so
+  // that row takes the place below the one that it must follow, and the
+  // rows must still go in tile order. The last row takes slot 0, one
+  // generation ahead of the row in place 1.
+  task automatic park_places_case(line_t other, int gap);
+    line_t line;
+    int    first;
+    int    fillers;
+    int    waited;
+    line    = other + 4;
+    fillers = (11 - epoch_accepted % 8) % 8;
+    for (int tile = 0; tile < fillers; tile++) begin
+      push_tile(1'b0, region(9) + line_t'(tile), 0);
+    end
+    wait_done(2000, "tiles ahead of the parked rows");
+
+    u_l2.hold_line[other] = 1'b1;
+    u_l2.hold_line[line]  = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, other, 0);
+    push_tile(1'b0, other, 0);
+    push_tile(1'b0, line, 0);
+    push_tile(1'b0, line, 0);
+
+    // With a gap of 4 cycles or more the third row of line finds the second
+    // already parked
+    cycles(gap);
+    push_tile(1'b0, line, 0);
+    cycles(150);
+    u_l2.hold_line[other] = 1'b0;
+    waited = 0;
+    while (first + 1 >= tile_count || tiles[first + 1].requested == '0) begin
+      cycles(1);
+      waited++;
+      if (waited > 1000) begin
+        fail("bench", $sformatf("parked row of line %h was not requested", other));
+        report_stuck();
+        stop_run();
+      end
+    end
+    push_tile(1'b0, line, 0);
+    cycles(100);
+    u_l2.hold_line[line] = 1'b0;
+    wait_done(3000, "rows parked behind each other on one line");
+  endtask
+
+  // ==========================================================================
+  // Run: park_order (outside the sign-off list)
+  // ==========================================================================
+
+  // The parked-row case of the ordering run without its gap. The rows of
+  // line then reach the bank three cycles apart, and the third looks up the
+  // parking space before the second has parked. Both stand as the tail of
+  // the line, the last row parks behind the second, wakes with the third
+  // and goes first, and the third then waits for a younger tile. The
+  // current RTL hangs here.
+  task automatic run_park_order();
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    start_up();
+    park_places_case(region(8), 0);
     end_limit = 2000;
   endtask
 
@@ -1863,6 +2096,7 @@ module tou_tb;
       "backpressure": begin cycle_limit = 24000; run_backpressure(); end
       "ordering":     begin cycle_limit = 16000; run_ordering();     end
       "squash_storm": begin cycle_limit = 12000; run_squash_storm(); end
+      "park_order":   begin cycle_limit = 8000;  run_park_order();   end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
