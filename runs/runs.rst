@@ -37,6 +37,9 @@ T2      61a6a7f  tou_top     global rt.  -70.0     -1,781    -47.8   0         -
 R1      8afede9  tou_bank    sign-off    -16.7     -93       -4.0    --        727     5,729
 R1      8afede9  tou_rowbuf  sign-off    -63.1     -647      -3.9    --        2,099   5,176
 R1      8afede9  tou_top     sign-off    -71.8     -1,811    -123.6  --        13,679  --
+R2      1421794  tou_top     clock tree  -1.4      -1        +7.2    --        --      --
+R2      1421794  tou_top     global rt.  -72.9     -372      -11.6   0         --      --
+R2      1421794  tou_bank    global rt.  +22.4     0         +7.5    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -46,14 +49,16 @@ The records are:
 * ``place-trial.rst`` (P1): trial floorplans and placement of every level
 * ``bank-timing.rst`` (P2): the bank's arbitration registered ahead of stage 1
 * ``top-timing.rst`` (P3): the top's request arbiter with a pairwise age compare
-* ``mutants.rst`` (M1): mutant runs of the whole design, and coverage at
-  RTL freeze
+* ``mutants.rst`` (M1, M2): mutant runs of the whole design, coverage at RTL
+  freeze, and the bench strengthened for the bank's survivors
 * ``clock-tree.rst`` (C1): partition clock trees, hold repair and global
   routing
 * ``top-clock-trial.rst`` (T1): the top's clock tree on early partition
   views
 * ``route-signoff.rst`` (T2, R1): the top's clock and global routing again,
   detailed routing, GDS and the first full sign-off runs of every level
+* ``top-rebuild.rst`` (T3, R2): the top's grid and clock tree reworked on the
+  final partition views, and the bank's global routing with repair margins
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

@@ -66,6 +66,9 @@ D      ``-distance_between_buffers 30``                591.8  540.4  647.5  647.
 E      ``-distance_between_buffers 50``                575.9  525.2  643.6  616.1     0
        ``-sink_clustering_max_diameter 25``
 F      C with ``-balance_levels``                      575.1  522.8  643.6  631.8     0
+G      E with ``-sink_clustering_size 15``             574.8  534.4  643.6  630.0     0
+H      C with ``-sink_clustering_max_diameter 20``     576.1  528.0  643.6  627.0     0
+       and ``-sink_clustering_size 20``
 =====  ==============================================  =====  =====  =====  ========  =====
 
 Times are in ps; Late counts port registers more than 58.8 ps after the mean
@@ -76,6 +79,14 @@ its leaf buffer). Buffers placed while the tree is built keep those branches
 in the balance. Set E brings every port register within 40.2 ps of the mean
 and is now the top's setting (``settings(tou_top,cts_args)``).
 
+With set E the port registers still spread from 41 ps before the mean to
+40 ps after it, leaf by leaf: the late ones hang on leaves 106 to 117, whose
+leaf buffers sit 44 ps of wire from their parent and drive 30 sinks along
+the south edge. A trial that gave those leaves a BUFx16f in place of a BUFx8
+and put a BUFx4 in front of the early leaves made the latest leaf later
+(+44.5 ps), since the larger input loads the long parent wire. It was not
+kept.
+
 The same two option sets on the bank's tree (set E against none) narrowed its
 register latencies only from 261.7 to 317.4 ps to 255.9 to 306.5 ps, so the
 partitions keep the stock options.
@@ -85,3 +96,48 @@ register latency less each partition's internal latency, the middle of the
 minimum and maximum clock tree paths of its slow view. Run R1 took 251.5 ps
 (bank) and 333.1 ps (row buffer) from the early views; the final views give
 178.6 ps and 242.0 ps.
+
+4. Clock tree and global routing (run R2)
+=========================================
+
+The top then went through the clock tree with set E, repair, and global
+routing with repair (``cts.tcl``, ``global_route.tcl``, 4 threads), with a
+30 ps setup margin and 10% slew and capacitance margins in repair. The
+figures below are the flow's own, at SS for setup and the worse of SS and FF
+for hold, against run R1's (T2 in the run table).
+
+==========================  ===============  ===============
+Figure                      R1 (T2)          R2
+==========================  ===============  ===============
+Tree, setup WNS             -142.8 ps        -1.4 ps
+Tree, hold WNS              +8.6 ps          +7.2 ps
+Hold buffers in the tree    1,278            512
+Global route, before repair -208.4 / -95.6   -34.4 / -60.6
+(setup / hold WNS, ps)
+Global route, after repair  -70.0 / -47.8    -72.9 / -11.6
+(setup / hold WNS, ps)
+Hold buffers at global      1,460            1,146
+route
+Instances                   46,531           44,915
+==========================  ===============  ===============
+
+The worst setup paths still start at ``arr_out_ready``. Its input budget is
+420 ps from the mean arrival, and it fans out to about 260 output registers
+and the skid's clock gates across the south edge. Repair put a hold cell of
+159 ps (HB4xp67) on the shared part of that fanout, because port registers
+clocked after the mean need hold on a path whose input has no minimum delay,
+and the same cell slows the path into the registers clocked before the mean
+(``arr_out_final``, 53 ps before it: -72.9 ps). The repair's hold step does
+not keep that setup slack. Hold cells on the branches to the late registers
+only, or port registers closer to the mean, are the next steps.
+
+5. Bank global routing with margins (run R2)
+============================================
+
+The bank's placed and clocked database of run C1 was routed globally again
+with the new repair margins (30 ps of setup, 10% of slew and capacitance), 4
+threads. Setup at global routing went from +11.1 ps to +22.4 ps and hold from
+-0.5 ps to +7.5 ps, with 26 more instances (36,037), 161 hold buffers and no
+overflow. Detailed routing of this database then started in one run to the
+end on 9 threads. Iteration 0 took 43 minutes and left 22,060 violations
+(22,402 in run R1).

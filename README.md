@@ -87,8 +87,12 @@ scripts under keys without a colon.
   reached it. With the bench fix (fa66b7e), `signoff run --only gatesim` on
   the same final netlists passes 24 of 24 runs at each partition, and the
   top's full run passes it too (run R1).
-* The bank's own mutant run catches 21 of 30 (limit 85%). The survivors need
-  better tests.
+* The bank's own mutant run caught 21 of 30 in run R1 (limit 85%). The
+  strengthened bench catches 27 of 30 and 20 of 20 control mutants on the
+  same draw, and 23 of 30 on another (seed 2), whose survivors have no test
+  yet (run M2, runs/mutants.rst). One of the new cases found that the bank
+  hangs when two rows of one line reach it three cycles apart (run
+  park_order, outside the sign-off list).
 * A load tile has no completion bound while invalidating snoops keep taking
   its rows (review case A2). The bench's run backpressure ends its stress
   after 12,000 cycles, and run squash_storm repeats the pattern.
