@@ -218,3 +218,19 @@ covering test marked open does not exist yet. The cases are listed below.
        once (commit 25cf582). The synthesized logic is unchanged.
      - gate simulation of the sign-off, and a bench run with a forced double
        write-back valid
+   * - A4
+     - Rows of two stride-0 load tiles reach a bank three cycles apart, on
+       a line that an older tile holds. The later row compares the parked
+       rows in stage 1 before the earlier one has parked in stage 4, so both
+       park as the tail of the line. A row of a third tile parks behind the
+       earlier one in a lower place, wakes with the later one when the
+       earlier one's request completes, and goes first. The later row then
+       waits for a younger tile, and the unit hangs.
+     - high
+     - A row of the same line that parks one to three cycles ahead is taken
+       from stage 4 or from last-write register 1, and the new row parks
+       behind it (design specification, section 3.4). RTL change after the
+       freeze.
+     - bench run park_order, which hangs the frozen RTL and is outside the
+       sign-off list while the list holds 12 runs. Distance 1 is reached by
+       the ordering run. Distance 2 is open.

@@ -360,6 +360,16 @@ When the parking space is full the row queue stops. This is safe because the
 rows that parked rows wait for were issued earlier and never sit behind them
 in that queue.
 
+Each line has at most one parked row at its tail, and a new row of the line
+parks behind that row. The parked rows are compared in stage 1, but a row
+parks only in stage 4, so a row of the same line one to three cycles ahead
+has not parked yet when the compare is made. Its place is therefore taken
+from stage 4 (distances 1 and 2) or from last-write register 1 (distance 3),
+and the newest source wins over the compare. Without this bypass both rows
+would stand as the tail of the line. They would then wake together and leave
+in the order of their places, so the older row could end up waiting for a
+younger tile.
+
 3.5 Generations and scrub
 -------------------------
 
@@ -491,8 +501,10 @@ Distance (cycles)  Source of the older operation's entry
 
 When several sources match one set and way, the newest wins. A read and a
 write of one address in the same cycle return the old word, which is the case
-at distance 3. These are the only bypasses, and the pipeline model holds
-exactly them.
+at distance 3. These are the only bypasses of the ways, the overflow store and
+the request table, and the pipeline model holds exactly them. The parking
+space has the same three blind cycles and its own bypass (section 3.4), which
+the pipeline model does not hold.
 
 5. Throughput and snoop latency
 ===============================
@@ -999,6 +1011,10 @@ finding A1 and a rewrite of one assignment in ``tou_top_request`` that the
 four-state simulation needed. A later RTL change needs a reason from a
 report, a review or a failing test, and that reason is recorded with the
 change in the design review table.
+
+The bypass of rows parked one to three cycles ahead (section 3.4) was added
+to ``tou_bank`` after the freeze, because the bench run park_order hung the
+frozen RTL (design review case A4).
 
 Commit 25cf582 changed assertions only. Gate simulation from an all-ones or
 random start (run R1) fired them before reset had acted, because each was

@@ -195,19 +195,60 @@ Three mutants of the default draw survive:
 * ``lw2_way[1]`` stuck at 0, which is equivalent with ``TRACK_WAYS`` at 2,
   because every way written in stage 4 is 0 or 1. Its proof did not finish.
 
-5. Open fault
-=============
+5. Parked-row fault
+===================
 
 The first form of the parked-row case found a fault of the frozen RTL. When
-two rows of one line reach the bank three cycles apart, the second looks up
-the parking space before the first has parked, so both park as the tail of
-the line. A later row of the line then parks behind the first, wakes with the
-second when the first leaves, and goes first if its place is lower. The
-second row then waits for the younger tile, which cannot deliver before it,
-and the unit hangs. The run ``+test=park_order`` repeats this case and fails
-on the current RTL. It is not in the sign-off list, because the mutant check
-needs every listed run to pass on the unmutated design, and the ordering run
-keeps the case with a gap of 20 cycles, which the RTL passes.
+two rows of one line reach the bank three cycles apart, the second compares
+the parked rows in stage 1 before the first has parked in stage 4, so both
+park as the tail of the line. A later row of the line then parks behind the
+first, wakes with the second, and goes first if its place is lower. The
+second row then waits for the younger tile, and the unit hangs. Rows one and
+two cycles apart meet the same blind window.
+
+The bank now bypasses the parking space as it bypasses the ways, the
+overflow store and the request table (design review case A4). A row of the
+same line that parks one to three cycles ahead is taken from stage 4 or from
+the first last-write record, and the new row parks behind it. The run
+``+test=park_order`` repeats the case. Its results on both versions of the
+RTL are listed below.
+
+======  ======  =============================================================
+RTL     Result  Run's own lines
+======  ======  =============================================================
+frozen  fail    ``ERROR cycle 3731 bench: rows parked behind each other on
+                one line: 2 tiles and 0 descriptors left after 3000 cycles``
+fixed   pass    ``INFO run park_order: 1890 cycles, 9 tiles`` and
+                ``BENCH PASS``
+======  ======  =============================================================
+
+The figures on the fixed RTL are listed below. The bench and coverage were
+run at the top, and the mutants at the bank with the default draw.
+
+=============================  ============================  =================
+Check                          12 listed runs                With park_order
+=============================  ============================  =================
+Bench                          all pass                      all 13 pass
+Lines covered                  98.80% (2,131 of 2,157)       98.93% (2,134)
+Branches covered               98.06% (709 of 723)           98.20% (710)
+Mutants, all                   27 of 30                      27 of 30
+Mutants, control logic         19 of 20                      19 of 20
+=============================  ============================  =================
+
+park_order stays outside the sign-off list, because the bench may have at
+most 12 runs and the design check fails with 13. The ordering run keeps the
+case with a gap of 20 cycles, which the frozen RTL passed as well. Distance
+1 is reached by the ordering run, where two stride-0 rows of line
+00005000200 parked one cycle apart and now park behind each other, but that
+run passes either way. No run reaches distance 2, whose branch is the one
+new line left uncovered.
+
+The edit moved one mutant of the control draw from request table entry 13
+to entry 14. Losing the mark of a CleanUnique that must leave as a
+MakeUnique survives there, because the queued upgrade case of snoop_data
+snoops only the lines of two entries. On the frozen RTL the same change in
+entry 14 passes snoop_data too, while in entry 13 it fails. The other
+three survivors are those of section 4.
 
 6. Weak points
 ==============

@@ -423,6 +423,8 @@ module tou_bank #(
   logic              lw1_request_change;
   logic [4:0]        lw1_request_index;
   logic              lw1_request_busy;
+  logic              lw1_park_new;
+  logic [PARK_BITS-1:0] lw1_park_index;
 
   logic              lw2_valid;
   logic              lw2_way_write;
@@ -1043,7 +1045,27 @@ module tou_bank #(
 
   assign s2_overflow_hit = |s2_overflow_match;
   assign s2_request_hit  = |s2_request_match;
-  assign s2_park_hit     = |s2_park_match;
+
+  // A row of the same line two or three cycles ahead parks after the
+  // stage-1 lookup, so its place comes from stage 4 or the first last-write
+  // record. It is the new tail of the line, and the nearer one wins.
+  logic                 s2_park_recent;
+  logic [PARK_BITS-1:0] s2_park_recent_index;
+
+  always_comb begin
+    s2_park_recent       = 1'b0;
+    s2_park_recent_index = s2_park_match_index;
+    if (s2_ahead[2] && lw1_valid && lw1_park_new) begin
+      s2_park_recent       = 1'b1;
+      s2_park_recent_index = lw1_park_index;
+    end
+    if (s2_ahead[1] && s4_valid && s4_park_write && s4_park_new) begin
+      s2_park_recent       = 1'b1;
+      s2_park_recent_index = s4_park_index;
+    end
+  end
+
+  assign s2_park_hit = (|s2_park_match) || s2_park_recent;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1075,7 +1097,7 @@ module tou_bank #(
     s3_request_hit      <= s2_request_hit;
     s3_request_index    <= s2_request_index;
     s3_park_hit         <= s2_park_hit;
-    s3_park_match_index <= s2_park_match_index;
+    s3_park_match_index <= s2_park_recent_index;
     s3_data_hit         <= s2_data_hit;
     s3_match_slot       <= s2_match_slot;
     s3_match_row        <= s2_match_row;
@@ -1360,6 +1382,8 @@ module tou_bank #(
   logic [1:0]           release_history;
   logic [PARK_BITS-1:0] release_history_index [2];
   logic                 park_hit_live;
+  logic                 park_behind_stage4;
+  logic [PARK_BITS-1:0] park_behind_index;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -1374,10 +1398,17 @@ module tou_bank #(
     release_history_index[1] <= release_history_index[0];
   end
 
-  assign park_hit_live = s3_park_hit
-                      && !(s4_valid && s4_park_release && (s4_park_release_index == s3_park_match_index))
-                      && !(release_history[0] && (release_history_index[0] == s3_park_match_index))
-                      && !(release_history[1] && (release_history_index[1] == s3_park_match_index));
+  // A row of the same line parking in stage 4, one cycle ahead, is the
+  // newest tail and wins over the lookup. Its place cannot have been given
+  // up yet, so the release history does not apply to it.
+  assign park_behind_stage4 = s3_ahead[0] && s4_valid && s4_park_write && s4_park_new;
+  assign park_behind_index  = park_behind_stage4 ? s4_park_index : s3_park_match_index;
+
+  assign park_hit_live = park_behind_stage4
+                      || (s3_park_hit
+                          && !(s4_valid && s4_park_release && (s4_park_release_index == s3_park_match_index))
+                          && !(release_history[0] && (release_history_index[0] == s3_park_match_index))
+                          && !(release_history[1] && (release_history_index[1] == s3_park_match_index)));
 
   // Recent events that may have freed a place. Three cycles cover a free
   // that lands between a row's stage-1 read and its stage-4 park write.
@@ -1654,7 +1685,7 @@ module tou_bank #(
             next_park_wait       = park_reason;
             next_park_wait_slot  = held_slot;
             next_park_wait_gen   = held_gen;
-            next_park_wait_index = (park_reason == WAIT_BEHIND) ? 5'(s3_park_match_index) : request_view_index;
+            next_park_wait_index = (park_reason == WAIT_BEHIND) ? 5'(park_behind_index) : request_view_index;
             if (s3_source == SOURCE_PARKED) begin
               next_park_index = s3_park_index;
             end else begin
@@ -1822,6 +1853,8 @@ module tou_bank #(
     lw1_request_change <= s4_request_change || s4_request_allocate;
     lw1_request_index  <= s4_request_index;
     lw1_request_busy   <= s4_request_busy;
+    lw1_park_new       <= s4_park_write && s4_park_new;
+    lw1_park_index     <= s4_park_index;
     lw2_way_write      <= lw1_way_write;
     lw2_way            <= lw1_way;
     lw2_set            <= lw1_set;
