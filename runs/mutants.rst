@@ -260,3 +260,132 @@ the queued CleanUnique case needs rows to take request entries in row order
 to slots with stride-0 tiles ahead of it. Mutant 29 is caught by the run's
 wait limit, not by an order check, because the L2 model books a ReadShared to
 the oldest row that has none and cannot tell which tile sent it.
+
+=======================================================
+Run M3: queued upgrades and the bypass of parked rows
+=======================================================
+
+1. What was run
+===============
+
+Two cases of the testbench changed, and the RTL is that of 1e8a90a. The
+testbench of 000f01f is the one before the change, and that of d00a651
+holds it. Both levels were checked before and after the change with
+``signoff run signoff/tou_bank.toml --only bench,coverage,mutants -j 3`` and
+``signoff run signoff/tou_top.toml --only bench,coverage,mutants -j 3`` on
+the default draw. The runs before the change used an export of 000f01f, and
+each run wrote to its own ``--out`` folder outside the checkout. Each new
+check was also run alone on copies of the RTL with one hand-made change
+each, built with Verilator as the bench check builds it.
+
+2. Results
+==========
+
+The figures before and after the change are listed below. The bars are 26
+of 30 and 14 of 20 mutants and 90% of lines and branches. Simulation time is
+that of the 12 runs at the top.
+
+==========================  =======================  =======================
+Check                       000f01f                  d00a651
+==========================  =======================  =======================
+Bench, 12 listed runs       all pass                 all pass
+Mutants, all (bank)         27 of 30                 27 of 30
+Mutants, control (bank)     19 of 20                 20 of 20
+Mutants, all (top)          26 of 30                 26 of 30
+Mutants, control (top)      18 of 20                 18 of 20
+Lines, bank                 97.91% (935 of 955)      98.53% (941 of 955)
+Branches, bank              96.62% (257 of 266)      97.37% (259 of 266)
+Lines, top                  98.80% (2,131 of 2,157)  99.07% (2,137 of 2,157)
+Branches, top               98.06% (709 of 723)      98.34% (711 of 723)
+Simulation time             4.7 s                    6.0 s
+==========================  =======================  =======================
+
+The bank's run before the change reported:
+
+.. code-block:: text
+
+   survivor 107 (control): rtl/bank/tou_bank_request_table.sv:195: 'copy_lost
+   && (write_index == 5'(entry))' stuck at 0 as the condition of
+   'clean[entry] <= 1'b0;', in the logic of u_request_table.clean
+
+After it, mutant 107 fails snoop_data, and every other verdict of both
+draws at both levels is unchanged. The bank's three
+survivors are those of run M2, section 4. Lines 1058 and 1062 of
+``tou_bank.sv`` (the parked-row bypass at distances 3 and 2) are now covered
+at both levels.
+
+3. Causes and fixes
+===================
+
+Mutant 107 keeps the clean mark of request table entry 14 when a snoop
+answers SnpResp_I for its line, so the queued CleanUnique of that entry is
+not turned into a MakeUnique. The queued upgrade case of snoop_data snooped
+only the lines of entries 13 and 20. It now runs twice, and snoops every
+second line from row 1 and then from row 2, so every entry from 1 to 31 is
+snooped once and left alone once. The counts must be 16 MakeUnique and 16
+CleanUnique, then 15 and 17. The L2 model's rule that no CleanUnique may
+follow the answer catches the mutant before the counts do.
+
+The ordering run now holds the case of park_order, in which rows of one line
+reach the bank three cycles apart at the dispatch rate. Three more forms put
+a stride-4 tile in another bank ahead of the rows of the line, so that the
+split picks them back to back. Their rows reach the bank one cycle apart, two
+cycles apart with a stride-0 row of a third bank between them, and in the
+last form a fourth row follows one and two cycles after the rows ahead of
+it. The fourth row then meets stage 4 and last-write register 1 at once, and
+the newer must win. A wrong tail in any form hangs the unit, which the run's
+wait reports. The ordering run grows from 5,623 to 9,428 cycles and
+snoop_data from 5,874 to 7,013, against limits of 16,000.
+
+4. Checks seen to fail
+======================
+
+Each change below was made in a copy of the RTL and run with the testbench of
+this run. The first lines of the failing runs are listed.
+
+================================  ==========  ================================
+Change of the RTL                 Run         Failed with
+================================  ==========  ================================
+mutant 107, entry 14              snoop_data  ``CleanUnique for line
+                                              0000d000559, which the unit
+                                              does not hold``
+distance 1 bypass removed         ordering    ``rows parked behind each other
+                                              on line 000110006b9: 2 tiles
+                                              and 0 descriptors left after
+                                              3000 cycles``
+distance 1 place from the lookup  ordering    as above, line 000110006b9
+distance 2 bypass removed         ordering    as above, line 0001200071e
+distance 2 place from the lookup  ordering    as above, line 0001200071e
+distance 3 bypass removed         ordering    as above, line 00010000654
+distance 3 place from the lookup  ordering    as above, line 00010000654
+distance 3 wins over distance 2   ordering    as above, line 00013000783
+frozen RTL, 665c015               ordering    as above, line 00010000654
+================================  ==========  ================================
+
+The run park_order fails on the distance 3 changes and on the frozen RTL only,
+so the ordering run now covers it and more. With Verilator seeds 1 to 5 the
+ordering run passed on the RTL and reached all three distances, and with
+seeds 2 and 5 each bypass removal and the swapped priority still failed it.
+
+5. Not checked
+==============
+
+The draw of ``--seed 2``, gate simulation of the longer runs, and the other
+checks of both levels were not run. The top's draw stays at its bar of 26 of
+30. Its survivors are bit 8 of the bank's row generation and the wake of a
+park entry, both as in run M1, a free bit of the overflow store, and the
+winner bit of the snoop answer arbiter (mutant 27 of run M1). Its two
+control survivors are ``lw1_reserve_change`` and the choice of the scrub
+way. None of them is answered here.
+
+The new catches rest on hangs, as in run M2, because the L2 model cannot tell
+which tile sent a ReadShared. The distances depend on the split picking rows
+back to back behind a 32-row tile and on the four lines from ``other``
+folding to four banks. No run can see the distance that it reached, because
+the bench does not look inside the unit, so a change of the split's rate or
+of the bank hash would move the cases silently. Coverage of lines 1058 and
+1062 of ``tou_bank.sv`` is the only watch on this. The queued upgrade case
+assumes that row r takes request table entry r, which holds while the table
+is empty and the array's shuffle is off.
+
+The design review table, case A4, still names distance 2 as open.

@@ -932,7 +932,8 @@ module tou_tb;
     u_l2.hold_wdat_credit = 1'b0;
     wait_done(2000, "snoops after the CompDBIDResp");
 
-    queued_upgrades_snooped(region(12));
+    queued_upgrades_snooped(region(12), 1);
+    queued_upgrades_snooped(region(13), 0);
     snoop_order_case();
     end_limit = 3000;
   endtask
@@ -977,15 +978,21 @@ module tou_tb;
     end
   endtask
 
-  // Store rows at stride 4 on lines that their bank holds SC wait in its
-  // request queue for credits while snoops take two of the lines. Those two
-  // must leave as MakeUnique, and the rest, whose lines are still held, as
-  // CleanUnique. The base must keep the rows in one bank, as above.
-  task automatic queued_upgrades_snooped(line_t base);
+  // Store rows at stride 4 on lines that their bank holds SC wait in the
+  // unit for credits while snoops take every second line from row 1 or
+  // row 2 on. Each snooped row must leave as MakeUnique, and each other row,
+  // whose line is still held, as CleanUnique. Row 0 takes the last credit,
+  // and row r takes request table entry r, so the two parities snoop every
+  // entry from 1 to 31 once and leave it unsnooped once. The base must keep
+  // the rows in one bank, as above.
+  task automatic queued_upgrades_snooped(line_t base, int parity);
     int drains;
     int waited;
     int cleans;
     int makes;
+    int snooped;
+    int kinds [3];
+    kinds = '{CORE_STORE, CORE_READ, CORE_FLUSH};
     push_tile(1'b0, base, 4);
     wait_done(1500, "load tile before queued upgrades");
 
@@ -1003,22 +1010,26 @@ module tou_tb;
     end
     wait_done(1500, "stores spending credits");
 
-    // Rows in order take request table entries in order, so rows 13 and 20
-    // are deep in the bank's queue when their snoops come
+    // Rows in order take request table entries in order
     cleans = u_l2.count_cleanunique;
     makes  = u_l2.count_makeunique;
     u_array.shuffle = 1'b0;
     push_tile(1'b1, base, 4);
     cycles(300);
-    u_l2.push_snoop(row_line(base, 20'd4, 13), CORE_STORE, -1, 1'b0);
-    u_l2.push_snoop(row_line(base, 20'd4, 20), CORE_READ, -1, 1'b0);
-    wait_snoops(200);
+    snooped = 0;
+    for (int row = 1; row < ROWS; row++) begin
+      if (row % 2 == parity) begin
+        u_l2.push_snoop(row_line(base, 20'd4, row), kinds[row % 3], -1, 1'b0);
+        snooped++;
+      end
+    end
+    wait_snoops(400);
     u_l2.hold_req_credit = 1'b0;
     wait_done(3000, "queued upgrades after snoops");
     u_array.shuffle = 1'b1;
-    if (u_l2.count_cleanunique - cleans != ROWS - 2 || u_l2.count_makeunique - makes != 2) begin
-      fail("bench", $sformatf("%0d CleanUnique and %0d MakeUnique for queued store rows, two of them snooped",
-                              u_l2.count_cleanunique - cleans, u_l2.count_makeunique - makes));
+    if (u_l2.count_cleanunique - cleans != ROWS - snooped || u_l2.count_makeunique - makes != snooped) begin
+      fail("bench", $sformatf("%0d CleanUnique and %0d MakeUnique for queued store rows, %0d of them snooped",
+                              u_l2.count_cleanunique - cleans, u_l2.count_makeunique - makes, snooped));
     end
   endtask
 
@@ -2003,7 +2014,13 @@ module tou_tb;
     hold_rows(tile, 0, ROWS - 1, 1'b0);
     wait_done(3000, "older store with every row late");
 
+    // Rows of one line reach their bank 20, 3, 1 and 2 cycles apart, and
+    // last a fourth row meets the two ahead of it 2 and 3 cycles later
     park_places_case(region(8), 20);
+    park_places_case(region(16), 0);
+    park_places_case(region(17), 0, 0);
+    park_places_case(region(18), 0, 1);
+    park_places_case(region(19), 0, 0, 1);
     end_limit = 2000;
   endtask
 
@@ -2014,13 +2031,34 @@ module tou_tb;
   // that row takes the place below the one that it must follow, and the
   // rows must still go in tile order. The last row takes slot 0, one
   // generation ahead of the row in place 1.
-  task automatic park_places_case(line_t other, int gap);
+  //
+  // With third_spacers at 0 or more, a stride-4 tile on the lines from
+  // other + 1 goes ahead of the second row of line, and the split picks the
+  // second and third rows back to back with that many stride-0 rows of
+  // other + 2 and other + 3 between them. The third row then reaches the
+  // bank 1 + third_spacers cycles after the second. With fourth_spacers at
+  // 0 or more, a fourth row of line follows the third in the same way. The
+  // four lines from other fold to four banks as long as other[8:0] is below
+  // 0x183.
+  task automatic park_places_case(line_t other, int gap, int third_spacers = -1, int fourth_spacers = -1);
     line_t line;
+    int    spacers [$];
     int    first;
     int    fillers;
+    int    count;
+    int    spacer_rows;
     int    waited;
-    line    = other + 4;
-    fillers = (11 - epoch_accepted % 8) % 8;
+    line  = other + 4;
+    count = 5;
+    if (third_spacers >= 0) begin
+      spacers.push_back(third_spacers);
+      count += 1 + third_spacers;
+    end
+    if (third_spacers >= 0 && fourth_spacers >= 0) begin
+      spacers.push_back(fourth_spacers);
+      count += 1 + fourth_spacers;
+    end
+    fillers = (8 - (epoch_accepted + count) % 8) % 8;
     for (int tile = 0; tile < fillers; tile++) begin
       push_tile(1'b0, region(9) + line_t'(tile), 0);
     end
@@ -2032,12 +2070,27 @@ module tou_tb;
     push_tile(1'b0, other, 0);
     push_tile(1'b0, other, 0);
     push_tile(1'b0, line, 0);
+    if (spacers.size() > 0) begin
+      push_tile(1'b0, other + 1, 4);
+    end
     push_tile(1'b0, line, 0);
+
+    // Rows picked back to back
+    spacer_rows = 0;
+    foreach (spacers[index]) begin
+      for (int spacer = 0; spacer < spacers[index]; spacer++) begin
+        push_tile(1'b0, other + line_t'(2 + spacer_rows % 2), 0);
+        spacer_rows++;
+      end
+      push_tile(1'b0, line, 0);
+    end
 
     // With a gap of 4 cycles or more the third row of line finds the second
     // already parked
-    cycles(gap);
-    push_tile(1'b0, line, 0);
+    if (spacers.size() == 0) begin
+      cycles(gap);
+      push_tile(1'b0, line, 0);
+    end
     cycles(150);
     u_l2.hold_line[other] = 1'b0;
     waited = 0;
@@ -2053,19 +2106,20 @@ module tou_tb;
     push_tile(1'b0, line, 0);
     cycles(100);
     u_l2.hold_line[line] = 1'b0;
-    wait_done(3000, "rows parked behind each other on one line");
+    wait_done(3000, $sformatf("rows parked behind each other on line %h", line));
   endtask
 
   // ==========================================================================
   // Run: park_order (outside the sign-off list)
   // ==========================================================================
 
-  // The parked-row case of the ordering run without its gap. The rows of
-  // line then reach the bank three cycles apart, and the third looks up the
-  // parking space before the second has parked. Both stand as the tail of
-  // the line, the last row parks behind the second, wakes with the third
-  // and goes first, and the third then waits for a younger tile. The
-  // current RTL hangs here.
+  // The parked-row case of the ordering run without its gap, which the
+  // ordering run also holds. The rows of line reach the bank three cycles
+  // apart, and the third looks up the parking space before the second has
+  // parked. Without the bypass of parked rows both stand as the tail of the
+  // line, the last row parks behind the second, wakes with the third and
+  // goes first, and the third then waits for a younger tile. The RTL of the
+  // freeze hangs here.
   task automatic run_park_order();
     u_l2.latency_min = 3;
     u_l2.latency_max = 8;
