@@ -141,3 +141,53 @@ threads. Setup at global routing went from +11.1 ps to +22.4 ps and hold from
 overflow. Detailed routing of this database then started in one run to the
 end on 9 threads. Iteration 0 took 43 minutes and left 22,060 violations
 (22,402 in run R1).
+
+6. Top detailed routing and partial sign-off (run R2)
+=====================================================
+
+The top's global-routed database of section 4 went through one iteration of
+detailed routing (``DRT_END_ITER=0``), fill and GDS at the scripts of
+1421794, to measure the new grid and tree on a routed layout. Iteration 0
+left 12,850 violations (13,679 in run R1). The layout is shown in
+``top_route0_1421794.png``.
+
+``signoff run`` then ran with ``--only placement,size,equiv,macros,grid,``
+``power,ir,parasitics,corners,slack,clocks,electrical,sdc,constrained,``
+``exceptions`` on 5 cores. The figures read from its report before the
+machine that held the run was replaced are:
+
+============  =====================================  ==================================
+Check         R1                                     R2
+============  =====================================  ==================================
+macros        fail (bank abstract from before        pass
+              routing)
+grid, power,  pass                                   pass
+equiv
+ir            VDD 4.02% (28.1 mV), VSS 6.70%         VDD 2.48% (17.4 mV), VSS 2.59%
+              (46.9 mV)                              (18.1 mV), both at the row
+                                                     buffer's feed line
+slack, setup  -71.8 ps at SS                         -47.2 ps at SS, arr_out_ready to
+                                                     arr_out_final, through the
+                                                     HB4xp67 hold cell of section 4
+slack, hold   -123.6 ps at SS                        -8.5 ps at FF, 2 endpoints
+electrical    89 pins, worst 413 ps                  25 pins, worst 395 ps
+============  =====================================  ==================================
+
+The results of clocks, sdc, constrained and exceptions had not been read
+when the machine was replaced, and are not recorded. The figures carry the
+shorts of a layout routed for one iteration only.
+
+On the new grid the worst drop of both rails lies where sign-off feeds the
+row buffer's current into its M6 pins, and about 6 mV of it falls in the
+V6 arrays between those pins and the M7 pair, the rest in M7 and V7. Wider
+M7 straps over the partitions (1.088 um) or more V6 and V7 cuts there are
+the next steps toward the 2% limit.
+
+7. Build folder lost
+====================
+
+The machine that held the build folder was replaced after the runs above,
+and with it every layout of runs R1 and R2 and the bank's second detailed
+routing (section 5), whose iteration 1 had left 4,782 violations. The
+figures in this record and in runs/route-signoff.rst stand as measured; the
+layouts are rebuilt from the committed scripts by ``make``.

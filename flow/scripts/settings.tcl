@@ -116,10 +116,10 @@ set settings(tou_top,cts_args)         {-distance_between_buffers 50 -sink_clust
 
 # Setup lost about 30 ps between global and detailed routing in run R1
 # (bank +11.1 to -16.7 ps, row buffer -32.6 to -63.1 ps), and slews over
-# the limit appeared on long routed wires. Levels repaired after run R1
-# keep a 30 ps setup margin and 10% on slew and capacitance; the row
-# buffer keeps the margins it was built with until it is built again.
-foreach level_name {tou_bank tou_top} {
+# the limit appeared on long routed wires (192 pins in the row buffer).
+# Every level keeps a 30 ps setup margin and 10% on slew and capacitance
+# from run R2 on.
+foreach level_name {tou_bank tou_rowbuf tou_top} {
   set settings($level_name,setup_margin) 30
   set settings($level_name,slew_margin)  10
   set settings($level_name,cap_margin)   10

@@ -16,15 +16,20 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 ![Top level after placement (commit 190943a): banks west and east, row buffer south, sensor in the centre, power mesh over all](runs/top_place_190943a.png)
 
-The design is not signed off. The RTL logic is frozen at commit 83c882b
-(doc/plan.rst section 11.1), and since then only assertions have changed
-(25cf582). Every level has been through detailed routing, fill and GDS, and
-`signoff run` has run in full on each of them (run R1, runs/route-signoff.rst):
-all three fail. Detailed routing was stopped after a few iterations to bound
-its run time, so routing, DRC and LVS fail at every level, and the top was
-routed against early partition views. The misses are listed in
-`signoff/pending`. The top's grid and clock tree have since been reworked
-(runs/top-rebuild.rst) and not yet routed.
+The design is not signed off. The RTL was frozen at commit 83c882b
+(doc/plan.rst section 11.1). Since then assertions changed (25cf582), and
+the bank gained a bypass for rows of one line parked one to three cycles
+ahead (1e8a90a), because the bench run park_order hung the frozen RTL
+(design review case A4). Every level has been through detailed routing,
+fill and GDS, and `signoff run` has run in full on each of them (run R1,
+runs/route-signoff.rst): all three fail. Detailed routing was stopped after
+a few iterations to bound its run time, so routing, DRC and LVS fail at
+every level. The top was then rebuilt with a new grid and clock tree on the
+partitions' final views (run R2, runs/top-rebuild.rst), which brought its
+drop from 6.70% to 2.59% and its hold miss from 124 ps to 8.5 ps. The
+layouts of runs R1 and R2 were lost with the machine that held them, and
+are rebuilt from the committed scripts. The misses are listed in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -43,11 +48,11 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 418.18 x 209.09 um, widest channel 11.88 um | `check_floorplan.tcl` on the routed top of run R1, 8afede9 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank -16.7, row buffer -63.1, top -71.8 ps | sign-off R1, 8afede9 |
-| Hold slack, routed, worst corner | 0 ps or better | bank -4.0, row buffer -3.9, top -123.6 ps | sign-off R1, 8afede9 |
+| Setup slack at SS, routed | 0 ps or better | bank -16.7, row buffer -63.1, top -71.8 ps; top -47.2 ps after one routing iteration | sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
+| Hold slack, routed, worst corner | 0 ps or better | bank -4.0, row buffer -3.9, top -123.6 ps; top -8.5 ps after one routing iteration | sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left | run R1, 8afede9 |
-| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD); 7.22% together | sign-off R1, 8afede9; `make check-ir-split` |
+| Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left; top 12,850 after iteration 0 | run R1, 8afede9; run R2, 1421794 |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
 | Sign-off verdict | SIGNOFF PASS | FAIL at all three levels | sign-off R1, 8afede9 |
@@ -59,27 +64,30 @@ the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
 * Detailed routing is slow at these densities (67% in the bank and 75% in
-  the row buffer after repair), about an hour an iteration on 6 to 8 threads.
+  the row buffer after repair), 40 minutes to an hour an iteration on 6 to 9
+  threads.
   Run R1 stopped it after iteration 3 in the partitions and iteration 0 at the
   top, so routing, DRC and LVS fail at every level (run R1). The router cannot
   carry on from a routed database, since its iteration 0 routes every net
   again (runs/route-signoff.rst section 8), so each level is to be routed
   again from global routing in one run to the end.
-* The top was built on the partitions' early views, whose internal clock
-  latency at SS was 73 ps (bank) and 91 ps (row buffer) above the final ones,
-  so hold fails by up to 124 ps on paths out of the row buffer, and its
-  layout holds an older bank abstract (the macros check). Its port registers
-  reach 110 ps after the mean clock arrival at SS, against 58.8 ps, and 66
-  of its clock pins exceed the 60 ps slew limit. `arr_out_ready` misses setup
-  by 71.8 ps into the array output's clock gates, through hold cells that
-  the late port registers called for, and its flop lies 10.2 um from its pin
-  (run R1). The top is being rebuilt on the final views with a new tree
-  (runs/top-rebuild.rst).
-* The top's drop is 4.02% on VDD and 6.70% on VSS against 2% (run R1): one
-  row above the row buffer had a rail that no strap reached, and sign-off
-  feeds the row buffer's current 3.4 um of M6 away from the nearest M7 strap.
-  The sensor pads' M9 runs were 16 um wide, against 2 um (drc). The grid
-  script now mends all three, and has not been through sign-off since.
+* The top was first built on the partitions' early views, whose internal
+  clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
+  final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
+  views with buffers every 50 um in the tree and sink clusters of 25 um,
+  after one routing iteration it misses hold by 8.5 ps at FF and setup by
+  47.2 ps at SS (run R2). The setup miss runs from `arr_out_ready` into the
+  array output's registers through a 159 ps hold cell on the shared part of
+  its fanout, which the port registers clocked after the mean called for:
+  hold cells on the late branches only, or port registers nearer the mean,
+  are the next steps. Its clocks check has not run on the rebuilt layout,
+  and its flop lies 10.2 um from its pin, against 10 um (run R1).
+* The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
+  where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
+  of it falls in the V6 arrays below the M7 pair. Run R1's 6.70% came from
+  a rail that no strap reached, which the new grid mends. The sensor pads'
+  M9 runs are now 1.6 um wide, against the 2 um limit, and drc has not run
+  on them.
 * The stock tree spreads gated and free branches over about 130 ps at SS,
   which costs the partitions 3,700 to 5,500 hold cells (run C1).
 * Gate simulation failed at both partitions in run R1, from the all-ones
@@ -90,9 +98,16 @@ scripts under keys without a colon.
 * The bank's own mutant run caught 21 of 30 in run R1 (limit 85%). The
   strengthened bench catches 27 of 30 and 20 of 20 control mutants on the
   same draw, and 23 of 30 on another (seed 2), whose survivors have no test
-  yet (run M2, runs/mutants.rst). One of the new cases found that the bank
-  hangs when two rows of one line reach it three cycles apart (run
-  park_order, outside the sign-off list).
+  yet (run M2, runs/mutants.rst). On the bank with the bypass fix
+  (1e8a90a) the same draw catches 27 of 30 and 19 of 20: control mutant
+  107 survives and needs a test. The bypass of a row parked two cycles
+  ahead is not reached by any bench run.
+* Run park_order, which found that the bank hung when two rows of one line
+  reached it three cycles apart, passes on the fixed RTL but stands outside
+  the sign-off list, since the design check allows at most 12 runs.
+* The bypass fix took the bank's synthesis slack at SS from 341 ps to
+  254 ps (worst path from the ECC syndrome register, not through the new
+  logic); the bank has not been laid out with it yet.
 * A load tile has no completion bound while invalidating snoops keep taking
   its rows (review case A2). The bench's run backpressure ends its stress
   after 12,000 cycles, and run squash_storm repeats the pattern.
