@@ -231,6 +231,7 @@ covering test marked open does not exist yet. The cases are listed below.
        from stage 4 or from last-write register 1, and the new row parks
        behind it (design specification, section 3.4). RTL change after the
        freeze.
-     - bench run park_order, which hangs the frozen RTL and is outside the
-       sign-off list while the list holds 12 runs. Distance 1 is reached by
-       the ordering run. Distance 2 is open.
+     - bench run ordering, which holds park_order's case and reaches
+       distances 1, 2 and 3, and hangs on the frozen RTL or with any one
+       distance removed (run M3). The distances rest on the split issuing
+       the rows back to back, which the bench cannot see.

@@ -269,7 +269,7 @@ Run M3: queued upgrades and the bypass of parked rows
 ===============
 
 Two cases of the testbench changed, and the RTL is that of 1e8a90a. The
-testbench of 000f01f is the one before the change, and that of d00a651
+testbench of 000f01f is the one before the change, and that of d5b7f65
 holds it. Both levels were checked before and after the change with
 ``signoff run signoff/tou_bank.toml --only bench,coverage,mutants -j 3`` and
 ``signoff run signoff/tou_top.toml --only bench,coverage,mutants -j 3`` on
@@ -286,7 +286,7 @@ of 30 and 14 of 20 mutants and 90% of lines and branches. Simulation time is
 that of the 12 runs at the top.
 
 ==========================  =======================  =======================
-Check                       000f01f                  d00a651
+Check                       000f01f                  d5b7f65
 ==========================  =======================  =======================
 Bench, 12 listed runs       all pass                 all pass
 Mutants, all (bank)         27 of 30                 27 of 30

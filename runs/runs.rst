@@ -49,8 +49,8 @@ The records are:
 * ``place-trial.rst`` (P1): trial floorplans and placement of every level
 * ``bank-timing.rst`` (P2): the bank's arbitration registered ahead of stage 1
 * ``top-timing.rst`` (P3): the top's request arbiter with a pairwise age compare
-* ``mutants.rst`` (M1, M2): mutant runs of the whole design, coverage at RTL
-  freeze, and the bench strengthened for the bank's survivors
+* ``mutants.rst`` (M1, M2, M3): mutant runs of the whole design, coverage at
+  RTL freeze, and the bench strengthened for the bank's survivors
 * ``clock-tree.rst`` (C1): partition clock trees, hold repair and global
   routing
 * ``top-clock-trial.rst`` (T1): the top's clock tree on early partition

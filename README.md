@@ -41,8 +41,8 @@ was measured on.
 | Tile rate, workload run | at most 64 cycles per tile | 62.11 | mutants M1, 99d5abf |
 | Snoop answer without contention | at most 10 cycles | 9 | mutants M1, 99d5abf |
 | Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items) | mutants M1, 99d5abf |
-| Coverage, lines / branches | 90% / 90% | 99.07% / 98.33% | sign-off R1 (top), 8afede9 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 | sign-off R1 (top), 8afede9 |
+| Coverage, lines / branches | 90% / 90% | 99.07% / 98.34% | mutants M3 (top), d5b7f65 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 at the top, 27 of 30 / 20 of 20 at the bank | mutants M3, d5b7f65 |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
 | SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
@@ -97,17 +97,17 @@ scripts under keys without a colon.
   top's full run passes it too (run R1).
 * The bank's own mutant run caught 21 of 30 in run R1 (limit 85%). The
   strengthened bench catches 27 of 30 and 20 of 20 control mutants on the
-  same draw, and 23 of 30 on another (seed 2), whose survivors have no test
-  yet (run M2, runs/mutants.rst). On the bank with the bypass fix
-  (1e8a90a) the same draw catches 27 of 30 and 19 of 20: control mutant
-  107 survives and needs a test. The bypass of a row parked two cycles
-  ahead is not reached by any bench run.
-* Run park_order, which found that the bank hung when two rows of one line
-  reached it three cycles apart, passes on the fixed RTL but stands outside
-  the sign-off list, since the design check allows at most 12 runs.
+  same draw and the fixed RTL, and 23 of 30 on another draw (seed 2), whose
+  survivors have no test yet (runs M2 and M3, runs/mutants.rst). The top's
+  draw catches 26 of 30, exactly its bar.
+* The bank hung when two rows of one line reached it three cycles apart
+  (design review case A4). The fix (1e8a90a) bypasses rows parked one to
+  three cycles ahead, and the listed run ordering reaches all three
+  distances (run M3). A wrong order there shows only as a hang at the run's
+  wait limit, because the L2 model cannot tell which tile sent a request.
 * The bypass fix took the bank's synthesis slack at SS from 341 ps to
   254 ps (worst path from the ECC syndrome register, not through the new
-  logic); the bank has not been laid out with it yet.
+  logic).
 * A load tile has no completion bound while invalidating snoops keep taking
   its rows (review case A2). The bench's run backpressure ends its stress
   after 12,000 cycles, and run squash_storm repeats the pattern.
