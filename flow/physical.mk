@@ -51,7 +51,10 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/scripts/global_route.tcl flow/sc
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/scripts/detail_route.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,detail_route.tcl,$*,5_route)
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_route.odb flow/scripts/final.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb flow/scripts/eco.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
+	$(call run_stage,eco.tcl,$*,5_eco,CORNERS="SS FF")
+
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_eco.odb flow/scripts/final.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,final.tcl,$*,6_final)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/scripts/gds.sh
@@ -94,7 +97,7 @@ $(foreach l,$(LEVELS),$(eval $(call partition_views,$(l))))
 # Targets
 # ----------------------------------------------------------------------------
 
-.PHONY: $(foreach l,$(LEVELS),floorplan-$(l) pdn-$(l) gpl-$(l) place-$(l) cts-$(l) grt-$(l) route-$(l) final-$(l) gds-$(l) check-floorplan-$(l)) \
+.PHONY: $(foreach l,$(LEVELS),floorplan-$(l) pdn-$(l) gpl-$(l) place-$(l) cts-$(l) grt-$(l) route-$(l) eco-$(l) final-$(l) gds-$(l) check-floorplan-$(l)) \
         $(foreach l,$(LEVELS),views-$(l)) check-floorplan-case
 
 $(foreach l,$(LEVELS),floorplan-$(l)): floorplan-%: $(BUILD)/%/2_floorplan.odb
@@ -104,6 +107,7 @@ $(foreach l,$(LEVELS),place-$(l)): place-%: $(BUILD)/%/4_place.odb
 $(foreach l,$(LEVELS),cts-$(l)): cts-%: $(BUILD)/%/5_cts.odb
 $(foreach l,$(LEVELS),grt-$(l)): grt-%: $(BUILD)/%/5_grt.odb
 $(foreach l,$(LEVELS),route-$(l)): route-%: $(BUILD)/%/5_route.odb
+$(foreach l,$(LEVELS),eco-$(l)): eco-%: $(BUILD)/%/5_eco.odb
 $(foreach l,$(LEVELS),final-$(l)): final-%: $(BUILD)/%/6_final.odb
 $(foreach l,$(LEVELS),gds-$(l)): gds-%: $(BUILD)/%/6_final.gds
 

@@ -27,10 +27,21 @@ set top_layer $settings($level,top_layer)
 # Clock nets keep to the level's clock layers where it names them
 set clock_layers [expr {[info exists settings($level,clock_layers)] ? $settings($level,clock_layers) : "$min_signal_layer-$top_layer"}]
 set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
-set_global_routing_layer_adjustment $min_signal_layer-$top_layer $settings($level,grt_adjustment)
+# One value for every layer, or layer and value pairs
+set grt_adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : $settings($level,grt_adjustment)}]
+if {[llength $grt_adjustment] == 1} {
+  set_global_routing_layer_adjustment $min_signal_layer-$top_layer $grt_adjustment
+} else {
+  foreach {layer adjustment} $grt_adjustment {
+    set_global_routing_layer_adjustment $layer $adjustment
+  }
+}
+
+# Extra router options of the level (settings(LEVEL,grt_args), or GRT_ARGS)
+set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : [level_setting grt_args {}]}]
 
 pin_access
-global_route -congestion_iterations 50 -allow_congestion \
+global_route -congestion_iterations 50 -allow_congestion {*}$grt_args \
   -congestion_report_file $level_dir/reports/5_grt_congestion.rpt -verbose
 
 # ----------------------------------------------------------------------------
@@ -42,12 +53,25 @@ report_stage $level_dir/reports/5_grt_before_repair.rpt
 
 # GRT_REPAIR=0 leaves the repair out, for a first pass whose timing is
 # repaired later
+#
+# Where the rows are full, legalizing the repair's buffers moves cells up to
+# 20 um, and the rerouted nets come back slower than before the repair. The
+# repair then runs again on the new routes, up to grt_repair_rounds times.
+set repair_rounds [expr {[info exists ::env(GRT_REPAIR_ROUNDS)] ? $::env(GRT_REPAIR_ROUNDS) : [level_setting grt_repair_rounds 1]}]
 if {![info exists ::env(GRT_REPAIR)] || $::env(GRT_REPAIR)} {
-  repair_stage_timing
-  global_route -start_incremental
-  detailed_placement
-  check_legal_placement
-  global_route -end_incremental -congestion_report_file $level_dir/reports/5_grt_congestion_repaired.rpt
+  for {set round 1} {$round <= $repair_rounds} {incr round} {
+    repair_stage_timing
+    global_route -start_incremental
+    detailed_placement
+    check_legal_placement
+    global_route -end_incremental -congestion_report_file $level_dir/reports/5_grt_congestion_repaired.rpt
+    estimate_parasitics -global_routing
+    set round_slack [sta::worst_slack_cmd max]
+    utl::info FLW 96 "Repair round $round: setup WNS [sta::format_time $round_slack 1] ps."
+    if {$round_slack >= 0} {
+      break
+    }
+  }
 } else {
   utl::warn FLW 98 "Timing repair after global routing left out (GRT_REPAIR=0)."
 }

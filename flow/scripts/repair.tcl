@@ -16,8 +16,8 @@ proc level_setting {key default} {
 }
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : [level_setting setup_margin 10]}]
 set hold_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
-set slew_margin  [level_setting slew_margin 0]
-set cap_margin   [level_setting cap_margin 0]
+set slew_margin  [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : [level_setting slew_margin 0]}]
+set cap_margin   [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : [level_setting cap_margin 0]}]
 
 # Design rules and setup under the functional case analysis. The constraints
 # hold scan_en and test_mode at 0, which hides the shift paths, so hold is

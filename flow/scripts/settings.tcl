@@ -63,6 +63,15 @@ set settings(tou_rowbuf,chains)       {core_clk {scan_in[0] scan_in[1] scan_in[2
 # quarter of each layer held back, so global routing keeps less back there
 set settings(tou_rowbuf,grt_adjustment) 0.15
 
+# The band's long nets came out of global routing with detours that put
+# setup at -1,176 ps before repair, and legalizing the repair's buffers in
+# the full rows moved cells up to 20 um, so each rerouted round lost more
+# (-495 ps after one round). Routing the worst 10% of nets first, on layers
+# chosen by resistance, gave -95 ps before repair, and three rounds of
+# repair and rerouting gave +26.3 ps (run R3).
+set settings(tou_rowbuf,grt_args)          {-critical_nets_percentage 10 -resistance_aware}
+set settings(tou_rowbuf,grt_repair_rounds) 3
+
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
