@@ -144,7 +144,10 @@ switch $level {
     set rowbuf_height [micron [$rowbuf getHeight]]
 
     set band        $settings(tou_top,band_height)
-    set die_height  [snap_up [expr {2 * $margin + $band + 2 * $bank_height + $settings(tou_top,bank_channel)}] 0.576]
+    # The height goes to the nearest 0.576 um and the north band takes the
+    # difference. Rounding up put the side channels at 12.04 um once the
+    # bank lost three sites of width.
+    set die_height  [expr {0.576 * round((2 * $margin + $band + 2 * $bank_height + $settings(tou_top,bank_channel)) / 0.576)}]
     set die_width   [expr {$die_height / $settings(tou_top,aspect)}]
     set core_width  [expr {$die_width - 2 * $margin}]
     set core_height [expr {$die_height - 2 * $margin}]

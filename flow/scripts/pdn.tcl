@@ -116,6 +116,18 @@ if {$level eq "tou_top"} {
   set m7_offset  [expr {fmod($vss_centre - double([$core xMin]) / $dbu + 100 * $m7_pitch, $m7_pitch)}]
   add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_gap -pitch $m7_pitch \
     -offset [format %.3f $m7_offset] -starts_with GROUND
+
+  # In run R2 the row buffer still read 2.48% (VDD) and 2.59% (VSS) there,
+  # about a third of it in the V6 arrays under the pair, whose size the M6
+  # pins' width fixes. A second strap of each net beside the pair, VDD to
+  # the east and VSS to the west, doubles the arrays that take the current
+  # off the line.
+  set m7_step [expr {$m7_width + $m7_gap}]
+  foreach {net centre} [list VDD [expr {$rowbuf_cx + $m7_step}] VSS [expr {$vss_centre - $m7_step}]] {
+    set offset [expr {$centre - double([$core xMin]) / $dbu}]
+    add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [format %.3f $offset] \
+      -number_of_straps 1 -nets $net
+  }
   set m9_offset  [expr {fmod(double($sensor_x - [$core xMin]) / $dbu - $mesh_pitch / 4 + 10 * $mesh_pitch, $mesh_pitch)}]
   add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
     -pitch $mesh_pitch -offset 2.0

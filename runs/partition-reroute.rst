@@ -1,0 +1,129 @@
+.. ============================================================================
+.. partition-reroute.rst : Partitions rebuilt and routed in one run
+.. ============================================================================
+
+=================================================================
+Run R3: partitions rebuilt from synthesis and routed to the end
+=================================================================
+
+1. What was run
+===============
+
+The layouts of runs R1 and R2 were lost with the machine that held them, so
+both partitions were rebuilt from synthesis by ``make`` with the scripts of
+d81accf. The bank has the RTL with the parked-row bypass (1e8a90a) for the
+first time. Both partitions now carry repair margins of 30 ps of setup and
+10% of slew and capacitance. Placement and the clock tree ran on 6 threads
+each, side by side, and detailed routing ran in one run to the end, with 8
+threads for the bank and 5 for the row buffer.
+
+2. Clock tree and global routing
+================================
+
+The flow's own figures after each stage are listed below. Setup is at SS
+and hold the worse of SS and FF.
+
+=================================  ==============  ==============
+Figure                             tou_bank        tou_rowbuf
+=================================  ==============  ==============
+Utilization after the tree         67%             74%
+Hold buffers in the tree           838             2,305
+Tree, setup / hold WNS (ps)        +33.3 / +8.1    +13.3 / +5.7
+Global route before repair (ps)    -9.7 / -6.9     -95.2 / +3.6
+Global route after repair (ps)     +22.5 / +4.7    +26.3 / +7.2
+Hold buffers at global route       213             260
+Instances                          36,204          37,164
+Overflow                           0               0
+=================================  ==============  ==============
+
+Of the row buffer's 2,305 hold buffers in the tree, 1,175 follow a flop
+directly, 316 an ``ain_data`` input and 166 the RAMs' read data. The bank's
+synthesis with the new RTL gave 31,200 cells (31,292 before).
+
+3. Row buffer global routing
+============================
+
+The first global routing of the row buffer needed 25 extra rounds to clear
+its overflow, and the routes that cleared it put setup at -1,175.9 ps
+before repair. The worst nets ran along the north band, for example:
+
+.. code-block:: text
+
+   _42607_/A  net _19964_  11 pins over 21.0 to 98.6 um  slew 1,995 ps
+
+Overflow before the extra rounds gathers at the mouth of the pin channel
+between the second and third RAM pairs and in the north band above it
+(x = 60 to 90 um, y = 60 to 83 um), where the control pins end and the 512
+L2 data pins begin. Repair brought setup to +31.1 ps on those routes, but
+legalizing its buffers in the full rows moved cells up to 20 um, and the
+nets routed again after it put setup at -494.8 ps and slews up to 1,995 ps.
+Routing again from scratch after the repair gave -491.5 ps, and going back
+to run R1's margins gave -875.9 ps before repair, so neither the margins nor
+the incremental routing alone is the cause.
+
+Two changes, now settings of the row buffer, mend it. Global routing takes
+the worst 10% of nets first and picks layers by resistance
+(``-critical_nets_percentage 10 -resistance_aware``), which gave -95.2 ps
+before repair. Repair and rerouting then repeat until setup is met, at most
+three times:
+
+=======  ======================
+Round    Setup WNS after it
+=======  ======================
+1        -559.4 ps
+2        -156.3 ps
+3        +26.3 ps
+=======  ======================
+
+After the third round 270 pins still exceed the 320 ps slew limit in the
+flow's estimate, up to 1,526 ps. A fresh global routing of the same
+database reads 115, and the pin of the worst one reads 30 ps there, so the
+figure follows the router's last detours more than the netlist. The
+routed database is repaired again in the 5_eco stage.
+
+4. Bank global routing with adjustments by layer (run B1)
+=========================================================
+
+Iteration 0 of the bank's detailed routing left 22,488 violations, most of
+them on M2 (5,436 end-of-line keep-outs, 2,389 shorts), where global routing
+had used 56% of the tracks against 21% on M5 and 17% on M6. Global routing
+was run again on a copy with 0.6 of M2, 0.45 of M3, 0.25 of M4 and 0.15 of
+M5 and M6 held back, in place of 0.25 of every layer:
+
+=================================  ==============  ==============
+Figure                             0.25 on all     by layer (B1)
+=================================  ==============  ==============
+Demand on M2 / M6 (tracks)         114,567 /       63,555 /
+                                   26,304          47,346
+Setup after repair (ps)            +22.5           -143.5
+Iteration 0 violations             22,488          15,001
+Iteration 0 time, threads          24 min, 8       41 min, 4
+Iteration 0 CPU time               2 h 56 min      2 h 40 min
+=================================  ==============  ==============
+
+The adjustments took a third off the violations and a tenth off the CPU
+time, and cost 166 ps of setup after one round of repair. They were not
+taken into the flow, and the experiment stopped after iteration 0.
+
+5. Top floorplan with the new bank
+==================================
+
+A scratch floorplan of the top, on abstracts written from the partitions'
+global-routed databases, stopped with:
+
+.. code-block:: text
+
+   [ERROR FLW-0040] Channel beside the row buffer would be 12.04 um; reshape the banks.
+
+The bank with the parked-row bypass is 107.028 um wide, three sites less
+than before, and the top's height, rounded up to 0.576 um, gained 0.568 um,
+so its width grew by 1.136 um and each side channel by 0.65 um. The height
+now goes to the nearest multiple of 0.576 um and the north band takes the
+difference (19.99 um in place of 20 um). The die is then 417.024 by
+208.512 um, with side channels of 11.47 um.
+
+The same scratch run checked the grid script's new M7 straps. Beside the
+VSS and VDD pair on the row buffer's centre line (x = 208.746 um), a second
+VDD strap now runs to the east (209.318 to 209.862 um) and a second VSS
+strap to the west (206.786 to 207.330 um), and the grid check of the stage
+passes on all four nets. Their effect on the drop has not been measured.
