@@ -389,3 +389,192 @@ assumes that row r takes request table entry r, which holds while the table
 is empty and the array's shuffle is off.
 
 The design review table, case A4, still names distance 2 as open.
+
+===========================================================
+Run M4: the bank's second draw, ECC tags and snoop shares
+===========================================================
+
+1. What was run
+===============
+
+The testbench changed and the RTL is that of b9faf80. Neither the RTL nor
+the testbench changed between d5b7f65 and b9faf80, so the default draws
+before the change are those of run M3. The draw of ``--seed 2`` was run at
+the bank before and after the change, and the default draws at both levels
+after it, with the commands below. Each run wrote to its own ``--out``
+folder outside the checkout.
+
+.. code-block:: text
+
+   signoff run signoff/tou_bank.toml --only bench,coverage,mutants --seed 2 -j 2 --out OUT
+   signoff run signoff/tou_bank.toml --only bench,coverage,mutants -j 2 --out OUT
+   signoff run signoff/tou_top.toml --only bench,coverage,mutants -j 2 --out OUT
+
+Each new check was also run alone on a copy of the RTL or of the testbench
+with one hand-made change, built with Verilator as the bench check builds
+it.
+
+2. Results
+==========
+
+The figures before and after the change are listed below. The bars are 26
+of 30 and 14 of 20 mutants and 90% of lines and branches. Lines and branches
+of the bank are counted in the bank's check and those of the whole design in
+the top's. Simulation time is that of the 12 runs in the bank's check of
+``--seed 2``.
+
+===============================  =======================  =======================
+Check                            before (b9faf80)         after
+===============================  =======================  =======================
+Bench, 12 listed runs            all pass                 all pass
+Mutants, bank, ``--seed 2``      23 of 30                 27 of 30
+Control, bank, ``--seed 2``      20 of 20                 20 of 20
+Mutants, bank, default           27 of 30                 27 of 30
+Control, bank, default           20 of 20                 20 of 20
+Mutants, top, default            26 of 30                 26 of 30
+Control, top, default            18 of 20                 18 of 20
+Lines, bank                      98.53% (941 of 955)      98.53% (941 of 955)
+Branches, bank                   97.37% (259 of 266)      97.37% (259 of 266)
+Lines, top                       99.07% (2,137 of 2,157)  99.07% (2,137 of 2,157)
+Branches, top                    98.34% (711 of 723)      98.34% (711 of 723)
+Simulation time                  6.2 s                    6.8 s
+===============================  =======================  =======================
+
+Before the change the draw of ``--seed 2`` left the seven survivors of
+run M2. After it the bank reported:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 462 s
+           note: survivor 0 (all): rtl/bank/tou_bank_overflow.sv:108: '!live[entry]' stuck at 0, in the logic of u_overflow.free
+           note: survivor 2 (all): rtl/bank/tou_bank_request_table.sv:230: bit 2 of 'lookup_location | location[entry]' inverted [...]
+           note: survivor 21 (all): rtl/bank/tou_bank_overflow.sv:58: 'handover_index == 5'(entry)' stuck at 0 [...] g_entry[22].released
+
+Every mutant that was caught before is still caught, in both draws at both
+levels. The snoop_data run grows from 7,013 to 9,411 cycles, snoop_storm from
+1,813 to 2,030 and ecc from 6,282 to 7,366, against limits of 16,000, 10,000
+and 16,000.
+
+3. Causes and fixes
+===================
+
+Mutants 10 and 23 clear bit 51 of a table word, which is bit 28 of the tag
+(line bit 37). Mutant 10 does it in way 0's stage-3 copy of the read word,
+which feeds the corrected word but not the tag compare. Mutant 23 does it in
+the corrected word that is written back after an ECC error. Both therefore
+change only words that are written back, and every line of the ecc run had
+bit 37 at 0. The ecc run now also uses lines whose bits 27 to 32 and 36 to
+41 are ones. These bits cancel in the line index, so such a line keeps the
+bank and set of the line without them. A load tile leaves such lines SC in
+way 0, the scrub clears their dependents, and a store tile on the same lines
+must then send 32 CleanUnique and no MakeUnique. The tile in way 1 of the
+single-bit case takes such lines as well, and both tiles are snooped twice,
+so that the second SnpShared reads the word that the first wrote back.
+
+Mutant 19 lets a waiting row take the pipeline after one snoop instead of
+three, so the rows get half of the pipeline instead of a quarter
+(Chiredzi-TOU design specification, section 4.1). The snoop storm spreads
+its snoops over four banks and never fills the pipeline of one, so the share
+was not measured. The snoop_storm run now ends with both channels snooping
+lines that bank 0 misses while the rows of a stride-4 load tile wait there.
+Between the tile's first and last ReadShared the bank must answer at least
+0.7 snoops per cycle, and the 32 rows may take at most 144 cycles, four for
+each row and 16 to spare. The unmutated bank answers 0.75 snoops per cycle
+over 124 cycles.
+
+Mutant 1 inverts the reservation that the second last-write record gives a
+way in the stage-3 view, three cycles after the write. An allocation changes
+a reservation too, but a lookup of the same line then meets its request
+table entry first. A snoop that takes a line in UD frees the way without
+writing it, and a row of that line three cycles behind the snoop then
+misses the store row's way. It takes the other way of the set, the line
+stands in both ways, and a later SnpShared finds the copy in state I first.
+No run had a load row follow such a snoop that closely. A new case of
+snoop_data does it five times. A stride-0 store row reaches UD with its
+WriteBackFull held in the bank, because two load rows of the bank fill the
+top's request queue while the L2 holds its request credits. A stride-0 load
+of the line is dispatched 1 to 5 cycles before a SnpShared that takes the
+line, which puts its row from four or more down to one cycle behind the
+snoop in the bank. With the load held live at the array, a second SnpShared
+must find the line SC, and no WriteBackFull may reach the L2. The L2 model
+can now pass a set number of request credits while it holds them
+(``req_credit_passes``), so the credits are spent down once for the five
+delays.
+
+4. Checks seen to fail
+======================
+
+Each change below was made in a copy of the RTL or of the testbench and run
+with the testbench of this run. The first lines of the failing runs are
+listed, and mutant numbers are those of the draw of ``--seed 2``.
+
+================================  ===========  ===============================
+Change                            Run          Failed with
+================================  ===========  ===============================
+mutant 10                         ecc          ``0 CleanUnique and 32
+                                               MakeUnique for store rows on
+                                               lines that a scrub passed over
+                                               SC``
+mutant 23                         ecc          ``SnpShared on line
+                                               2f1f8001200, held SC for a live
+                                               load row, answered 0``
+mutant 19                         snoop_storm  ``one bank answered 0.52
+                                               snoops per cycle while its
+                                               rows waited``
+row turn withheld 1 cycle in 3    snoop_storm  ``rows of one bank took 188
+                                               cycles under snoops, more than
+                                               four cycles each``
+mutant 1                          snoop_data   ``SnpShared on line
+                                               00049001ccd, held SC for a live
+                                               load row, answered 0``
+testbench without the queue rows  snoop_data   ``5 WriteBackFull left, so some
+                                               snoops did not meet their store
+                                               row in UD``
+================================  ===========  ===============================
+
+The sign-off run caught the four mutants in the same runs with the same
+first lines. Mutant 1 is caught at delay 3, where the load row is three
+cycles behind the snoop, and it was caught there with Verilator seeds 1 to 5.
+The unmutated RTL passed the three changed runs with the same seeds.
+
+5. Survivors
+============
+
+The three survivors of ``--seed 2`` each take one entry of the overflow
+store out of use, and change nothing else. Mutant 0 keeps entry 14 from
+being free once it has been written, unless a snoop invalidates it. Mutant
+21 keeps entry 22 reserved after a snoop takes a row in UD out of it.
+Mutant 2 flips bit 2 of the location that request table entry 8 reports,
+so the same snoop releases the entry four places away and the row's own
+entry stays reserved. Each is caught only by a case in which the oldest tile
+needs a new overflow entry while every other entry is held.
+
+No such case was found. Only the oldest tile allocates a new overflow
+entry, and its own rows need at most 30 of them, because each set has two
+ways. Younger tiles hold entries only by taking lines that earlier tiles left
+in the store, and rows are picked in tile order, so younger rows can pass
+the oldest tile's rows only while those are parked. With four parking
+places the oldest tile then needs at most two new entries while younger
+tiles hold at most 30, so the store fills exactly. The mutants are not
+equivalent, because a unit that needs every entry would hang with them.
+A case needs two rounds of parked rows that younger rows pass in a chosen
+order of places, and it was not written. The default draw's three survivors
+are those of run M2, section 4.
+
+6. Not checked
+==============
+
+The top's draw of ``--seed 2``, gate simulation and the other checks of both
+levels were not run. The top's survivors are those of run M3, section 5.
+With ``lw1_reserve_change`` held at 0 in every bank of a copy of the RTL,
+snoop_data fails at delay 4 (``SnpShared on line 0004a001d32 [...]
+answered 0``), where the load row is two cycles behind the snoop. That line
+folds to bank 1, and the top's control survivor sits in bank 0 only, so it
+still survives. Lines that fold to bank 0 may catch it, but they were not
+tried.
+
+The distances of the new snoop_data case rest on the dispatch and split
+latencies and on the odd cycle of its pushes. No run can see them, because
+the bench does not look inside the unit, and only the catch of mutant 1
+shows that distance 3 is reached. The one-bank share rests on the L2 model
+keeping the bank's snoop queue full, which the rate of 0.75 shows.

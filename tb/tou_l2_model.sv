@@ -165,6 +165,7 @@ module tou_l2_model
   int     rsp_credits       = L2_CREDITS;
   int     wdat_credits      = L2_CREDITS;
   bit     hold_req_credit   = 1'b0;
+  int     req_credit_passes = 0;
   bit     hold_rsp_credit0  = 1'b0;
   bit     hold_rsp_credit1  = 1'b0;
   bit     hold_wdat_credit  = 1'b0;
@@ -1212,7 +1213,7 @@ module tou_l2_model
 
   function automatic void grant_credits();
     bit hold [4];
-    hold[CHANNEL_REQ]  = hold_req_credit;
+    hold[CHANNEL_REQ]  = hold_req_credit && req_credit_passes == 0;
     hold[CHANNEL_RSP0] = hold_rsp_credit0;
     hold[CHANNEL_RSP1] = hold_rsp_credit1;
     hold[CHANNEL_WDAT] = hold_wdat_credit;
@@ -1222,6 +1223,9 @@ module tou_l2_model
         credit_pulse[channel] = 1'b1;
         owed[channel]--;
         held[channel]++;
+        if (channel == CHANNEL_REQ && hold_req_credit) begin
+          req_credit_passes--;
+        end
       end
     end
   endfunction

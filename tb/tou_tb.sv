@@ -934,8 +934,106 @@ module tou_tb;
 
     queued_upgrades_snooped(region(12), 1);
     queued_upgrades_snooped(region(13), 0);
+    snoops_ahead_of_rows();
     snoop_order_case();
     end_limit = 3000;
+  endtask
+
+  // A stride-0 store row holds its line in UD, and a SnpShared takes the
+  // line while a stride-0 load of a younger tile follows it into the bank.
+  // The load row must wait for the store tile and then take the way that
+  // the store row left, so a second SnpShared while the load is live finds
+  // the line SC. Delays of 1 to 5 cycles between the tile and the snoop
+  // put the load row from four or more down to one cycle behind the snoop
+  // in the bank pipeline, where it meets the snoop's table writes in the
+  // tables and in their bypasses.
+  //
+  // The store's Comp comes late, and meanwhile two load rows of its bank
+  // fill the top's request queue of that bank, which has no L2 credit left,
+  // so the WriteBackFull cannot leave the bank when the line reaches UD.
+  // The L2 passes four credits after each snoop, one of them for the next
+  // store.
+  task automatic snoops_ahead_of_rows();
+    line_t line;
+    line_t other;
+    int    drains;
+    int    waited;
+    int    store_tile;
+    int    tile;
+    int    writebacks;
+
+    // Stride-0 stores spend the request credits down to one
+    waited = 0;
+    while (!u_l2.credits_settled() && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    u_l2.hold_req_credit = 1'b1;
+    cycles(4);
+    drains = (u_l2.request_credits_held() - 1) / 2;
+    for (int tile = 0; tile < drains; tile++) begin
+      push_tile(1'b1, region(41 + tile), 0);
+    end
+    wait_done(1500, "stores spending credits");
+    writebacks = u_l2.count_writeback;
+
+    for (int delay = 1; delay <= 5; delay++) begin
+      line = region(70 + delay);
+
+      // Store row in UD, its WriteBackFull held in the bank
+      store_tile = tile_count;
+      u_l2.line_latency[line] = 30;
+      push_tile(1'b1, line, 0);
+      waited = 0;
+      while (store_tile >= tile_count || tiles[store_tile].requested == '0) begin
+        cycles(1);
+        waited++;
+        if (waited > 600) begin
+          fail("bench", $sformatf("store row of line %h was not requested", line));
+          report_stuck();
+          stop_run();
+        end
+      end
+      other = line;
+      for (int count = 0; count < 2; count++) begin
+        other += 4;
+        while (bank_of(other) != bank_of(line)) begin
+          other += 4;
+        end
+        push_tile(1'b0, other, 0);
+      end
+      waited = 0;
+      while (!u_l2.in_unique_dirty(line)) begin
+        cycles(1);
+        waited++;
+        if (waited > 600) begin
+          fail("bench", $sformatf("store row of line %h did not reach UD", line));
+          report_stuck();
+          stop_run();
+        end
+      end
+
+      // Load row behind the snoop. It is always pushed in an odd cycle, so
+      // that each delay gives the same distance in the bank on every run.
+      u_array.hold_ready = 1'b1;
+      cycles(1 + int'(cycle % 2));
+      tile = tile_count;
+      push_tile(1'b0, line, 0);
+      cycles(delay);
+      u_l2.push_snoop(line, CORE_READ, -1, 1'b0);
+      wait_snoops(200);
+      u_l2.req_credit_passes = 4;
+      wait_requested(tile, 1000, $sformatf("load row %0d cycles behind a snoop on line %h", delay, line));
+      u_l2.push_snoop(line, CORE_READ, -1, 1'b0);
+      wait_snoops(200);
+      u_array.hold_ready = 1'b0;
+      wait_done(1000, "load row behind a snoop");
+    end
+    u_l2.hold_req_credit = 1'b0;
+    if (u_l2.count_writeback != writebacks) begin
+      fail("bench", $sformatf("%0d WriteBackFull left, so some snoops did not meet their store row in UD",
+                              u_l2.count_writeback - writebacks));
+    end
   endtask
 
   // A store tile at stride 4 puts every row in one bank, as long as the
@@ -1201,6 +1299,9 @@ module tou_tb;
     int     answered;
     real    rate;
     real    tile_rate;
+    line_t  base;
+    int     tile;
+    int     waited;
     count = 12;
     u_l2.latency_min = 4;
     u_l2.latency_max = 4;
@@ -1238,6 +1339,53 @@ module tou_tb;
     end
     if (tile_rate > 64.0) begin
       fail("bench", $sformatf("load tiles took %0.1f cycles each under snoops on both channels", tile_rate));
+    end
+    wait_done(2000, "tiles of the snoop storm");
+
+    // Both channels snoop lines that bank 0 misses while the rows of a
+    // stride-4 load tile wait there. A row takes the pipeline after three
+    // snoops in a row, so the snoops keep three cycles in four.
+    u_l2.auto_lines.delete();
+    for (int line = 0; u_l2.auto_lines.size() < 256; line++) begin
+      if (bank_of(region(93) + line_t'(line)) == 2'd0) begin
+        u_l2.auto_lines.push_back(region(93) + line_t'(line));
+      end
+    end
+    base = region(94);
+    while (bank_of(base) != 2'd0 || base[8:0] > 9'd380) begin
+      base++;
+    end
+    u_l2.auto_percent = 100;
+    cycles(50);
+    tile = tile_count;
+    push_tile(1'b0, base, 4);
+    waited = 0;
+    while (tile >= tile_count || tiles[tile].first_request < 0) begin
+      cycles(1);
+      waited++;
+      if (waited > 1000) begin
+        fail("bench", "stride-4 tile under one-bank snoops not requested");
+        report_stuck();
+        stop_run();
+      end
+    end
+    first    = cycle;
+    answered = u_l2.snoops_answered;
+    while (tiles[tile].requested != '1) begin
+      cycles(1);
+      if (cycle > first + 2000) begin
+        break;
+      end
+    end
+    last = cycle;
+    rate = real'(u_l2.snoops_answered - answered) / real'(last - first);
+    u_l2.auto_percent = 0;
+    $display("INFO one-bank snoops: %0.2f answered per cycle over %0d cycles of rows", rate, last - first);
+    if (rate < 0.7) begin
+      fail("bench", $sformatf("one bank answered %0.2f snoops per cycle while its rows waited", rate));
+    end
+    if (last - first > 4 * ROWS + 16) begin
+      fail("bench", $sformatf("rows of one bank took %0d cycles under snoops, more than four cycles each", last - first));
     end
     end_limit = 3000;
   endtask
@@ -1623,11 +1771,15 @@ module tou_tb;
   // cycles reaches only if it resumes where it stopped. The probe base plus
   // a bank number folds to set 68 of that bank. A tile at the way base plus
   // 0x200 takes the sets of a tile at the way base, and the bank base plus
-  // a bank number keeps a stride-4 tile in that bank.
+  // a bank number keeps a stride-4 tile in that bank. ECC_TAG sets line
+  // bits 27 to 32 and 36 to 41, which cancel in the line index, so a line
+  // XORed with it keeps its bank and set but shows most tag bits as ones.
   localparam line_t ECC_SCRUB_BASE = 42'h100_0000_00D8;
   localparam line_t ECC_PROBE_BASE = 42'h100_0000_0100;
   localparam line_t ECC_WAY_BASE   = 42'h100_0000_1000;
   localparam line_t ECC_BANK_BASE  = 42'h100_0000_4000;
+  localparam line_t ECC_TAG        = 42'h3F1_F800_0000;
+  localparam line_t ECC_TAG_BASE   = ECC_TAG ^ 42'h000_0000_2000;
 
   bit probe_stop = 1'b0;
 
@@ -1638,6 +1790,26 @@ module tou_tb;
         u_l2.push_snoop(ECC_PROBE_BASE + line_t'(bank), CORE_READ, -1, 1'b0);
       end
       cycles(40);
+    end
+  endtask
+
+  // A load tile leaves its lines SC in way 0 with a tag of mostly ones, and
+  // the scrub clears their dependents once the tile completes. A store tile
+  // on the same lines must then send 32 CleanUnique, because a scrub that
+  // wrote back a wrong tag would lose the lines.
+  task automatic scrubbed_tags_kept();
+    int cleans;
+    int makes;
+    push_tile(1'b0, ECC_TAG_BASE, 1);
+    wait_done(1000, "load tile before the scrub");
+    cycles(800);
+    cleans = u_l2.count_cleanunique;
+    makes  = u_l2.count_makeunique;
+    push_tile(1'b1, ECC_TAG_BASE, 1);
+    wait_done(1000, "store tile after the scrub");
+    if (u_l2.count_cleanunique - cleans != ROWS || u_l2.count_makeunique - makes != 0) begin
+      fail("bench", $sformatf("%0d CleanUnique and %0d MakeUnique for store rows on lines that a scrub passed over SC",
+                              u_l2.count_cleanunique - cleans, u_l2.count_makeunique - makes));
     end
   endtask
 
@@ -1686,22 +1858,27 @@ module tou_tb;
     if (corrected < 4) begin
       fail("ring", $sformatf("ECC_CORR is %0d after scrub passes over single-bit errors in four banks", corrected));
     end
+    scrubbed_tags_kept();
 
     // Single-bit errors in way 1. The first tile holds way 0 of its sets
     // live at the array, the rows of the second take way 1, and every line
-    // of both must still answer SnpShared with SnpResp_SC.
+    // of both must still answer SnpShared with SnpResp_SC, twice. The
+    // first snoop that reads an error writes the corrected word back, and
+    // the second reads that word, whose tag is mostly ones.
     u_array.hold_ready = 1'b1;
     tile = tile_count;
     push_tile(1'b0, ECC_WAY_BASE, 1);
     wait_requested(tile, 1000, "tile in way 0");
     write_register(REG_CONTROL, 16'h0004);
-    push_tile(1'b0, ECC_WAY_BASE + line_t'(12'h200), 1);
+    push_tile(1'b0, (ECC_WAY_BASE ^ ECC_TAG) + line_t'(12'h200), 1);
     wait_requested(tile + 1, 1000, "tile in way 1");
-    for (int row = 0; row < ROWS; row++) begin
-      u_l2.push_snoop(ECC_WAY_BASE + line_t'(row), CORE_READ, -1, 1'b0);
-      u_l2.push_snoop(ECC_WAY_BASE + line_t'(12'h200 + row), CORE_READ, -1, 1'b0);
+    for (int round = 0; round < 2; round++) begin
+      for (int row = 0; row < ROWS; row++) begin
+        u_l2.push_snoop(ECC_WAY_BASE + line_t'(row), CORE_READ, -1, 1'b0);
+        u_l2.push_snoop((ECC_WAY_BASE ^ ECC_TAG) + line_t'(12'h200 + row), CORE_READ, -1, 1'b0);
+      end
+      wait_snoops(500);
     end
-    wait_snoops(500);
     u_array.hold_ready = 1'b0;
     wait_done(2000, "tiles in both ways");
     wait_inject_done();
