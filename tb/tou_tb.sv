@@ -953,6 +953,27 @@ module tou_tb;
   // so the WriteBackFull cannot leave the bank when the line reaches UD.
   // The L2 passes four credits after each snoop, one of them for the next
   // store.
+  // Stores of one line each, from region first_region on, until the unit
+  // holds one request credit
+  task automatic spend_credits(input int first_region, input bit hold_write, output int drains);
+    int waited;
+    waited = 0;
+    while (!u_l2.credits_settled() && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    u_l2.hold_req_credit = 1'b1;
+    if (hold_write) begin
+      u_l2.hold_wdat_credit = 1'b1;
+    end
+    cycles(4);
+    drains = (u_l2.request_credits_held() - 1) / 2;
+    for (int tile = 0; tile < drains; tile++) begin
+      push_tile(1'b1, region(first_region + tile), 0);
+    end
+    wait_done(1500, "stores spending credits");
+  endtask
+
   task automatic snoops_ahead_of_rows();
     line_t line;
     line_t other;
@@ -963,18 +984,7 @@ module tou_tb;
     int    writebacks;
 
     // Stride-0 stores spend the request credits down to one
-    waited = 0;
-    while (!u_l2.credits_settled() && waited < 100) begin
-      cycles(1);
-      waited++;
-    end
-    u_l2.hold_req_credit = 1'b1;
-    cycles(4);
-    drains = (u_l2.request_credits_held() - 1) / 2;
-    for (int tile = 0; tile < drains; tile++) begin
-      push_tile(1'b1, region(41 + tile), 0);
-    end
-    wait_done(1500, "stores spending credits");
+    spend_credits(41, 1'b0, drains);
     writebacks = u_l2.count_writeback;
 
     for (int delay = 1; delay <= 5; delay++) begin
@@ -1095,18 +1105,7 @@ module tou_tb;
     wait_done(1500, "load tile before queued upgrades");
 
     // Stride-0 stores spend the request credits down to one
-    waited = 0;
-    while (!u_l2.credits_settled() && waited < 100) begin
-      cycles(1);
-      waited++;
-    end
-    u_l2.hold_req_credit = 1'b1;
-    cycles(4);
-    drains = (u_l2.request_credits_held() - 1) / 2;
-    for (int tile = 0; tile < drains; tile++) begin
-      push_tile(1'b1, region(51 + tile), 0);
-    end
-    wait_done(1500, "stores spending credits");
+    spend_credits(51, 1'b0, drains);
 
     // Rows in order take request table entries in order
     cleans = u_l2.count_cleanunique;
@@ -1147,19 +1146,7 @@ module tou_tb;
     line = region(49);
 
     // Stride-0 stores spend the unit's credits down to one of each
-    waited = 0;
-    while (!u_l2.credits_settled() && waited < 100) begin
-      cycles(1);
-      waited++;
-    end
-    u_l2.hold_req_credit  = 1'b1;
-    u_l2.hold_wdat_credit = 1'b1;
-    cycles(4);
-    drains = (u_l2.request_credits_held() - 1) / 2;
-    for (int tile = 0; tile < drains; tile++) begin
-      push_tile(1'b1, region(41 + tile), 0);
-    end
-    wait_done(1500, "stores spending credits");
+    spend_credits(41, 1'b1, drains);
     if (u_l2.request_credits_held() != 1 || u_l2.write_credits_held() != 1) begin
       fail("bench", $sformatf("unit holds %0d request and %0d write data credits after %0d stores, expected 1 and 1",
                               u_l2.request_credits_held(), u_l2.write_credits_held(), drains));
