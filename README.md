@@ -28,8 +28,8 @@ every level. The top was then rebuilt with a new grid and clock tree on the
 partitions' final views (run R2, runs/top-rebuild.rst), which brought its
 drop from 6.70% to 2.59% and its hold miss from 124 ps to 8.5 ps. The
 layouts of runs R1 and R2 were lost with the machine that held them, and
-are rebuilt from the committed scripts. The misses are listed in
-`signoff/pending`.
+are rebuilt from the committed scripts (run R3, runs/partition-reroute.rst),
+partitions first. The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -64,13 +64,23 @@ the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
 * Detailed routing is slow at these densities (67% in the bank and 75% in
-  the row buffer after repair), 40 minutes to an hour an iteration on 6 to 9
-  threads.
-  Run R1 stopped it after iteration 3 in the partitions and iteration 0 at the
-  top, so routing, DRC and LVS fail at every level (run R1). The router cannot
-  carry on from a routed database, since its iteration 0 routes every net
-  again (runs/route-signoff.rst section 8), so each level is to be routed
-  again from global routing in one run to the end.
+  the row buffer after repair). In run R3 the bank's routing, in one run
+  from global routing on 8 threads, went from 22,488 violations after
+  iteration 0 to 51 after iteration 7 in about 3 h 20 min, most of them on
+  M2 to M4 (runs/partition-reroute.rst). Until a level's router ends with
+  no violation, routing, DRC and LVS fail there. The router cannot carry on
+  from a routed database, since its iteration 0 routes every net again
+  (runs/route-signoff.rst section 8). Holding back more of M2 and M3 in
+  global routing took a third off the bank's violations after iteration 0,
+  but cost 166 ps of setup (run B1), and is not in the flow.
+* The row buffer's north band is congested where its control pins end and
+  the L2 data pins begin, above the pin channel of the second and third RAM
+  pairs. Global routing there detoured nets far enough to put setup at
+  -1,176 ps before repair. Routing the worst nets first on layers chosen by
+  resistance, and three rounds of repair and rerouting, gave +26.3 ps, but
+  the flow's estimate still shows 270 pins over the slew limit (run R3).
+  The 5_eco stage repairs the routed database with extracted parasitics
+  and has not yet run on a routed layout.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
@@ -84,10 +94,17 @@ scripts under keys without a colon.
   and its flop lies 10.2 um from its pin, against 10 um (run R1).
 * The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
   where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
-  of it falls in the V6 arrays below the M7 pair. Run R1's 6.70% came from
-  a rail that no strap reached, which the new grid mends. The sensor pads'
-  M9 runs are now 1.6 um wide, against the 2 um limit, and drc has not run
-  on them.
+  of it falls in the V6 arrays below the M7 pair. The grid now adds a second
+  M7 strap of each net beside that pair, which has not been through
+  sign-off. Run R1's 6.70% came from a rail that no strap reached, which the
+  new grid mends. The sensor pads' M9 runs are now 1.6 um wide, against the
+  2 um limit, and drc has not run on them.
+* The top's floorplan failed with the narrower bank of the bypass fix, with
+  side channels of 12.04 um; the die height is now rounded to the nearest
+  0.576 um, which gives 11.47 um (run R3). A scratch build of the top on
+  abstracts and views written from the partitions' global-routed databases
+  reached -2.6 ps of setup and +3.9 ps of hold after global routing. Those
+  figures rest on early views and are estimates only.
 * The stock tree spreads gated and free branches over about 130 ps at SS,
   which costs the partitions 3,700 to 5,500 hold cells (run C1).
 * Gate simulation failed at both partitions in run R1, from the all-ones
@@ -97,9 +114,11 @@ scripts under keys without a colon.
   top's full run passes it too (run R1).
 * The bank's own mutant run caught 21 of 30 in run R1 (limit 85%). The
   strengthened bench catches 27 of 30 and 20 of 20 control mutants on the
-  same draw and the fixed RTL, and 23 of 30 on another draw (seed 2), whose
-  survivors have no test yet (runs M2 and M3, runs/mutants.rst). The top's
-  draw catches 26 of 30, exactly its bar.
+  same draw and the fixed RTL, and 27 of 30 on the draw of seed 2 (runs M2
+  to M4, runs/mutants.rst). Seed 2's three survivors each take one entry of
+  the overflow store out of use, and no bench case fills the store beyond
+  what the row order and the four parking places allow. The top's draw
+  catches 26 of 30, exactly its bar.
 * The bank hung when two rows of one line reached it three cycles apart
   (design review case A4). The fix (1e8a90a) bypasses rows parked one to
   three cycles ahead, and the listed run ordering reaches all three
@@ -164,7 +183,8 @@ and on commit 2da746f 14 passed, 0 failed in 833 s at 4 threads, beside the
 top's sign-off run.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
-`route-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
+`route-LEVEL`, `eco-LEVEL` (timing and slew repair on the routed database,
+with extracted parasitics), `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
 abstract and one Liberty view per corner, each in a session of its own. The
 top reads the partitions' views, so they are built first.
 
@@ -179,7 +199,9 @@ SPEF and SDC to `build/handoff/LEVEL`. Other targets: `make synth`,
 Detailed routing runs iterations 0 to `DRT_END_ITER` (64 unless set; the
 router stops earlier once nothing is left). Run R1 used `DRT_END_ITER=3` in
 the partitions and 0 at the top. `GRT_REPAIR=0` leaves out the timing repair
-after global routing.
+after global routing. `GRT_ARGS`, `GRT_ADJUSTMENT` (one value, or layer and
+value pairs), `GRT_REPAIR_ROUNDS`, `SETUP_MARGIN`, `SLEW_MARGIN` and
+`CAP_MARGIN` override the level's settings for an experiment.
 
 The `signoff` command is the project's sign-off and is not part of the
 repository. Where it cannot judge an item, the item stays open in
