@@ -127,3 +127,59 @@ VSS and VDD pair on the row buffer's centre line (x = 208.746 um), a second
 VDD strap now runs to the east (209.318 to 209.862 um) and a second VSS
 strap to the west (206.786 to 207.330 um), and the grid check of the stage
 passes on all four nets. Their effect on the drop has not been measured.
+
+6. Detailed routing
+===================
+
+Both partitions were routed from the global-routed databases of section 2,
+each in one run of the router, side by side (bank on 8 threads, row buffer
+on 5). The violations and the time after each iteration are listed below,
+as far as the runs had come when this record was written.
+
+=========  =================  =================
+Iteration  tou_bank           tou_rowbuf
+=========  =================  =================
+0          22,488 (24 min)    27,166 (32 min)
+1          5,185 (41 min)     13,522 (44 min)
+2          4,330 (37 min)     13,165 (36 min)
+3          937 (34 min)       7,066 (36 min)
+4          430 (19 min)       --
+5          191 (12 min)       --
+6          56 (10 min)        --
+7          51 (25 min)        --
+8          39 (20 min)        --
+9          37 (22 min)        --
+=========  =================  =================
+
+The bank's first iterations match run R1's (22,402, 4,711, 3,877, 727). From
+iteration 7 the router works on the guide tiles of the few violations left,
+and each iteration has taken about 20 minutes for two to twelve fewer. The
+row buffer stands at three times run R1's count after iteration 3 (2,099),
+in line with the 260 more buffers and the detours of section 3. Neither
+router had ended, so no level of this run has a final database, GDS or
+sign-off verdict yet.
+
+7. Top detailed routing on early views
+======================================
+
+The scratch top of section 5 was taken on through placement, the clock
+tree and global routing, on the partitions' views written from their
+global-routed databases (``VIEW_SOURCE=5_grt``), with the current scripts.
+Its flow figures are estimates, because the views carry global-routing
+parasitics:
+
+==============================  ===============  ===============
+Figure                          R2 (final views) scratch (early)
+==============================  ===============  ===============
+Tree, setup / hold WNS          -1.4 / +7.2 ps   -18.1 / +8.6 ps
+Global route before repair      -34.4 / -60.6    -104.6 / -55.4
+Global route after repair       -72.9 / -11.6    -2.6 / +3.9
+Instances                       44,915           44,757
+==============================  ===============  ===============
+
+Its detailed routing started on 4 threads beside the partitions' routers
+and reached 5,652 violations at 50% of iteration 0 (R1: 13,679 after the
+whole iteration), when the kernel stopped it for lack of memory at 18 GB,
+with the two partition routers holding 13 and 12 GB and a CI build running
+on the 48 GB machine. The top's router is to run alone, or beside one
+partition at most.
