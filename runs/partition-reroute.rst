@@ -149,15 +149,22 @@ Iteration  tou_bank           tou_rowbuf
 7          51 (25 min)        --
 8          39 (20 min)        --
 9          37 (22 min)        --
+10         13 (16 min)        --
+11         4 (8 min)          --
+12         3 (3 min)          --
+13         3 (2 min)          --
+14         0 (19 min)         --
 =========  =================  =================
 
 The bank's first iterations match run R1's (22,402, 4,711, 3,877, 727). From
 iteration 7 the router works on the guide tiles of the few violations left,
-and each iteration has taken about 20 minutes for two to twelve fewer. The
-row buffer stands at three times run R1's count after iteration 3 (2,099),
-in line with the 260 more buffers and the detours of section 3. Neither
-router had ended, so no level of this run has a final database, GDS or
-sign-off verdict yet.
+and iteration 14, on its stubborn tiles, left none. The bank's router ended
+after 4 h 55 min with no violation, 270,183 um of wire and 446,942 vias,
+the first partition to route clean. The row buffer stands at three times
+run R1's count after iteration 3 (2,099), in line with the 260 more buffers
+and the detours of section 3, and its router had not ended (4,050 after
+iteration 5). No level of this run has a final database, GDS or sign-off
+verdict yet.
 
 7. Top detailed routing on early views
 ======================================

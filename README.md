@@ -51,7 +51,7 @@ was measured on.
 | Setup slack at SS, routed | 0 ps or better | bank -16.7, row buffer -63.1, top -71.8 ps; top -47.2 ps after one routing iteration | sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
 | Hold slack, routed, worst corner | 0 ps or better | bank -4.0, row buffer -3.9, top -123.6 ps; top -8.5 ps after one routing iteration | sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left; top 12,850 after iteration 0; bank 37 after iteration 9, still routing | run R1, 8afede9; run R2, 1421794; run R3, d81accf |
+| Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left; top 12,850 after iteration 0; bank none after iteration 14 (router's count), row buffer 4,050 after iteration 5, still routing | run R1, 8afede9; run R2, 1421794; run R3, d81accf |
 | IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
@@ -66,9 +66,10 @@ scripts under keys without a colon.
 * Detailed routing is slow at these densities (67% in the bank and 75% in
   the row buffer after repair). In run R3 the bank's routing, in one run
   from global routing on 8 threads, went from 22,488 violations after
-  iteration 0 to 37 after iteration 9 in about 4 h, and each iteration
-  after the seventh took about 20 minutes for a few violations
-  (runs/partition-reroute.rst). Until a level's router ends with
+  iteration 0 to none after iteration 14 in 4 h 55 min, the last 51 of
+  them taking seven iterations (runs/partition-reroute.rst). Its final
+  database, GDS and sign-off have not run yet, and the row buffer's router
+  had 4,050 left after iteration 5. Until a level's router ends with
   no violation, routing, DRC and LVS fail there. The router cannot carry on
   from a routed database, since its iteration 0 routes every net again
   (runs/route-signoff.rst section 8). Holding back more of M2 and M3 in
