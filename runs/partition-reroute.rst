@@ -190,3 +190,22 @@ whole iteration), when the kernel stopped it for lack of memory at 18 GB,
 with the two partition routers holding 13 and 12 GB and a CI build running
 on the 48 GB machine. The top's router is to run alone, or beside one
 partition at most.
+
+8. Bank timing on the routed layout
+===================================
+
+The 5_eco stage read the bank's routed database, extracted it with the
+kit's rules and read the result for SS and FF:
+
+.. code-block:: text
+
+   [INFO FLW-0110] Routed: setup WNS -20.5 ps, hold WNS 1.1 ps, 0 slew violations.
+
+The worst setup path runs from ``u_request_table.busy[29]`` to
+``u_request_table.snooped[22]`` (TNS -43.3 ps), so setup lost 43 ps from
+global routing (+22.5 ps) to the routed layout, 13 ps more than the 30 ps
+margin of repair. The stage then repaired the design and reported 772
+touched nets but no wire removed, because none of them had a wire left
+after the incremental global routing. Its detailed routing had not ended
+when this record was written, so its result, the final database and the
+sign-off run are still to come.

@@ -68,8 +68,10 @@ scripts under keys without a colon.
   from global routing on 8 threads, went from 22,488 violations after
   iteration 0 to none after iteration 14 in 4 h 55 min, the last 51 of
   them taking seven iterations (runs/partition-reroute.rst). Its final
-  database, GDS and sign-off have not run yet, and the row buffer's router
-  had 4,050 left after iteration 5. Until a level's router ends with
+  database, GDS and sign-off have not run yet. Extracted with the kit's
+  rules, the routed bank misses setup by 20.5 ps at SS and meets hold by
+  1.1 ps, with no slew violation, so the ECO stage has work to do there.
+  The row buffer's router had 4,050 left after iteration 5. Until a level's router ends with
   no violation, routing, DRC and LVS fail there. The router cannot carry on
   from a routed database, since its iteration 0 routes every net again
   (runs/route-signoff.rst section 8). Holding back more of M2 and M3 in
