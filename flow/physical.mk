@@ -54,7 +54,9 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/scripts/detail_route.tcl $(STA
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb flow/scripts/eco.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,eco.tcl,$*,5_eco,CORNERS="SS FF")
 
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_eco.odb flow/scripts/final.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
+# The ECO stage is kept out of the chain: its first run, on the routed bank,
+# rerouted with over a million violations (run R3)
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_route.odb flow/scripts/final.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
 	$(call run_stage,final.tcl,$*,6_final)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/scripts/gds.sh

@@ -206,6 +206,9 @@ The worst setup path runs from ``u_request_table.busy[29]`` to
 global routing (+22.5 ps) to the routed layout, 13 ps more than the 30 ps
 margin of repair. The stage then repaired the design and reported 772
 touched nets but no wire removed, because none of them had a wire left
-after the incremental global routing. Its detailed routing had not ended
-when this record was written, so its result, the final database and the
-sign-off run are still to come.
+after the incremental global routing. Its detailed routing then counted
+1,021,635 violations at 60% of iteration 0, so the moved and resized cells
+kept wires that the stage did not remove, and the run was stopped. The
+stage is kept out of the make chain (the final stage reads 5_route.odb)
+until it removes the wires of every moved cell's nets. The bank's final
+database and sign-off run are still to come.

@@ -70,7 +70,9 @@ scripts under keys without a colon.
   them taking seven iterations (runs/partition-reroute.rst). Its final
   database, GDS and sign-off have not run yet. Extracted with the kit's
   rules, the routed bank misses setup by 20.5 ps at SS and meets hold by
-  1.1 ps, with no slew violation, so the ECO stage has work to do there.
+  1.1 ps, with no slew violation. The ECO stage's first run on it left the
+  wires of the moved cells in place and its reroute counted over a million
+  violations, so the stage stays out of the make chain until that is mended.
   The row buffer's router had 4,050 left after iteration 5. Until a level's router ends with
   no violation, routing, DRC and LVS fail there. The router cannot carry on
   from a routed database, since its iteration 0 routes every net again
@@ -83,8 +85,8 @@ scripts under keys without a colon.
   -1,176 ps before repair. Routing the worst nets first on layers chosen by
   resistance, and three rounds of repair and rerouting, gave +26.3 ps, but
   the flow's estimate still shows 270 pins over the slew limit (run R3).
-  The 5_eco stage repairs the routed database with extracted parasitics
-  and has not yet run on a routed layout.
+  `make eco-LEVEL` (repair on the routed database with extracted
+  parasitics) is not in the chain, because its reroute does not work yet.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
@@ -188,8 +190,7 @@ top's sign-off run, and on commit 41c5c73 14 passed, 0 failed in 1,009 s at
 3 threads, beside three detailed-routing runs.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
-`route-LEVEL`, `eco-LEVEL` (timing and slew repair on the routed database,
-with extracted parasitics), `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
+`route-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
 abstract and one Liberty view per corner, each in a session of its own. The
 top reads the partitions' views, so they are built first.
 
