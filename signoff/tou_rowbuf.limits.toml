@@ -35,3 +35,9 @@ name           = "*"
 modes          = ["func"]
 period_ns      = 1.176
 uncertainty_ns = [0.010, 0.035]
+
+# Outline at RTL freeze: 178 x 83 um at 52% starting utilization (14,840 um2 in the first routed run)
+
+[[goal]]
+figure = "die_area_um2"
+max    = 14850

@@ -106,3 +106,9 @@ max    = 64
 [[goal]]
 figure = "bench_max_snoop_cycles"
 max    = 10
+
+# Outline at RTL freeze: the 2:1 outline around the partitions, 417 x 208.5 um
+
+[[goal]]
+figure = "die_area_um2"
+max    = 87450
