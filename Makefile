@@ -17,6 +17,40 @@ export THREADS
 all: synth
 
 # ----------------------------------------------------------------------------
+# Keys
+# ----------------------------------------------------------------------------
+
+# A key holds the checksums of a step's inputs and the settings it runs
+# with. Keys are written while make reads the makefiles, and only when their
+# content changes, so a key's date tells when its inputs last changed and a
+# dry run sees the same dates as a real one. A step keeps a copy of its key
+# (KEY.built) when it runs. A key that returns to that content gets the
+# copy's date back, so a dry run with other settings, or an edit that is
+# undone, rebuilds nothing.
+
+empty :=
+space := $(empty) $(empty)
+define newline
+
+
+endef
+
+# Equal texts
+same = $(and $(findstring $(1),$(2)),$(findstring $(2),$(1)))
+
+# Write a file unless it holds this content: file, content
+refresh = $(if $(call same,$(2),$(file <$(1))),, \
+  $(if $(call same,$(2),$(file <$(1).built)), \
+    $(shell cp -p $(1).built $(1)), \
+    $(shell mkdir -p $(dir $(1)))$(file >$(1),$(2))))
+
+# Checksums of the files that keys cover, as hash=path words, and the lines
+# that sha256sum prints for some of them: table, files
+checksums = $(if $(filter-out $(wildcard $(1)),$(1)),$(error missing $(filter-out $(wildcard $(1)),$(1))), \
+  $(shell sha256sum $(sort $(1)) | tr -s ' ' =))
+checksum_lines = $(subst =,  ,$(subst $(space),$(newline),$(foreach path,$(2),$(filter %=$(path),$(1)))))
+
+# ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
 
@@ -42,20 +76,24 @@ orfs_results = $(abspath $(BUILD)/$(1)/orfs)/results/$(PLATFORM)/$(1)/base
 orfs_reports = $(abspath $(BUILD)/$(1)/orfs)/reports/$(PLATFORM)/$(1)/base
 
 # The key changes only when a source, the flow settings or the tool
-# version change, so touching a file rebuilds nothing. Make looks at the
-# key's time again after its recipe, so an unchanged key stops here. CI
-# steps can run this at once, so each writes its own temporary file.
-$(BUILD)/%/synth.key: FORCE
-	@mkdir -p $(@D)
-	@key=$@.$$$$; \
-	 { sha256sum $($*_SOURCES) flow/orfs/common.mk flow/orfs/$*/config.mk; \
-	   echo '$(DONT_USE_CELLS)'; yosys -V; } > $$key; \
-	 if cmp -s $$key $@; then rm $$key; else mv $$key $@; fi
+# version change, so touching a file rebuilds nothing. The stages after
+# synthesis read the functional constraints from 1_synth.sdc, and the
+# floorplan's key holds their checksum.
+YOSYS_VERSION := $(shell yosys -V 2>/dev/null)
+SYNTH_SUMS    := $(call checksums,$(foreach level,$(LEVELS),$($(level)_SOURCES) flow/orfs/$(level)/config.mk) \
+                   flow/orfs/common.mk)
 
-# The stages after synthesis read the functional constraints from here
-$(BUILD)/%/1_synth.sdc: constraints/%_func.sdc FORCE
-	@mkdir -p $(@D)
-	@cmp -s $< $@ || cp $< $@
+define synth_key
+$(call checksum_lines,$(SYNTH_SUMS),$($(1)_SOURCES) flow/orfs/common.mk flow/orfs/$(1)/config.mk)
+$(DONT_USE_CELLS)
+$(YOSYS_VERSION)
+endef
+
+ifneq ($(YOSYS_VERSION),)
+$(foreach level,$(LEVELS),$(call refresh,$(BUILD)/$(level)/synth.key,$(call synth_key,$(level))))
+endif
+
+$(foreach level,$(LEVELS),$(call refresh,$(BUILD)/$(level)/1_synth.sdc,$(file <constraints/$(level)_func.sdc)))
 
 $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
 	rm -rf $(BUILD)/$*/orfs
@@ -67,6 +105,7 @@ $(BUILD)/%/1_synth.v: $(BUILD)/%/synth.key
 	  $(call orfs_results,$*)/1_2_yosys.v
 	cp $(call orfs_reports,$*)/synth_stat.txt $(BUILD)/$*/synth_stat.txt
 	cp $(call orfs_results,$*)/1_2_yosys.v $@
+	cp -p $< $<.built
 
 synth: $(addprefix synth-,$(LEVELS))
 

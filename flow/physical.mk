@@ -11,12 +11,10 @@ OPENROAD   ?= openroad
 PARTITIONS := tou_bank tou_rowbuf
 LEVELS     := $(PARTITIONS) tou_top
 
-STAGE_SCRIPTS := flow/scripts/setup.tcl flow/scripts/settings.tcl flow/scripts/checks.tcl
-
 # Every stage database is kept, so a later stage can start from it
 .SECONDARY:
 
-# A stage: script, level, log name, extra environment
+# A stage: script, level, stage name, extra environment
 define run_stage
 	@mkdir -p $(BUILD)/$(2)/logs
 	@echo "$(2): $(3)"
@@ -24,51 +22,122 @@ define run_stage
 	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/scripts/$(1) \
 	  > $(BUILD)/$(2)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(2)/logs/$(3).log; exit 1; }
+	@cp -p $(BUILD)/$(2)/$(3).key $(BUILD)/$(2)/$(3).key.built
 endef
+
+# ----------------------------------------------------------------------------
+# Stage keys
+# ----------------------------------------------------------------------------
+
+# A stage is redone when its key or the database before it is newer than
+# its result. The key holds the checksums of the files that the stage reads
+# besides that database, the environment that make gives it, the overrides
+# that its scripts take from the environment and the OpenROAD version. Keys
+# are written as make reads this file, and only when their content changes,
+# so a fresh checkout leaves a restored build folder as it is.
+STAGES := 2_floorplan 3_pdn 4_gpl 4_place 5_cts 5_grt 5_route 5_eco 6_final 6_gds views_ss views_tt views_ff
+
+STAGE_SCRIPTS := setup.tcl settings.tcl checks.tcl
+
+SCRIPTS_2_floorplan := $(STAGE_SCRIPTS) floorplan.tcl scan.tcl geometry.tcl
+SCRIPTS_3_pdn       := $(STAGE_SCRIPTS) pdn.tcl
+SCRIPTS_4_gpl       := $(STAGE_SCRIPTS) global_place.tcl scan.tcl
+SCRIPTS_4_place     := $(STAGE_SCRIPTS) place.tcl
+SCRIPTS_5_cts       := $(STAGE_SCRIPTS) cts.tcl repair.tcl
+SCRIPTS_5_grt       := $(STAGE_SCRIPTS) global_route.tcl repair.tcl
+SCRIPTS_5_route     := $(STAGE_SCRIPTS) detail_route.tcl
+SCRIPTS_5_eco       := $(STAGE_SCRIPTS) eco.tcl repair.tcl
+SCRIPTS_6_final     := $(STAGE_SCRIPTS) final.tcl repair.tcl
+SCRIPTS_6_gds       := gds.sh
+SCRIPTS_views_ss    := $(STAGE_SCRIPTS) views.tcl
+SCRIPTS_views_tt    := $(STAGE_SCRIPTS) views.tcl
+SCRIPTS_views_ff    := $(STAGE_SCRIPTS) views.tcl
+
+# Committed inputs by level. The functional constraints source a file that
+# they share with the shift mode.
+INPUTS_tou_bank_2_floorplan   := constraints/tou_bank_func.sdc constraints/tou_partition_common.sdc
+INPUTS_tou_rowbuf_2_floorplan := constraints/tou_rowbuf_func.sdc constraints/tou_partition_common.sdc
+INPUTS_tou_top_2_floorplan    := constraints/tou_top_func.sdc constraints/tou_top_common.sdc \
+                                 views/tou_sensor.lef views/tou_sensor_ss.lib views/tou_sensor_tt.lib \
+                                 views/tou_sensor_ff.lib
+INPUTS_tou_top_6_gds          := views/tou_sensor.lef
+
+# Environment by stage. The router's result depends on its thread count.
+ENV_5_cts   := CORNERS="SS FF"
+ENV_5_grt   := CORNERS="SS FF"
+ENV_5_route := THREADS=$(THREADS)
+ENV_5_eco   := CORNERS="SS FF"
+
+# Variables that make or the machine set for every stage are not overrides
+MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME
+
+OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
+
+scripts = $(addprefix flow/scripts/,$(SCRIPTS_$(1)))
+
+STAGE_FILES := $(foreach stage,$(STAGES),$(call scripts,$(stage)))
+STAGE_SUMS  := $(call checksums,$(STAGE_FILES) $(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(INPUTS_$(level)_$(stage)))))
+ENV_READS   := $(shell grep -Ho 'env([A-Z_]*)' $(sort $(STAGE_FILES)))
+
+# Environment variables that a stage's scripts read
+overrides = $(filter-out $(MAKE_ENV),$(sort $(foreach read,$(filter $(addsuffix :%,$(call scripts,$(1))),$(ENV_READS)), \
+  $(patsubst env(%),%,$(lastword $(subst :, ,$(read)))))))
+
+# Key of a stage: level, stage
+define stage_key
+$(call checksum_lines,$(STAGE_SUMS),$(call scripts,$(2)) $(INPUTS_$(1)_$(2)))
+environment $(ENV_$(2))
+openroad $(OPENROAD_VERSION)$(foreach name,$(call overrides,$(2)),$(newline)$(name)=$($(name)))
+endef
+
+# Without OpenROAD no stage can run, and its keys are left as they are
+ifneq ($(OPENROAD_VERSION),)
+$(foreach level,$(LEVELS),$(foreach stage,$(STAGES),$(call refresh,$(BUILD)/$(level)/$(stage).key,$(call stage_key,$(level),$(stage)))))
+endif
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 
-$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc flow/scripts/floorplan.tcl flow/scripts/scan.tcl flow/scripts/geometry.tcl $(STAGE_SCRIPTS)
+$(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.key
 	$(call run_stage,floorplan.tcl,$*,2_floorplan)
 
-$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb flow/scripts/pdn.tcl $(STAGE_SCRIPTS)
+$(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.key
 	$(call run_stage,pdn.tcl,$*,3_pdn)
 
-$(BUILD)/%/4_gpl.odb: $(BUILD)/%/3_pdn.odb flow/scripts/global_place.tcl flow/scripts/scan.tcl $(STAGE_SCRIPTS)
+$(BUILD)/%/4_gpl.odb: $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_gpl.key
 	$(call run_stage,global_place.tcl,$*,4_gpl)
 
-$(BUILD)/%/4_place.odb: $(BUILD)/%/4_gpl.odb flow/scripts/place.tcl $(STAGE_SCRIPTS)
+$(BUILD)/%/4_place.odb: $(BUILD)/%/4_gpl.odb $(BUILD)/%/4_place.key
 	$(call run_stage,place.tcl,$*,4_place)
 
-$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb flow/scripts/cts.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
-	$(call run_stage,cts.tcl,$*,5_cts,CORNERS="SS FF")
+$(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(BUILD)/%/5_cts.key
+	$(call run_stage,cts.tcl,$*,5_cts,$(ENV_5_cts))
 
-$(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb flow/scripts/global_route.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
-	$(call run_stage,global_route.tcl,$*,5_grt,CORNERS="SS FF")
+$(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb $(BUILD)/%/5_grt.key
+	$(call run_stage,global_route.tcl,$*,5_grt,$(ENV_5_grt))
 
-$(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb flow/scripts/detail_route.tcl $(STAGE_SCRIPTS)
-	$(call run_stage,detail_route.tcl,$*,5_route)
+$(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb $(BUILD)/%/5_route.key
+	$(call run_stage,detail_route.tcl,$*,5_route,$(ENV_5_route))
 
-$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb flow/scripts/eco.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
-	$(call run_stage,eco.tcl,$*,5_eco,CORNERS="SS FF")
+$(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.key
+	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco))
 
 # The ECO stage is kept out of the chain: its first run, on the routed bank,
 # rerouted with over a million violations (run R3)
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_route.odb flow/scripts/final.tcl flow/scripts/repair.tcl $(STAGE_SCRIPTS)
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.key
 	$(call run_stage,final.tcl,$*,6_final)
 
-$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def flow/scripts/gds.sh
+$(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/6_gds.key
 	@echo "$*: 6_gds"
 	@BUILD=$(BUILD) flow/scripts/gds.sh $* > $(BUILD)/$*/logs/6_gds.log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$*/logs/6_gds.log; exit 1; }
+	@cp -p $(BUILD)/$*/6_gds.key $(BUILD)/$*/6_gds.key.built
 
-# The top's floorplan reads the partitions' abstracts, which change only
-# with their content. Its timing stages read their timing views.
-$(BUILD)/tou_top/2_floorplan.odb: \
-  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef) \
-  views/tou_sensor.lef views/tou_sensor_ss.lib views/tou_sensor_tt.lib views/tou_sensor_ff.lib
+# The top's floorplan reads the partitions' abstracts and its timing stages
+# their timing views, which keep their dates while their content stays the
+# same
+$(BUILD)/tou_top/2_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
 
 $(BUILD)/tou_top/5_cts.odb: \
   $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD)/$(p)/views/$(p)_$(c).lib))
@@ -80,16 +149,33 @@ $(BUILD)/tou_top/6_final.gds: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gd
 # ----------------------------------------------------------------------------
 
 # Written from the final database. The slow session also writes the
-# abstract, which keeps its date while its content stays the same.
+# abstract, which views.tcl replaces only when its content changes. A timing
+# view that comes out the same is put back with its old date, so the top is
+# redone only when a partition's views change, and each session leaves a
+# stamp for make to go by. A session: level, corner, its name in capitals,
+# view path.
+define view_session
+$(4).done: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views_$(2).key
+	@mkdir -p $(BUILD)/$(1)/views
+	@test ! -f $(4).lib || mv $(4).lib $(4).lib.old
+	$$(call run_stage,views.tcl,$(1),views_$(2),CORNER=$(3))
+	@if cmp -s $(4).lib $(4).lib.old; then mv $(4).lib.old $(4).lib; touch $$@; \
+	 else rm -f $(4).lib.old; touch -r $(4).lib $$@; fi
+endef
+
+# A view older than its stamp was kept as it was, and its rule does nothing.
+# The command is marked to run even under make -n, so that make reads the
+# view's date again instead of taking it as new. Note that make -n cannot
+# tell whether a pending session will change a view, so it does not list
+# the top's stages that would follow.
 define partition_views
-$(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1).lef &: $(BUILD)/$(1)/6_final.odb flow/scripts/views.tcl $(STAGE_SCRIPTS)
-	$$(call run_stage,views.tcl,$(1),views_ss,CORNER=SS)
+$(call view_session,$(1),ss,SS,$(BUILD)/$(1)/views/$(1)_ss)
+$(call view_session,$(1),tt,TT,$(BUILD)/$(1)/views/$(1)_tt)
+$(call view_session,$(1),ff,FF,$(BUILD)/$(1)/views/$(1)_ff)
 
-$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/6_final.odb flow/scripts/views.tcl $(STAGE_SCRIPTS)
-	$$(call run_stage,views.tcl,$(1),views_tt,CORNER=TT)
-
-$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/6_final.odb flow/scripts/views.tcl $(STAGE_SCRIPTS)
-	$$(call run_stage,views.tcl,$(1),views_ff,CORNER=FF)
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/$(1)_ss.done ; +@: $$@ is written by views_ss
+$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/views/$(1)_tt.done ; +@: $$@ is written by views_tt
+$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1)_ff.done ; +@: $$@ is written by views_ff
 
 views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib
 endef

@@ -145,8 +145,6 @@ scripts under keys without a colon.
 * No bench run reaches a generation crossing (review case S5). At the top,
   three mutants and two control mutants survive (runs/mutants.rst), and the
   Murphi pipeline model has not been updated for the bank's issue register.
-* The layout stages are rebuilt when their inputs are newer, not when their
-  contents change. Synthesis and the partition abstracts are kept by content.
 
 ## Layout of the repository
 
@@ -193,6 +191,16 @@ The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
 abstract and one Liberty view per corner, each in a session of its own. The
 top reads the partitions' views, so they are built first.
+
+A stage is redone when the database before it is newer or when its key
+changes. The key (`build/LEVEL/STAGE.key`) holds the checksums of the
+scripts and committed inputs that the stage reads, its corners, the
+experiment overrides that its scripts read, the OpenROAD version and, for
+detailed routing, `THREADS`. Make rewrites a key as it starts, and only when
+its content changes, so a build folder restored beside a fresh checkout is
+reused and a changed script redoes its stage and every later one. A view
+that comes out of a new partition database unchanged keeps its date, so the
+top is redone only when the views change.
 
 `make signoff` rebuilds every level to GDS and runs `signoff run` on each
 (partitions first), the own checks (`own-checks`), the scan shift simulation
