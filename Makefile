@@ -239,20 +239,4 @@ signoff-%: $(BUILD)/%/6_final.gds FORCE
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, abstract and timing views, netlists, parasitics and constraints of
-# each level in build/handoff/LEVEL
-HANDOFF := $(BUILD)/handoff
-
-.PHONY: handoff $(addprefix handoff-,$(LEVELS))
-
-handoff: $(addprefix handoff-,$(LEVELS))
-
-$(addprefix handoff-,$(LEVELS)): handoff-%: $(BUILD)/%/6_final.gds $$(BUILD)/$$*/views/$$*_ss.lib \
-  $$(BUILD)/$$*/views/$$*_tt.lib $$(BUILD)/$$*/views/$$*_ff.lib flow/scripts/handoff.tcl
-	@mkdir -p $(HANDOFF)/$*
-	cp $(BUILD)/$*/6_final.gds $(HANDOFF)/$*/$*.gds
-	cp $(BUILD)/$*/views/$*.lef $(BUILD)/$*/views/$*_*.lib $(HANDOFF)/$*/
-	@env LEVEL=$* BUILD=$(BUILD) HANDOFF_DIR=$(HANDOFF)/$* $(OPENROAD) -no_init -exit -threads $(THREADS) \
-	  flow/scripts/handoff.tcl > $(BUILD)/$*/logs/handoff.log 2>&1 \
-	  || { tail -n 40 $(BUILD)/$*/logs/handoff.log; exit 1; }
-	@ls $(HANDOFF)/$*
+include flow/handoff.mk

@@ -5,27 +5,45 @@
 source [file dirname [info script]]/setup.tcl
 
 set handoff_dir $::env(HANDOFF_DIR)
+set mode        $::env(MODE)
+set spef_file   $handoff_dir/$level.spef
 file mkdir $handoff_dir
 
 read_db $level_dir/6_final.odb
 set_wire_parasitics
 
-# Netlist with and without supply pins
-write_verilog $handoff_dir/$level.v
-write_verilog -include_pwr_gnd $handoff_dir/${level}_pg.v
+# ----------------------------------------------------------------------------
+# Netlists and parasitics
+# ----------------------------------------------------------------------------
 
-# Parasitics by the kit's extraction rules, which have one corner
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-file delete -force $handoff_dir/$level.spef
-write_spef $handoff_dir/$level.spef
-if {![file exists $handoff_dir/$level.spef]} {
-  utl::error FLW 95 "No parasitics were extracted, so no SPEF was written."
+# The func session writes them and the shift session reads the SPEF back.
+# The kit's extraction rules have one corner, so one SPEF serves SS and FF.
+if {$mode eq "func"} {
+  write_verilog $handoff_dir/$level.v
+  write_verilog -include_pwr_gnd $handoff_dir/${level}_pg.v
+
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  file delete -force $spef_file
+  write_spef $spef_file
+}
+if {![file exists $spef_file]} {
+  utl::error FLW 95 "No parasitics in $spef_file."
+}
+foreach view_corner $corners {
+  if {[llength $corners] > 1} {
+    read_spef -corner [string tolower $view_corner] $spef_file
+  } else {
+    read_spef $spef_file
+  }
 }
 
-# Constraints of each mode as the timer reads them, with the clock tree
-# built, so that port budgets refer to this layout's mean clock arrival
+# ----------------------------------------------------------------------------
+# Constraints
+# ----------------------------------------------------------------------------
+
+# One mode a session, because exceptions and case analysis of an earlier
+# read_sdc would stay. With the tree built, each port budget names the
+# register nearest this layout's mean clock arrival.
 set ::clock_tree_built 1
-foreach mode {func shift} {
-  read_sdc constraints/${level}_$mode.sdc
-  write_sdc -digits 3 $handoff_dir/${level}_$mode.sdc
-}
+read_sdc constraints/${level}_$mode.sdc
+write_sdc -digits 3 $handoff_dir/${level}_$mode.sdc

@@ -205,8 +205,13 @@ top is redone only when the views change.
 `make signoff` rebuilds every level to GDS and runs `signoff run` on each
 (partitions first), the own checks (`own-checks`), the scan shift simulation
 (`scan-shift`) and flat timing (`flat-timing`). It takes hours and runs
-outside CI. `make handoff` writes each level's GDS, LEF, Liberty, netlists,
-SPEF and SDC to `build/handoff/LEVEL`. Other targets: `make synth`,
+outside CI. `make handoff` takes each level's GDS, LEF, Liberty, netlists,
+SPEF and SDC from its final database into `build/handoff/LEVEL`, the sensor
+views into `build/handoff/tou_sensor`, and the partitions' port budgets
+derived from the top's timing, and lists every file with its checksum in
+`build/handoff/MANIFEST.sha256`. It rebuilds nothing and fails on a missing
+or outdated view. `make handoff-check` compares the views with that manifest,
+for example after a flat run that reads them. Other targets: `make synth`,
 `make cells`, `make model`. `THREADS` sets the thread count of every tool
 (default 8).
 
