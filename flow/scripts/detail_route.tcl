@@ -26,6 +26,7 @@ utl::info FLW 97 "Detailed routing, at most $end_iter iterations."
 detailed_route \
   -droute_end_iter $end_iter \
   -output_drc $level_dir/reports/5_route_drc.rpt \
+  -drc_report_iter_step 1 \
   -save_guide_updates \
   -verbose 1
 write_db $level_dir/5_route.odb.part

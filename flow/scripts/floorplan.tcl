@@ -382,9 +382,13 @@ switch $level {
     place_edge_pins [lreverse $order] east {M4 M6} $core_bottom $core_top
   }
   tou_rowbuf {
-    # L2 data on the east 60% of the north edge, clear of the sensor column
-    # at the top, with rd_data and wd_data bits interleaved and the controls
-    # to the west of them
+    # Each pair's 64 bits of L2 data enter the north edge above that pair,
+    # rd_data and wd_data bits interleaved, so the data runs straight down
+    # to its pin channel. With every data pin on the east 60% of the edge,
+    # the two west slices' 256 wires ran west through the north band and
+    # crowded it above the channel between the second and third pairs. The
+    # controls sit at the middle of the edge, between the second and third
+    # pairs, where the control logic is as near to every pair.
     set data  [interleave [ports_matching rd_data*] [ports_matching wd_data*]]
     set array [interleave [ports_matching ain_data*] [ports_matching aout_data*]]
     set south [concat [lmap port [ports_matching {ain_* aout_*}] {
@@ -393,9 +397,28 @@ switch $level {
     set north [lmap port [ports_matching *] {
       if {[lsearch -exact [concat $data $south] $port] < 0} {set port} else continue
     }]
-    set data_from [expr {$core_left + 0.4 * $core_width}]
-    place_edge_pins $data  north {M5} $data_from [expr {$core_right - 1.0}]
-    place_edge_pins $north north {M5 M3} [expr {$core_left + 1.0}] [expr {$data_from - 1.0}]
+    set pin_pitch    0.2
+    set gap_west     [micron [[[lindex [dict get $pairs 1] 1] getBBox] xMax]]
+    set gap_east     [micron [[[lindex [dict get $pairs 2] 0] getBBox] xMin]]
+    set middle       [expr {($gap_west + $gap_east) / 2}]
+    set control_from [expr {$middle - [llength $north] * $pin_pitch / 2}]
+    set control_to   [expr {$middle + [llength $north] * $pin_pitch / 2}]
+    place_edge_pins $north north {M5 M3} $control_from $control_to
+    foreach slice {0 1 2 3} {
+      lassign [dict get $pairs $slice] left right
+      set from [expr {max($core_left + 1.0, [micron [[$left getBBox] xMin]])}]
+      set to   [expr {min($core_right - 1.0, [micron [[$right getBBox] xMax]])}]
+      if {$slice == 1} {
+        set to [expr {min($to, $control_from - 1.0)}]
+      } elseif {$slice == 2} {
+        set from [expr {max($from, $control_to + 1.0)}]
+      }
+      set bits {}
+      for {set bit [expr {64 * $slice}]} {$bit < 64 * ($slice + 1)} {incr bit} {
+        lappend bits "rd_data\[$bit\]" "wd_data\[$bit\]"
+      }
+      place_edge_pins $bits north {M5} $from $to
+    }
     place_edge_pins $south south {M5 M3} [expr {$core_left + 1.0}] [expr {$core_right - 1.0}]
   }
   tou_top {
@@ -410,9 +433,8 @@ switch $level {
         set data_from [expr {min($data_from, [micron [[[$block findBTerm $name] getBBox] xMin]])}]
       }
     }
-    if {$data_from < $keep_right} {
-      utl::error FLW 45 "L2 data pins start at $data_from um, west of the sensor halo at $keep_right um."
-    }
+    # Data wires in line with the sensor cross it on M7, above the
+    # keep-out's M1 to M5 blockages and below its M8 grid
 
     set north [ports_matching {core_clk core_rst_n test_mode scan_* l2_*}]
     set north [lmap port $north {

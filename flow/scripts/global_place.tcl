@@ -18,8 +18,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # Global placement
 # ----------------------------------------------------------------------------
 
-# Density 12 points above the cells' share of the free rows, and at least
-# 0.6 so that the sparse top keeps its logic near what it serves
+# Density a few points above the cells' share of the free rows
+# (settings(LEVEL,density_margin)), and at least 0.6 so that the sparse top
+# keeps its logic near what it serves
 set movable_area 0
 foreach inst [$block getInsts] {
   if {![$inst isFixed] && ![[$inst getMaster] isBlock]} {
@@ -30,7 +31,8 @@ set row_area 0
 foreach row [$block getRows] {
   set row_area [expr {$row_area + double([[$row getBBox] dx]) * [[$row getBBox] dy]}]
 }
-set density [expr {min(0.92, max(0.6, $movable_area / $row_area + 0.12))}]
+set density_margin [expr {[info exists ::env(GPL_DENSITY_MARGIN)] ? $::env(GPL_DENSITY_MARGIN) : $settings($level,density_margin)}]
+set density [expr {min(0.92, max(0.6, $movable_area / $row_area + $density_margin))}]
 utl::info FLW 62 [format "Global placement density %.2f." $density]
 
 # Timing-driven mode resizes and buffers while it weighs nets but keeps

@@ -16,6 +16,7 @@ proc level_setting {key default} {
 }
 set setup_margin [expr {[info exists ::env(SETUP_MARGIN)] ? $::env(SETUP_MARGIN) : [level_setting setup_margin 10]}]
 set hold_margin  [expr {[info exists ::env(HOLD_MARGIN)] ? $::env(HOLD_MARGIN) : 10}]
+set shift_hold_margin [expr {[info exists ::env(SHIFT_HOLD_MARGIN)] ? $::env(SHIFT_HOLD_MARGIN) : 3}]
 set slew_margin  [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : [level_setting slew_margin 0]}]
 set cap_margin   [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : [level_setting cap_margin 0]}]
 
@@ -26,6 +27,22 @@ proc repair_stage_timing {} {
   repair_design -slew_margin $::slew_margin -cap_margin $::cap_margin
   repair_timing -setup -setup_margin $::setup_margin -repair_tns 100 -max_passes 10
 
+  # Shift paths run from QN straight into the next SI and come out of the
+  # tree about 7 ps over the 10 ps hold uncertainty, so the full margin put
+  # a delay cell on about 800 of them in the row buffer (run D1). The SI
+  # checks are left out of the first repair and keep a margin of their own.
+  # The HB delay cells are thin xp cells, which the platform bars, but they
+  # give several times the delay of a buffer.
+  set scan_inputs [get_pins -quiet */SI]
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
+  if {[llength $scan_inputs] > 0} {
+    set_false_path -hold -to $scan_inputs
+  }
+  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 40
+  if {[llength $scan_inputs] > 0} {
+    unset_path_exceptions -hold -to $scan_inputs
+  }
+
   set held {}
   foreach port {scan_en test_mode} {
     if {[llength [get_ports -quiet $port]] > 0} {
@@ -33,10 +50,7 @@ proc repair_stage_timing {} {
       lappend held $port
     }
   }
-  # The HB delay cells are thin xp cells, which the platform bars, but they
-  # give several times the delay of a buffer for hold on the shift paths
-  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
-  repair_timing -hold -hold_margin $::hold_margin -max_buffer_percent 40
+  repair_timing -hold -hold_margin $::shift_hold_margin -max_buffer_percent 40
   set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_*}]
   foreach port $held {
     set_case_analysis 0 [get_ports $port]

@@ -39,7 +39,21 @@ set settings(tou_bank,macro_orient) {fakeregfile_128x64 MY}
 set settings(tou_bank,pin_sides)    {* east}
 set settings(tou_bank,clock_ports)  {core_clk clk}
 set settings(tou_bank,chains)       {core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}}
-set settings(tou_bank,grt_adjustment) 0.25
+
+# Placed at 12 points above the cells' share, the bank packed its centre to
+# 80 to 100% in 5 um bins and left its corners at a third (run R3). Two
+# points spread it evenly, and the placer then takes 0.64 as the least it
+# can reach.
+set settings(tou_bank,density_margin) 0.02
+
+# Global routing took 56% of the M2 tracks against 17% of M6 and found no
+# overflow, yet iteration 0 of detailed routing left 22,488 violations,
+# mostly end-of-line keep-outs and shorts on M2 where the cells' pins are
+# reached. Holding back more of M2 and M3 sends the longer wires up, and
+# iteration 0 left 13,196 (run D1). Repair after global routing runs again
+# on the new routes, up to three rounds.
+set settings(tou_bank,grt_adjustment)    {M2 0.6 M3 0.45 M4 0.25 M5 0.15 M6 0.15}
+set settings(tou_bank,grt_repair_rounds) 3
 
 # ----------------------------------------------------------------------------
 # Row buffer
@@ -58,6 +72,9 @@ set settings(tou_rowbuf,macro_orient) {fakeram_256x64 {MY R0}}
 set settings(tou_rowbuf,pin_sides)    {ain_* south aout_* south * north}
 set settings(tou_rowbuf,clock_ports)  {core_clk clk}
 set settings(tou_rowbuf,chains)       {core_clk {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}}
+
+# Placement spreads the cells evenly, as in the bank (run D1)
+set settings(tou_rowbuf,density_margin) 0.02
 
 # The north band over the RAM row still overflowed after 100 rounds with a
 # quarter of each layer held back, so global routing keeps less back there
@@ -103,6 +120,7 @@ set settings(tou_top,clock_ports)      {core_clk core_clk ring_clk ring_clk}
 set settings(tou_top,chains)           {core_clk {scan_in[20] scan_in[21] scan_in[22] scan_in[23]}
                                         ring_clk {scan_in[24]}}
 set settings(tou_top,grt_adjustment)   0.25
+set settings(tou_top,density_margin)   0.12
 
 # The top's clock wires run hundreds of um, and its tree is built for wires
 # on M5. Routed on M2 to M7, they put the port flops' clock 237 ps late for
