@@ -40,7 +40,7 @@ covering test marked open does not exist yet. The cases are listed below.
      - Bank and set from a fold of the whole line address. A 32-entry
        overflow store per bank that the oldest tile may always use. One
        shared entry for all rows of a stride-0 tile.
-     - bench run strides, pipeline model with a full set
+     - bench run strides, pipeline model (shape 0) with a full set
    * - R2
      - Strides of 4 to 32 lines sent every row to one bank, and each store
        row needed four read-modify-write passes (UP, UD, WB, I). A tile then
@@ -62,7 +62,7 @@ covering test marked open does not exist yet. The cases are listed below.
      - Stage 3 forwards from stage 4 and from last-write registers for
        distances 1 to 3. A victim way stays reserved until written. The
        pipeline model holds these bypasses and no others.
-     - pipeline model, bench run same_set
+     - pipeline model (faults 2 to 4), bench run same_set
    * - R4
      - A snoop on a UD line was decided in cycle 6, reached the row buffer
        in 8, read the macro in 9 and was registered in 10, so its data beats
@@ -163,7 +163,7 @@ covering test marked open does not exist yet. The cases are listed below.
      - high
      - Two last-write registers besides stage 4, and the newest matching
        source wins.
-     - pipeline model, bench run same_set
+     - pipeline model (fault 1), bench run same_set
    * - S5
      - An entry keeps the generation of its dead dependent. After 4,096
        reuses of its slot the 12-bit generation returns to that value and the
@@ -174,9 +174,16 @@ covering test marked open does not exist yet. The cases are listed below.
        a slot's generation crosses into each half of its range only after a
        full scrub pass of every bank that began after its previous crossing.
        The protocol model found that a rule of one pass since the last wrap
-       of any slot was not enough (counterexample C5).
-     - protocol model (C5). The bench test is open: a crossing needs about
-       one million cycles, beyond the bench's time budget.
+       of any slot was not enough (counterexample C5). A simulation build
+       can cut the count with the define ``TOU_GEN_COUNT_BITS`` (RTL change
+       after the freeze, design specification section 11.1).
+     - protocol model (C5), bench run generations in a 3-bit build, outside
+       the sign-off lists because the mutants check reads the RTL without
+       the define. A slot goes round its count while snoops keep bank 0
+       from scrubbing, the top holds the tile of the slot's second crossing
+       until bank 0 has scrubbed, and core stores to the first tile's lines
+       then squash nothing. It fails with the scrub's rewrite or the top's
+       hold taken out of a copy of the RTL.
    * - S6
      - The reset synchronizer's output falls asynchronously and drove
        synchronous-reset flip-flops and ``l2_link_req`` directly, so a reset
@@ -205,10 +212,13 @@ covering test marked open does not exist yet. The cases are listed below.
        completes only when the snoops let up. The specification bounds no
        completion under such a stream.
      - low
-     - Open. The bench's run backpressure ends its stress after 12,000
-       cycles, and every tile must then drain.
-     - bench run squash_storm (outside the sign-off list), backpressure with
-       seed 2
+     - No bound while the stream lasts, which the L2 must end. After the
+       answer to the last such snoop, with the array and credits free, the
+       oldest load tile completes within 96 cycles plus the L2's latency
+       (design specification, section 5.4).
+     - bench run squash_storm (extra bench of the top's sign-off), 41 cycles
+       after the last answer against 116, and failing with a bound of 20.
+       Backpressure with seed 2 passes.
    * - A3
      - Every assertion was disabled by a reset taken from a flip-flop, so
        from an all-ones or random start it fired on the first clock, before
@@ -230,8 +240,14 @@ covering test marked open does not exist yet. The cases are listed below.
      - A row of the same line that parks one to three cycles ahead is taken
        from stage 4 or from last-write register 1, and the new row parks
        behind it (design specification, section 3.4). RTL change after the
-       freeze.
+       freeze. Without the bypass the pipeline model with the parking space
+       found a shorter form. The holder of the line completes between the
+       first row's park and the decision of a row three cycles behind, and
+       that row takes the line ahead of the parked one.
      - bench run ordering, which holds park_order's case and reaches
        distances 1, 2 and 3, and hangs on the frozen RTL or with any one
        distance removed (run M3). The distances rest on the split issuing
-       the rows back to back, which the bench cannot see.
+       the rows back to back, which the bench cannot see. Pipeline model
+       (shape 1, fault 5), and a case of run ordering that releases the
+       holder's last row at ten offsets around the two rows. The frozen RTL
+       hangs at offsets -4 to -1.

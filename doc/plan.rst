@@ -504,7 +504,7 @@ write of one address in the same cycle return the old word, which is the case
 at distance 3. These are the only bypasses of the ways, the overflow store and
 the request table, and the pipeline model holds exactly them. The parking
 space has the same three blind cycles and its own bypass (section 3.4), which
-the pipeline model does not hold.
+the pipeline model holds as well.
 
 5. Throughput and snoop latency
 ===============================
@@ -631,6 +631,24 @@ Completions reach the banks one a cycle, so CompAcks and write-backs leave
 the banks one a cycle as well. CompAcks wait in one queue of 12 for all
 banks, which the CompAck limit of section 4.1 keeps from overflowing.
 
+5.4 Load tiles under squashes
+-----------------------------
+
+A load tile completes only when every row holds current data and no replay
+is pending (section 3.3), so each squash of one of its rows puts its final
+beat off again. While invalidating snoops keep taking its rows faster than
+a refetch returns, the tile cannot complete, and the unit bounds no
+completion for that time. Such a stream is the L2's to end, by leaving a
+gap in the core stores to the lines of a tile.
+
+Once the answer to the last such snoop is at the pins, and from then on the
+array takes every beat and the L2 returns every credit, the oldest load tile
+completes within 96 cycles plus the L2's latency from request to CompData.
+The 96 cycles are the 64 beats of the tile's own rows and 32 cycles for the
+refetch through the bank, the top and the row buffer (sections 4.2 and 5.2).
+Credits that the L2 withholds hold a refetch behind the answers and CompAcks
+owed before it (section 4.1), so the bound counts from their return.
+
 6. Row buffer
 =============
 
@@ -746,9 +764,10 @@ height, with their pins facing the logic. Both macros have their pins on one
 side and obstruct only M1 to M4. The row buffer's eight macros stand in one
 row along its north edge, as four mirrored pairs. Each pair shares a pin
 channel of 10 um, and the pairs stand back to back 1 um apart, which sets
-the width at 177 um. The height then follows from the area. The data pins on
-the north edge are reached on M5 and M6 over the macros, and the array pins
-are on the south edge.
+the width at 177 um. The height then follows from the area. Each pair's
+64 bits of L2 data have their pins on the north edge above that pair, with
+the control pins in the middle between the second and third pairs, and the
+array pins are on the south edge.
 
 8.2 Top arrangement
 -------------------
@@ -782,10 +801,16 @@ port flip-flops and their skid buffers, next to the ``arr_`` pins. The rest
 of the top logic fills the centre around the sensor. Every top data port has
 its flip-flop within 10 um of its pin.
 
-The ``l2_rdat`` and ``l2_wdat`` pins are placed east of the sensor column, in
-line with the row buffer's north pins, so the 512 data wires run straight
-down on M5 and M7 without crossing the keep-out. Snoop distribution runs along
-the north band above the keep-out.
+The ``l2_rdat`` and ``l2_wdat`` pins are placed in line with the row
+buffer's north pins, so the 512 data wires run straight down on M5 and M7.
+The row buffer takes each RAM pair's 64 bits of data above that pair, so the
+data pins span its whole width, and the wires in line with the sensor cross
+it on M7, above the keep-out's M1 to M5 blockages and below its M8 grid.
+When the data pins stood east of the sensor column, the row buffer's two
+west slices sent 256 wires west along its north band, which crowded the
+band above the channel between the second and third pairs. The top's other
+north pins lie west of the data pins. Snoop distribution runs along the
+north band above the keep-out.
 
 8.3 Sensor position and keep-out
 --------------------------------
@@ -923,6 +948,24 @@ backpressure  array not ready, credits withheld, pause
 ordering      load and store tiles on one line, parked rows, final flag
 ============  ================================================================
 
+Two more runs stand outside that list. Run squash_storm is an extra bench
+of the top's sign-off. Run generations needs a build that counts
+generations through 3 bits (define ``TOU_GEN_COUNT_BITS``) to reach slot
+crossings in a few thousand cycles. It is one of the project's own checks
+(``make check-generations``, seeds 1 and 2), apart from the sign-off, whose
+mutants check reads the RTL without the define. They are listed below.
+
+============  ================================================================
+Run           Stimulus and checks
+============  ================================================================
+generations   one slot through its whole generation count while snoops keep
+              a bank from scrubbing, core stores to the lines of the slot's
+              first tile when its generation comes round again
+squash_storm  invalidating snoops on the rows of the oldest load tile while
+              the array and a response channel stall, completion bound of
+              section 5.4 after the last one
+============  ================================================================
+
 The workload run prints ``FIGURE tile_cycles X``, the mean cycles per
 completed tile after the first. Every run that measures snoops prints
 ``FIGURE snoop_cycles X``, its longest answer time for a snoop that met no
@@ -964,8 +1007,8 @@ Short scripts of the project cover a scan shift simulation through every
 chain, a four-state simulation with Icarus in which no control output is
 unknown after reset, flat timing across the hierarchy, and each target that
 the sign-off command does not measure. A slot generation crossing of
-section 3.5 needs about a million cycles and is not reached by any bench
-run.
+section 3.5 needs about a million cycles at 12 bits, so the bench reaches
+it only in the 3-bit build of run generations.
 
 11. Flow
 ========
@@ -1021,3 +1064,11 @@ random start (run R1) fired them before reset had acted, because each was
 disabled by a reset taken from a flip-flop. Every module now holds its
 assertions off until its reset has been low once, and the synthesized logic
 is unchanged.
+
+``tou_top_split`` takes the width of its generation count from the define
+``TOU_GEN_COUNT_BITS`` when it is set, and clears the higher bits of the
+generation at each advance. Without the define the count is the whole
+12-bit field, as at the freeze. The change was made because design review
+case S5 had no bench test, since a crossing at 12 bits needs about a
+million cycles. Generic synthesis of the module by Yosys gives the same
+netlist with and without the change.

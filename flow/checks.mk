@@ -14,7 +14,8 @@ CHECK_LEVELS    := tou_bank tou_rowbuf tou_top
 CHECK_THREADS   := 4
 SIGNOFF_REPORTS ?= build/signoff
 
-OWN_CHECKS      := check-xprop $(addprefix check-slvt-,$(CHECK_LEVELS)) check-floorplan-final check-ir-split
+OWN_CHECKS      := check-xprop check-generations $(addprefix check-slvt-,$(CHECK_LEVELS)) check-floorplan-final \
+                   check-ir-split
 OWN_CHECK_CASES := check-xprop-case check-slvt-case check-floorplan-top-case check-ir-split-case
 
 .PHONY: own-checks own-check-cases $(OWN_CHECKS) $(OWN_CHECK_CASES)
@@ -64,6 +65,44 @@ check-xprop:
 	@vvp -n $(CHECKS)/xprop/xprop.vvp > $(CHECKS)/xprop/sim.log 2>&1; status=$$?; \
 	 grep -E '^(PASS|FAIL)' $(CHECKS)/xprop/sim.log || tail -n 20 $(CHECKS)/xprop/sim.log; \
 	 test $$status -eq 0 && grep -q '^PASS   xprop' $(CHECKS)/xprop/sim.log
+
+# ----------------------------------------------------------------------------
+# Generation crossings
+# ----------------------------------------------------------------------------
+
+# Run generations of the top-level testbench, in a build that counts slot
+# generations through 3 bits so that a slot crosses in a few thousand
+# cycles. The sign-off bench cannot take the define, because its mutants
+# check reads the RTL without it. The sensor stub gives way to its model.
+GENERATIONS     := $(CHECKS)/generations
+GENERATIONS_RTL := $(XPROP_RTL)
+GENERATIONS_TB  := tb/tou_sensor_env.sv tb/tou_ref_model.sv $(sort $(wildcard tb/models/*.sv)) \
+                   tb/tou_sensor_model.sv tb/tou_icg_model.sv tb/tou_l2_model.sv tb/tou_dispatch_model.sv \
+                   tb/tou_array_model.sv tb/tou_ring_master.sv tb/tou_tb.sv
+
+check-generations:
+	@rm -rf $(GENERATIONS)
+	@mkdir -p $(GENERATIONS)
+	@verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= -DTOU_GEN_COUNT_BITS=3 \
+	  --Mdir $(GENERATIONS) --cc --main --exe --prefix Vbench --top-module tou_tb -o bench \
+	  --x-initial unique --x-assign unique -Itb -Irtl $(GENERATIONS_RTL) $(GENERATIONS_TB) \
+	  > $(GENERATIONS)/verilate.log 2>&1 \
+	  || { tail -n 20 $(GENERATIONS)/verilate.log; echo "FAIL   generations: the bench does not build"; exit 1; }
+	@$(MAKE) -s -C $(GENERATIONS) -f Vbench.mk -j $(CHECK_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  > $(GENERATIONS)/make.log 2>&1 \
+	  || { tail -n 20 $(GENERATIONS)/make.log; echo "FAIL   generations: the bench does not compile"; exit 1; }
+	@failed=0; \
+	 for seed in 1 2; do \
+	   $(GENERATIONS)/bench +verilator+seed+$$seed +test=generations +period_ns=1.176 \
+	     > $(GENERATIONS)/run_$$seed.log 2>&1; \
+	   if grep -q '^BENCH PASS' $(GENERATIONS)/run_$$seed.log; then \
+	     echo "PASS   generations seed $$seed"; \
+	   else \
+	     tail -n 5 $(GENERATIONS)/run_$$seed.log; echo "FAIL   generations seed $$seed"; failed=1; \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
 
 # The bench on a copy of the RTL whose top FIFOs lose their count reset
 XPROP_CASE := $(CHECKS)/xprop_case

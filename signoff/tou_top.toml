@@ -57,6 +57,18 @@ name  = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
 # ----------------------------------------------------------------------------
+# Bench runs beyond the twelve of design.json
+# ----------------------------------------------------------------------------
+
+# Run generations is not listed, because it needs TOU_GEN_COUNT_BITS, and the
+# mutants check reads the RTL through Yosys without an extra bench's defines
+[[extra_bench]]
+top      = "tou_tb"
+files    = ["tb/tou_sensor_env.sv", "tb/tou_ref_model.sv", "tb/tou_l2_model.sv", "tb/tou_dispatch_model.sv",
+            "tb/tou_array_model.sv", "tb/tou_ring_master.sv", "tb/tou_tb.sv"]
+plusargs = ["+test=squash_storm"]
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

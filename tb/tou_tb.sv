@@ -360,44 +360,32 @@ module tou_tb;
     return u_dispatch.queue.size() != 0 || active_tiles() != 0 || !u_l2.idle() || !u_array.idle();
   endfunction
 
+  // One cycle of a wait that has lasted waited cycles and may last limit
+  task automatic wait_cycle(int waited, int limit, string what);
+    cycles(1);
+    if (waited >= limit) begin
+      fail("bench", what);
+      report_stuck();
+      stop_run();
+    end
+  endtask
+
   task automatic wait_done(int limit, string what);
-    int waited;
-    waited = 0;
-    while (work_left()) begin
-      cycles(1);
-      waited++;
-      if (waited > limit) begin
-        fail("bench", $sformatf("%s: %0d tiles and %0d descriptors left after %0d cycles", what,
-                                active_tiles(), u_dispatch.queue.size(), limit));
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; work_left(); waited++) begin
+      wait_cycle(waited, limit, $sformatf("%s: %0d tiles and %0d descriptors left after %0d cycles", what,
+                                          active_tiles(), u_dispatch.queue.size(), limit));
     end
   endtask
 
   task automatic wait_link(int limit);
-    int waited;
-    waited = 0;
-    while (!u_l2.link_up) begin
-      cycles(1);
-      waited++;
-      if (waited > limit) begin
-        fail("bench", "link did not come up");
-        stop_run();
-      end
+    for (int waited = 0; !u_l2.link_up; waited++) begin
+      wait_cycle(waited, limit, "link did not come up");
     end
   endtask
 
   task automatic wait_snoops(int limit);
-    int waited;
-    waited = 0;
-    while (u_l2.snoops_out != 0 || u_l2.commands.size() != 0) begin
-      cycles(1);
-      waited++;
-      if (waited > limit) begin
-        fail("bench", "snoops not answered in time");
-        stop_run();
-      end
+    for (int waited = 0; u_l2.snoops_out != 0 || u_l2.commands.size() != 0; waited++) begin
+      wait_cycle(waited, limit, "snoops not answered in time");
     end
   endtask
 
@@ -633,19 +621,11 @@ module tou_tb;
   // then fetched again.
   task automatic full_set_snoops(line_t base);
     int tile;
-    int waited;
     tile = tile_count;
     u_array.hold_ready = 1'b1;
     push_tile(1'b0, base, 513);
-    waited = 0;
-    while (tile >= tile_count || tiles[tile].requested != '1 || !u_l2.idle()) begin
-      cycles(1);
-      waited++;
-      if (waited > 1500) begin
-        fail("bench", $sformatf("full set at %h not fetched", base));
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; tile >= tile_count || tiles[tile].requested != '1 || !u_l2.idle(); waited++) begin
+      wait_cycle(waited, 1500, $sformatf("full set at %h not fetched", base));
     end
     for (int row = 0; row < ROWS; row++) begin
       u_l2.push_snoop(row_line(base, 20'd513, row), CORE_READ, row % 2, 1'b0);
@@ -666,7 +646,6 @@ module tou_tb;
   task automatic stride0_behind_writebacks();
     line_t base;
     int    tile;
-    int    waited;
     base = same_set_base(59);
     u_array.shuffle = 1'b0;
     for (int row = 0; row < 15; row++) begin
@@ -674,27 +653,13 @@ module tou_tb;
     end
     tile = tile_count;
     push_tile(1'b1, base, 513);
-    waited = 0;
-    while (tile >= tile_count || tiles[tile].rows_left > 15) begin
-      cycles(1);
-      waited++;
-      if (waited > 1500) begin
-        fail("bench", "store rows 15 to 31 not written back");
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; tile >= tile_count || tiles[tile].rows_left > 15; waited++) begin
+      wait_cycle(waited, 1500, "store rows 15 to 31 not written back");
     end
     tile = tile_count;
     push_tile(1'b1, same_set_base(63), 0);
-    waited = 0;
-    while (tile >= tile_count || tiles[tile].status == TILE_ACTIVE) begin
-      cycles(1);
-      waited++;
-      if (waited > 1000) begin
-        fail("bench", "stride-0 store behind held write-backs did not complete");
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; tile >= tile_count || tiles[tile].status == TILE_ACTIVE; waited++) begin
+      wait_cycle(waited, 1000, "stride-0 store behind held write-backs did not complete");
     end
     u_l2.hold_writeback.delete();
     u_array.shuffle = 1'b1;
@@ -978,7 +943,6 @@ module tou_tb;
     line_t line;
     line_t other;
     int    drains;
-    int    waited;
     int    store_tile;
     int    tile;
     int    writebacks;
@@ -994,15 +958,8 @@ module tou_tb;
       store_tile = tile_count;
       u_l2.line_latency[line] = 30;
       push_tile(1'b1, line, 0);
-      waited = 0;
-      while (store_tile >= tile_count || tiles[store_tile].requested == '0) begin
-        cycles(1);
-        waited++;
-        if (waited > 600) begin
-          fail("bench", $sformatf("store row of line %h was not requested", line));
-          report_stuck();
-          stop_run();
-        end
+      for (int waited = 0; store_tile >= tile_count || tiles[store_tile].requested == '0; waited++) begin
+        wait_cycle(waited, 600, $sformatf("store row of line %h was not requested", line));
       end
       other = line;
       for (int count = 0; count < 2; count++) begin
@@ -1012,15 +969,8 @@ module tou_tb;
         end
         push_tile(1'b0, other, 0);
       end
-      waited = 0;
-      while (!u_l2.in_unique_dirty(line)) begin
-        cycles(1);
-        waited++;
-        if (waited > 600) begin
-          fail("bench", $sformatf("store row of line %h did not reach UD", line));
-          report_stuck();
-          stop_run();
-        end
+      for (int waited = 0; !u_l2.in_unique_dirty(line); waited++) begin
+        wait_cycle(waited, 600, $sformatf("store row of line %h did not reach UD", line));
       end
 
       // Load row behind the snoop. It is always pushed in an odd cycle, so
@@ -1065,13 +1015,8 @@ module tou_tb;
     waited = 0;
     for (int row = 0; row < ROWS; row++) begin
       while (!u_l2.in_writeback(row_line(base, 20'd4, row))) begin
-        cycles(1);
+        wait_cycle(waited, 1500, $sformatf("store row %0d of a stride-4 tile did not reach WB", row));
         waited++;
-        if (waited > 1500) begin
-          fail("bench", $sformatf("store row %0d of a stride-4 tile did not reach WB", row));
-          report_stuck();
-          stop_run();
-        end
       end
     end
     for (int row = 0; row < ROWS; row++) begin
@@ -1095,7 +1040,6 @@ module tou_tb;
   // the rows in one bank, as above.
   task automatic queued_upgrades_snooped(line_t base, int parity);
     int drains;
-    int waited;
     int cleans;
     int makes;
     int snooped;
@@ -1141,7 +1085,6 @@ module tou_tb;
     line_t line;
     int    store_tile;
     int    drains;
-    int    waited;
     int    writebacks;
     line = region(49);
 
@@ -1160,26 +1103,12 @@ module tou_tb;
     writebacks = u_l2.count_writeback;
     u_l2.line_latency[line] = 80;
     push_tile(1'b1, line, 0);
-    waited = 0;
-    while (store_tile >= tile_count || tiles[store_tile].requested == '0) begin
-      cycles(1);
-      waited++;
-      if (waited > 600) begin
-        fail("bench", $sformatf("store row of line %h was not requested", line));
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; store_tile >= tile_count || tiles[store_tile].requested == '0; waited++) begin
+      wait_cycle(waited, 600, $sformatf("store row of line %h was not requested", line));
     end
     push_tile(1'b0, line + 4, 4);
-    waited = 0;
-    while (!u_l2.in_unique_dirty(line)) begin
-      cycles(1);
-      waited++;
-      if (waited > 600) begin
-        fail("bench", $sformatf("store row of line %h did not reach UD", line));
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; !u_l2.in_unique_dirty(line); waited++) begin
+      wait_cycle(waited, 600, $sformatf("store row of line %h did not reach UD", line));
     end
 
     // The younger load waits on the line, and the snoop data cannot leave
@@ -1288,7 +1217,6 @@ module tou_tb;
     real    tile_rate;
     line_t  base;
     int     tile;
-    int     waited;
     count = 12;
     u_l2.latency_min = 4;
     u_l2.latency_max = 4;
@@ -1346,15 +1274,8 @@ module tou_tb;
     cycles(50);
     tile = tile_count;
     push_tile(1'b0, base, 4);
-    waited = 0;
-    while (tile >= tile_count || tiles[tile].first_request < 0) begin
-      cycles(1);
-      waited++;
-      if (waited > 1000) begin
-        fail("bench", "stride-4 tile under one-bank snoops not requested");
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; tile >= tile_count || tiles[tile].first_request < 0; waited++) begin
+      wait_cycle(waited, 1000, "stride-4 tile under one-bank snoops not requested");
     end
     first    = cycle;
     answered = u_l2.snoops_answered;
@@ -1740,16 +1661,8 @@ module tou_tb;
 
   // Waits until every row of a tile has been requested and the L2 is idle
   task automatic wait_requested(int tile, int limit, string what);
-    int waited;
-    waited = 0;
-    while (tile >= tile_count || tiles[tile].requested != '1 || !u_l2.idle()) begin
-      cycles(1);
-      waited++;
-      if (waited > limit) begin
-        fail("bench", $sformatf("%s not fetched", what));
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; tile >= tile_count || tiles[tile].requested != '1 || !u_l2.idle(); waited++) begin
+      wait_cycle(waited, limit, $sformatf("%s not fetched", what));
     end
   endtask
 
@@ -2027,23 +1940,150 @@ module tou_tb;
   endtask
 
   // ==========================================================================
-  // Run: squash_storm (outside the sign-off list)
+  // Run: generations (extra bench, built with TOU_GEN_COUNT_BITS)
+  // ==========================================================================
+
+`ifdef TOU_GEN_COUNT_BITS
+  localparam int GEN_COUNT = 1 << `TOU_GEN_COUNT_BITS;
+`else
+  localparam int GEN_COUNT = 4096;
+`endif
+
+  // A stride-4 load tile leaves 32 lines of bank 0 shared with a dependent
+  // that dies when it completes. Both channels then keep bank 0 busy with
+  // snoops, so it scrubs only when the bench stops them, and that happens
+  // only while the top holds back a tile. Stride-0 loads in the other banks
+  // take the first tile's slot round its whole generation count. When that
+  // slot is back at the first tile's generation, a core store to each of
+  // the 32 lines must squash nothing.
+  task automatic run_generations();
+    line_t  base;
+    line_t  line;
+    line_t  fillers [$];
+    int     first;
+    int     last;
+    int     count;
+    int     pauses;
+    longint accepted_cycle;
+
+    if (GEN_COUNT > 64) begin
+      fail("bench", "run generations needs a build with TOU_GEN_COUNT_BITS of 3 to 6");
+      stop_run();
+    end
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    u_array.shuffle  = 1'b0;
+    start_up();
+    u_l2.push_snoop(region(90), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+
+    // Snoop stream for bank 0
+    base = region(94);
+    while (bank_of(base) != 2'd0 || base[8:0] > 9'd380) begin
+      base++;
+    end
+    for (int offset = 0; u_l2.auto_lines.size() < 256; offset++) begin
+      if (bank_of(region(93) + line_t'(offset)) == 2'd0) begin
+        u_l2.auto_lines.push_back(region(93) + line_t'(offset));
+      end
+    end
+    line = region(95);
+    while (fillers.size() < 8 * GEN_COUNT) begin
+      if (bank_of(line) != 2'd0) begin
+        fillers.push_back(line);
+      end
+      line++;
+    end
+    u_l2.auto_percent       = 100;
+    u_l2.auto_store_percent = 0;
+    cycles(50);
+
+    // First tile, then a slot's whole count of tiles behind it
+    first = tile_count;
+    count = 8 * GEN_COUNT;
+    push_tile(1'b0, base, 4);
+    for (int tile = 1; tile < count; tile++) begin
+      push_tile(1'b0, fillers[tile], 0);
+    end
+    u_l2.hold_line[fillers[0]] = 1'b1;
+    push_tile(1'b0, fillers[0], 0);
+    last = first + count;
+
+    // Bank 0 gets idle cycles only while the top holds back a tile. The
+    // first tile's slot takes its next tile once that tile has completed,
+    // which may take longer under the snoops.
+    pauses         = 0;
+    accepted_cycle = cycle;
+    for (int waited = 0; tile_count <= last; waited++) begin
+      wait_cycle(waited, count * 400, $sformatf("generations: %0d of %0d tiles accepted", tile_count - first,
+                                                count + 1));
+      if (tile_count > first && tiles[tile_count - 1].accept_cycle > accepted_cycle) begin
+        accepted_cycle    = tiles[tile_count - 1].accept_cycle;
+        u_l2.auto_percent = 100;
+      end else if (u_l2.auto_percent != 0 && tile_count > first + 8 && cycle > accepted_cycle + 200) begin
+        $display("INFO generations: tile %0d held in slot %0d", tile_count - first,
+                 (tiles[first].slot + tile_count - first) % 8);
+        u_l2.auto_percent = 0;
+        pauses++;
+      end
+    end
+    if (tiles[last].slot != tiles[first].slot) begin
+      fail("bench", $sformatf("generations: last tile in slot %0d, first in slot %0d", tiles[last].slot,
+                              tiles[first].slot));
+    end
+    $display("INFO generations: %0d tiles through slot %0d, %0d holds of a tile while bank 0 was busy",
+             count, tiles[first].slot, pauses);
+    if (pauses == 0) begin
+      fail("bench", "no tile was held while bank 0 scrubbed nothing, so no crossing waited for a scrub pass");
+    end
+
+    // Core stores to the first tile's lines while its slot is back at that generation
+    u_l2.auto_percent = 100;
+    for (int row = 0; row < ROWS; row++) begin
+      u_l2.push_snoop(row_line(base, 20'd4, row), CORE_STORE, row % 2, 1'b0);
+    end
+    for (int waited = 0; u_l2.commands.size() != 0; waited++) begin
+      wait_cycle(waited, 2000, "core stores of the generations run not sent");
+    end
+    u_l2.auto_percent = 0;
+    wait_snoops(400);
+    cycles(100);
+    if (u_array.redeliveries + u_array.stride0_redeliveries != 0) begin
+      fail("bench", $sformatf("%0d rows squashed by core stores to lines of a tile that completed %0d generations ago",
+                              u_array.redeliveries + u_array.stride0_redeliveries, GEN_COUNT));
+    end
+    u_l2.hold_line[fillers[0]] = 1'b0;
+    end_limit = 3000;
+  endtask
+
+  // ==========================================================================
+  // Run: squash_storm (extra bench)
   // ==========================================================================
 
   // The pattern of seed 2 of backpressure without its randomness: a load
   // tile whose rows are taken away one after another while the array and
   // response channel 0 stall, a younger store tile and a stride-0 load on
-  // its lines, and a store tile on other lines behind them.
+  // its lines, and a store tile on other lines behind them. No tile can
+  // complete while the storm lasts. Once the last snoop is answered and the
+  // partners take every beat and return every credit, the oldest load tile
+  // must complete within the bound of its squashes.
+  localparam int SQUASH_LATENCY = 20;
+  localparam int SQUASH_BOUND   = 96;
+
   task automatic run_squash_storm();
-    line_t base;
-    int    left;
-    u_l2.latency_min = 20;
-    u_l2.latency_max = 20;
+    line_t  base;
+    int     first;
+    int     left;
+    int     waited;
+    longint answered;
+    u_l2.latency_min = SQUASH_LATENCY;
+    u_l2.latency_max = SQUASH_LATENCY;
     start_up();
     u_l2.push_snoop(region(61), CORE_READ, -1, 1'b1);
     wait_snoops(200);
 
-    base = region(9);
+    base  = region(9);
+    first = tile_count;
     u_array.hold_ready = 1'b1;
     push_tile(1'b0, base, 1);
     push_tile(1'b1, base + 3, 2);
@@ -2055,11 +2095,29 @@ module tou_tb;
       u_array.hold_ready    = (round % 8) != 7;
       u_l2.hold_rsp_credit0 = (round % 6) < 4;
       u_l2.push_snoop(base + line_t'((round * 7) % ROWS), CORE_STORE, round % 2, 1'b0);
-      cycles(25);
+      if (round < 119) begin
+        cycles(25);
+      end
     end
-    left = active_tiles();
-    $display("INFO squash_storm: %0d tiles left when the storm ended", left);
 
+    // The last round already leaves the array and the channel free
+    wait_snoops(400);
+    answered = cycle;
+    left     = active_tiles();
+    $display("INFO squash_storm: %0d tiles left when the storm ended", left);
+    waited   = 0;
+    while (tiles[first].status == TILE_ACTIVE && waited <= SQUASH_BOUND + SQUASH_LATENCY) begin
+      cycles(1);
+      waited++;
+    end
+    $display("FIGURE squash_done_cycles %0d", waited);
+    if (tiles[first].status == TILE_ACTIVE) begin
+      fail("bench", $sformatf("oldest load tile not complete %0d cycles after the last squash was answered, bound %0d",
+                              waited, SQUASH_BOUND + SQUASH_LATENCY));
+    end else if (tiles[first].done_cycle - answered > SQUASH_BOUND + SQUASH_LATENCY) begin
+      fail("bench", $sformatf("oldest load tile completed %0d cycles after the last squash was answered, bound %0d",
+                              tiles[first].done_cycle - answered, SQUASH_BOUND + SQUASH_LATENCY));
+    end
     u_array.hold_ready    = 1'b0;
     u_l2.hold_rsp_credit0 = 1'b0;
     wait_done(4000, "tiles after the squash storm");
@@ -2185,6 +2243,13 @@ module tou_tb;
     park_places_case(region(17), 0, 0);
     park_places_case(region(18), 0, 1);
     park_places_case(region(19), 0, 0, 1);
+
+    // The holder of a line completes while a row parks on the line and a
+    // younger row follows three cycles behind. The releases 4 to 1 cycles
+    // ahead of the descriptors put the completion in that window.
+    for (int offset = -7; offset <= 2; offset++) begin
+      park_overtake_case(region(38 + offset), offset);
+    end
     end_limit = 2000;
   endtask
 
@@ -2211,7 +2276,6 @@ module tou_tb;
     int    fillers;
     int    count;
     int    spacer_rows;
-    int    waited;
     line  = other + 4;
     count = 5;
     if (third_spacers >= 0) begin
@@ -2257,20 +2321,43 @@ module tou_tb;
     end
     cycles(150);
     u_l2.hold_line[other] = 1'b0;
-    waited = 0;
-    while (first + 1 >= tile_count || tiles[first + 1].requested == '0) begin
-      cycles(1);
-      waited++;
-      if (waited > 1000) begin
-        fail("bench", $sformatf("parked row of line %h was not requested", other));
-        report_stuck();
-        stop_run();
-      end
+    for (int waited = 0; first + 1 >= tile_count || tiles[first + 1].requested == '0; waited++) begin
+      wait_cycle(waited, 1000, $sformatf("parked row of line %h was not requested", other));
     end
     push_tile(1'b0, line, 0);
     cycles(100);
     u_l2.hold_line[line] = 1'b0;
     wait_done(3000, $sformatf("rows parked behind each other on line %h", line));
+  endtask
+
+  // A stride-1 load tile holds line with its row 0 while the L2 holds back
+  // the data of its row 31. Two stride-0 load rows of line reach the bank
+  // three cycles apart, and the tile's completion is timed by the release
+  // of row 31 to reach the bank in the cycles between the first row's park
+  // and the second row's decision. The second row must still park behind
+  // the first, and may not take the line ahead of it.
+  task automatic park_overtake_case(line_t line, int offset);
+    int first;
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    u_l2.hold_line[line + 31] = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, line, 1);
+    for (int waited = 0; first >= tile_count || u_array.first_row[first] < 31 || tiles[first].requested != '1; waited++) begin
+      wait_cycle(waited, 1000, $sformatf("tile on line %h did not deliver rows 0 to 30", line));
+    end
+    cycles(20);
+    if (offset < 0) begin
+      u_l2.hold_line[line + 31] = 1'b0;
+      cycles(-offset);
+    end
+    push_tile(1'b0, line, 0);
+    push_tile(1'b0, line, 0);
+    if (offset >= 0) begin
+      cycles(offset);
+      u_l2.hold_line[line + 31] = 1'b0;
+    end
+    wait_done(1000, $sformatf("rows of line %h parked while its holder completed", line));
   endtask
 
   // ==========================================================================
@@ -2314,6 +2401,7 @@ module tou_tb;
       "backpressure": begin cycle_limit = 24000; run_backpressure(); end
       "ordering":     begin cycle_limit = 16000; run_ordering();     end
       "squash_storm": begin cycle_limit = 12000; run_squash_storm(); end
+      "generations":  begin cycle_limit = 30000; run_generations();  end
       "park_order":   begin cycle_limit = 8000;  run_park_order();   end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));

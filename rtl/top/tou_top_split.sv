@@ -50,6 +50,14 @@ module tou_top_split
   localparam int ROWS        = 1 << ROW_BITS;
   localparam int QUEUE_DEPTH = 4;
 
+  // A simulation build may shorten the generation count to reach slot
+  // crossings in a short run. Synthesis never sets TOU_GEN_COUNT_BITS.
+`ifdef TOU_GEN_COUNT_BITS
+  localparam int GEN_COUNT_BITS = `TOU_GEN_COUNT_BITS;
+`else
+  localparam int GEN_COUNT_BITS = GEN_BITS;
+`endif
+
   // ----------------------------------------------------------------------------
   // Slot table
   // ----------------------------------------------------------------------------
@@ -147,6 +155,9 @@ module tou_top_split
       end
     end else if (tile_done_valid) begin
       gen[tile_done_slot] <= gen[tile_done_slot] + 1'b1;
+`ifdef TOU_GEN_COUNT_BITS
+      gen[tile_done_slot][GEN_BITS-1:GEN_COUNT_BITS] <= '0;
+`endif
     end
   end
 
@@ -162,7 +173,7 @@ module tou_top_split
   for (genvar s = 0; s < SLOTS; s++) begin : g_crossing
     logic [3:0] passes_done;
 
-    assign crossing[s] = done_onehot[s] && (gen[s][GEN_BITS-2:0] == '1);
+    assign crossing[s] = done_onehot[s] && (gen[s][GEN_COUNT_BITS-2:0] == '1);
 
     always_ff @(posedge clk) begin
       for (int b = 0; b < 4; b++) begin
@@ -180,7 +191,7 @@ module tou_top_split
       assign passes_done[b] = (passes_seen[s][b] == 2'd2);
     end
 
-    assign cross_hold[s] = (gen[s][GEN_BITS-2:0] == '1) && (passes_done != '1);
+    assign cross_hold[s] = (gen[s][GEN_COUNT_BITS-2:0] == '1) && (passes_done != '1);
   end
 
   // Row buffer tile start
