@@ -76,9 +76,11 @@ set settings(tou_rowbuf,chains)       {core_clk {scan_in[0] scan_in[1] scan_in[2
 # Placement spreads the cells evenly, as in the bank (run D1)
 set settings(tou_rowbuf,density_margin) 0.02
 
-# The north band over the RAM row still overflowed after 100 rounds with a
-# quarter of each layer held back, so global routing keeps less back there
-set settings(tou_rowbuf,grt_adjustment) 0.15
+# The north band over the RAM row overflowed with a quarter of each layer
+# held back (run R1), and so did the bank's adjustments by layer (60% of
+# M2), for 50 extra rounds (run D1). Less of M2 and M3 is held back here,
+# which took the M2 demand from 122,057 to 89,608 tracks with no overflow.
+set settings(tou_rowbuf,grt_adjustment) {M2 0.45 M3 0.35 M4 0.15 M5 0.1 M6 0.1}
 
 # The band's long nets came out of global routing with detours that put
 # setup at -1,176 ps before repair, and legalizing the repair's buffers in
