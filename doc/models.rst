@@ -9,8 +9,8 @@ Chiredzi-TOU protocol and pipeline models
 1. Models
 =========
 
-The coherence protocol and the bank pipeline of the design specification
-(doc/plan.rst, sections 3 and 4) are checked in Murphi before the bank RTL is
+The coherence protocol and the bank pipeline of the Chiredzi-TOU design
+specification (sections 3 and 4) are checked in Murphi before the bank RTL is
 written. Both models are built by rumur and run by ``make model``, outside CI.
 Each model has a constant ``FAULT`` that takes one rule of the design out.
 Those runs show that the checks find the case that the rule prevents.
@@ -85,8 +85,9 @@ that may meet the message, and any other combination is an error.
 1.2 Pipeline model
 ------------------
 
-``model/pipeline.m`` runs one bank cycle by cycle. Its contents are listed
-below.
+``model/pipeline.m`` runs one bank cycle by cycle. An operation is granted
+into the issue register in one cycle and reads the ways in the next, which is
+its stage 1. The contents of the model are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -95,26 +96,109 @@ below.
    * - Part
      - Contents in the model
    * - Table
-     - one set of 2 ways shared by 3 lines, and an overflow store of 1 entry
+     - one set of 2 ways shared by every line, and an overflow store of 1
+       entry
+   * - Issue register
+     - the arbitration winner, which is a snoop, a replay, a woken row or a
+       new row in that order of priority
    * - Stages
-     - stage 1 arbitration and read of the ways, stage 2, stage 3 decision
-       with the compare against stage 4 and two last-write registers, and
-       stage 4 write. The overflow store and the request table are read by
-       stage 3 directly.
+     - stage 1 read of the ways and lookup of the parked tails, stage 2,
+       stage 3 decision with the compare against stage 4, two last-write
+       registers and the bypass of parked rows, and stage 4 write of the entry
+       and the parking place. The overflow store and the request table are
+       read by stage 3 directly.
    * - Request table
      - one entry per line. The allocating row writes its entry in stage 4 and
        the way stays hidden from lookups until the completion.
+   * - Parking space
+     - 2 or 3 places, each holding a row, its wait and a tail flag. A new row
+       that parks takes the lowest free place, written in stage 4, and
+       becomes the tail of its line. A woken row keeps its place until its
+       own stage 4.
    * - Queues
-     - snoop queue and row queue of 1 entry, one replay and one parking flag
-       per row, and one completion register
+     - snoop queue and row queue of 1 entry, one replay flag per row, and one
+       completion register
    * - Tiles
-     - 2 slots, at most 2 tiles per run and 3 rows per tile
+     - slots taken in turn, each active tile with a rank by age. Only the
+       tile of rank 0 may complete, so tiles complete in order.
    * - L2
-     - a completion in any cycle after the request, and at most 2 snoops per
-       run, sent only for lines that the L2 may believe shared and never
-       between a completion and its CompAck
+     - a completion in any cycle after the request, and snoops sent only for
+       lines that the L2 may believe shared and never between a completion
+       and its CompAck
 
-The checks are listed below.
+A row that cannot take its line parks for one of four reasons, and it wakes
+when that reason has gone. The waits are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Wait
+     - The row parks when
+     - The row wakes when
+   * - Slot
+     - a live row of an older tile holds the line
+     - that tile completes
+   * - Entry
+     - a request for the line is in flight
+     - the request completes
+   * - Space
+     - no way is free, and for the oldest tile the overflow store is taken
+       as well
+     - the table shows a free place for it
+   * - Behind
+     - a new row finds a parked tail of its line
+     - the place that it follows is given up
+
+Of the rows that may wake, the lowest place goes first. A new row parks
+behind the tail of its line whatever else it finds. Its stage-1 lookup cannot
+see a row of the line one to three cycles ahead, because that row parks only
+in stage 4. Stage 3 therefore takes the place of such a row from stage 4
+(distance 1) or from two records of the last parks (distances 2 and 3), and
+the newest wins. A place given up since the lookup is no longer a tail. The
+bank picks up distances 2 and 3 a cycle earlier, in stage 2, from stage 4
+and last-write register 1 (specification, section 3.4), which is the same
+information. A new row is granted only while the parking space has a place
+for it and for every new row in stages 1 to 3 and in stage 4.
+
+The model runs in two shapes, set by the constant ``SHAPE``. Shape 0 gives a
+set that the oldest tile can overflow and a second way for the write that
+hides the first. Shape 1 has the fewest tiles that can leave a row of a
+younger tile in a lower place than an older row of the same line. A run
+issues at most 6 rows, and one row is kept for every tile still to come. The
+shapes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 10 10 12 14 12 14
+
+   * - Shape
+     - Run
+     - Lines
+     - Slots
+     - Tiles per run
+     - Rows per tile
+     - Parking places
+     - Snoops per run
+   * - 0
+     - pipeline
+     - 3
+     - 2
+     - 2
+     - up to 3
+     - 2
+     - 2
+   * - 1
+     - pipeline_park
+     - 2
+     - 4
+     - 5
+     - up to 2
+     - 3
+     - none
+
+A cover that a shape cannot reach is counted as hit in that shape. The checks
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -130,8 +214,14 @@ The checks are listed below.
        another dependent.
    * - One entry per line
      - No two live entries and no two SC entries hold one line.
+   * - Tile order
+     - A row waits only for a request or a live row of an older tile.
+   * - One tail per line
+     - No two parked rows of one line are both its tail. Fault 5 breaks this
+       first, so it is not checked in that run, which goes on to the hang.
    * - Deadlock
-     - From every state a state with no active tile can be reached.
+     - From every state a state can be reached in which no tile is active or
+       the oldest tile is closed and every row of it holds its line.
 
 2. Decisions
 ============
@@ -169,27 +259,33 @@ state them. The counterexamples of section 4 are named in brackets.
 9. A stride-0 store tile completes only when the data of all 32 rows has
    arrived and row 31 has been written back or handed to a snoop, so no late
    beat arrives for a slot that has been given to a new tile.
-10. The bypasses of section 4.3 of the specification are needed as stated.
-    Without the second last-write register a stale read three cycles old
-    overwrites a live entry (C7). That case needs a completion one cycle
-    after its request, and the second register can only be dropped if the
-    specification promises a longer L2 round trip. Without both the stage-4
-    compare and the hiding of reserved ways, two rows one cycle apart take
-    the same way (C8). The model passes with either one of them removed,
-    because each covers the distance-1 cases of the other.
+10. The bypasses of section 4.3 of the specification are needed as stated,
+    with the issue register ahead of stage 1. Without the second last-write
+    register a snoop whose read of the set is three cycles old misses the
+    entry of a row that holds its line, and the row is not squashed (C7).
+    That case needs a completion one cycle after its request, and the second
+    register can only be dropped if the specification promises a longer L2
+    round trip. Without both the stage-4 compare and the hiding of reserved
+    ways, two rows one cycle apart take the same way (C8). The model passes
+    with either one of them removed, because each covers the distance-1 cases
+    of the other. The bypass of parked rows in section 3.4 of the
+    specification is needed as well. Without it a new row does not park
+    behind a row of its line that parks one to three cycles ahead of it. If
+    the holder of the line completes in between, the younger row takes the
+    line first and the older row then waits for a younger tile (C10).
 11. A row of a younger tile that finds no free way parks and tries again. It
     never blocks the oldest tile, which may always use the overflow store.
 
 3. Results
 ==========
 
-The models were run with ``make model`` (which runs ``make -C model all``)
-on 4 threads, with the generated C compiled by ``cc -std=c11 -O2 -mcx16``.
-The fault runs use one thread, so that each ends in the same error every
-time, and ``make`` checks that error. Pipeline faults 2 and 3 were run by
-hand with ``FAULT`` set in a copy of the model. Each run is stopped after
-300 s, and the whole of ``make model`` took 166 s. The results are listed
-below.
+The models were run with ``make model`` (which runs ``make -C model all``),
+with the generated C compiled by ``cc -std=c11 -O2 -mcx16``. The runs without
+a fault use 4 threads. The fault runs use one thread, so that each ends in
+the same error every time, and ``make`` checks that error. Pipeline faults 2
+and 3 were run by hand in shape 0 with ``FAULT`` set in a copy of the model,
+on 2 threads. Each run is stopped after 300 s, and the whole of ``make
+model`` took 6 min 15 s. The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -203,38 +299,50 @@ below.
    * - protocol
      - 1,355,260
      - 7,443,372
-     - 61
+     - 60
      - no error, 14 covers hit
-   * - pipeline
-     - 852,369
-     - 2,711,180
-     - 68
-     - no error, 12 covers hit
+   * - pipeline (shape 0)
+     - 2,309,959
+     - 6,776,514
+     - 126
+     - no error, 12 covers hit and 4 left to shape 1
+   * - pipeline_park (shape 1)
+     - 2,820,958
+     - 7,353,024
+     - 79
+     - no error, 11 covers hit and 5 left to shape 0
    * - protocol, faults 1 to 6
      - 221 to 415,312
      - 285 to 1,996,214
-     - 0 to 15
+     - 0 to 11
      - each ends in its error (C1 to C6)
    * - pipeline, faults 1 and 4
-     - 1,344 and 185
-     - 1,726 and 212
-     - 0
+     - 127,629 and 340
+     - 241,116 and 421
+     - 5 and 0
      - each ends in its error (C7, C8)
+   * - pipeline_park, fault 5
+     - 95,031
+     - 184,596
+     - 2
+     - ends in its error (C10)
    * - pipeline, fault 2
-     - 852,369
-     - 2,711,180
-     - 61
+     - 2,309,959
+     - 6,776,514
+     - 157
      - no error
    * - pipeline, fault 3
-     - 850,102
-     - 2,705,039
-     - 71
+     - 2,308,083
+     - 6,771,238
+     - 163
      - no error
 
 The covers confirm that the runs reach the cases that matter: squash of a
 delivered row, final on a redelivered row, snoops meeting RD, UP, UD and WB,
-parked rows waking, stride-0 stores, generation crossings, the overflow store,
-a full set, and each of the three bypass sources. Times were taken on a
+parked rows waking, rows parking behind a parked row and behind a row one,
+two and three cycles ahead, stride-0 stores, generation crossings, the
+overflow store, a full set, and each of the three bypass sources. Every
+pipeline cover is reached in one shape or the other. Times were taken on a
 shared machine and vary by about a third between runs.
 
 4. Counterexamples and bench cases
@@ -294,12 +402,16 @@ testbench. They are listed below.
        first, and the line must end with the younger's data.
    * - C7
      - pipeline, fault 1
-     - Rows of lines 0 and 1 write ways 0 and 1 in consecutive cycles. The
-       completion of line 0 arrives one cycle after its request. Line 2's
-       row read the set in the same cycle as line 0's write, and it takes
-       way 0 as free.
-     - same_set: three rows on one set at gaps of 1 cycle, with the L2
-       answering as fast as the testbench allows.
+     - A row takes over the shared copy of line 0 in way 0, and a row of
+       line 1 writes way 1 one cycle later. The completion for line 0
+       arrives one cycle after its request. A snoop on line 0 read the set in
+       the same cycle as the write of way 0, and at its decision the single
+       last-write register holds only the write of way 1. The snoop finds
+       line 0 with no live dependent and does not squash the row that holds
+       it, so the run ends in "snoop misses a tracked line".
+     - same_set: rows one cycle apart on one set with the L2 answering as
+       fast as the testbench allows, and snoops on the set at gaps of 1 to 3
+       cycles.
    * - C8
      - pipeline, fault 4 (review case R3)
      - Rows of two lines on one set, one cycle apart, take the same way.
@@ -312,6 +424,21 @@ testbench. They are listed below.
        write of section 3.1 of the specification has no such case.
      - same_set: a row on a line held SC with a dead dependent, one cycle
        behind a row of another line whose victim is that way.
+   * - C10
+     - pipeline_park, fault 5
+     - Tile A's request for line 0 is in flight, and a row of tile B on
+       line 0 parks to wait for it. A row of tile C on line 0 follows three
+       cycles behind and looks up the parking space before B's row has
+       parked. A's request completes, B's row wakes, and tile A completes
+       before C's row is decided. C's row finds the line free and takes it,
+       and B's row then meets C's request, so the run ends in "row waits for
+       a younger tile".
+     - ordering: a tile holds a line while the L2 holds back its row 31, and
+       two stride-0 rows of the line reach the bank three cycles apart. Row
+       31 is released at ten offsets from the descriptors, -7 to +2 cycles
+       (negative when it is released first), and the second row must park
+       behind the first. The frozen RTL hangs at offsets -4 to -1 (seeds 1,
+       2, 3 and 5), and the present RTL passes.
 
 5. What the models leave out
 ============================
@@ -329,13 +456,26 @@ not told apart from one that began after it.
 The pipeline model leaves out store rows and their final I writes, data,
 beats, ECC (stage 2 only delays), scrub steps and the stage-1 path for snoops
 on UD and WB. A completed tile releases its dependents at once instead of by
-generation. Rows of a tile are issued in ascending line order, replays and
-woken rows are taken lowest slot first, and the parking space never fills,
-because at most 3 rows can park. Four lines in two sets ran past the time
-limit (over 14 million states after 557 s), and so did three tiles (over 14.7
-million states after 304 s). The model therefore has one set and two tiles.
+generation. Rows of a tile are issued in ascending line order, and replays
+are taken lowest slot first. The queues hold one entry each and a replay is a
+flag on its row, so the room rule of the replay queue is not modelled.
+Snoops always win the arbitration, without the turn that a waiting row takes
+after three snoops (specification, section 4.1). The request table has an
+entry for every line and never fills. The parking space has 2 or 3 places
+instead of 4.
 
-The RTL has since moved the arbitration into a register of its own ahead of
-stage 1 and grown the replay queue to 8 entries. The pipeline model still
-arbitrates in stage 1 and has not been run on the new timing, so it does not
-cover the extra cycle between the grant and the read of the ways.
+Three further cut-downs keep the runs under the time limit. The deadlock
+check asks only that the oldest tile can always reach its completion, which
+is enough because tiles complete in order. A bounded run ends in states
+without a successor, so rumur's own check for them is turned off for this
+model. A row parked for space wakes once the table shows a place for it,
+whereas the bank wakes it on every event that may free one, which is sooner
+and can make the row park again. The wake condition is used in the cycle in
+which it becomes true. The bank registers it to keep it off the arbitration
+path, so a row there wakes one cycle later.
+
+Before the issue register and the parking space were added, four lines in
+two sets ran past the time limit (over 14 million states after 557 s), and
+so did three tiles (over 14.7 million states after 304 s). Both shapes
+therefore keep one set, and only shape 1, with two lines and no snoops, has
+more than two tiles.

@@ -993,12 +993,22 @@ Idle fields are left undefined to keep the state count down. A model that
 runs past five minutes is cut down, and this section then says what it leaves
 out. Each counterexample becomes a bench test. The results are listed below.
 
-==============  ===========  =======================
-Model           Result       Decisions and omissions
-==============  ===========  =======================
-protocol model  not yet run  none recorded
-pipeline model  not yet run  none recorded
-==============  ===========  =======================
+==============  ==============================  ===============================
+Model           Result                          Decisions and omissions
+==============  ==============================  ===============================
+protocol model  no error in 1,355,260 states    decisions 1 to 9 of
+                (60 s), and faults 1 to 6 each  Chiredzi-TOU protocol and
+                end in its error                pipeline models, section 2. The
+                                                row queue, flight times, ways,
+                                                ECC and tiles of more than two
+                                                rows are left out (section 5).
+pipeline model  no error in 2,309,959 states    decisions 10 and 11 (section
+                in shape 0 (126 s) and          2). One set, load rows only,
+                2,820,958 states in shape 1     queues of one entry, deadlock
+                (79 s). Faults 1, 4 and 5 end   judged on the oldest tile, and
+                in their errors, and faults 2   no registered wake (section 5).
+                and 3 pass.
+==============  ==============================  ===============================
 
 10.3 Own checks
 ---------------
