@@ -1,18 +1,18 @@
 name,figure,value
 tou_bank,bench_snoop_cycles,9
 tou_bank,bench_tile_cycles,62.11
-tou_bank,cell_area_um2,5728.85
-tou_bank,core_area_um2,9468.84
-tou_bank,die_area_um2,9681
+tou_bank,cell_area_um2,5762.66
+tou_bank,core_area_um2,9439.97
+tou_bank,die_area_um2,9651.79
 tou_bank,excepted_endpoints,0
 tou_bank,exceptions,1
-tou_bank,hold_slack_ns,-0.003951
+tou_bank,hold_slack_ns,0.004056
 tou_bank,period_ns,1.176
-tou_bank,power_mw,18.7317
-tou_bank,setup_slack_ns,-0.016746
-tou_bank,synth_cells,31290
-tou_bank,timed_endpoints,30646
-tou_bank,wire_length_um,264624
+tou_bank,power_mw,18.8588
+tou_bank,setup_slack_ns,0.009388
+tou_bank,synth_cells,31198
+tou_bank,timed_endpoints,30658
+tou_bank,wire_length_um,276583
 tou_rowbuf,bench_snoop_cycles,9
 tou_rowbuf,bench_tile_cycles,62.11
 tou_rowbuf,cell_area_um2,5175.93

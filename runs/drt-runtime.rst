@@ -1,0 +1,177 @@
+.. ============================================================================
+.. drt-runtime.rst : Detailed routing time of the partitions
+.. ============================================================================
+
+==========================================================
+Run D1: placement density, layer capacity and pin plans
+==========================================================
+
+1. Cause
+========
+
+The bank's detailed routing took 4 h 51 min in run R3, and the row buffer's
+had not ended after iteration 6. Iteration 0 left 22,488 and 27,166
+violations, most of them end-of-line keep-outs and shorts on M2, where the
+cells' pins are reached. Global routing had reported no overflow with 56%
+of the bank's M2 tracks in use against 17% of M6, so it did not see what the
+detailed router finds. The bank's iterations were of two kinds:
+
+================  ===========  =============  ========================
+Iterations        Violations   Elapsed (min)  CPU to elapsed (8 threads)
+================  ===========  =============  ========================
+0 to 4            22,488 to    155            6.3 to 7.3
+                  430
+5 to 14           191 to 0     137            1.0 to 7.4
+================  ===========  =============  ========================
+
+In iterations 7 to 10 the CPU time equals the elapsed time, so the last 51
+to 13 violations were worked on one thread at a time for 20 minutes an
+iteration. The router's report of those iterations was not kept. The
+router now writes its DRC report after every iteration.
+
+The cells were not spread evenly. In 5 um bins over the free rows, the
+bank's standard-cell utilization was:
+
+================  =====  =====  =====  =====
+Database (R3)     10%    50%    90%    99%
+================  =====  =====  =====  =====
+placed            0.32   0.79   0.95   1.05
+global routed     0.33   0.86   1.03   1.20
+================  =====  =====  =====  =====
+
+Global placement ran at a target density 12 points above the cells' share
+(0.71), so it packed the centre and left the corners empty. The bins are
+counted by cell centre, so a full bin can read above 1.
+
+2. Changes, judged at global routing and iteration 0
+=====================================================
+
+Each change was run from the power grid of R3 on scratch copies, 4 threads
+for detailed routing, and judged by iteration 0.
+
+============================================  ==========  ==========  ========
+Bank (from 3_pdn.odb of R3)                   R3          density     D1
+============================================  ==========  ==========  ========
+Placement density margin                      0.12        0.02        0.02
+Adjustment M2 / M3 / M4 / M5, M6              0.25 all    0.25 all    0.6 /
+                                                                      0.45 /
+                                                                      0.25 /
+                                                                      0.15
+Bins placed, 10% / 50% / 90%                  0.32 /      0.60 /      same
+                                              0.79 /      0.72 /
+                                              0.95        0.87
+Hold cells in the tree                        838         854         854
+M2 demand at global routing (tracks)          114,567     125,035     69,214
+Setup before / after repair (ps)              -9.7 /      -3.3 /      -13.4 /
+                                              +22.5       +24.3       +27.4
+Hold after repair (ps)                        +4.7        +10.0       +5.3
+Iteration 0 violations                        22,488      19,990      13,196
+Iteration 0 CPU time                          2 h 56 min  2 h 39 min  2 h 19 min
+============================================  ==========  ==========  ========
+
+The placer raised the target of 0.61 to 0.64, the least it can reach.
+Spreading alone took 11% off iteration 0. Holding back 60% of M2 and 45% of
+M3 sent the longer wires to M4 to M6 and took off another third, and setup
+after repair was no worse, unlike run B1 on the packed placement (-143.5 ps
+after one round).
+
+In the row buffer, the 512 L2 data pins stood on the east 60% of the north
+edge, while RAM pair j, which stores bits 64 j to 64 j + 63, spans a quarter
+of the width from the west. The two west slices' 256 wires ran west along
+the north band, through the region (x = 60 to 90 um) where global routing
+had overflowed in R3. Each pair's data pins now stand above that pair, and
+the controls sit between the second and third pairs.
+
+============================================  ==========  ==========  ========
+Row buffer (from 3_pdn.odb, or a new          R3          density     pins
+floorplan for the pins)                                               (P1)
+============================================  ==========  ==========  ========
+Setup before repair (ps)                      -95.2       -63.3       -39.0
+Wire after global routing (um)                404,621     427,682     404,841
+Iteration 0 violations                        27,166      --          23,445
+Iteration 0 CPU time                          2 h 14 min  --          1 h 59 min
+============================================  ==========  ==========  ========
+
+The bank's layer adjustments overflowed the row buffer's bands for 50 extra
+rounds, and that run was stopped.
+
+In a second step, the row buffer's global routing held back less of M2 and
+M3 than the bank's (0.45 and 0.35), which cleared without overflow. That
+run started from a tree built with the split hold repair of section 3.
+
+============================================  ==========  ==========
+Row buffer, tree of section 3                 0.15 all    by layer
+============================================  ==========  ==========
+M2 demand at global routing (tracks)          --          89,608
+Setup before repair (ps)                      -48.9       -39.9
+Setup after rounds 1, 2, 3 (ps)               -36.9,      -173.9,
+                                              -42.1,      -232.1,
+                                              +30.9       -2.1
+Hold after repair (ps)                        +3.2        +3.0
+============================================  ==========  ==========
+
+3. Hold cells on the shift paths
+================================
+
+The row buffer's tree was followed by 2,860 hold cells at a 10 ps margin.
+Its hold checks at FF before repair, grouped by start and end, were:
+
+==========================================  =========  ==================
+Paths                                       Endpoints  Mean slack (ps)
+==========================================  =========  ==================
+``ain_data`` inputs to the input queue      1,536      -27.5
+``rd_data`` inputs to the read queue        1,193      -8.7
+queue flop to the next flop's SI (shift)    about 800  +6 to +8
+==========================================  =========  ==================
+
+The gated and free branches of the tree now reach the flops within 2 ps of
+each other on average (390.2 and 388.7 ps at SS, placement parasitics), so
+the spread of run C1 is gone. The tree options ``-balance_levels`` and
+``-sink_clustering_levels 2`` gave the same tree. The SI checks hold in the
+functional mode too, so the shift paths came out of the tree about 7 ps
+over the 10 ps hold uncertainty and took a cell each at the 10 ps margin.
+Repair now leaves the SI checks out of its first pass and repairs them in
+a second one at 3 ps:
+
+=================================  ==========  ============
+Row buffer tree                    one pass    SI apart
+=================================  ==========  ============
+Hold cells                         2,860       2,053 + 129
+Hold WNS after repair (ps)         +7.2        +0.4
+Setup WNS (ps)                     +6.5        +6.5
+=================================  ==========  ============
+
+The input hold misses come from the port budgets, whose minimum input delay
+is 0 at the mean clock arrival, against queue flops clocked up to 20 ps
+after it. They stay, at about one cell per input bit.
+
+4. Detailed routing to the end
+==============================
+
+The bank of section 2 (density and layer adjustments) was routed to the
+end from its global-routed database on 4 threads. The router's count after
+each iteration is listed below, with run R3 (8 threads) beside it.
+
+=========  ===========  ===========  ===========  ===========
+Iteration  D1 count     D1 minutes   R3 count     R3 minutes
+=========  ===========  ===========  ===========  ===========
+0          13,196       43           22,488       24
+1          1,938        60           5,185        41
+2          1,635        45           4,330        37
+3          72           25           937          34
+4          8            5            430          19
+5          2            1            191          12
+6          2            0.3          56           10
+7          0            4            51 to 0      137 (8 more)
+=========  ===========  ===========  ===========  ===========
+
+D1 ended clean after iteration 7 in 3 h 03 min of elapsed time and
+10 h 48 min of CPU time, against 4 h 51 min and 21 h 26 min in R3, with
+276,597 um of wire (R3 270,183). No stubborn tail was left: the last 72
+violations took three iterations and 11 minutes. The CPU time sets the
+elapsed time on more threads, so 8 threads would take about 1 h 30 min.
+
+The database was written, but the stage stopped afterwards with ``invalid
+command name "part"``, because detail_route.tcl was edited while the run
+was reading it. OpenROAD reads a script as it goes, so a stage's scripts
+must not change while it runs.
