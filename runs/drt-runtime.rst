@@ -175,3 +175,37 @@ The database was written, but the stage stopped afterwards with ``invalid
 command name "part"``, because detail_route.tcl was edited while the run
 was reading it. OpenROAD reads a script as it goes, so a stage's scripts
 must not change while it runs.
+
+5. Top on early views
+=====================
+
+A scratch top was built to global routing on abstracts and timing views
+written from the new partitions before detailed routing (the bank's from
+run R3's global-routed database, the row buffer's with the new pins), with
+the bank's layer adjustments and M7 held back by 0.15. These figures are
+estimates only.
+
+==================================  ==============
+Figure                              Top (scratch)
+==================================  ==============
+Hold cells in the tree              568 + 8
+Tree, setup / hold (ps)             +18.7 / +1.3
+Global route before repair (ps)     -49.4 / -88.9
+After one repair round (ps)         -0.1 / -34.7
+==================================  ==============
+
+The worst hold path at FF runs from ``arr_in_data[232]`` into its port
+register, whose clock arrives at 625 ps against a mean of 435 ps. At SS the
+clock reaches it through 18 delay buffers (``delaybuf_116_core_clk`` to
+``delaybuf_133_core_clk``, about 430 ps) that the tree builder put ahead of
+the register tree to match the partitions' insertion delay, and then through
+a leaf buffer that drives 30 sinks in the south strip:
+
+.. code-block:: text
+
+      1    1.5   23.8  578.4 ^ clkbuf_regs_0_core_clk/Y (BUFx12_ASAP7_75t_L)
+     30   17.5  100.8  854.3 ^ clkbuf_leaf_106_core_clk_regs/Y (BUFx8_ASAP7_75t_L)
+                 1.2  855.5 ^ ain_data[232]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+
+The slow leaves of the south strip are the next item for the top's tree.
+The top was not routed in this run.

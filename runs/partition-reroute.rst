@@ -212,3 +212,24 @@ kept wires that the stage did not remove, and the run was stopped. The
 stage is kept out of the make chain (the final stage reads 5_route.odb)
 until it removes the wires of every moved cell's nets. The bank's final
 database and sign-off run are still to come.
+
+9. Bank sign-off
+================
+
+The routed bank was finished (fill, 32,419 filler cells, GDS) and signed
+off in full on 3 cores at 6a92ca2's configuration, in 20 minutes. Routing,
+DRC (36 of 110 windows, no class beyond a stock block's), LVS and the
+electrical checks passed, and their pending rows were found empty. The
+misses are listed below.
+
+=========  =========================================================
+Check      Result
+=========  =========================================================
+slack      setup -20.5 ps at SS, ``u_request_table.busy[29]`` to
+           ``snooped[22]``, 4 of 15,161 endpoints, 43.3 ps in all;
+           hold passes at FF
+clocks     clock pin slew 77.2 ps at TT, 11 of 7,441 pins over 60 ps
+record     wire length 270,160 um against the recorded 264,624 um
+=========  =========================================================
+
+The layout of run D1 (runs/drt-runtime.rst) replaced this one in the build.

@@ -40,6 +40,12 @@ R1      8afede9  tou_top     sign-off    -71.8     -1,811    -123.6  --        1
 R2      1421794  tou_top     clock tree  -1.4      -1        +7.2    --        --      --
 R2      1421794  tou_top     global rt.  -72.9     -372      -11.6   0         --      --
 R2      1421794  tou_bank    global rt.  +22.4     0         +7.5    0         --      --
+R3      d81accf  tou_bank    global rt.  +22.5     0         +4.7    0         --      --
+R3      d81accf  tou_rowbuf  global rt.  +26.3     0         +7.2    0         --      --
+R3      d81accf  tou_bank    sign-off    -20.5     -43       +1.1    --        0       5,745
+D1      7985a79  tou_bank    global rt.  +27.4     0         +5.3    0         --      --
+D1      7985a79  tou_bank    sign-off    +9.4      0         +4.1    --        0       5,763
+D1      7c70ad6  tou_rowbuf  global rt.  -2.1      --        +3.0    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -59,6 +65,11 @@ The records are:
   detailed routing, GDS and the first full sign-off runs of every level
 * ``top-rebuild.rst`` (T3, R2): the top's grid and clock tree reworked on the
   final partition views, and the bank's global routing with repair margins
+* ``partition-reroute.rst`` (R3): both partitions rebuilt from synthesis
+  and routed in one run, the routed bank extracted and finished
+* ``drt-runtime.rst`` (D1): placement density, layer capacity, the row
+  buffer's pin plan and the split hold repair, judged at global routing
+  and iteration 0, and both partitions routed to the end
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

@@ -48,14 +48,14 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 418.18 x 209.09 um, widest channel 11.88 um | `check_floorplan.tcl` on the routed top of run R1, 8afede9 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank -16.7, row buffer -63.1, top -71.8 ps; top -47.2 ps after one routing iteration | sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
-| Hold slack, routed, worst corner | 0 ps or better | bank -4.0, row buffer -3.9, top -123.6 ps; top -8.5 ps after one routing iteration | sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
+| Setup slack at SS, routed | 0 ps or better | bank +9.4 ps; row buffer -63.1, top -71.8 ps; top -47.2 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
+| Hold slack, routed, worst corner | 0 ps or better | bank +4.1 ps; row buffer -3.9, top -123.6 ps; top -8.5 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
 | Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left; top 12,850 after iteration 0; bank none after iteration 14 (router's count), row buffer 4,050 after iteration 5, still routing | run R1, 8afede9; run R2, 1421794; run R3, d81accf |
 | IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | FAIL at all three levels | sign-off R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | bank FAIL, with clocks and electrical open and nothing else failing; row buffer and top FAIL | sign-off D1, 66956c4; sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -63,30 +63,22 @@ The misses and the checks that have not run yet are listed below. Those that
 the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
-* Detailed routing is slow at these densities (67% in the bank and 75% in
-  the row buffer after repair). In run R3 the bank's routing, in one run
-  from global routing on 8 threads, went from 22,488 violations after
-  iteration 0 to none after iteration 14 in 4 h 55 min, the last 51 of
-  them taking seven iterations (runs/partition-reroute.rst). Its final
-  database, GDS and sign-off have not run yet. Extracted with the kit's
-  rules, the routed bank misses setup by 20.5 ps at SS and meets hold by
-  1.1 ps, with no slew violation. The ECO stage's first run on it left the
-  wires of the moved cells in place and its reroute counted over a million
-  violations, so the stage stays out of the make chain until that is mended.
-  The row buffer's router had 4,050 left after iteration 5. Until a level's router ends with
-  no violation, routing, DRC and LVS fail there. The router cannot carry on
-  from a routed database, since its iteration 0 routes every net again
-  (runs/route-signoff.rst section 8). Holding back more of M2 and M3 in
-  global routing took a third off the bank's violations after iteration 0,
-  but cost 166 ps of setup (run B1), and is not in the flow.
-* The row buffer's north band is congested where its control pins end and
-  the L2 data pins begin, above the pin channel of the second and third RAM
-  pairs. Global routing there detoured nets far enough to put setup at
-  -1,176 ps before repair. Routing the worst nets first on layers chosen by
-  resistance, and three rounds of repair and rerouting, gave +26.3 ps, but
-  the flow's estimate still shows 270 pins over the slew limit (run R3).
-  `make eco-LEVEL` (repair on the routed database with extracted
-  parasitics) is not in the chain, because its reroute does not work yet.
+* Detailed routing took the bank 4 h 51 min on 8 threads in run R3. In run
+  D1, placement at a density two points above the cells' share and more of
+  M2 and M3 held back in global routing took iteration 0 from 22,488 to
+  13,196 violations, and the bank routed clean after iteration 7 in
+  3 h 03 min on 4 threads, with half the CPU time of R3
+  (runs/drt-runtime.rst). Its sign-off passes routing, DRC, LVS and both
+  slacks (setup +9.4 ps, hold +4.1 ps). Clock pin slew (81.6 ps at TT on 12
+  pins, against 60 ps) and 10 pins over the 320 ps slew limit stay open.
+  The row buffer, with its L2 data pins above their own RAM pair and milder
+  layer adjustments, left 19,503 after iteration 0 (27,166 in R3) and
+  3,601 after iteration 2 (see the run record for its end). A whole
+  `make signoff` within one session has not been run, and the top has not
+  been routed on the new partitions.
+* `make eco-LEVEL` (repair on the routed database with extracted
+  parasitics) is not in the chain, because its reroute does not end clean
+  yet (run R3 and runs/drt-runtime.rst).
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
@@ -98,6 +90,14 @@ scripts under keys without a colon.
   hold cells on the late branches only, or port registers nearer the mean,
   are the next steps. Its clocks check has not run on the rebuilt layout,
   and its flop lies 10.2 um from its pin, against 10 um (run R1).
+* A scratch top on early views of the new partitions (run D1, estimates
+  only) reached -0.1 ps of setup and -34.7 ps of hold at FF after global
+  routing. The worst hold paths end at the ``arr_in`` port registers,
+  clocked 190 ps after the mean at FF through a leaf buffer of 100.8 ps
+  (30 sinks) in the south strip, behind 18 delay buffers (about 430 ps at
+  SS) that the tree builder put in the register tree to match the
+  partitions' insertion delay. The top's tree has to be designed for its
+  port registers.
 * The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
   where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
   of it falls in the V6 arrays below the M7 pair. The grid now adds a second
@@ -111,8 +111,11 @@ scripts under keys without a colon.
   abstracts and views written from the partitions' global-routed databases
   reached -2.6 ps of setup and +3.9 ps of hold after global routing. Those
   figures rest on early views and are estimates only.
-* The stock tree spreads gated and free branches over about 130 ps at SS,
-  which costs the partitions 3,700 to 5,500 hold cells (run C1).
+* The row buffer's tree still takes about 2,200 hold cells. The gated and
+  free branches now reach their flops within 2 ps of each other on
+  average, and the cells go to the ``ain_data`` and ``rd_data`` inputs,
+  whose minimum input delay is 0 at the mean clock arrival, and to shift
+  paths, which now keep a 3 ps margin of their own (run D1).
 * Gate simulation failed at both partitions in run R1, from the all-ones
   start only, because the bench judged the ring output before its reset had
   reached it. With the bench fix (fa66b7e), `signoff run --only gatesim` on
@@ -133,18 +136,21 @@ scripts under keys without a colon.
 * The bypass fix took the bank's synthesis slack at SS from 341 ps to
   254 ps (worst path from the ECC syndrome register, not through the new
   logic).
-* A load tile has no completion bound while invalidating snoops keep taking
-  its rows (review case A2). The bench's run backpressure ends its stress
-  after 12,000 cycles, and run squash_storm repeats the pattern.
+* While invalidating snoops keep taking a load tile's rows, its completion
+  has no bound, and the specification leaves such a stream to the L2 to
+  end (review case A2, doc/plan.rst section 5.4). After the last one, the
+  tile must complete within 96 cycles plus the L2's latency, which run
+  squash_storm checks (41 cycles measured).
 * Flat timing warned of 4,099 drivers without parasitics, and that list has
   not been gone through. It reads 80 ps better hold than the run with views
   on paths out of the row buffer, which has not been traced.
 * The unit maps to 185,577 cells against the planned 113,000. Each level is
   within the size bar of its locked limits, and doc/plan.rst section 1.2
   gives the cause.
-* No bench run reaches a generation crossing (review case S5). At the top,
-  three mutants and two control mutants survive (runs/mutants.rst), and the
-  Murphi pipeline model has not been updated for the bank's issue register.
+* Run generations reaches slot crossings only in a build whose generation
+  count is 3 bits wide (`make check-generations`), because the sign-off's
+  mutants check reads the RTL without that define (review case S5). At the
+  top, three mutants and two control mutants survive (runs/mutants.rst).
 
 ## Layout of the repository
 
