@@ -169,9 +169,29 @@ D1 ended clean after iteration 7 in 3 h 03 min of elapsed time and
 10 h 48 min of CPU time, against 4 h 51 min and 21 h 26 min in R3, with
 276,597 um of wire (R3 270,183). No stubborn tail was left: the last 72
 violations took three iterations and 11 minutes. The CPU time sets the
-elapsed time on more threads, so 8 threads would take about 1 h 30 min.
+elapsed time on more threads, so 8 threads would take about 1 h 30 min
+(an estimate from R3's ratio of CPU to elapsed time, not a run).
 
-The database was written, but the stage stopped afterwards with ``invalid
+The row buffer of section 2 (new pins, milder layer adjustments, split
+hold repair) was routed to the end in the same way:
+
+=========  ===========  ===========  ============================
+Iteration  D1 count     D1 minutes   R3 count (5 threads)
+=========  ===========  ===========  ============================
+0          19,503       32           27,166
+1          4,108        36           13,522
+2          3,601        23           13,165
+3          106          14           7,066
+4          19           4            5,556
+5          3            1.4          4,447
+6          3            1.4          4,050 (3,540 after 7, stopped)
+7          0            3.5          --
+=========  ===========  ===========  ============================
+
+It ended clean after iteration 7 in 1 h 54 min of elapsed time and
+6 h 41 min of CPU time, with 370,390 um of wire.
+
+The bank's database was written, but its stage stopped afterwards with ``invalid
 command name "part"``, because detail_route.tcl was edited while the run
 was reading it. OpenROAD reads a script as it goes, so a stage's scripts
 must not change while it runs.
@@ -209,3 +229,34 @@ a leaf buffer that drives 30 sinks in the south strip:
 
 The slow leaves of the south strip are the next item for the top's tree.
 The top was not routed in this run.
+
+6. Sign-off of the routed partitions
+====================================
+
+Both routed partitions were finished (fill, GDS) and signed off in full
+with ``--record`` at 66956c4's configuration, the bank on 5 cores in 11
+minutes and the row buffer on 6 in 10 minutes. Routing, DRC and LVS passed
+at both, so their pending rows were taken out. The other results are
+listed below.
+
+=============  ==========================  ====================================
+Check          tou_bank                    tou_rowbuf
+=============  ==========================  ====================================
+setup at SS    +9.4 ps                     -48.8 ps into the RAMs' write data,
+                                           21 endpoints, 368 ps in all
+hold           +4.1 ps                     -9.9 ps at FF, shift paths into
+                                           ``u_tracker.done`` SI, 17 endpoints
+clock slew     81.6 ps at TT, 12 pins      205 ps at TT on ``u_wdat.wd_data``
+               over 60 ps                  flops, 23 pins over 60 ps
+port skew      passes                      ``u_aout.aout_valid`` 63.3 ps after
+                                           the mean at SS (58.8 ps allowed)
+slew           10 pins over 320 ps,        117 pins over 320 ps, worst 373 ps
+               worst 341 ps
+verdict        FAIL, clocks and            FAIL, slack, clocks and electrical
+               electrical open             open
+=============  ==========================  ====================================
+
+The row buffer's hold misses are shift paths that the tree's repair left
+at its 3 ps margin, and that routing took below zero. Its clock slew comes
+from the ``wd_data`` output flops, which now spread along the whole north
+edge under one gated clock. Neither was looked into further in this run.

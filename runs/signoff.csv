@@ -15,18 +15,18 @@ tou_bank,timed_endpoints,30658
 tou_bank,wire_length_um,276583
 tou_rowbuf,bench_snoop_cycles,9
 tou_rowbuf,bench_tile_cycles,62.11
-tou_rowbuf,cell_area_um2,5175.93
+tou_rowbuf,cell_area_um2,5224.96
 tou_rowbuf,core_area_um2,14559.2
 tou_rowbuf,die_area_um2,14840.2
 tou_rowbuf,excepted_endpoints,0
 tou_rowbuf,exceptions,1
-tou_rowbuf,hold_slack_ns,-0.003853
+tou_rowbuf,hold_slack_ns,-0.009894
 tou_rowbuf,period_ns,1.176
-tou_rowbuf,power_mw,53.2917
-tou_rowbuf,setup_slack_ns,-0.063091
-tou_rowbuf,synth_cells,28685
+tou_rowbuf,power_mw,53.2779
+tou_rowbuf,setup_slack_ns,-0.048769
+tou_rowbuf,synth_cells,28840
 tou_rowbuf,timed_endpoints,29192
-tou_rowbuf,wire_length_um,350277
+tou_rowbuf,wire_length_um,370379
 tou_top,bench_snoop_cycles,9
 tou_top,bench_tile_cycles,62.11
 tou_top,cell_area_um2,6441.21

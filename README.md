@@ -48,14 +48,14 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 418.18 x 209.09 um, widest channel 11.88 um | `check_floorplan.tcl` on the routed top of run R1, 8afede9 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +9.4 ps; row buffer -63.1, top -71.8 ps; top -47.2 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
-| Hold slack, routed, worst corner | 0 ps or better | bank +4.1 ps; row buffer -3.9, top -123.6 ps; top -8.5 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
+| Setup slack at SS, routed | 0 ps or better | bank +9.4, row buffer -48.8 ps; top -71.8 ps; top -47.2 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
+| Hold slack, routed, worst corner | 0 ps or better | bank +4.1, row buffer -9.9 ps; top -123.6 ps; top -8.5 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank 727, row buffer 2,099, top 13,679 left; top 12,850 after iteration 0; bank none after iteration 14 (router's count), row buffer 4,050 after iteration 5, still routing | run R1, 8afede9; run R2, 1421794; run R3, d81accf |
+| Detailed routing | no violation | bank and row buffer none after iteration 7 (3 h 03 min and 1 h 54 min on 4 threads); top 12,850 after iteration 0 | run D1, 7c70ad6; run R2, 1421794 |
 | IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank FAIL, with clocks and electrical open and nothing else failing; row buffer and top FAIL | sign-off D1, 66956c4; sign-off R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | bank FAIL with clocks and electrical open; row buffer FAIL with slack, clocks and electrical open; top FAIL | sign-off D1, 66956c4; sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -73,7 +73,10 @@ scripts under keys without a colon.
   pins, against 60 ps) and 10 pins over the 320 ps slew limit stay open.
   The row buffer, with its L2 data pins above their own RAM pair and milder
   layer adjustments, left 19,503 after iteration 0 (27,166 in R3) and
-  3,601 after iteration 2 (see the run record for its end). A whole
+  routed clean after iteration 7 in 1 h 54 min on 4 threads. Its sign-off
+  passes routing, DRC and LVS, and misses setup by 48.8 ps into the RAMs'
+  write data, hold by 9.9 ps on shift paths, clock pin slew (205 ps on the
+  ``wd_data`` output flops) and 117 slew pins. A whole
   `make signoff` within one session has not been run, and the top has not
   been routed on the new partitions.
 * `make eco-LEVEL` (repair on the routed database with extracted
