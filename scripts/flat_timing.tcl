@@ -70,32 +70,9 @@ if {![file exists $sdc_file]} {
 # ----------------------------------------------------------------------------
 
 suppress_msg 1212
+source scripts/sta_common.tcl
+read_cell_liberty $corner $build/flat/liberty
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-# OpenSTA passes no rising edge through an ICG whose ENA or SE is held at 1
-# while its arcs keep their when condition, which leaves every gated flop
-# unclocked in shift. The sequential views are read from copies without it.
-set lib_copy_dir $build/flat/liberty
-file mkdir $lib_copy_dir
-foreach flavor {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_AO_${flavor}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${corner}_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${flavor}_${corner}_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${flavor}_${corner}_nldm_211120.lib.gz
-
-  set seq_name asap7sc7p5t_SEQ_${flavor}_${corner}_nldm_220123.lib
-  set input  [open $lib_dir/$seq_name]
-  set text   [read $input]
-  close $input
-  set removed [regsub -all {when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {} text]
-  if {$removed == 0} {
-    fail "no clock gate condition found in $seq_name"
-  }
-  set output [open $lib_copy_dir/$seq_name w]
-  puts -nonewline $output $text
-  close $output
-  read_liberty $lib_copy_dir/$seq_name
-}
 
 # The SRAM views are typical only and the SDC derates them
 read_liberty $lib_dir/fakeregfile_128x64.lib
@@ -162,25 +139,7 @@ if {$use_spef} {
   sta::redirect_file_end
   set annotation [read [set input [open $out_dir/annotation.txt]]]
   close $input
-  if {![regexp {Found (\d+) unannotated drivers.\n(.*)Found (\d+) partially unannotated drivers} $annotation -> \
-          count listed partial]} {
-    fail "the parasitic annotation report could not be read"
-  }
-
-  # A port or pin that drives nothing, such as a reserved descriptor bit,
-  # has no net to extract
-  set unannotated 0
-  foreach name [split [string trim $listed] \n] {
-    set name [string trim $name]
-    if {[llength [get_ports -quiet $name]]} {
-      set net [get_nets -quiet $name]
-    } else {
-      set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    }
-    if {![llength $net] || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-      incr unannotated
-    }
-  }
+  lassign [unannotated_drivers $annotation] unannotated partial
   if {$unannotated + $partial > 0} {
     fail "$unannotated loaded drivers have no parasitics and $partial only some, see $out_dir/annotation.txt"
   }
