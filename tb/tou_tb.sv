@@ -339,6 +339,23 @@ module tou_tb;
     end
   endfunction
 
+  // 256 lines of region 93 that bank 0 misses, for the L2's snoop stream,
+  // and the first bank 0 line of region 94 that leaves room for a tile's
+  // rows in its set
+  function automatic line_t bank0_snoop_lines();
+    line_t base;
+    for (int offset = 0; u_l2.auto_lines.size() < 256; offset++) begin
+      if (bank_of(region(93) + line_t'(offset)) == 2'd0) begin
+        u_l2.auto_lines.push_back(region(93) + line_t'(offset));
+      end
+    end
+    base = region(94);
+    while (bank_of(base) != 2'd0 || base[8:0] > 9'd380) begin
+      base++;
+    end
+    return base;
+  endfunction
+
   function automatic void report_stuck();
     int delivered;
     for (int tile = 0; tile < tile_count; tile++) begin
@@ -1261,15 +1278,7 @@ module tou_tb;
     // stride-4 load tile wait there. A row takes the pipeline after three
     // snoops in a row, so the snoops keep three cycles in four.
     u_l2.auto_lines.delete();
-    for (int line = 0; u_l2.auto_lines.size() < 256; line++) begin
-      if (bank_of(region(93) + line_t'(line)) == 2'd0) begin
-        u_l2.auto_lines.push_back(region(93) + line_t'(line));
-      end
-    end
-    base = region(94);
-    while (bank_of(base) != 2'd0 || base[8:0] > 9'd380) begin
-      base++;
-    end
+    base = bank0_snoop_lines();
     u_l2.auto_percent = 100;
     cycles(50);
     tile = tile_count;
@@ -1978,15 +1987,7 @@ module tou_tb;
     wait_snoops(100);
 
     // Snoop stream for bank 0
-    base = region(94);
-    while (bank_of(base) != 2'd0 || base[8:0] > 9'd380) begin
-      base++;
-    end
-    for (int offset = 0; u_l2.auto_lines.size() < 256; offset++) begin
-      if (bank_of(region(93) + line_t'(offset)) == 2'd0) begin
-        u_l2.auto_lines.push_back(region(93) + line_t'(offset));
-      end
-    end
+    base = bank0_snoop_lines();
     line = region(95);
     while (fillers.size() < 8 * GEN_COUNT) begin
       if (bank_of(line) != 2'd0) begin
