@@ -260,3 +260,22 @@ The row buffer's hold misses are shift paths that the tree's repair left
 at its 3 ps margin, and that routing took below zero. Its clock slew comes
 from the ``wd_data`` output flops, which now spread along the whole north
 edge under one gated clock. Neither was looked into further in this run.
+
+The top was then built to global routing on the final views of the two
+routed partitions of section 4, with the scripts of d291228 on 6 threads.
+
+==================================  ==============
+Figure                              Top
+==================================  ==============
+Hold cells in the tree              892 + 1
+Tree, setup / hold (ps)             +32.0 / +1.6
+Global route before repair (ps)     -102.2 / -60.5
+After one repair round (ps)         -51.0 / -24.2
+Setup TNS after repair (ps)         -3,419
+Overflow                            0
+==================================  ==============
+
+The worst setup path runs again from ``arr_out_ready`` into the array output
+registers, and the worst hold paths end at the same south-strip registers,
+clocked at 540 ps at FF against 233 ps at the row buffer's clock pin. The
+top was not routed in detail.

@@ -99,8 +99,11 @@ scripts under keys without a colon.
   clocked 190 ps after the mean at FF through a leaf buffer of 100.8 ps
   (30 sinks) in the south strip, behind 18 delay buffers (about 430 ps at
   SS) that the tree builder put in the register tree to match the
-  partitions' insertion delay. The top's tree has to be designed for its
-  port registers.
+  partitions' insertion delay. On the final views of the routed D1
+  partitions, the top reached -51.0 ps of setup (from ``arr_out_ready``) and
+  -24.2 ps of hold after global routing, again at the south strip's
+  registers. The top's tree has to be designed for its port registers, and
+  the top has not been routed on the new partitions.
 * The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
   where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
   of it falls in the V6 arrays below the M7 pair. The grid now adds a second
