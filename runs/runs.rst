@@ -46,6 +46,8 @@ R3      d81accf  tou_bank    sign-off    -20.5     -43       +1.1    --        0
 D1      7985a79  tou_bank    global rt.  +27.4     0         +5.3    0         --      --
 D1      7985a79  tou_bank    sign-off    +9.4      0         +4.1    --        0       5,763
 D1      7c70ad6  tou_rowbuf  global rt.  -2.1      --        +3.0    0         --      --
+D1      7c70ad6  tou_rowbuf  sign-off    -48.8     -368      -9.9    --        0       5,225
+D1      d291228  tou_top     global rt.  -51.0     -3,419    -24.2   0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
