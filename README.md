@@ -81,7 +81,7 @@ scripts under keys without a colon.
   been routed on the new partitions.
 * `make eco-LEVEL` (repair on the routed database with extracted
   parasitics) is not in the chain, because its reroute does not end clean
-  yet (run R3 and runs/drt-runtime.rst).
+  yet (run R3, runs/partition-reroute.rst section 8).
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
