@@ -149,7 +149,9 @@ after it. They stay, at about one cell per input bit.
 ==============================
 
 The bank of section 2 (density and layer adjustments) was routed to the
-end from its global-routed database on 4 threads. The router's count after
+end from its global-routed database on 4 threads. Its tree was repaired in
+one pass, before the split of section 3, with the scripts of 7985a79 and
+the settings that b823386 made the bank's. The router's count after
 each iteration is listed below, with run R3 (8 threads) beside it.
 
 =========  ===========  ===========  ===========  ===========
