@@ -69,6 +69,8 @@ The records are:
   final partition views, and the bank's global routing with repair margins
 * ``partition-reroute.rst`` (R3): both partitions rebuilt from synthesis
   and routed in one run, the routed bank extracted and finished
+* ``eco-route.rst`` (E1): the 5_eco stage on the routed bank of run R3,
+  ending clean with setup +1.0 ps and hold +3.6 ps
 * ``drt-runtime.rst`` (D1): placement density, layer capacity, the row
   buffer's pin plan and the split hold repair, judged at global routing
   and iteration 0, and both partitions routed to the end

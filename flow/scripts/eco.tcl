@@ -25,13 +25,36 @@ set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
 # New and moved nets are estimated from their placement, every other net
 # keeps its extracted values. The kit's rules have one corner, so the same
 # SPEF is read for each loaded corner.
+#
+# Extraction orders every wire again, as a tree from its driver, and the
+# detailed router reads ordered wires back as shorts and min-area errors
+# all over the block (over a million in the stage's first run). Each net is
+# therefore extracted on a copy of its wire, and the router's own wire is
+# attached again afterwards, without parasitics in the database.
 proc annotate_routed {spef_file} {
+  set block [ord::get_db_block]
+  set originals {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set wire [$net getWire]
+    $wire detach
+    [odb::dbWire_create $net] append $wire
+    lappend originals $net $wire
+  }
+
   estimate_parasitics -placement
   extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
   file delete -force $spef_file
   write_spef $spef_file
   if {![file exists $spef_file]} {
     utl::error FLW 114 "No parasitics were extracted from the routed database."
+  }
+
+  foreach {net wire} $originals {
+    $wire attach $net
+    $net destroyParasitics
   }
   foreach corner_name $::corners {
     read_spef -corner [string tolower $corner_name] $spef_file
@@ -53,72 +76,277 @@ utl::info FLW 110 "Routed: setup WNS [sta::format_time $setup_before 1] ps, hold
 # Repair
 # ----------------------------------------------------------------------------
 
-# Every instance's place and every net's pins, to find what the repair
-# touched
 proc net_pins {net} {
   set pins {}
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
   return [lsort $pins]
+}
+
+proc place_key {inst} {
+  return "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
 }
 
 if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   array set place_before {}
   foreach inst [$block getInsts] {
-    set place_before([$inst getName]) "[$inst getLocation] [[$inst getMaster] getName]"
+    set place_before([$inst getName]) [place_key $inst]
   }
   array set pins_before {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial]} {
-      set pins_before([$net getName]) [net_pins $net]
-    }
-  }
-
-  global_route -start_incremental
-  repair_stage_timing
-  detailed_placement
-  check_legal_placement
-  global_route -end_incremental
-
-  # Wires of every net whose pins changed, moved or were resized go, so the
-  # router connects them again
-  set touched {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists place_before($name)] || $place_before($name) ne "[$inst getLocation] [[$inst getMaster] getName]"} {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set touched [$net getName] 1
-        }
-      }
-    }
-  }
+  set routed_before {}
   foreach net [$block getNets] {
     if {[$net isSpecial]} {
       continue
     }
+    set pins_before([$net getName]) [net_pins $net]
+    if {[$net getWire] ne "NULL"} {
+      dict set routed_before [$net getName] 1
+    }
+  }
+
+  # Every existing wire is a blockage to the incremental global router, so
+  # the new routes can overflow where the layout is full. Without
+  # -allow_congestion it would then remove the wires of every net through
+  # an overflowing gcell as well.
+  global_route -start_incremental -allow_congestion
+  repair_stage_timing
+
+  # Only new and resized cells are legalized. The cells the repair left as
+  # they were are locked in place, so no wire has to follow a shifted
+  # neighbour.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)] && $place_before($name) eq [place_key $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_legal_placement
+
+  # Touched nets: those of new, moved and resized cells, and every net
+  # whose pins changed
+  set touched {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists place_before($name)] && $place_before($name) eq [place_key $inst]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] 1
+      }
+    }
+  }
+  foreach net [$block getNets] {
     set name [$net getName]
-    if {![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net]} {
+    if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
       dict set touched $name 1
     }
   }
-  set destroyed 0
-  foreach name [dict keys $touched] {
+
+  # The incremental global router removes the wire of every net that it was
+  # told of during the repair, also where the repair undid a move and the
+  # net is as it was. Wires of untouched nets are detached over the call and
+  # attached again after it. The router frees the tracks of the touched nets
+  # that it routes again, and their remaining wires are removed here.
+  set parked {}
+  set gone 0
+  foreach name [dict keys $routed_before] {
     set net [$block findNet $name]
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr destroyed
+    if {$net eq "NULL"} {
+      incr gone
+    } elseif {![dict exists $touched $name]} {
+      set wire [$net getWire]
+      $wire detach
+      lappend parked $net $wire
     }
   }
-  utl::info FLW 111 "[dict size $touched] nets touched by the repair, $destroyed wires removed."
+  global_route -end_incremental -allow_congestion -verbose
+  foreach {net wire} $parked {
+    $wire attach $net
+  }
 
-  detailed_route \
-    -output_drc $level_dir/reports/5_eco_drc.rpt \
-    -save_guide_updates \
-    -verbose 1
+  set removed_by_router 0
+  set removed_here 0
+  set new_nets 0
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {![dict exists $routed_before $name]} {
+      incr new_nets
+    } elseif {[$net getWire] eq "NULL"} {
+      incr removed_by_router
+    } else {
+      odb::dbWire_destroy [$net getWire]
+      incr removed_here
+    }
+  }
+  utl::info FLW 111 "[dict size $touched] nets touched by the repair ($moved new, moved or resized cells): $removed_by_router wires removed by the global router, $removed_here here, $new_nets nets without a wire before."
+
+  # Every touched net without a wire, no other net changed
+  set kept 0
+  set lost {}
+  foreach name [dict keys $routed_before] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend lost $name
+    } else {
+      incr kept
+    }
+  }
+  set wired {}
+  foreach name [dict keys $touched] {
+    if {[[$block findNet $name] getWire] ne "NULL"} {
+      lappend wired $name
+    }
+  }
+  if {[llength $lost] > 0 || [llength $wired] > 0} {
+    utl::error FLW 115 "[llength $lost] untouched nets lost their wires ([lrange $lost 0 4]) and [llength $wired] touched nets kept theirs ([lrange $wired 0 4])."
+  }
+  utl::info FLW 116 "$kept of [dict size $routed_before] routed nets keep their wires, $gone were removed by the repair."
+
+  # The router's first three iterations read every kept wire, in windows of
+  # 7 gcells that start at gcell 0, -2 and -5. An M2 wire that the first
+  # route split on a window edge inside a pin's M2 bar (flop D, SI and SE
+  # pins) ties the pin to the windows on both sides, and where all the pin's
+  # access points lie on one side the router stops with DRT-1231. The wires
+  # of such nets are removed, so they are routed again.
+  set grid_x [[$block getGCellGrid] getGridX]
+  set edges {}
+  for {set i 0} {$i < [llength $grid_x]} {incr i} {
+    if {$i % 7 in {0 2 5}} {
+      lappend edges [lindex $grid_x $i]
+    }
+  }
+  set split_pins {}
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  foreach name [dict keys $routed_before] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $touched $name]} {
+      continue
+    }
+    set ends {}
+    $path_itr begin [$net getWire]
+    while {[$path_itr getNextPath $path]} {
+      while {[$path_itr getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {![$shape isVia] && [[$shape getTechLayer] getName] eq "M2"} {
+          foreach x [list [$shape xMin] [$shape xMax]] {
+            if {[lsearch -exact -integer $edges $x] >= 0} {
+              lappend ends [list $x [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $ends] == 0} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set access {}
+      foreach point [$iterm getPrefAccessPoints] {
+        set x [lindex [$point getPoint] 0]
+        if {[[$iterm getInst] getOrient] in {MY R180}} {
+          set x [expr {[$box xMax] - $x}]
+        } else {
+          set x [expr {[$box xMin] + $x}]
+        }
+        lappend access $x
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer bar
+        if {[$layer getName] ne "M2"} {
+          continue
+        }
+        foreach end $ends {
+          lassign $end x y
+          if {$x < [$bar xMin] || $x > [$bar xMax] || $y < [$bar yMin] || $y > [$bar yMax]} {
+            continue
+          }
+          if {[llength $access] == 0 || [tcl::mathfunc::min {*}$access] > $x || [tcl::mathfunc::max {*}$access] < $x} {
+            dict set split_pins [$iterm getName] $name
+          }
+        }
+      }
+    }
+  }
+  foreach pin [dict keys $split_pins] {
+    set net [$block findNet [dict get $split_pins $pin]]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set touched [$net getName] 1
+    utl::info FLW 121 "Wire of [$net getName] removed, it ends on a window edge inside $pin away from the pin's access points."
+  }
+
+  # Existing wires count as initial routing, which the router leaves in
+  # place in its first three iterations, so it routes only the nets without
+  # wires. Should it still stop with DRT-1231 on a kept wire, the wires of
+  # the nets it names are removed as well and the route is run again. The
+  # router keeps its own copy of the design after the error, so pin_access
+  # reads the design afresh and the next attempt uses its access points.
+  set attempt 1
+  set access_args {}
+  set unreachable 0
+  while {[catch {tee -variable route_log [list detailed_route {*}$access_args \
+      -output_drc $level_dir/reports/5_eco_drc.rpt \
+      -save_guide_updates \
+      -verbose 1]} message]} {
+    set pins [regexp -all -inline -- {Pin (\S+) does not have access point} $route_log]
+    if {[llength $pins] == 0 || $attempt >= 6} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set term [$block findITerm $pin]
+      if {$term eq "NULL"} {
+        set term [$block findBTerm $pin]
+      }
+      set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
+      if {$net eq "NULL"} {
+        error $message
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr unreachable
+      }
+      dict set touched [$net getName] 1
+      utl::warn FLW 117 "Attempt $attempt: no access point for $pin in its window, wire of [$net getName] removed."
+    }
+    incr attempt
+    pin_access
+    set access_args -no_pin_access
+  }
+
+  set violations [detailed_route_num_drvs]
+  set open {}
+  foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1 && [$net getWire] eq "NULL"} {
+      lappend open $name
+    }
+  }
+  utl::info FLW 118 "Routing ended after $attempt attempts ($unreachable more wires removed) with $violations violations and [llength $open] touched nets without a wire."
+  if {$violations > 0 || [llength $open] > 0} {
+    utl::error FLW 119 "The repaired design is not routed clean, see $level_dir/reports/5_eco_drc.rpt."
+  }
 } else {
   utl::info FLW 112 "Nothing to repair."
 }

@@ -80,8 +80,10 @@ scripts under keys without a colon.
   `make signoff` within one session has not been run, and the top has not
   been routed on the new partitions.
 * `make eco-LEVEL` (repair on the routed database with extracted
-  parasitics) is not in the chain, because its reroute does not end clean
-  yet (run R3, runs/partition-reroute.rst section 8).
+  parasitics) now ends clean on the routed bank of run R3, with setup
+  +1.0 ps and hold +3.6 ps, but took 2 h 09 min and 15 GB (run E1,
+  runs/eco-route.rst). It is not in the make chain yet and has not run on
+  the D1 layouts.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
