@@ -43,10 +43,10 @@ SCRIPTS_2_floorplan := $(STAGE_SCRIPTS) floorplan.tcl scan.tcl geometry.tcl
 SCRIPTS_3_pdn       := $(STAGE_SCRIPTS) pdn.tcl
 SCRIPTS_4_gpl       := $(STAGE_SCRIPTS) global_place.tcl scan.tcl
 SCRIPTS_4_place     := $(STAGE_SCRIPTS) place.tcl
-SCRIPTS_5_cts       := $(STAGE_SCRIPTS) cts.tcl repair.tcl
+SCRIPTS_5_cts       := $(STAGE_SCRIPTS) cts.tcl repair.tcl clock_repair.tcl
 SCRIPTS_5_grt       := $(STAGE_SCRIPTS) global_route.tcl repair.tcl
 SCRIPTS_5_route     := $(STAGE_SCRIPTS) detail_route.tcl
-SCRIPTS_5_eco       := $(STAGE_SCRIPTS) eco.tcl repair.tcl
+SCRIPTS_5_eco       := $(STAGE_SCRIPTS) eco.tcl repair.tcl clock_repair.tcl
 SCRIPTS_6_final     := $(STAGE_SCRIPTS) final.tcl repair.tcl
 SCRIPTS_6_gds       := gds.sh
 SCRIPTS_views_ss    := $(STAGE_SCRIPTS) views.tcl
@@ -66,7 +66,7 @@ INPUTS_tou_top_6_gds          := views/tou_sensor.lef
 ENV_5_cts   := CORNERS="SS FF"
 ENV_5_grt   := CORNERS="SS FF"
 ENV_5_route := THREADS=$(THREADS)
-ENV_5_eco   := CORNERS="SS FF"
+ENV_5_eco   := CORNERS="SS FF" THREADS=$(THREADS)
 
 # Variables that make or the machine set for every stage are not overrides
 MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME
@@ -123,9 +123,7 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb $(BUILD)/%/5_route.key
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.key
 	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco))
 
-# The ECO stage is kept out of the chain: its first run, on the routed bank,
-# rerouted with over a million violations (run R3)
-$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_route.odb $(BUILD)/%/6_final.key
+$(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_eco.odb $(BUILD)/%/6_final.key
 	$(call run_stage,final.tcl,$*,6_final)
 
 $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/6_gds.key

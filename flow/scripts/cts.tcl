@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/clock_repair.tcl
 
 # Database and constraints
 read_db $level_dir/4_place.odb
@@ -95,6 +96,12 @@ foreach entry $sram_pins {
     }
   }
   $iterm connect [$best getNet]
+}
+
+# Registers left on the nets between the tree's buffers move to buffers of
+# their own where the level asks for it (clock_repair.tcl)
+if {[info exists settings($level,clock_isolate_registers)] && $settings($level,clock_isolate_registers)} {
+  utl::info FLW 84 "[isolate_clock_registers] clock nets between buffers had registers on them."
 }
 
 # ----------------------------------------------------------------------------

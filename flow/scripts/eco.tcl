@@ -5,8 +5,20 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/repair.tcl
+source [file dirname [info script]]/clock_repair.tcl
 
-read_db $level_dir/5_route.odb
+# Shift paths are repaired here on extracted wires. Flat timing reads hold
+# inside a partition some picoseconds worse than the partition alone, and
+# routing took the row buffer's shift paths from +3 ps in the estimate to
+# -9.9 ps (run D1), so the stage keeps 6 ps on them.
+if {![info exists ::env(SHIFT_HOLD_MARGIN)]} {
+  set shift_hold_margin 6
+}
+
+# ECO_SOURCE names another routed database to start from (by hand, for a
+# further round on a repaired one)
+set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+read_db $level_dir/$eco_source.odb
 set ::clock_tree_built 1
 read_constraints $sdc_file $level_dir/reports/5_eco_constraints.rpt
 set_propagated_clock [all_clocks]
@@ -65,12 +77,17 @@ proc slew_violations {} {
   return [sta::max_slew_violation_count]
 }
 
+proc routed_figures {} {
+  set ::setup_before [sta::worst_slack_cmd max]
+  set ::hold_before  [sta::worst_slack_cmd min]
+  set ::slew_before  [slew_violations]
+  set ::clock_before [lindex [clock_slew_nets $::clock_slew_limit] 0]
+  return "setup WNS [sta::format_time $::setup_before 1] ps, hold WNS [sta::format_time $::hold_before 1] ps, $::slew_before slew violations, clock pin slew up to [format %.1f $::clock_before] ps"
+}
+
 annotate_routed $level_dir/5_eco_before.spef
 report_stage $level_dir/reports/5_eco_before.rpt
-set setup_before [sta::worst_slack_cmd max]
-set hold_before  [sta::worst_slack_cmd min]
-set slew_before  [slew_violations]
-utl::info FLW 110 "Routed: setup WNS [sta::format_time $setup_before 1] ps, hold WNS [sta::format_time $hold_before 1] ps, $slew_before slew violations."
+utl::info FLW 110 "Routed: [routed_figures]."
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -91,7 +108,40 @@ proc place_key {inst} {
   return "[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]"
 }
 
-if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
+# Only new and resized cells are legalized. The cells the repair left as
+# they were are locked in place, so no wire has to follow a shifted
+# neighbour.
+proc legalize_changed {} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[info exists ::place_before($name)] && $::place_before($name) eq [place_key $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The repair estimates the nets it changes from their placement, and their
+# routes come out different: on the bank of run D1 the new clock buffers'
+# nets and the hold cells' wires left hold at -6.7 ps at FF once routed.
+# The stage therefore repairs again on the extracted result, up to
+# ECO_ROUNDS rounds (2 unless set), while anything is left to repair.
+set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+set rounds_run 0
+for {set round 1} {$round <= $eco_rounds} {incr round} {
+  if {!($setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $clock_before > $clock_slew_limit)} {
+    break
+  }
+  incr rounds_run
+  utl::info FLW 134 "Round $round of at most $eco_rounds."
+  array unset place_before
+  array unset pins_before
   array set place_before {}
   foreach inst [$block getInsts] {
     set place_before([$inst getName]) [place_key $inst]
@@ -108,29 +158,34 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     }
   }
 
-  # Every existing wire is a blockage to the incremental global router, so
-  # the new routes can overflow where the layout is full. Without
-  # -allow_congestion it would then remove the wires of every net through
-  # an overflowing gcell as well.
-  global_route -start_incremental -allow_congestion
+  # The repair runs without the incremental global router. Started on the
+  # routed database, the router holds no route for a net with a wire, and
+  # the repair stopped on the row buffer with GRT-0703 (a pin that no route
+  # reaches) and RSZ-0074 (a tree from global routes that reaches 1 of 10
+  # pins) whenever it buffered or sized on such a net. The touched nets are
+  # routed globally once the repair is done.
+  #
+  # The clock nets that the slew repair changed lose their wires here, as
+  # they are routed again anyway. Their extracted values would still carry
+  # the old wire to the moved sinks, so the block is extracted again and
+  # they, like the new nets, are estimated from the placement. The new
+  # clock buffers stand at their sinks' centre, which may lie on an SRAM,
+  # and are legalized first.
+  set clock_nets [repair_clock_slew $clock_slew_limit]
+  if {[llength $clock_nets] > 0} {
+    legalize_changed
+    foreach name $clock_nets {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    annotate_routed $level_dir/5_eco_clock.spef
+    utl::info FLW 133 "[llength $clock_nets] clock nets changed, clock pin slew now up to [format %.1f [lindex [clock_slew_nets $clock_slew_limit] 0]] ps in the estimate."
+  }
   repair_stage_timing
 
-  # Only new and resized cells are legalized. The cells the repair left as
-  # they were are locked in place, so no wire has to follow a shifted
-  # neighbour.
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[info exists place_before($name)] && $place_before($name) eq [place_key $inst]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
+  legalize_changed
   check_legal_placement
 
   # Touched nets: those of new, moved and resized cells, and every net
@@ -157,11 +212,11 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
     }
   }
 
-  # The incremental global router removes the wire of every net that it was
-  # told of during the repair, also where the repair undid a move and the
-  # net is as it was. Wires of untouched nets are detached over the call and
-  # attached again after it. The router frees the tracks of the touched nets
-  # that it routes again, and their remaining wires are removed here.
+  # Global routing for the touched nets. The wires of untouched nets are
+  # detached over the call and attached again after it, so that the router
+  # can neither remove nor reroute them; it then routes every net, and only
+  # the touched nets, whose wires are removed here, take its routes to the
+  # detailed router.
   set parked {}
   set gone 0
   foreach name [dict keys $routed_before] {
@@ -174,10 +229,12 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
       lappend parked $net $wire
     }
   }
-  global_route -end_incremental -allow_congestion -verbose
+  set_global_routing_layers
+  global_route -allow_congestion -congestion_iterations 20 -verbose
   foreach {net wire} $parked {
     $wire attach $net
   }
+  set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
 
   set removed_by_router 0
   set removed_here 0
@@ -347,7 +404,11 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
   if {$violations > 0 || [llength $open] > 0} {
     utl::error FLW 119 "The repaired design is not routed clean, see $level_dir/reports/5_eco_drc.rpt."
   }
-} else {
+
+  annotate_routed $level_dir/5_eco_after.spef
+  utl::info FLW 135 "After round $round: [routed_figures]."
+}
+if {$rounds_run == 0} {
   utl::info FLW 112 "Nothing to repair."
 }
 
@@ -358,6 +419,5 @@ if {$setup_before < 0 || $hold_before < 0 || $slew_before > 0} {
 write_db $level_dir/5_eco.odb.part
 file rename -force $level_dir/5_eco.odb.part $level_dir/5_eco.odb
 
-annotate_routed $level_dir/5_eco_after.spef
 report_stage $level_dir/reports/5_eco.rpt
-utl::info FLW 113 "After the repair: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps, [slew_violations] slew violations."
+utl::info FLW 113 "After the repair ($rounds_run rounds): [routed_figures]."

@@ -6,7 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/repair.tcl
 
-read_db $level_dir/5_route.odb
+read_db $level_dir/5_eco.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

@@ -21,21 +21,9 @@ set top_layer $settings($level,top_layer)
 # Global routing
 # ----------------------------------------------------------------------------
 
-# M1 carries only the rails and cell pins. Part of every layer is held back
-# for the detailed router. Overflow that is left is reported and goes to
-# the detailed router rather than stopping the run.
-# Clock nets keep to the level's clock layers where it names them
-set clock_layers [expr {[info exists settings($level,clock_layers)] ? $settings($level,clock_layers) : "$min_signal_layer-$top_layer"}]
-set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
-# One value for every layer, or layer and value pairs
-set grt_adjustment [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : $settings($level,grt_adjustment)}]
-if {[llength $grt_adjustment] == 1} {
-  set_global_routing_layer_adjustment $min_signal_layer-$top_layer $grt_adjustment
-} else {
-  foreach {layer adjustment} $grt_adjustment {
-    set_global_routing_layer_adjustment $layer $adjustment
-  }
-}
+# Layers and their adjustments (setup.tcl). Overflow that is left is
+# reported and goes to the detailed router rather than stopping the run.
+set_global_routing_layers
 
 # Extra router options of the level (settings(LEVEL,grt_args), or GRT_ARGS)
 set grt_args [expr {[info exists ::env(GRT_ARGS)] ? $::env(GRT_ARGS) : [level_setting grt_args {}]}]

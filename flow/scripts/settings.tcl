@@ -131,6 +131,15 @@ set settings(tou_top,density_margin)   0.12
 # the tree's estimate). They are kept on M5 to M7.
 set settings(tou_top,clock_layers)     M5-M7
 
+# The global router shuts M7 over the partitions while M7 is its top layer
+# (global_route.tcl), so it is given M8 at no capacity
+set settings(tou_top,grt_cover_layer)  M8
+
+# Registers that the tree builder leaves on the nets between its buffers
+# are moved to buffers of their own, so that those nets keep to the clock
+# layers (clock_repair.tcl)
+set settings(tou_top,clock_isolate_registers) 1
+
 # The stock tree left the port registers up to 62 ps after the mean arrival
 # at SS in its own estimate (76 of 1,372 over the 58.8 ps rule), because
 # long branches to the die's edges were buffered after the tree was

@@ -107,3 +107,44 @@ proc set_wire_parasitics {} {
   # Clock nets are taken on M5, whose resistance is near 19 ohm/um
   set_wire_rc -clock -layer M5
 }
+
+# ----------------------------------------------------------------------------
+# Global routing layers
+# ----------------------------------------------------------------------------
+
+# M1 carries only the rails and cell pins. Part of every layer is held back
+# for the detailed router (settings(LEVEL,grt_adjustment): one value for
+# every layer, or layer and value pairs; GRT_ADJUSTMENT overrides it).
+# Clock nets keep to the level's clock layers where it names them.
+#
+# The global router closes the top routing layer over a macro whose layer
+# below is obstructed, as a single layer cannot uncross wires there. With
+# M7 as the top's top layer and the partitions obstructing M1 to M6, no
+# wire crossed a partition: the south strip's clock went round the row
+# buffer through the east channel instead of straight down on M7, and its
+# leaf buffers saw 320 ps of slew. The layer above (settings(LEVEL,
+# grt_cover_layer)) is named as the router's top layer at no capacity, so
+# that M7 stays open over the partitions and no route is put on the layer
+# above it; the detailed router keeps to the level's own layers.
+proc set_global_routing_layers {} {
+  set top_layer $::settings($::level,top_layer)
+  set clock_layers [expr {[info exists ::settings($::level,clock_layers)] ? $::settings($::level,clock_layers) : "$::min_signal_layer-$top_layer"}]
+  set adjustments [expr {[info exists ::env(GRT_ADJUSTMENT)] ? $::env(GRT_ADJUSTMENT) : $::settings($::level,grt_adjustment)}]
+  if {[info exists ::settings($::level,grt_cover_layer)]} {
+    set cover_layer $::settings($::level,grt_cover_layer)
+    lassign [split $clock_layers -] clock_bottom
+    set_routing_layers -signal $::min_signal_layer-$cover_layer -clock $clock_bottom-$cover_layer
+  } else {
+    set_routing_layers -signal $::min_signal_layer-$top_layer -clock $clock_layers
+  }
+  if {[llength $adjustments] == 1} {
+    set_global_routing_layer_adjustment $::min_signal_layer-$top_layer $adjustments
+  } else {
+    foreach {layer adjustment} $adjustments {
+      set_global_routing_layer_adjustment $layer $adjustment
+    }
+  }
+  if {[info exists cover_layer]} {
+    set_global_routing_layer_adjustment $cover_layer 1.0
+  }
+}
