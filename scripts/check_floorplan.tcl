@@ -514,16 +514,36 @@ if {$level ne "tou_top"} {
   verdict [expr {[lsort -unique $supply_layers] eq "M6"}] "supply pins" "on [lsort -unique $supply_layers]"
 }
 
-# L2 data column east of the sensor
+# L2 data pins in line with the row buffer's north pins (plan section 8.2),
+# so that the 512 data wires run straight down. Those in line with the
+# sensor cross its keep-out on M7, which the item "sensor halo wires"
+# judges.
 if {$level eq "tou_top"} {
-  set west_most [$die xMax]
+  set rowbuf [$block findInst u_rowbuf]
+  set data_pins 0
+  set off_line {}
   foreach bterm [$block getBTerms] {
-    if {[string match l2_rdat_data* [$bterm getName]] || [string match l2_wdat_data* [$bterm getName]]} {
-      set west_most [expr {min($west_most, [[$bterm getBBox] xMin])}]
+    set name [$bterm getName]
+    if {![string match l2_rdat_data* $name] && ![string match l2_wdat_data* $name]} {
+      continue
+    }
+    incr data_pins
+    set inner [string map {l2_rdat_data rd_data l2_wdat_ wd_} $name]
+    set iterm [expr {$rowbuf eq "NULL" ? "NULL" : [$rowbuf findITerm $inner]}]
+    if {$iterm eq "NULL"} {
+      lappend off_line "$name (no row buffer pin $inner)"
+      continue
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set inner_box [$iterm getBBox]
+    set inner_x [expr {([$inner_box xMin] + [$inner_box xMax]) / 2}]
+    if {abs($pin_x - $inner_x) > [$block getDbUnitsPerMicron]} {
+      lappend off_line $name
     }
   }
-  verdict [expr {$west_most >= $right}] "L2 data pins" \
-    [format "start at %.2f um, sensor halo ends at %.2f um" [micron $west_most] [micron $right]]
+  verdict [expr {$data_pins > 0 && [llength $off_line] == 0}] "L2 data pins" \
+    "$data_pins pins, [llength $off_line] more than 1 um out of line with the row buffer's pins [lrange $off_line 0 3]"
 }
 
 # ----------------------------------------------------------------------------
@@ -534,34 +554,68 @@ proc is_flop {inst} {
   return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
 }
 
-# The flop behind a port, through port and repair buffers and up to three
-# levels of logic
+# The flop behind a port: the nearest of the flops at the fewest levels of
+# logic from the pin, up to eight. Port, repair and hold buffers count as
+# no level, since repair adds them after the flop has been placed: a hold
+# cell behind arr_out_ready's OR gate made the first search find the array
+# skid's ready flop 16 um away instead of its read pointer 2.4 um from the
+# pin.
 proc port_flop {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set box   [$bterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set nets  [list [$bterm getNet]]
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
+  set seen  {}
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next  {}
+    set flops {}
+    while {[llength $nets] > 0} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
         continue
       }
+      dict set seen [$net getName] 1
       foreach iterm [$net getITerms] {
         if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
           continue
         }
-        set inst [$iterm getInst]
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
         if {[is_flop $inst]} {
-          return $inst
-        }
-        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TIE)} [[$inst getMaster] getName]]} {
+          lappend flops $inst
           continue
         }
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TIE)} $master]} {
+          continue
+        }
+        set buffer [regexp {^(BUF|HB)} $master]
         foreach other [$inst getITerms] {
-          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"
+              && ![[$other getNet] isSpecial]} {
+            if {$buffer} {
+              lappend nets [$other getNet]
+            } else {
+              lappend next [$other getNet]
+            }
           }
         }
       }
+    }
+    if {[llength $flops] > 0} {
+      set best "NULL"
+      set best_distance {}
+      foreach flop $flops {
+        set flop_box [$flop getBBox]
+        set distance [expr {abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - $pin_x)
+                            + abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - $pin_y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+          set best $flop
+          set best_distance $distance
+        }
+      }
+      return $best
     }
     set nets $next
   }

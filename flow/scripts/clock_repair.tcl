@@ -35,7 +35,7 @@ proc clock_sink_pins {} {
       continue
     }
     foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [regexp {^(CLK|clk)$} [[$iterm getMTerm] getName]]} {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [regexp -nocase {clk$} [[$iterm getMTerm] getName]]} {
         lappend pins $iterm
       }
     }
@@ -115,10 +115,43 @@ proc dummy_load {inst} {
   return [expr {$out eq "NULL" || [$out getNet] eq "NULL" || [[$out getNet] getITermCount] < 2}]
 }
 
-# Moves the register sinks of one clock net to new buffers, and its SRAMs
-# unless with_macros is 0; returns the names of the nets that changed: the
-# net and the net that drives its buffer
-proc rehang_clock_sinks {net {with_macros 1}} {
+# The leaf nets below a clock net: nets reached through its clock buffers
+# that drive no further buffer
+proc clock_leaves_below {net} {
+  set leaves {}
+  set queue [list $net]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set below {}
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^BUF} [[$inst getMaster] getName]] && ![dummy_load $inst]} {
+        lappend below [[$inst findITerm Y] getNet]
+      }
+    }
+    if {[llength $below] == 0} {
+      if {$current ne $net} {
+        lappend leaves $current
+      }
+    } else {
+      lappend queue {*}$below
+    }
+  }
+  return $leaves
+}
+
+# Moves the sinks of one clock net to new buffers: its flops and SRAMs
+# (what = all), its flops only (flops) or its SRAMs only (macros); returns
+# the names of the nets that changed: the net and the net that drives its
+# buffer
+#
+# With to_leaves set, the flops of a net that drives other clock buffers
+# join the nearest leaf net below it instead, so that they are clocked like
+# the leaves beside them: in the row buffer's round 1 of run E2, a flop
+# moved from a first-level net to a buffer of its own came out 86 ps ahead
+# of the mean port register arrival.
+proc rehang_clock_sinks {net {what all} {to_leaves 0}} {
   set block [ord::get_db_block]
   set span [expr {int($::clock_group_um * [$block getDbUnitsPerMicron])}]
   set name [$net getName]
@@ -136,10 +169,10 @@ proc rehang_clock_sinks {net {with_macros 1}} {
     } else {
       lassign [iterm_xy $iterm] x y
       if {[[[$iterm getInst] getMaster] isBlock]} {
-        if {$with_macros} {
+        if {$what ne "flops"} {
           lappend macros [list [list $iterm $x $y]]
         }
-      } else {
+      } elseif {$what ne "macros"} {
         lappend registers [list $iterm $x $y]
       }
     }
@@ -172,6 +205,38 @@ proc rehang_clock_sinks {net {with_macros 1}} {
   }
   set macro_master [[ord::get_db] findMaster $::clock_macro_buffer]
 
+  if {$to_leaves && $buffers > 0 && [llength $registers] > 0} {
+    set leaves [clock_leaves_below $net]
+    set joined {}
+    foreach sink $registers {
+      lassign $sink iterm x y
+      set best NULL
+      set best_dist {}
+      foreach leaf $leaves {
+        foreach other [$leaf getITerms] {
+          if {[$other isOutputSignal]} {
+            lassign [iterm_xy $other] lx ly
+            set dist [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best_dist eq {} || $dist < $best_dist} {
+              set best $leaf
+              set best_dist $dist
+            }
+          }
+        }
+      }
+      if {$best ne "NULL"} {
+        $iterm disconnect
+        $iterm connect $best
+        dict set joined [$best getName] 1
+      }
+    }
+    set groups {}
+    utl::info FLW 136 "Clock net $name: [llength $registers] flops joined [dict size $joined] leaf nets below it."
+    if {[llength $macros] == 0} {
+      return [concat [list $name] [dict keys $joined]]
+    }
+  }
+
   set index 0
   foreach group [concat $groups $macros] {
     set master [expr {$index < [llength $groups] ? [$driver_inst getMaster] : $macro_master}]
@@ -197,7 +262,11 @@ proc rehang_clock_sinks {net {with_macros 1}} {
   if {[llength $groups] + [llength $macros] == 0} {
     return {}
   }
-  return [list $name [$parent getName]]
+  set changed [list $name [$parent getName]]
+  if {[info exists joined]} {
+    lappend changed {*}[dict keys $joined]
+  }
+  return $changed
 }
 
 # Every clock net with a pin over the limit; returns the nets that changed
@@ -207,7 +276,7 @@ proc repair_clock_slew {limit} {
   utl::info FLW 130 "Clock pin slew up to [format %.1f $worst] ps, [llength $nets] clock nets with a pin over $limit ps."
   set changed {}
   foreach name $nets {
-    foreach other [rehang_clock_sinks [$block findNet $name]] {
+    foreach other [rehang_clock_sinks [$block findNet $name] all 1] {
       dict set changed $other 1
     }
   }
@@ -241,7 +310,7 @@ proc isolate_clock_registers {} {
         if {![dummy_load [$iterm getInst]]} {
           incr buffers
         }
-      } elseif {![$master isBlock] && [regexp {^(CLK|clk)$} [[$iterm getMTerm] getName]]} {
+      } elseif {![$master isBlock] && [regexp -nocase {clk$} [[$iterm getMTerm] getName]]} {
         incr registers
       }
     }
@@ -250,7 +319,38 @@ proc isolate_clock_registers {} {
     }
   }
   foreach net $nets {
-    rehang_clock_sinks $net 0
+    rehang_clock_sinks $net flops
   }
   return [llength $nets]
+}
+
+# Each SRAM clock pin that the tree stage hung on a flop's leaf net gets a
+# buffer of its own beside the leaf buffer, so that the leaf does not carry
+# the SRAM's 25 fF. Returns the number of SRAM clock pins moved.
+proc isolate_macro_clock_pins {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set macros 0
+    set driven 0
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driven [regexp {^BUF} [$master getName]]
+      } elseif {[$master isBlock] && [regexp -nocase {clk$} [[$iterm getMTerm] getName]]} {
+        incr macros
+      }
+    }
+    if {$driven && $macros > 0} {
+      dict set nets [$net getName] $macros
+    }
+  }
+  set moved 0
+  dict for {name count} $nets {
+    rehang_clock_sinks [[ord::get_db_block] findNet $name] macros
+    incr moved $count
+  }
+  return $moved
 }

@@ -98,6 +98,13 @@ foreach entry $sram_pins {
   $iterm connect [$best getNet]
 }
 
+# Each SRAM clock pin then moves to a buffer of its own beside that leaf
+# buffer (clock_repair.tcl): on the routed partitions of run D1 a BUFx8
+# leaf with two SRAMs on it slewed 111 ps at SS
+if {[llength $sram_pins] > 0} {
+  utl::info FLW 85 "[isolate_macro_clock_pins] SRAM clock pins moved to buffers of their own."
+}
+
 # Registers left on the nets between the tree's buffers move to buffers of
 # their own where the level asks for it (clock_repair.tcl)
 if {[info exists settings($level,clock_isolate_registers)] && $settings($level,clock_isolate_registers)} {
