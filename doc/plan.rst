@@ -1038,15 +1038,21 @@ placement   global and detailed placement
 scan        scan flip-flop swap and chain stitching by database script, the
             flops behind one clock gate kept together in a chain
 clock tree  LVT buffers with clock wires taken on M5, SRAM clock pins on the
-            leaf net of their nearest flop, partition clock pins delayed to
-            the top's mean register latency, then the constraints are read
-            again
+            leaf net of their nearest flop, at the top registers on the
+            nets between the tree's buffers moved to buffers of their own,
+            partition clock pins delayed to the top's mean register
+            latency, then the constraints are read again
 repair      setup, then hold with the HB delay cells and the scan enable
             free, at SS and FF together, after the tree and after global
             routing
-routing     global routing (0.15 of each layer held back in the row buffer,
-            0.25 elsewhere), then detailed routing
-ECO         scripted changes on the frozen database
+routing     global routing with part of each layer held back (by layer in
+            the partitions, 0.25 at the top, where M8 is named at no
+            capacity so that M7 stays open over the partitions), then
+            detailed routing
+ECO         on the routed database with extracted wires: clock nets with a
+            pin slew over 70 ps at SS split, each SRAM clock pin on a
+            buffer of its own, then slew, setup and hold repair at SS and
+            FF, and the touched nets routed again; up to two rounds
 finishing   floating tie cells removed, fill, GDS, LEF, Liberty, netlist,
             SPEF and SDC views
 ==========  ==================================================================

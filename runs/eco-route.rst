@@ -158,3 +158,192 @@ their end (one when a sign-off run took the machine's memory, one to extend
 the check of window edges), and the final run did not need it. The stage
 was not run on the row buffer or the top, the final stage and sign-off were
 not run on ``5_eco.odb``, and timing in the shift mode was not checked.
+
+==============================================================
+Run E2: the ECO stage on the routed partitions of run D1
+==============================================================
+
+6. What was run
+===============
+
+The stage ran on the routed databases of run D1 (``5_route.odb`` of both
+partitions, routed with no violation), by hand with ``build/stage.sh`` on 6
+threads, the two partitions side by side. The stage keys were not used, so
+these are by-hand runs of the stage scripts, not runs of ``make``. Round 1
+of the bank used the stage as committed in 3f0f83c apart from its rounds
+(one round, with the incremental global router); round 1 of the row buffer
+used the stage without the incremental global router (section 8), again one
+round. Round 2 of each ran the stage of 3f0f83c on the round-1 result
+(``ECO_SOURCE=5_eco ECO_ROUNDS=1``).
+
+7. Clock pin slew
+=================
+
+Sign-off of run D1 read clock pin slews of 81.6 ps (bank, 12 pins) and
+205 ps (row buffer, 23 pins) at TT against 60 ps. The stage's own extraction
+gives the same slews as sign-off's parasitics (the via resistances are the
+platform's in both), 1.36 times as fast at TT as at SS on these pins.
+
+=============  ==============================  ====================================
+Level          Nets over 70 ps at SS           Cause
+=============  ==============================  ====================================
+bank           ``clknet_leaf_17`` (12 flops,   two SRAM clock pins of 25 fF each
+               111.1 ps), ``clknet_leaf_77``   on a BUFx8 leaf, against about
+               (3 flops, 110.8 ps)             0.5 fF for a flop
+row buffer     ``clknet_leaf_44``, ``_71``,    the same, two SRAMs each
+               ``_110`` (108 to 123 ps)
+row buffer     ``clknet_1_0_0_u_wdat.data_clk``  one flop directly on a first-level
+               (215.8 ps)                      net of 13 buffers, 65 um across
+row buffer     two ``u_rd_queue`` gated nets   two flops on a net of 9 buffers
+               (99 to 104 ps)
+=============  ==============================  ====================================
+
+The tree stage hangs each SRAM clock pin on the leaf net of its nearest
+flop after the tree is built (``cts.tcl``), and the tree builder does not see
+that load. The stage now moves the register sinks of such a net to new
+buffers driven from the driver's own input net, so that they keep the same
+number of buffers from the root, and gives each SRAM clock pin a BUFx16f of
+its own (``clock_repair.tcl``). Flops are cut into groups of at most 8 and
+16 um (half perimeter), and where the net drives other buffers all of its
+registers move. The bank's worst pin went to 43.8 ps at SS in the placement
+estimate, the row buffer's to 66.1 ps.
+
+8. The incremental global router on a routed database
+=====================================================
+
+The row buffer's first two attempts stopped during setup repair with
+GRT-0703 (no route segment reaches a pin position). Scratch runs on the
+routed row buffer, with sign-off's SS parasitics read and the same repair,
+gave these results:
+
+===============================================  ==========================
+Set-up before ``repair_timing -setup``           Result
+===============================================  ==========================
+incremental router started, ``repair_design``     GRT-0703
+incremental router started, no ``repair_design``  RSZ-0074 (a tree from global
+                                                 routes reaches 1 of 10 pins
+                                                 of ``_00010_``)
+the same after a full ``global_route``           GRT-0703 or RSZ-0074
+the new buffers legalized first                  GRT-0703
+parasitics source set to placement               GRT-0703
+no incremental router (SPEF or placement         passes
+source)
+===============================================  ==========================
+
+Started on a routed database, the incremental router holds no usable route
+for a net that has a wire, and the repair fails whenever it buffers or
+sizes on such a net. The bank's run E1 had not met it, since its setup
+repair touched no such net. The stage now repairs without the incremental
+router, then detaches the wires of every untouched net, routes globally
+(all nets, with the level's layer adjustments), attaches the wires again and
+removes those of the touched nets, so that only the touched nets take the
+new guides to the detailed router.
+
+9. Round 1
+==========
+
+The stage's lines and the router's iterations are listed below.
+
+=========================  ================================  ==================================
+Figure                     bank                              row buffer
+=========================  ================================  ==================================
+Before, setup / hold       +9.4 / +4.1 ps                    -48.8 / -9.9 ps
+Before, slew violations    10                                117
+Before, clock pin slew SS  111.1 ps                          215.8 ps
+Clock nets changed         4                                 12
+Slew repair                17 buffers in 11 nets             92 buffers in 72 nets
+Setup repair               none needed                       42 endpoints: 28 buffers removed,
+                                                             1 inserted, 16 cells resized
+Hold repair                9 buffers                         227 buffers (RSZ-0064 twice:
+                                                             not all within the margin)
+Touched nets (cells)       55 (31)                           895 (447)
+Iterations 0 to end        1,093, 737, 725, 5, 0             7,070, 1,118, 935, 86, 32, 22,
+                                                             22, 0
+Router                     57 min, peak 15.3 GB              65 min, peak 16.4 GB
+Stage                      63 min                            88 min
+After, setup / hold        +9.1 / -6.7 ps (FF)               -20.9 / -13.4 ps
+After, slew violations     0                                 5 (worst 359 ps)
+After, clock pin slew SS   43.8 ps                           66.1 ps
+=========================  ================================  ==================================
+
+The row buffer's stage ended with exit status 1 after it had written its
+database and its last line: its script file was changed while it ran (the
+rounds of 3f0f83c were written into the same file), and OpenROAD read a
+broken line after the end of its work. The database was checked by the
+final stage and sign-off below.
+
+The bank's hold miss runs from ``u_overflow.g_entry[7].stored_set[2]``
+into ``s2_overflow_match[7]`` at FF: the capture flop is clocked 60 ps
+after the launch flop. The repair had judged the changed clock nets by
+their placement, and their routes came out slower, hence the second round
+on extracted wires.
+
+Sign-off of the bank's round 1 (``--record``, 16 min on 4 jobs) passed 25
+checks. Clock pin slew is 35.4 ps at TT (81.6 in run D1), the worst slew
+290 ps (341), setup +9.1 ps, and hold fails at FF by 6.7 ps on 9 endpoints.
+
+The row buffer's round 1 (its own figures after the route: setup
+-20.9 ps, hold -13.4 ps, 5 slew violations, clock pin slew 66.1 ps at SS)
+went through final, GDS, views and sign-off (``--record``, 16 min):
+SIGNOFF OPEN with 25 checks passed. Open are setup -20.9 ps at SS into the
+RAMs' write data (9 endpoints), hold -13.6 ps at FF from the ``rd_data``
+inputs into ``u_rd_queue`` (88 endpoints; the shift-path misses of run D1
+are gone), 5 slew pins (worst 360 ps), and the port skew of
+``u_wdat.wd_data[81]``, clocked 85.8 ps ahead of the mean at SS. Clock
+pin slew passes (47.8 ps at TT, 205 ps in run D1). Round 1
+moved it from a first-level net of the write-data clock to a buffer of its
+own, which takes one buffer level fewer than the leaves beside it. The
+stage now moves such a flop to the nearest leaf net below (4f8c200); on
+the D1 database that puts it at 381.1 ps against a mean of 376.6 ps for
+the 256 write-data flops in the placement estimate. That version has not
+run on the row buffer.
+
+10. Round 2
+===========
+
+Round 2 ran on each partition's round-1 database, on 6 threads, the two
+side by side, with the stage of 3f0f83c (before the leaf-net change).
+
+=========================  ================================  ==================================
+Figure                     bank                              row buffer
+=========================  ================================  ==================================
+Before                     +9.1 / -6.7 ps, 0 slew            -20.9 / -13.4 ps, 5 slew
+Slew repair                1 buffer                          54 buffers in 50 nets
+Setup repair               9 endpoints, 16 cells resized     26 endpoints, 24 buffers removed
+Hold repair                59 buffers                        38 buffers (RSZ-0064 twice)
+Touched nets (cells)       168 (76)                          407 (195)
+Iterations 0 to end        745, 409, 400, 7, 0               4,697, 519, 351, 14, 0
+Stage                      66 min, router 60 min,            58 min
+                           peak 15.1 GB
+After, setup / hold        +28.4 / +6.1 ps                   -83.8 / -12.4 ps
+After, slew violations     0                                 14
+=========================  ================================  ==================================
+
+The bank closed. The row buffer got worse: the slew repair put a BUFx16f
+(``wire7524``) on the ``u_rd_queue.read_index[1]`` tree, whose routed net
+then took 184 ps behind a BUFx3 with 188 ps of slew, on a path into
+``wd_in[58]`` that already holds four HB4 hold cells from the tree stage
+(about 490 ps at SS). The repair judges the nets it changes from their
+placement, and on this high-fanout tree the route differed from the
+estimate by far more than the 30 ps margin. The round-2 database is kept
+aside; the row buffer's final database, views and sign-off stay those of
+round 1. The four hold cells on one setup-critical path into the RAMs'
+write data, and the routed nets of the ``read_index`` tree, are where the
+row buffer's remaining setup miss lies; neither was traced further.
+
+The top's detailed routing was killed for lack of memory during the
+partitions' round 2 (runs/top-clock-route.rst).
+
+11. Sign-off of the bank after round 2 (run E3)
+===============================================
+
+The bank's round-2 database went through final, GDS, the three views (one
+corner a session) and ``signoff run --record`` on 4 jobs (16 min). Every
+check passes: routing, DRC and LVS, slack (setup +28.4 ps at SS, hold
++6.1 ps at TT and FF), clocks (clock pin slew 35.4 ps at TT, port skew
+27 ps against 58.8 ps), electrical (worst slew 290 ps at SS), IR (0.53% and
+0.52%), power (18.9 mW at TT). The verdict was FAIL only because the
+pending rows ``tou_bank:clocks`` and ``tou_bank:electrical`` had nothing
+left under them, which sign-off fails as a stale row; they were removed.
+The layout is in ``bank_final_E3.png``, the row buffer's round 1 in
+``rowbuf_final_E2.png``.

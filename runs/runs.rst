@@ -10,8 +10,12 @@ Every run that decided something is listed below with its record. Slack is
 setup slack at the SS corner with the func SDC, and hold the worst at SS and
 FF. From C1 on the clocks are propagated. The routed figures stay empty until
 a level has been routed. Area is the standard-cell area that OpenROAD
-reports after detailed placement, or sign-off's cell area for R1. DRV is the
-detailed router's count of violations left.
+reports after detailed placement, or sign-off's cell area for R1 and later
+sign-off runs. DRV is the detailed router's count of violations left (R4:
+after iteration 0). ECO rows are the stage's own extracted figures; the
+runs of E2 and T4 to R4 ran the stage scripts by hand, with the scripts of
+the commit named or, for ECO round 1, of the versions that
+runs/eco-route.rst describes.
 
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 Run     Commit   Level       Stage       WNS (ps)  TNS (ps)  Hold    Overflow  DRV     Area (um2)
@@ -48,6 +52,15 @@ D1      7985a79  tou_bank    sign-off    +9.4      0         +4.1    --        0
 D1      7c70ad6  tou_rowbuf  global rt.  -2.1      --        +3.0    0         --      --
 D1      7c70ad6  tou_rowbuf  sign-off    -48.8     -368      -9.9    --        0       5,225
 D1      d291228  tou_top     global rt.  -51.0     -3,419    -24.2   0         --      --
+E2      3f0f83c  tou_bank    ECO 1       +9.1      0         -6.7    --        0       --
+E2      3f0f83c  tou_bank    ECO 2       +28.4     0         +6.1    --        0       --
+E3      3f0f83c  tou_bank    sign-off    +28.4     0         +6.1    --        0       5,774
+E2      3f0f83c  tou_rowbuf  ECO 1       -20.9     --        -13.4   --        0       --
+E2      3f0f83c  tou_rowbuf  sign-off    -20.9     -85       -13.6   --        0       5,275
+E2      3f0f83c  tou_rowbuf  ECO 2       -83.8     --        -12.4   --        0       --
+T4      3f0f83c  tou_top     global rt.  +16.6     --        +0.5    0         --      --
+T5      3f0f83c  tou_top     global rt.  +5.2      --        -3.4    0         --      --
+R4      3f0f83c  tou_top     det. route  --        --        --      --        15,306  --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -74,6 +87,11 @@ The records are:
 * ``drt-runtime.rst`` (D1): placement density, layer capacity, the row
   buffer's pin plan and the split hold repair, judged at global routing
   and iteration 0, and both partitions routed to the end
+* ``eco-route.rst`` (E2, E3): the ECO stage on the routed D1 partitions,
+  with clock pin slew repair and a second round; the bank's sign-off
+* ``top-clock-route.rst`` (T4, T5, R4): the top's global routing opened
+  over the partitions, its tree's registers between buffers moved, and
+  its detailed routing, stopped for lack of memory
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

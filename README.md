@@ -16,20 +16,19 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 ![Top level after placement (commit 190943a): banks west and east, row buffer south, sensor in the centre, power mesh over all](runs/top_place_190943a.png)
 
-The design is not signed off. The RTL was frozen at commit 83c882b
-(doc/plan.rst section 11.1). Since then assertions changed (25cf582), and
-the bank gained a bypass for rows of one line parked one to three cycles
-ahead (1e8a90a), because the bench run park_order hung the frozen RTL
-(design review case A4). Every level has been through detailed routing,
-fill and GDS, and `signoff run` has run in full on each of them (run R1,
-runs/route-signoff.rst): all three fail. Detailed routing was stopped after
-a few iterations to bound its run time, so routing, DRC and LVS fail at
-every level. The top was then rebuilt with a new grid and clock tree on the
-partitions' final views (run R2, runs/top-rebuild.rst), which brought its
-drop from 6.70% to 2.59% and its hold miss from 124 ps to 8.5 ps. The
-layouts of runs R1 and R2 were lost with the machine that held them, and
-are rebuilt from the committed scripts (run R3, runs/partition-reroute.rst),
-partitions first. The misses are listed in `signoff/pending`.
+The design is not signed off as a whole. The RTL was frozen at commit
+83c882b (doc/plan.rst section 11.1). Since then assertions changed
+(25cf582), and the bank gained a bypass for rows of one line parked one to
+three cycles ahead (1e8a90a), because the bench run park_order hung the
+frozen RTL (design review case A4). Both partitions were routed clean in
+run D1 (runs/drt-runtime.rst) and repaired on their routed databases by the
+ECO stage (run E2, runs/eco-route.rst). The bank passes every check of
+`signoff run` in run E3 (its last verdict is in the table below); the row
+buffer is open on setup, hold, one port register's clock skew and 5 slew
+pins. The top's clock tree was rebuilt for its port registers and its
+global routing opened over the partitions (runs T4 and T5,
+runs/top-clock-route.rst), but its detailed routing has not ended on this
+machine's memory (run R4). The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -48,14 +47,15 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 418.18 x 209.09 um, widest channel 11.88 um | `check_floorplan.tcl` on the routed top of run R1, 8afede9 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +9.4, row buffer -48.8 ps; top -71.8 ps; top -47.2 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
-| Hold slack, routed, worst corner | 0 ps or better | bank +4.1, row buffer -9.9 ps; top -123.6 ps; top -8.5 ps after one routing iteration | sign-off D1, 66956c4; sign-off R1, 8afede9; top partial sign-off R2, 1421794 |
+| Setup slack at SS, routed | 0 ps or better | bank +28.4, row buffer -20.9 ps; top -71.8 ps; top -47.2 ps after one routing iteration; top +5.2 ps at global routing (estimate) | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run T5, 3f0f83c |
+| Hold slack, routed, worst corner | 0 ps or better | bank +6.1, row buffer -13.6 ps; top -123.6 ps; top -8.5 ps after one routing iteration; top -3.4 ps at global routing (estimate) | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run T5, 3f0f83c |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank and row buffer none after iteration 7 (3 h 03 min and 1 h 54 min on 4 threads); top 12,850 after iteration 0 | run D1, 7c70ad6; run R2, 1421794 |
-| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.50%, top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
+| Detailed routing | no violation | bank and row buffer none after iteration 7 (3 h 03 min and 1 h 54 min on 4 threads), and none after each ECO round (57 to 65 min on 6 threads); top 12,850 after iteration 0, and 15,306 in run R4, which ran out of memory in iteration 1 | run D1, 7c70ad6; run E2, 3f0f83c; run R2, 1421794; run R4, 3f0f83c |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.76%; top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
+| Clock pin slew at TT | at most 60 ps | bank 35.4 ps, row buffer 47.8 ps (81.6 and 205 ps before the ECO stage); top 263 ps | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank FAIL with clocks and electrical open; row buffer FAIL with slack, clocks and electrical open; top FAIL | sign-off D1, 66956c4; sign-off R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | bank: every check passes, FAIL only on two pending rows that nothing failed under any more (removed since); row buffer OPEN with slack, clocks and electrical; top FAIL | sign-off E3, 3f0f83c; sign-off E2, 3f0f83c; sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -63,49 +63,42 @@ The misses and the checks that have not run yet are listed below. Those that
 the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
-* Detailed routing took the bank 4 h 51 min on 8 threads in run R3. In run
-  D1, placement at a density two points above the cells' share and more of
-  M2 and M3 held back in global routing took iteration 0 from 22,488 to
-  13,196 violations, and the bank routed clean after iteration 7 in
-  3 h 03 min on 4 threads, with half the CPU time of R3
-  (runs/drt-runtime.rst). Its sign-off passes routing, DRC, LVS and both
-  slacks (setup +9.4 ps, hold +4.1 ps). Clock pin slew (81.6 ps at TT on 12
-  pins, against 60 ps) and 10 pins over the 320 ps slew limit stay open.
-  The row buffer, with its L2 data pins above their own RAM pair and milder
-  layer adjustments, left 19,503 after iteration 0 (27,166 in R3) and
-  routed clean after iteration 7 in 1 h 54 min on 4 threads. Its sign-off
-  passes routing, DRC and LVS, and misses setup by 48.8 ps into the RAMs'
-  write data, hold by 9.9 ps on shift paths, clock pin slew (205 ps on the
-  ``wd_data`` output flops) and 117 slew pins. A whole
-  `make signoff` within one session has not been run, and the top has not
-  been routed on the new partitions.
-* `make eco-LEVEL` (repair on the routed database with extracted
-  parasitics) now ends clean on the routed bank of run R3, with setup
-  +1.0 ps and hold +3.6 ps, but took 2 h 09 min and 15 GB (run E1,
-  runs/eco-route.rst). It is not in the make chain yet and has not run on
-  the D1 layouts.
+* Run D1 routed both partitions clean (bank 3 h 03 min, row buffer
+  1 h 54 min, 4 threads each; runs/drt-runtime.rst). The ECO stage, now in
+  the make chain, repaired them on their routed databases (run E2,
+  runs/eco-route.rst): clock nets with an SRAM clock pin of 25 fF on a flop
+  leaf were split, slews, setup and hold repaired on extracted wires, and
+  the touched nets routed again, 57 to 66 min a round on 6 threads and up
+  to 16.4 GB. After two rounds the bank passes every check of `signoff run`
+  (run E3: setup +28.4 ps, hold +6.1 ps, clock pin slew 35.4 ps). Its two
+  stale pending rows failed that run and were removed; the full sign-off
+  run without them (E3b) is listed in the run table. The row buffer's
+  round 1 leaves setup -20.9 ps into the RAMs' write data, hold -13.6 ps
+  from the `rd_data` inputs at FF, 5 slew pins and one write-data flop
+  85.8 ps ahead of the mean clock arrival; its round 2 made setup worse
+  (-83.8 ps), because the slew repair re-buffered a high-fanout read-index
+  tree whose route then differed from the placement estimate, and was set
+  aside. The tree stage now gives each SRAM clock pin its own buffer, and
+  the ECO stage moves stray flops to a leaf net; neither has run through a
+  whole partition yet. A whole `make signoff` within one session has not
+  been run: routing plus two ECO rounds take about 5 h for the bank.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
-  final ones, so hold failed by up to 124 ps (run R1). Rebuilt on the final
-  views with buffers every 50 um in the tree and sink clusters of 25 um,
-  after one routing iteration it misses hold by 8.5 ps at FF and setup by
-  47.2 ps at SS (run R2). The setup miss runs from `arr_out_ready` into the
-  array output's registers through a 159 ps hold cell on the shared part of
-  its fanout, which the port registers clocked after the mean called for:
-  hold cells on the late branches only, or port registers nearer the mean,
-  are the next steps. Its clocks check has not run on the rebuilt layout,
-  and its flop lies 10.2 um from its pin, against 10 um (run R1).
-* A scratch top on early views of the new partitions (run D1, estimates
-  only) reached -0.1 ps of setup and -34.7 ps of hold at FF after global
-  routing. The worst hold paths end at the ``arr_in`` port registers,
-  clocked 190 ps after the mean at FF through a leaf buffer of 100.8 ps
-  (30 sinks) in the south strip, behind 18 delay buffers (about 430 ps at
-  SS) that the tree builder put in the register tree to match the
-  partitions' insertion delay. On the final views of the routed D1
-  partitions, the top reached -51.0 ps of setup (from ``arr_out_ready``) and
-  -24.2 ps of hold after global routing, again at the south strip's
-  registers. The top's tree has to be designed for its port registers, and
-  the top has not been routed on the new partitions.
+  final ones, so hold failed by up to 124 ps (run R1), and after one
+  routing iteration on the final views it missed hold by 8.5 ps and setup
+  by 47.2 ps (run R2). On the D1 partitions' final views, two causes of
+  its late port registers were found and mended (runs T4 and T5,
+  runs/top-clock-route.rst). The global router shut M7 over the
+  partitions, so the south strip's clock went round the row buffer with
+  320 ps of slew; naming M8 as its top layer at no capacity opens M7. And
+  clock nets between the tree's buffers that carry a register were routed
+  on the signal layers; such registers now get buffers of their own. At
+  global routing the top went from -51.0 ps setup, -24.2 ps hold and 99
+  port registers over 58.8 ps from the mean to +5.2 ps, -3.4 ps and none
+  (estimates). Its detailed routing (run R4) left 15,306 violations after
+  iteration 0 and was killed for lack of memory at 23.7 GB, beside the
+  partitions' ECO runs. `arr_out_ready`'s nearest first-level flops lie
+  17.3 um from its pin, against 10 um.
 * The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
   where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
   of it falls in the V6 arrays below the M7 pair. The grid now adds a second
@@ -202,9 +195,13 @@ top's sign-off run, and on commit 41c5c73 14 passed, 0 failed in 1,009 s at
 3 threads, beside three detailed-routing runs.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
-`route-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL` writes the
-abstract and one Liberty view per corner, each in a session of its own. The
-top reads the partitions' views, so they are built first.
+`route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
+writes the abstract and one Liberty view per corner, each in a session of
+its own. The top reads the partitions' views, so they are built first. The
+ECO stage (`flow/scripts/eco.tcl`) repairs clock pin slew, slew, setup and
+hold on the routed database with extracted wires, routes the touched nets
+again and repeats while anything is left, up to `ECO_ROUNDS` rounds (2);
+the final stage reads its result.
 
 A stage is redone when the database before it is newer or when its key
 changes. The key (`build/LEVEL/STAGE.key`) holds the checksums of the
@@ -233,8 +230,10 @@ Detailed routing runs iterations 0 to `DRT_END_ITER` (64 unless set; the
 router stops earlier once nothing is left). Run R1 used `DRT_END_ITER=3` in
 the partitions and 0 at the top. `GRT_REPAIR=0` leaves out the timing repair
 after global routing. `GRT_ARGS`, `GRT_ADJUSTMENT` (one value, or layer and
-value pairs), `GRT_REPAIR_ROUNDS`, `SETUP_MARGIN`, `SLEW_MARGIN` and
-`CAP_MARGIN` override the level's settings for an experiment.
+value pairs), `GRT_REPAIR_ROUNDS`, `SETUP_MARGIN`, `SLEW_MARGIN`,
+`CAP_MARGIN`, `SHIFT_HOLD_MARGIN` and `CLOCK_SLEW_LIMIT` override the
+level's settings for an experiment, and `ECO_SOURCE` starts the ECO stage
+from another routed database (by hand, for a further round).
 
 The `signoff` command is the project's sign-off and is not part of the
 repository. Where it cannot judge an item, the item stays open in
