@@ -347,3 +347,9 @@ pending rows ``tou_bank:clocks`` and ``tou_bank:electrical`` had nothing
 left under them, which sign-off fails as a stale row; they were removed.
 The layout is in ``bank_final_E3.png``, the row buffer's round 1 in
 ``rowbuf_final_E2.png``.
+
+The full sign-off run was repeated on the same layout and views at
+08c036c, with those rows removed (run E3b, ``--record``, 4 jobs): SIGNOFF
+PASS for ``tou_bank``, 28 checks passed, and frozen, antenna, rebuilt,
+levels, faults and record not applicable. Its figures are those of run E3
+and stand in runs/signoff.csv.

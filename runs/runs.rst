@@ -55,6 +55,7 @@ D1      d291228  tou_top     global rt.  -51.0     -3,419    -24.2   0         -
 E2      3f0f83c  tou_bank    ECO 1       +9.1      0         -6.7    --        0       --
 E2      3f0f83c  tou_bank    ECO 2       +28.4     0         +6.1    --        0       --
 E3      3f0f83c  tou_bank    sign-off    +28.4     0         +6.1    --        0       5,774
+E3b     08c036c  tou_bank    sign-off    +28.4     0         +6.1    --        0       5,774
 E2      3f0f83c  tou_rowbuf  ECO 1       -20.9     --        -13.4   --        0       --
 E2      3f0f83c  tou_rowbuf  sign-off    -20.9     -85       -13.6   --        0       5,275
 E2      3f0f83c  tou_rowbuf  ECO 2       -83.8     --        -12.4   --        0       --
@@ -87,8 +88,9 @@ The records are:
 * ``drt-runtime.rst`` (D1): placement density, layer capacity, the row
   buffer's pin plan and the split hold repair, judged at global routing
   and iteration 0, and both partitions routed to the end
-* ``eco-route.rst`` (E2, E3): the ECO stage on the routed D1 partitions,
-  with clock pin slew repair and a second round; the bank's sign-off
+* ``eco-route.rst`` (E2, E3, E3b): the ECO stage on the routed D1
+  partitions, with clock pin slew repair and a second round; the bank's
+  sign-off, SIGNOFF PASS in E3b
 * ``top-clock-route.rst`` (T4, T5, R4): the top's global routing opened
   over the partitions, its tree's registers between buffers moved, and
   its detailed routing, stopped for lack of memory

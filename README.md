@@ -22,8 +22,8 @@ The design is not signed off as a whole. The RTL was frozen at commit
 three cycles ahead (1e8a90a), because the bench run park_order hung the
 frozen RTL (design review case A4). Both partitions were routed clean in
 run D1 (runs/drt-runtime.rst) and repaired on their routed databases by the
-ECO stage (run E2, runs/eco-route.rst). The bank passes every check of
-`signoff run` in run E3 (its last verdict is in the table below); the row
+ECO stage (run E2, runs/eco-route.rst). The bank is signed off: SIGNOFF
+PASS in run E3b, on commit 08c036c. The row
 buffer is open on setup, hold, one port register's clock skew and 5 slew
 pins. The top's clock tree was rebuilt for its port registers and its
 global routing opened over the partitions (runs T4 and T5,
@@ -55,7 +55,7 @@ was measured on.
 | Clock pin slew at TT | at most 60 ps | bank 35.4 ps, row buffer 47.8 ps (81.6 and 205 ps before the ECO stage); top 263 ps | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank: every check passes, FAIL only on two pending rows that nothing failed under any more (removed since); row buffer OPEN with slack, clocks and electrical; top FAIL | sign-off E3, 3f0f83c; sign-off E2, 3f0f83c; sign-off R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (28 checks passed); row buffer OPEN with slack, clocks and electrical; top FAIL | sign-off E3b, 08c036c; sign-off E2, 3f0f83c; sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -71,8 +71,8 @@ scripts under keys without a colon.
   the touched nets routed again, 57 to 66 min a round on 6 threads and up
   to 16.4 GB. After two rounds the bank passes every check of `signoff run`
   (run E3: setup +28.4 ps, hold +6.1 ps, clock pin slew 35.4 ps). Its two
-  stale pending rows failed that run and were removed; the full sign-off
-  run without them (E3b) is listed in the run table. The row buffer's
+  stale pending rows failed that run and were removed, and the full run
+  without them gave SIGNOFF PASS (run E3b, 08c036c). The row buffer's
   round 1 leaves setup -20.9 ps into the RAMs' write data, hold -13.6 ps
   from the `rd_data` inputs at FF, 5 slew pins and one write-data flop
   85.8 ps ahead of the mean clock arrival; its round 2 made setup worse
