@@ -353,3 +353,13 @@ The full sign-off run was repeated on the same layout and views at
 PASS for ``tou_bank``, 28 checks passed, and frozen, antenna, rebuilt,
 levels, faults and record not applicable. Its figures are those of run E3
 and stand in runs/signoff.csv.
+
+12. Hand-off views of the signed-off bank
+=========================================
+
+``make handoff-tou_bank`` then ran on the same final database (3 threads,
+110 s): it wrote the GDS, the abstract, Liberty at SS, TT and FF, the
+netlist with and without supply pins, the SPEF (the kit's rules have one
+corner) and the SDC of each mode into ``build/handoff/tou_bank``. The
+row buffer and the top were not handed off, so no manifest was written and
+no flat run read these views.

@@ -192,7 +192,10 @@ every own check to its bad case (`own-check-cases`). It ends with a line
 14 passed, 0 failed in 918 s at 4 threads, beside two detailed-routing runs,
 on commit 2da746f 14 passed, 0 failed in 833 s at 4 threads, beside the
 top's sign-off run, and on commit 41c5c73 14 passed, 0 failed in 1,009 s at
-3 threads, beside three detailed-routing runs.
+3 threads, beside three detailed-routing runs, on commit 4f8c200 15
+passed, 0 failed in 1,063 s at 3 threads, beside two ECO runs, and on
+commit d7c71eb 15 passed, 0 failed in 1,003 s at 3 threads, beside the
+top's detailed routing.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
