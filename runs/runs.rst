@@ -61,7 +61,7 @@ E2      3f0f83c  tou_rowbuf  sign-off    -20.9     -85       -13.6   --        0
 E2      3f0f83c  tou_rowbuf  ECO 2       -83.8     --        -12.4   --        0       --
 T4      3f0f83c  tou_top     global rt.  +16.6     --        +0.5    0         --      --
 T5      3f0f83c  tou_top     global rt.  +5.2      --        -3.4    0         --      --
-R4      3f0f83c  tou_top     det. route  --        --        --      --        15,306  --
+R4      3f0f83c  tou_top     det. route  --        --        --      --        2       --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:

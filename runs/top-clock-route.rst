@@ -129,3 +129,26 @@ violations was written (the router writes its report per iteration only
 when the iteration ends). The top's detailed routing needs the machine's
 memory nearly to itself: at 6 threads it holds more than the two partitions'
 ECO stages together.
+
+A second run of the same database started at 04:27 on 6 threads, with the
+partitions' runs finished and only sign-off, the bank's hand-off and CI
+beside it. Its peak was 24.7 GB. The violations after each iteration were:
+
+==========  ======  ======  ======  =====  ====  ====  =====  =========
+Iteration   0       1       2       3      4     5     6      7 to 20
+==========  ======  ======  ======  =====  ====  ====  =====  =========
+Left        15,306  2,061   1,533   149    52    43    5      4, then 2
+==========  ======  ======  ======  =====  ====  ====  =====  =========
+
+Iteration 0 took 22 min; iterations 0 to 20 took 1 h 29 min. The two
+that stayed from iteration 9 on are:
+
+* a short on M6 between ``slot_gen[48]`` and the row buffer's obstruction,
+  at (119.99, 76.86) um, on the row buffer's west edge, where its M6
+  obstruction starts 0.181 um inside the outline;
+* a metal spacing on M3 between net ``_14302_`` and the sensor keep-out's
+  routing blockage, at (169.96, 156.53) um.
+
+The router was still running, at 2 violations in iteration 21, when this
+record was written, so the top has no routed database, final stage,
+picture or sign-off from this session. Neither violation was worked on.

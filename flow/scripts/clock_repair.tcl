@@ -283,6 +283,35 @@ proc repair_clock_slew {limit} {
   return [dict keys $changed]
 }
 
+# Loads of a net: whether a buffer drives it, and how many clock buffers
+# (dummy loads aside), flop clock pins and SRAM clock pins it drives
+proc clock_net_loads {net} {
+  set driven 0
+  set buffers 0
+  set registers 0
+  set macros 0
+  if {[$net isSpecial]} {
+    return [list 0 0 0 0]
+  }
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal]} {
+      set driven [regexp {^BUF} [$master getName]]
+    } elseif {[regexp {^BUF} [$master getName]]} {
+      if {![dummy_load [$iterm getInst]]} {
+        incr buffers
+      }
+    } elseif {[regexp -nocase {clk$} [[$iterm getMTerm] getName]]} {
+      if {[$master isBlock]} {
+        incr macros
+      } else {
+        incr registers
+      }
+    }
+  }
+  return [list $driven $buffers $registers $macros]
+}
+
 # The tree builder leaves some registers on the nets between its buffers.
 # The global router counts such a net as a leaf net and takes it on the
 # signal layers: at the top, a branch with one port flop on it went down
@@ -296,24 +325,7 @@ proc repair_clock_slew {limit} {
 proc isolate_clock_registers {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set buffers 0
-    set registers 0
-    set driven 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal]} {
-        set driven [regexp {^BUF} [$master getName]]
-      } elseif {[regexp {^BUF} [$master getName]]} {
-        if {![dummy_load [$iterm getInst]]} {
-          incr buffers
-        }
-      } elseif {![$master isBlock] && [regexp -nocase {clk$} [[$iterm getMTerm] getName]]} {
-        incr registers
-      }
-    }
+    lassign [clock_net_loads $net] driven buffers registers macros
     if {$driven && $buffers > 0 && $registers > 0} {
       lappend nets $net
     }
@@ -330,19 +342,7 @@ proc isolate_clock_registers {} {
 proc isolate_macro_clock_pins {} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    set macros 0
-    set driven 0
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm isOutputSignal]} {
-        set driven [regexp {^BUF} [$master getName]]
-      } elseif {[$master isBlock] && [regexp -nocase {clk$} [[$iterm getMTerm] getName]]} {
-        incr macros
-      }
-    }
+    lassign [clock_net_loads $net] driven buffers registers macros
     if {$driven && $macros > 0} {
       dict set nets [$net getName] $macros
     }
