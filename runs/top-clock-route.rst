@@ -149,6 +149,9 @@ that stayed from iteration 9 on are:
 * a metal spacing on M3 between net ``_14302_`` and the sensor keep-out's
   routing blockage, at (169.96, 156.53) um.
 
-The router was still running, at 2 violations in iteration 21, when this
-record was written, so the top has no routed database, final stage,
-picture or sign-off from this session. Neither violation was worked on.
+The router ran all 64 iterations (0 to 63) and ended with the same 2
+violations after 1 h 33 min of routing (1 h 36 min for the stage), with a
+peak of 24.7 GB. Its database, ``5_route.odb``, is routed but not clean.
+The routed top, before the ECO stage and fill, is shown in
+``top_route_R4.png``. The top's ECO stage, final stage and sign-off were
+not run in this session, and neither violation was worked on.

@@ -14,7 +14,7 @@ level (`tou_top`) with four lookup-bank partitions (`tou_bank`, two 128x64
 two-port macros each), one row-buffer partition (`tou_rowbuf`, eight 256x64
 macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
-![Top level after placement (commit 190943a): banks west and east, row buffer south, sensor in the centre, power mesh over all](runs/top_place_190943a.png)
+![Top level after detailed routing (run R4, commit 3f0f83c, 2 violations left): banks west and east, row buffer south, sensor in the centre, power mesh over all](runs/top_route_R4.png)
 
 The design is not signed off as a whole. The RTL was frozen at commit
 83c882b (doc/plan.rst section 11.1). Since then assertions changed
@@ -27,8 +27,8 @@ PASS in run E3b, on commit 08c036c. The row
 buffer is open on setup, hold, one port register's clock skew and 5 slew
 pins. The top's clock tree was rebuilt for its port registers and its
 global routing opened over the partitions (runs T4 and T5,
-runs/top-clock-route.rst); its detailed routing came down to 2 violations
-but had not ended (run R4). The misses are listed in `signoff/pending`.
+runs/top-clock-route.rst); its detailed routing ended with 2 violations
+(run R4). The misses are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -50,7 +50,7 @@ was measured on.
 | Setup slack at SS, routed | 0 ps or better | bank +28.4, row buffer -20.9 ps; top -71.8 ps; top -47.2 ps after one routing iteration; top +5.2 ps at global routing (estimate) | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run T5, 3f0f83c |
 | Hold slack, routed, worst corner | 0 ps or better | bank +6.1, row buffer -13.6 ps; top -123.6 ps; top -8.5 ps after one routing iteration; top -3.4 ps at global routing (estimate) | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run T5, 3f0f83c |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank and row buffer none after iteration 7 (3 h 03 min and 1 h 54 min on 4 threads), and none after each ECO round (57 to 65 min on 6 threads); top 12,850 after iteration 0 (run R2), and 2 after iterations 9 to 20 of run R4, not ended | run D1, 7c70ad6; run E2, 3f0f83c; run R2, 1421794; run R4, 3f0f83c |
+| Detailed routing | no violation | bank and row buffer none after iteration 7 (3 h 03 min and 1 h 54 min on 4 threads), and none after each ECO round (57 to 65 min on 6 threads); top 12,850 after iteration 0 (run R2), and 2 after all 64 iterations of run R4 (1 h 36 min on 6 threads, 24.7 GB) | run D1, 7c70ad6; run E2, 3f0f83c; run R2, 1421794; run R4, 3f0f83c |
 | IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.76%; top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
 | Clock pin slew at TT | at most 60 ps | bank 35.4 ps, row buffer 47.8 ps (81.6 and 205 ps before the ECO stage); top 263 ps | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9 |
 | Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
@@ -99,8 +99,9 @@ scripts under keys without a colon.
   memory at 23.7 GB beside the partitions' ECO runs; run again nearly
   alone (peak 24.7 GB), it went from 15,306 violations after iteration 0 to
   2 from iteration 9 on (an M6 short on the row buffer's west edge and an
-  M3 spacing at the sensor keep-out), and had not ended after iteration 20
-  (1 h 29 min). `arr_out_ready`'s nearest first-level flops lie
+  M3 spacing at the sensor keep-out), and ended with those 2 after all 64
+  iterations (1 h 36 min; picture runs/top_route_R4.png).
+  `arr_out_ready`'s nearest first-level flops lie
   17.3 um from its pin, against 10 um.
 * The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
   where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
