@@ -284,9 +284,27 @@ switch $level {
                       [expr {$sensor_x + $sensor_size + $sensor_halo}] [expr {$sensor_y + $sensor_size + $sensor_halo}]]
     lassign $keepout keep_left keep_bottom keep_right keep_top
     set blockage [odb::dbBlockage_create $block [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]]
+
+    # The routing blockages grow from the halo to where no via on the
+    # nearest free track comes within the M3 spacing of them. On the halo's
+    # own edge the M2 track 27 nm north of it was free, and the router of
+    # run R4 put a via there whose M3 cover lay 13 nm from the blockage, a
+    # spacing error that it held to its last iteration. North and south the
+    # edges move out to the next row boundary, where the M2 rail track lies
+    # and the nearest signal tracks are 45 nm away. East and west they move
+    # out to 33 nm from the nearest free M3 track. Both stay inside the cut
+    # rows and the cells' halo, so the placement does not change.
+    set row_pitch 0.27
+    set m3_pitch  0.036
+    set m3_offset 0.009
+    set via_reach 0.033
+    set obs_bottom [expr {floor($keep_bottom / $row_pitch + 1e-6) * $row_pitch}]
+    set obs_top    [expr {ceil($keep_top / $row_pitch - 1e-6) * $row_pitch}]
+    set obs_left   [expr {floor(($keep_left - $m3_offset - $via_reach) / $m3_pitch + 1e-6) * $m3_pitch + $m3_offset + $via_reach}]
+    set obs_right  [expr {ceil(($keep_right - $m3_offset + $via_reach) / $m3_pitch - 1e-6) * $m3_pitch + $m3_offset - $via_reach}]
     foreach layer {M1 M2 M3 M4 M5} {
       odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-        [um $keep_left] [um $keep_bottom] [um $keep_right] [um $keep_top]
+        [um $obs_left] [um $obs_bottom] [um $obs_right] [um $obs_top]
     }
     if {$keep_bottom < $rowbuf_y + $rowbuf_height + $halo || $keep_top > $core_top - $band
         || $keep_left < $core_left + $bank_width + $halo || $keep_right > $east_x - $halo} {

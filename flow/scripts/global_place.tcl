@@ -44,41 +44,69 @@ global_placement -density $density -routability_driven {*}$timing_args
 # Port flops
 # ----------------------------------------------------------------------------
 
-# Follows a port through up to three levels of logic to the flop that
-# registers it, and lists the cells on the way
-proc port_flop {bterm} {
+# The flops behind a port: those at the fewest levels of logic from the pin,
+# up to eight, and the logic cells on the way. Buffers count as no level,
+# as in the floorplan check, which reads the nearest of these flops: run T5
+# pulled the first flop found at the first level, the array skid's read
+# pointer, while the check read the skid's count flops behind the same OR
+# gate, 17.3 um from arr_out_ready's pin.
+proc port_flops {bterm} {
   set input [expr {[$bterm getIoType] eq "INPUT"}]
   set nets  [list [$bterm getNet]]
+  set seen  {}
   set cells {}
-  for {set depth 0} {$depth < 4} {incr depth} {
-    set next {}
-    foreach net $nets {
-      if {$net eq "NULL"} {
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next  {}
+    set flops {}
+    while {[llength $nets] > 0} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
         continue
       }
+      dict set seen [$net getName] 1
       foreach iterm [$net getITerms] {
         if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
           continue
         }
         set inst   [$iterm getInst]
-        set master [$inst getMaster]
-        if {[regexp {^(SDF|DFF)} [$master getName]]} {
-          return [list $inst $cells]
-        }
-        if {[$master isBlock] || [regexp {^(ICG|TIE)} [$master getName]]} {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {[lsearch -exact $flops $inst] < 0} {
+            lappend flops $inst
+          }
           continue
         }
-        lappend cells $inst
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TIE)} $master]} {
+          continue
+        }
+        set buffer [regexp {^(BUF|HB)} $master]
+        if {[lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
         foreach other [$inst getITerms] {
-          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
-            lappend next [$other getNet]
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"
+              && ![[$other getNet] isSpecial]} {
+            if {$buffer} {
+              lappend nets [$other getNet]
+            } else {
+              lappend next [$other getNet]
+            }
           }
         }
       }
     }
+    if {[llength $flops] > 0} {
+      return [list $flops $cells]
+    }
     set nets $next
   }
   return {}
+}
+
+proc pin_distance {inst x y} {
+  set box [$inst getBBox]
+  return [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
 }
 
 # Registered top ports get their flop 2 um inside the pin. Detailed
@@ -91,18 +119,28 @@ if {$level eq "tou_top"} {
   foreach pattern $settings(tou_top,registered_ports) {
     foreach port [get_ports $pattern] {
       set bterm [$block findBTerm [get_full_name $port]]
-      set found [port_flop $bterm]
+      set found [port_flops $bterm]
       if {$found eq {}} {
         lappend unregistered [$bterm getName]
         continue
       }
-      lassign $found flop cells
+      lassign $found flops cells
       if {[llength $cells] > 3} {
         set cells {}
       }
       set box [$bterm getBBox]
       set x   [expr {([$box xMin] + [$box xMax]) / 2}]
       set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+      # Up to four flops come to the pin together, of more only the nearest
+      if {[llength $flops] > 4} {
+        set nearest [lindex $flops 0]
+        foreach flop $flops {
+          if {[pin_distance $flop $x $y] < [pin_distance $nearest $x $y]} {
+            set nearest $flop
+          }
+        }
+        set flops [list $nearest]
+      }
       if {[$box yMax] >= [$die yMax]} {
         set y [expr {$y - $inset}]
       } elseif {[$box yMin] <= [$die yMin]} {
@@ -112,7 +150,7 @@ if {$level eq "tou_top"} {
       } else {
         set x [expr {$x - $inset}]
       }
-      foreach inst [concat $cells [list $flop]] {
+      foreach inst [concat $cells $flops] {
         set master [$inst getMaster]
         $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       }
