@@ -1047,12 +1047,20 @@ repair      setup, then hold with the HB delay cells and the scan enable
             routing
 routing     global routing with part of each layer held back (by layer in
             the partitions, 0.25 at the top, where M8 is named at no
-            capacity so that M7 stays open over the partitions), then
-            detailed routing
-ECO         on the routed database with extracted wires: clock nets with a
-            pin slew over 70 ps at SS split, each SRAM clock pin on a
-            buffer of its own, then slew, setup and hold repair at SS and
-            FF, and the touched nets routed again; up to two rounds
+            capacity so that M7 stays open over the partitions), clock
+            nets on M4 to M6 in the row buffer and M5 to M7 at the top,
+            then detailed routing
+ECO         on the routed database with extracted wires: in the first
+            round the nets left with a router violation, and clock nets
+            between tree buffers with over 20 um below the clock layers,
+            lose their wires; port registers over 48.8 ps from the mean
+            clock arrival join a leaf net nearer it (same clock gate, at
+            most four to a leaf); clock nets with a pin slew over 70 ps at
+            SS split, each SRAM clock pin on a buffer of its own; then
+            slew (no margin), setup and hold repair at SS and FF, an HB
+            delay cell in front of each endpoint that the hold repair left
+            under its margin, and the touched nets routed again; up to two
+            rounds
 finishing   floating tie cells removed, fill, GDS, LEF, Liberty, netlist,
             SPEF and SDC views
 ==========  ==================================================================

@@ -41,7 +41,7 @@ STAGE_SCRIPTS := setup.tcl settings.tcl checks.tcl
 
 SCRIPTS_2_floorplan := $(STAGE_SCRIPTS) floorplan.tcl scan.tcl geometry.tcl
 SCRIPTS_3_pdn       := $(STAGE_SCRIPTS) pdn.tcl
-SCRIPTS_4_gpl       := $(STAGE_SCRIPTS) global_place.tcl scan.tcl
+SCRIPTS_4_gpl       := $(STAGE_SCRIPTS) global_place.tcl scan.tcl geometry.tcl
 SCRIPTS_4_place     := $(STAGE_SCRIPTS) place.tcl
 SCRIPTS_5_cts       := $(STAGE_SCRIPTS) cts.tcl repair.tcl clock_repair.tcl
 SCRIPTS_5_grt       := $(STAGE_SCRIPTS) global_route.tcl repair.tcl

@@ -555,71 +555,31 @@ proc is_flop {inst} {
 }
 
 # The flop behind a port: the nearest of the flops at the fewest levels of
-# logic from the pin, up to eight. Port, repair and hold buffers count as
-# no level, since repair adds them after the flop has been placed: a hold
-# cell behind arr_out_ready's OR gate made the first search find the array
+# logic from the pin (port_flops in the flow's geometry script, which the
+# placement stage uses to pull them). A hold cell behind arr_out_ready's OR
+# gate made a first search, which counted buffers as levels, find the array
 # skid's ready flop 16 um away instead of its read pointer 2.4 um from the
 # pin.
 proc port_flop {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set found [port_flops $bterm]
+  if {$found eq {}} {
+    return "NULL"
+  }
   set box   [$bterm getBBox]
   set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set nets  [list [$bterm getNet]]
-  set seen  {}
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-    set next  {}
-    set flops {}
-    while {[llength $nets] > 0} {
-      set net  [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[is_flop $inst]} {
-          lappend flops $inst
-          continue
-        }
-        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TIE)} $master]} {
-          continue
-        }
-        set buffer [regexp {^(BUF|HB)} $master]
-        foreach other [$inst getITerms] {
-          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"
-              && ![[$other getNet] isSpecial]} {
-            if {$buffer} {
-              lappend nets [$other getNet]
-            } else {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
+  set best "NULL"
+  set best_distance {}
+  foreach flop [lindex $found 0] {
+    set flop_box [$flop getBBox]
+    set distance [expr {abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - $pin_x)
+                        + abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - $pin_y)}]
+    if {$best_distance eq {} || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
     }
-    if {[llength $flops] > 0} {
-      set best "NULL"
-      set best_distance {}
-      foreach flop $flops {
-        set flop_box [$flop getBBox]
-        set distance [expr {abs(([$flop_box xMin] + [$flop_box xMax]) / 2 - $pin_x)
-                            + abs(([$flop_box yMin] + [$flop_box yMax]) / 2 - $pin_y)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-          set best $flop
-          set best_distance $distance
-        }
-      }
-      return $best
-    }
-    set nets $next
   }
-  return "NULL"
+  return $best
 }
 
 # An input that nothing reads, or an output held by a tie cell

@@ -354,3 +354,196 @@ proc isolate_macro_clock_pins {} {
   }
   return $moved
 }
+
+# ----------------------------------------------------------------------------
+# Port register skew
+# ----------------------------------------------------------------------------
+
+# Port registers: the registers that a data port reaches through logic,
+# forward from an input and backward from an output, as sign-off's clock
+# check counts them. Clock, reset, scan and test ports are left out.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  set seen {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [regexp {clk|scan|test|rst|reset} [$bterm getName]]} {
+      continue
+    }
+    set input [expr {[$bterm getIoType] eq "INPUT"}]
+    set queue [list [list $net 0]]
+    while {[llength $queue] > 0} {
+      lassign [lindex $queue 0] current depth
+      set queue [lrange $queue 1 end]
+      if {$depth > 10} {
+        continue
+      }
+      foreach iterm [$current getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF|ICG)} [$master getName]]} {
+          if {!$input || [[$iterm getMTerm] getName] eq "D"} {
+            dict set registers [$inst getName] 1
+          }
+          continue
+        }
+        set key "$input [$inst getName]"
+        if {[dict exists $seen $key]} {
+          continue
+        }
+        dict set seen $key 1
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"} {
+            lappend queue [list [$other getNet] [expr {$depth + 1}]]
+          }
+        }
+      }
+    }
+  }
+  return [dict keys $registers]
+}
+
+proc clock_arrival {inst_name} {
+  set pin [get_pins -quiet $inst_name/CLK]
+  if {$pin eq ""} {
+    return {}
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "INF" || $arrival eq "-INF"} {
+    return {}
+  }
+  return $arrival
+}
+
+# Arrival (ps) at a leaf net's registers: the first flop clock pin on it
+proc leaf_arrival {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"
+        && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return [clock_arrival [[$iterm getInst] getName]]
+    }
+  }
+  return {}
+}
+
+# A port register clocked further than limit - guard from the mean of all
+# port registers joins the leaf net that comes nearest the mean, among the
+# leaves below its net's parent and grandparent (through buffers only, so
+# it stays behind the same clock gate) that lie within reach_um, at most
+# four to a leaf. In round 1
+# of run E2 the row buffer's u_wdat.wd_data[81] left a first-level net for
+# a buffer of its own and was clocked 85.8 ps ahead of the mean at SS; no
+# slew rule moves it back. Returns the nets that changed.
+proc repair_port_skew {limit guard reach_um} {
+  set block [ord::get_db_block]
+  set reach [expr {int($reach_um * [$block getDbUnitsPerMicron])}]
+  set arrivals {}
+  set sum 0.0
+  foreach name [port_registers] {
+    set arrival [clock_arrival $name]
+    if {$arrival ne {}} {
+      dict set arrivals $name $arrival
+      set sum [expr {$sum + $arrival}]
+    }
+  }
+  if {[dict size $arrivals] == 0} {
+    return {}
+  }
+  set mean [expr {$sum / [dict size $arrivals]}]
+  set window [expr {$limit - $guard}]
+  set changed {}
+  set moved 0
+  set left {}
+  # At most four registers join any one leaf, so that no leaf grows much
+  set joined {}
+  dict for {name arrival} $arrivals {
+    if {abs($arrival - $mean) <= $window} {
+      continue
+    }
+    set inst  [$block findInst $name]
+    set clock [$inst findITerm CLK]
+    set net   [$clock getNet]
+    lassign [iterm_xy $clock] x y
+    # Up through buffers to the grandparent
+    set ancestors {}
+    set current $net
+    for {set level 0} {$level < 2} {incr level} {
+      set driver NULL
+      foreach iterm [$current getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set current [[[$driver getInst] findITerm A] getNet]
+      lappend ancestors $current
+    }
+    set best NULL
+    set best_cost {}
+    foreach ancestor $ancestors {
+      foreach leaf [clock_leaves_below $ancestor] {
+        if {$leaf eq $net || ([dict exists $joined [$leaf getName]] && [dict get $joined [$leaf getName]] >= 4)} {
+          continue
+        }
+        set leaf_arrival [leaf_arrival $leaf]
+        if {$leaf_arrival eq {} || abs($leaf_arrival - $mean) > $window - $guard} {
+          continue
+        }
+        foreach iterm [$leaf getITerms] {
+          if {[$iterm isOutputSignal]} {
+            lassign [iterm_xy $iterm] lx ly
+            set dist [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$dist <= $reach && ($best_cost eq {} || $dist < $best_cost)} {
+              set best $leaf
+              set best_cost $dist
+            }
+          }
+        }
+      }
+    }
+    if {$best eq "NULL"} {
+      lappend left $name
+      continue
+    }
+    $clock disconnect
+    $clock connect $best
+    dict incr joined [$best getName]
+    incr moved
+    dict set changed [$net getName] 1
+    dict set changed [$best getName] 1
+    utl::info FLW 137 [format "Port register %s clocked %+.1f ps from the mean joins %s (%+.1f ps)." \
+      $name [expr {$arrival - $mean}] [$best getName] [expr {[leaf_arrival $best] - $mean}]]
+    # A buffer left driving nothing goes with its net
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr sinks
+      }
+    }
+    if {$sinks == 0} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+          set buffer [$iterm getInst]
+          set parent [[$buffer findITerm A] getNet]
+          dict set changed [$parent getName] 1
+          dict unset changed [$net getName]
+          odb::dbInst_destroy $buffer
+          odb::dbNet_destroy $net
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 138 [format "Port registers: %d, mean clock arrival %.1f ps, %d moved to leaf nets nearer the mean, %d beyond %.1f ps left (%s)." \
+    [dict size $arrivals] $mean $moved [llength $left] $window [lrange $left 0 3]]
+  return [dict keys $changed]
+}

@@ -15,6 +15,24 @@ if {![info exists ::env(SHIFT_HOLD_MARGIN)]} {
   set shift_hold_margin 6
 }
 
+# The repair here reads extracted wires, which are what sign-off reads (the
+# via resistance is in the technology LEF), so it keeps no slew or
+# capacitance margin. With the stage's 10% the row buffer's second round of
+# run E2 found 50 pins over 288 ps where sign-off counts 5 over 320, and its
+# 54 buffers on the read-index fanout took setup from -20.9 to -83.8 ps.
+if {![info exists ::env(SLEW_MARGIN)]} {
+  set slew_margin 0
+}
+if {![info exists ::env(CAP_MARGIN)]} {
+  set cap_margin 0
+}
+
+# Port register skew rule of sign-off (5% of the 1,176 ps period), the
+# guard kept from it, and how far a register may move to another leaf
+set port_skew_limit 58.8
+set port_skew_guard 10.0
+set port_skew_reach 40.0
+
 # ECO_SOURCE names another routed database to start from (by hand, for a
 # further round on a repaired one)
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
@@ -72,6 +90,84 @@ proc annotate_routed {spef_file} {
     read_spef -corner [string tolower $corner_name] $spef_file
   }
 }
+
+# Hold delay cells put in by the stage itself. On extracted wires the
+# resizer's hold repair backs out every cell it tries in front of the row
+# buffer's rd_data port registers (88 endpoints at -13.6 ps at FF, run E2,
+# with 114 to 165 ps of setup slack): it compares the driver's slew before,
+# from the extracted wire, with the slew after, from the estimate of the
+# changed net, and the estimate is the larger. Each endpoint still under
+# the margin gets one delay cell in front of its pin, the smallest of HB1 to
+# HB4 that meets the margin and leaves its setup slack over the setup
+# margin; the next round extracts it with the rest.
+proc insert_hold_delays {hold_margin setup_margin} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set masters {}
+  foreach size {1 2 3 4} {
+    set master [$db findMaster HB${size}xp67_ASAP7_75t_R]
+    if {$master ne "NULL"} {
+      lappend masters $master
+    }
+  }
+  if {[llength $masters] == 0} {
+    utl::error FLW 139 "No HB delay cells are loaded."
+  }
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [get_property $path_end endpoint]
+    if {![$pin is_top_level_port]} {
+      dict set ends [get_full_name $pin] 1
+    }
+  }
+  set inserted 0
+  set short {}
+  foreach end [dict keys $ends] {
+    set hold  [get_property [get_pins $end] slack_min]
+    set setup [get_property [get_pins $end] slack_max]
+    # Pins that the mode leaves unchecked read an infinite slack
+    if {![string is double -strict $hold] || ![string is double -strict $setup]
+        || abs($hold) > 1e6 || abs($setup) > 1e6 || $hold >= $hold_margin} {
+      continue
+    }
+    if {$setup - $setup_margin < $hold_margin - $hold} {
+      if {$hold < 0} {
+        lappend short $end
+      }
+      continue
+    }
+    set iterm [$block findITerm $end]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      lappend short $end
+      continue
+    }
+    set net [$iterm getNet]
+    set end_inst [$iterm getInst]
+    set inst [odb::dbInst_create $block [lindex $masters 0] "holdfix_${::hold_fix_serial}"]
+    set new_net [odb::dbNet_create $block "holdfixnet_${::hold_fix_serial}"]
+    incr ::hold_fix_serial
+    $inst setLocation {*}[$end_inst getLocation]
+    $inst setPlacementStatus PLACED
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $new_net
+    $iterm disconnect
+    $iterm connect $new_net
+    incr inserted
+    set index 0
+    while {$index < [llength $masters] - 1 && [get_property [get_pins $end] slack_min] < $hold_margin} {
+      incr index
+      $inst swapMaster [lindex $masters $index]
+    }
+    # One size down while setup is under its margin
+    while {$index > 0 && [get_property [get_pins $end] slack_max] < $setup_margin} {
+      incr index -1
+      $inst swapMaster [lindex $masters $index]
+    }
+  }
+  utl::info FLW 140 "$inserted hold delay cells inserted, [llength $short] failing endpoints without the setup slack for one ([lrange $short 0 3])."
+  return $inserted
+}
+set hold_fix_serial 0
 
 proc slew_violations {} {
   return [sta::max_slew_violation_count]
@@ -133,9 +229,94 @@ proc legalize_changed {} {
 # The stage therefore repairs again on the extracted result, up to
 # ECO_ROUNDS rounds (2 unless set), while anything is left to repair.
 set eco_rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 2}]
+
+# Clock nets between tree buffers that the router took more than 20 um on
+# the layers below the clock layers are routed again in the first round,
+# on the clock layers. In the row buffer of run E2 nine such nets carried
+# 22 to 83 um of M2 and M3; on one of them the wire alone took 43 ps at
+# every corner, so the branch behind it came out 27 ps ahead of the mean
+# port register at SS and 71 ps after it at FF, and hold at FF failed on
+# the rd_data port registers behind it.
+proc layer_length {net layers} {
+  set length 0
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set path_itr [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  $path_itr begin $wire
+  while {[$path_itr getNextPath $path]} {
+    while {[$path_itr getNextShape $path_shape]} {
+      set shape [$path_shape cget -shape]
+      if {![$shape isVia] && [lsearch -exact $layers [[$shape getTechLayer] getName]] >= 0} {
+        incr length [expr {max([$shape getDX], [$shape getDY])}]
+      }
+    }
+  }
+  return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+set low_clock_nets {}
+set clock_bottom [lindex [split $clock_layers -] 0]
+set below_clock {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  if {[$layer getName] eq $clock_bottom} {
+    break
+  }
+  lappend below_clock [$layer getName]
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  lassign [clock_net_loads $net] driven buffers registers macros
+  if {$driven && $buffers > 0 && [layer_length $net $below_clock] > 20} {
+    lappend low_clock_nets [$net getName]
+  }
+}
+utl::info FLW 142 "[llength $low_clock_nets] clock nets between tree buffers with over 20 um below $clock_bottom: [lrange $low_clock_nets 0 5]."
+
+# Nets that the detailed router left with a violation lose their wires in
+# the first round and are routed again with the touched nets. Run R4 ended
+# the top with two (an M6 short at the row buffer's west edge and an M3
+# spacing at the sensor keep-out) that it held from iteration 9 to 63.
+set drc_nets {}
+set drc_report $level_dir/reports/5_route_drc.rpt
+if {$eco_source eq "5_route" && [file exists $drc_report]} {
+  set report [open $drc_report]
+  foreach name [regexp -all -inline -- {net:(\S+)} [read $report]] {
+    if {![string match net:* $name] && [$block findNet $name] ne "NULL"} {
+      dict set drc_nets $name 1
+    }
+  }
+  close $report
+  set drc_nets [dict keys $drc_nets]
+  utl::info FLW 141 "[llength $drc_nets] nets with a violation in the detailed router's report: [lrange $drc_nets 0 5]."
+}
+
+# A round is kept only if its routed figures are better than the best
+# before it, by the sum of the setup and hold misses in ps plus 2 ps a slew
+# pin and the clock pin slew over its limit. On the row buffer, second
+# rounds whose repair was judged on placement estimates of the changed nets
+# made setup worse once routed: -20.9 to -83.8 ps in run E2, -20.0 to
+# -99.8 ps in run E4. The stage then ends on the best round's database.
+# The routed source stands as round 0 unless the router left violations.
+proc routed_penalty {} {
+  return [expr {max(0.0, -$::setup_before * 1e12) + max(0.0, -$::hold_before * 1e12)
+                + 2.0 * $::slew_before + max(0.0, $::clock_before - $::clock_slew_limit)}]
+}
+set best_round 0
+set best_penalty [expr {[llength $drc_nets] > 0 ? 1e30 : [routed_penalty]}]
+file delete -force {*}[glob -nocomplain $level_dir/5_eco_round*.odb]
+
 set rounds_run 0
 for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {!($setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $clock_before > $clock_slew_limit)} {
+  if {!($setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $clock_before > $clock_slew_limit
+        || ($round == 1 && [llength $drc_nets] + [llength $low_clock_nets] > 0))} {
     break
   }
   incr rounds_run
@@ -171,7 +352,21 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # they, like the new nets, are estimated from the placement. The new
   # clock buffers stand at their sinks' centre, which may lie on an SRAM,
   # and are legalized first.
-  set clock_nets [repair_clock_slew $clock_slew_limit]
+  # Port registers first, on the extracted clock tree, and in the first
+  # round the clock nets to be taken up to the clock layers
+  set clock_nets [repair_port_skew $port_skew_limit $port_skew_guard $port_skew_reach]
+  if {$round == 1} {
+    foreach name $low_clock_nets {
+      if {[lsearch -exact $clock_nets $name] < 0} {
+        lappend clock_nets $name
+      }
+    }
+  }
+  foreach name [repair_clock_slew $clock_slew_limit] {
+    if {[lsearch -exact $clock_nets $name] < 0} {
+      lappend clock_nets $name
+    }
+  }
   if {[llength $clock_nets] > 0} {
     legalize_changed
     foreach name $clock_nets {
@@ -184,6 +379,18 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     utl::info FLW 133 "[llength $clock_nets] clock nets changed, clock pin slew now up to [format %.1f [lindex [clock_slew_nets $clock_slew_limit] 0]] ps in the estimate."
   }
   repair_stage_timing
+  insert_hold_delays $hold_margin $setup_margin
+  set held {}
+  foreach port {scan_en test_mode} {
+    if {[llength [get_ports -quiet $port]] > 0} {
+      unset_case_analysis [get_ports $port]
+      lappend held $port
+    }
+  }
+  insert_hold_delays $shift_hold_margin $setup_margin
+  foreach port $held {
+    set_case_analysis 0 [get_ports $port]
+  }
 
   legalize_changed
   check_legal_placement
@@ -208,6 +415,12 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   foreach net [$block getNets] {
     set name [$net getName]
     if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
+      dict set touched $name 1
+    }
+  }
+
+  if {$round == 1} {
+    foreach name [concat $drc_nets $low_clock_nets] {
       dict set touched $name 1
     }
   }
@@ -407,6 +620,16 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
 
   annotate_routed $level_dir/5_eco_after.spef
   utl::info FLW 135 "After round $round: [routed_figures]."
+  set penalty [routed_penalty]
+  if {$penalty >= $best_penalty} {
+    utl::warn FLW 143 "Round $round is set aside: its misses count [format %.1f $penalty] against [format %.1f $best_penalty] after round $best_round."
+    break
+  }
+  set best_round $round
+  set best_penalty $penalty
+  set best_figures [routed_figures]
+  write_db $level_dir/5_eco_round$round.odb
+  report_stage $level_dir/reports/5_eco_round$round.rpt
 }
 if {$rounds_run == 0} {
   utl::info FLW 112 "Nothing to repair."
@@ -416,8 +639,20 @@ if {$rounds_run == 0} {
 # Save and report
 # ----------------------------------------------------------------------------
 
-write_db $level_dir/5_eco.odb.part
-file rename -force $level_dir/5_eco.odb.part $level_dir/5_eco.odb
-
-report_stage $level_dir/reports/5_eco.rpt
-utl::info FLW 113 "After the repair ($rounds_run rounds): [routed_figures]."
+if {$rounds_run > 0 && $best_round == 0} {
+  # Every round was set aside: the routed source stands
+  file copy -force $level_dir/$eco_source.odb $level_dir/5_eco.odb.part
+  file rename -force $level_dir/5_eco.odb.part $level_dir/5_eco.odb
+  file copy -force $level_dir/reports/5_eco_before.rpt $level_dir/reports/5_eco.rpt
+  utl::info FLW 113 "After the repair (no round kept of $rounds_run run): the routed database stands."
+} elseif {$best_round == 0} {
+  write_db $level_dir/5_eco.odb.part
+  file rename -force $level_dir/5_eco.odb.part $level_dir/5_eco.odb
+  report_stage $level_dir/reports/5_eco.rpt
+  utl::info FLW 113 "After the repair (nothing to repair): [routed_figures]."
+} else {
+  file copy -force $level_dir/5_eco_round$best_round.odb $level_dir/5_eco.odb.part
+  file rename -force $level_dir/5_eco.odb.part $level_dir/5_eco.odb
+  file copy -force $level_dir/reports/5_eco_round$best_round.rpt $level_dir/reports/5_eco.rpt
+  utl::info FLW 113 "After the repair (round $best_round kept of $rounds_run run): $best_figures."
+}

@@ -58,3 +58,65 @@ proc macro_keepout_area {block} {
   set clip [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   return [expr {[union_area $rectangles $clip] / double($dbu) / $dbu}]
 }
+
+# The flops behind a port: those at the fewest levels of logic from the pin,
+# up to eight, and the cells on the way. Port, repair and hold buffers count
+# as no level, since repair adds them after the flops have been placed. The
+# placement stage pulls these flops to the pin and the floorplan check reads
+# the nearest of them. With a search of its own, the placement of run T5
+# pulled the array skid's read pointer, the first flop found, while the
+# check read the skid's count flops behind the same OR gate, 17.3 um from
+# arr_out_ready's pin.
+proc port_flops {bterm} {
+  set input [expr {[$bterm getIoType] eq "INPUT"}]
+  set nets  [list [$bterm getNet]]
+  set seen  {}
+  set cells {}
+  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
+    set next  {}
+    set flops {}
+    while {[llength $nets] > 0} {
+      set net  [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
+          continue
+        }
+        set inst   [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+          if {[lsearch -exact $flops $inst] < 0} {
+            lappend flops $inst
+          }
+          continue
+        }
+        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TIE)} $master]} {
+          continue
+        }
+        set buffer [regexp {^(BUF|HB)} $master]
+        if {[lsearch -exact $cells $inst] < 0} {
+          lappend cells $inst
+        }
+        foreach other [$inst getITerms] {
+          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"
+              && ![[$other getNet] isSpecial]} {
+            if {$buffer} {
+              lappend nets [$other getNet]
+            } else {
+              lappend next [$other getNet]
+            }
+          }
+        }
+      }
+    }
+    if {[llength $flops] > 0} {
+      return [list $flops $cells]
+    }
+    set nets $next
+  }
+  return {}
+}

@@ -5,6 +5,7 @@
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/scan.tcl
+source [file dirname [info script]]/geometry.tcl
 
 # Database and constraints
 read_db $level_dir/3_pdn.odb
@@ -43,66 +44,6 @@ global_placement -density $density -routability_driven {*}$timing_args
 # ----------------------------------------------------------------------------
 # Port flops
 # ----------------------------------------------------------------------------
-
-# The flops behind a port: those at the fewest levels of logic from the pin,
-# up to eight, and the logic cells on the way. Buffers count as no level,
-# as in the floorplan check, which reads the nearest of these flops: run T5
-# pulled the first flop found at the first level, the array skid's read
-# pointer, while the check read the skid's count flops behind the same OR
-# gate, 17.3 um from arr_out_ready's pin.
-proc port_flops {bterm} {
-  set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set nets  [list [$bterm getNet]]
-  set seen  {}
-  set cells {}
-  for {set depth 0} {$depth < 8 && [llength $nets] > 0} {incr depth} {
-    set next  {}
-    set flops {}
-    while {[llength $nets] > 0} {
-      set net  [lindex $nets 0]
-      set nets [lrange $nets 1 end]
-      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
-        continue
-      }
-      dict set seen [$net getName] 1
-      foreach iterm [$net getITerms] {
-        if {$input ? ![$iterm isInputSignal] : ![$iterm isOutputSignal]} {
-          continue
-        }
-        set inst   [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[regexp {^(SDF|DFF)} $master]} {
-          if {[lsearch -exact $flops $inst] < 0} {
-            lappend flops $inst
-          }
-          continue
-        }
-        if {[[$inst getMaster] isBlock] || [regexp {^(ICG|TIE)} $master]} {
-          continue
-        }
-        set buffer [regexp {^(BUF|HB)} $master]
-        if {[lsearch -exact $cells $inst] < 0} {
-          lappend cells $inst
-        }
-        foreach other [$inst getITerms] {
-          if {($input ? [$other isOutputSignal] : [$other isInputSignal]) && [$other getNet] ne "NULL"
-              && ![[$other getNet] isSpecial]} {
-            if {$buffer} {
-              lappend nets [$other getNet]
-            } else {
-              lappend next [$other getNet]
-            }
-          }
-        }
-      }
-    }
-    if {[llength $flops] > 0} {
-      return [list $flops $cells]
-    }
-    set nets $next
-  }
-  return {}
-}
 
 proc pin_distance {inst x y} {
   set box [$inst getBBox]

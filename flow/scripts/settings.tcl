@@ -65,6 +65,12 @@ set settings(tou_bank,grt_repair_rounds) 3
 set settings(tou_rowbuf,utilization)  0.52
 set settings(tou_rowbuf,core_margin)  0.54
 set settings(tou_rowbuf,top_layer)    M6
+# Clock nets keep to M4 to M6. On M2 to M6 the router of run D1 took nine
+# nets between tree buffers 22 to 83 um along M2 and M3, where one wire
+# alone took 43 ps at every corner: that branch came out 27 ps ahead of the
+# mean at SS and 71 ps after it at FF, which failed hold at FF on the
+# rd_data port registers behind it (run E2).
+set settings(tou_rowbuf,clock_layers) M4-M6
 set settings(tou_rowbuf,macro_halo)   2.0
 set settings(tou_rowbuf,pin_channel)  10.0
 set settings(tou_rowbuf,back_gap)     1.0
