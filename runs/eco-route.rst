@@ -363,3 +363,68 @@ netlist with and without supply pins, the SPEF (the kit's rules have one
 corner) and the SDC of each mode into ``build/handoff/tou_bank``. The
 row buffer and the top were not handed off, so no manifest was written and
 no flat run read these views.
+
+13. A further round on the row buffer (run E4)
+==============================================
+
+The row buffer's round-1 database of E2 went through the ECO stage again,
+two rounds on 4 threads (about 2 h), with the stage as committed in
+834e787 except for the round selection (section 14). Its changes, each
+from a cause in E2:
+
+* No slew or capacitance margin on extracted wires: E2's round 2 counted
+  50 pins over 288 ps where sign-off counts 5 over 320.
+* Port registers more than 58.8 ps less a 10 ps guard from the mean
+  arrival move to the leaf net within 40 um whose arrival is nearest the
+  mean (at most 4 moves a leaf; a buffer left without loads is removed).
+* Clock nets between tree buffers with more than 20 um below the clock
+  layers lose their wires in round 1 and are routed again. In E2 nine such
+  nets ran 22 to 83 um on M2 and M3; on one
+  (``clknet_2_2__leaf_u_rd_queue.g_entry[3]``) the wire alone took 43 ps
+  at every corner, so the branch behind it came out 27 ps ahead of the
+  mean at SS and 71 ps after it at FF, and hold at FF failed on the
+  ``rd_data`` port registers behind it.
+* Hold delay cells of the stage's own (HB1 to HB4, the smallest that meets
+  the margin and keeps setup above its margin). On extracted wires the
+  resizer's hold repair backed out every cell it tried in front of the
+  ``rd_data`` port registers, whose setup slack is 114 to 165 ps: it
+  compares the driver's slew before, from the extracted wire, with the
+  slew after, from the placement estimate of the changed net, and the
+  estimate is the larger.
+
+=================================  =====================  =====================
+Figure                             round 1                round 2
+=================================  =====================  =====================
+Port registers moved               5 (``wd_data[81]``     --
+                                   -80.6 to -22.1 ps;
+                                   4 ``g_entry[3]``
+                                   words +49 to -28 ps)
+Clock nets rerouted                9 low trunks           --
+Buffers removed                    --                     19 (setup repair)
+Setup / hold, estimate             +30.9 / +6.0 ps        --
+Setup / hold, routed, extracted    -20.0 / -18.9 ps       -99.8 / -6.0 ps
+Slew pins over the limit           7                      10
+=================================  =====================  =====================
+
+Round 1 mended the port skew it aimed at, but its routed setup and hold
+came out 51 and 25 ps worse than its estimate. Round 2's worst path runs
+from ``u_sched.commit`` into an SRAM's ``addr_in[5]`` through ``_27061_``,
+an INVx3 that took 285 ps at 172 ps of input slew once the buffers in
+front of it were gone. In E2 and E4 alike, a second round that judged the
+nets it changed on their placement estimate made the routed setup worse
+(-20.9 to -83.8 ps, and -20.0 to -99.8 ps). E4 was set aside; the row
+buffer's best layout stayed E2's round 1.
+
+14. Round selection
+===================
+
+From 834e787 the stage keeps a round only if its routed, extracted
+figures are better than the best before it. The measure is the setup and
+hold misses in ps, plus 2 ps for each pin over the slew limit and the
+clock pin slew over its limit. The stage writes each kept round's
+database and report, stops at the first round that is not better, and
+ends on the best one; the routed source counts as round 0 unless the
+router left violations in it. Applied by hand to the logged figures (not
+a run), the rule keeps E2's round 1 of the row buffer (E2's round 2 scores
+103.8 against its 44.5), and sets aside both rounds of E4 (52.9 after
+round 1 against 44.5 for its source), which leaves E2's round 1 standing.

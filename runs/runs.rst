@@ -62,6 +62,10 @@ E2      3f0f83c  tou_rowbuf  ECO 2       -83.8     --        -12.4   --        0
 T4      3f0f83c  tou_top     global rt.  +16.6     --        +0.5    0         --      --
 T5      3f0f83c  tou_top     global rt.  +5.2      --        -3.4    0         --      --
 R4      3f0f83c  tou_top     det. route  --        --        --      --        2       --
+U1      078f40e  tou_top     global rt.  +21.8     --        -4.3    0         --      --
+E4      834e787  tou_rowbuf  ECO 1       -20.0     --        -18.9   --        0       --
+E4      834e787  tou_rowbuf  ECO 2       -99.8     --        -6.0    --        0       --
+R5      078f40e  tou_top     det. route  --        --        --      --        1       --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -91,9 +95,13 @@ The records are:
 * ``eco-route.rst`` (E2, E3, E3b): the ECO stage on the routed D1
   partitions, with clock pin slew repair and a second round; the bank's
   sign-off, SIGNOFF PASS in E3b
-* ``top-clock-route.rst`` (T4, T5, R4): the top's global routing opened
-  over the partitions, its tree's registers between buffers moved, and
-  its detailed routing, stopped for lack of memory
+* ``top-clock-route.rst`` (T4, T5, R4, U1, R5): the top's global routing
+  opened over the partitions, its tree's registers between buffers moved,
+  its detailed routing (2 violations left in R4), the sensor keep-out's
+  blockages and the port flops' pull (U1), and detailed routing again
+  (1 violation left in R5, its report lost)
+* ``eco-route.rst`` (E4): a further ECO round on the row buffer, set
+  aside, and the stage's round selection
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

@@ -155,3 +155,40 @@ peak of 24.7 GB. Its database, ``5_route.odb``, is routed but not clean.
 The routed top, before the ECO stage and fill, is shown in
 ``top_route_R4.png``. The top's ECO stage, final stage and sign-off were
 not run in this session, and neither violation was worked on.
+
+6. Floorplan and port flops again (run U1)
+==========================================
+
+Two causes from R4 were mended in the floorplan and placement (078f40e)
+and the top was built again from its floorplan to global routing by the
+stage scripts, on the D1 partitions' views, 4 threads:
+
+* The M3 spacing at the sensor keep-out came from a VIA23 on the M2 track
+  27 nm off the keep-out's routing blockage (net ``_14302_``). The
+  blockages on M1 to M5 now end on row boundaries in y (0.27 um grid) and
+  33 nm from the nearest M3 track in x, at (149.334, 121.5) to
+  (184.368, 156.6) um; the placement blockage is unchanged at the halo.
+* The placement stage pulls the port flops with the floorplan check's own
+  search (``port_flops`` in ``geometry.tcl``, shared by both): port, repair
+  and hold buffers count as no level, and up to four flops at the fewest
+  levels are pulled, else the nearest.
+
+U1's figures: every item of ``check_floorplan.tcl`` passes; the farthest
+registered port's flop lies 3.3 um from its pin (``arr_out_ready`` was
+17.3 um in T5); global routing ends without overflow; setup +21.8 ps and
+hold -4.3 ps in the global-route estimate, with a few pins over the slew
+limit (worst 497 ps on a ``u_request.g_bank[2]`` word register's D pin).
+A count of the port registers' clock arrivals on the estimate found one
+port register 67.7 ps from the mean against 58.8 ps, behind a buffer of its
+own that the tree stage's isolation pass gave it.
+
+7. Detailed routing of U1 (run R5)
+==================================
+
+U1's global-routed database went to detailed routing on 6 threads, beside
+the row buffer's ECO run E4. The stage ended normally with 1 violation
+left, against R4's 2. The build folder that held the run, its log and its
+DRC report was lost when the machine was replaced before the result was
+recorded, so the violation's place and net, the run time and the peak
+memory are not known, and the top's ECO stage, final stage and sign-off
+did not run on it. The layout is rebuilt from the committed scripts.
