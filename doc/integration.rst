@@ -453,9 +453,12 @@ Partition budgets              Derived from the partitions' timing views,
                                their netlists.
 =============================  ===============================================
 
-No level has a final database in the current build. The partitions of run
-R3 are still being routed and the top has not been rebuilt on them, so no
-hand-off file and no budget has been written yet, and none of the timing,
-drop or chain figures of the top in these notes comes from the views that
-will be handed off. The design is not signed off, and the open items are
-listed in the README.
+The bank's views were written once, from the signed-off database of run
+E3b (``make handoff-tou_bank``); the row buffer's best database (run E2)
+does not pass sign-off, and the top has not been routed clean, so no
+manifest and no budget has been written, and no flat run has read these
+views. None of the timing, drop or chain figures of the top in these notes
+comes from the views that will be handed off. The build folder of those
+runs was lost with the machine, and the partitions are being rebuilt from
+the committed scripts (run F1). The design is not signed off, and the open
+items are listed in the README.

@@ -66,6 +66,10 @@ U1      078f40e  tou_top     global rt.  +21.8     --        -4.3    0         -
 E4      834e787  tou_rowbuf  ECO 1       -20.0     --        -18.9   --        0       --
 E4      834e787  tou_rowbuf  ECO 2       -99.8     --        -6.0    --        0       --
 R5      078f40e  tou_top     det. route  --        --        --      --        1       --
+F1      834e787  tou_bank    global rt.  +15.1     0         -11.9   0         --      --
+F1      834e787  tou_rowbuf  global rt.  +3.6      0         +3.0    0         --      --
+F1      834e787  tou_bank    det. route  +6.8      --        -12.6   --        0       --
+F1      834e787  tou_rowbuf  det. route  -2.5      --        -2.5    --        0       --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -102,6 +106,9 @@ The records are:
   (1 violation left in R5, its report lost)
 * ``eco-route.rst`` (E4): a further ECO round on the row buffer, set
   aside, and the stage's round selection
+* ``full-rebuild.rst`` (F1): both partitions rebuilt by the make chain
+  from an empty build folder on the replaced machine, routed clean, their
+  ECO stages cut off by the end of the session
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

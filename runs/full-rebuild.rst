@@ -1,0 +1,125 @@
+.. ============================================================================
+.. full-rebuild.rst : Both partitions rebuilt by make from a clean build
+.. ============================================================================
+
+==================================================
+Run F1: the partitions rebuilt from a clean build
+==================================================
+
+1. What was run
+===============
+
+The machine was replaced between sessions, and its build folder with it:
+the routed partitions of D1 and E2, the bank's signed-off database of
+E3b and the top's databases of U1 and R5 were gone. Both partitions were
+built again from synthesis by the make chain alone, in one command on a
+clone of commit 834e787 with an empty build folder:
+
+.. code-block:: text
+
+   make -j2 THREADS=7 signoff-tou_bank signoff-tou_rowbuf
+
+The two levels ran side by side, 7 threads each, on the machine's 15
+cores (Intel Xeon at 2.0 GHz, 48 GB), with CI beside them for its first
+21 minutes. No stage was run by hand. This is also the first run of the
+tree stage that gives each SRAM clock pin a buffer of its own, of the row
+buffer's clock layers M4 to M6, and of the ECO stage of 834e787 on a
+whole partition.
+
+2. Stages up to global routing
+==============================
+
+Times are those of the stage logs (start of one stage to the start of the
+next).
+
+==========================  ===========================  ===========================
+Stage                       tou_bank                     tou_rowbuf
+==========================  ===========================  ===========================
+Synthesis                   13:23 to 13:26               13:23 to 13:25
+Floorplan, grid             1 min                        2 min
+Global placement            8 min                        7 min
+Detailed placement          2 min                        4 min
+Clock tree and hold repair  4 min                        4 min
+Global routing and repair   16 min                       37 min (3 repair rounds)
+Hold cells in the tree      533 + 46 (D1: 854)           1,397 + 128 (D1: 2,053 + 129)
+SRAM clock pins moved       4                            8
+Setup / hold at global      +15.1 / -11.9 ps (D1:        +3.6 / +3.0 ps (D1: -2.1 /
+routing (estimate)          +27.4 / +5.3)                +3.0)
+Instances                   35,861                       36,920
+==========================  ===========================  ===========================
+
+The row buffer's tree took 30% fewer hold cells than in D1, and its
+global-route estimate met setup and hold for the first time. The bank's
+hold estimate at global routing was -11.9 ps after repair, which its
+repair log does not explain (its last hold repair ended at +3.2 ps before
+legalization); the ECO stage repairs hold on extracted wires.
+
+3. Detailed routing
+===================
+
+Violations left after each iteration, and the iteration's elapsed time:
+
+=========  ====================  ====================
+Iteration  tou_bank              tou_rowbuf
+=========  ====================  ====================
+0          12,926 (44 min)       16,765 (36 min)
+1          2,003 (69 min)        3,013 (57 min)
+2          1,571 (56 min)        2,513 (48 min)
+3          87 (33 min)           89 (27 min)
+4          22 (22 min)           22 (6 min)
+5          14 (19 min)           21 (5 min)
+6          14 (18 min)           18 (5 min)
+7          0 (48 min)            18 (1 min)
+8          --                    0 (29 min, 19.1 GB)
+=========  ====================  ====================
+
+The row buffer ended clean after iteration 8 in 3 h 34 min (18 h 43 min of
+CPU time), with 360,593 um of wire and 434,662 vias, and a peak of
+19.1 GB in iteration 8. Its 18 violations of iterations 5 to 7 were M2
+shorts and end-of-line keep-outs among hold-cell nets near
+(68.2, 63.8) um, M3 spacings to the supply rails and one M5 short; the
+stubborn-tile iteration 8 cleared them all. The bank ended clean after iteration 7 (stubborn tiles) in 5 h 10 min
+(28 h 59 min of CPU time), with 275,647 um of wire, 406,629 vias and a
+peak of 14.7 GB; its iterations 4 to 6 ran on about one thread (CPU time
+equal to elapsed time) on 14 violations of M2 to M4 spacing and shorts
+near (79, 31) um and along y = 19.96 um. Per iteration,
+this machine at 7 threads was no faster than the earlier one at 4 (D1:
+iteration 0 of the bank 43 min, 2 h 19 min of CPU; here 44 min, 5 h 01 min
+of CPU).
+
+4. The row buffer's ECO stage
+=============================
+
+The extracted routed row buffer read setup -2.5 ps and hold -2.5 ps, 62
+pins over the slew limit and clock pin slew up to 277.4 ps (run D1 before
+its ECO: -48.8 ps and -9.9 ps at sign-off). Three clock nets between tree
+buffers still carried more than 20 um below M4, and the same three held
+the clock pins over 70 ps. 18 port registers lay more than 48.8 ps from
+the mean arrival of 387.3 ps, none of them with a leaf net within reach
+nearer the mean. Round 1 rejoined 5 flops to leaf nets, changed 8 clock
+nets (clock pin slew 68.3 ps in the estimate), and touched 755 nets.
+
+At 19:20, when the session ended its work, the row buffer's round 1 was in
+its detailed routing (1,476 violations after iteration 0 and 408 after
+iteration 1), and the bank's ECO stage had just read its routed database:
+setup +6.8 ps and hold -12.6 ps on extracted wires, 21 pins over the slew
+limit, clock pin slew up to 43.3 ps, and no clock net between tree
+buffers below M2 (D1's routed bank before its ECO: +9.4 and +4.1 ps at
+sign-off). Neither stage ended in the session, so no final database, view
+or sign-off run of either partition came out of F1.
+
+In round 1 the stage's own hold delay pass, run in the functional mode
+right after the resizer's shift-mode hold repair had ended at -2.2 ps,
+counted 706 endpoints failing hold without the setup slack for a delay
+cell; the first it listed are scan inputs (SI). That count was not traced.
+
+5. Time against the target
+==========================
+
+From an empty build folder, the make chain took the row buffer to a clean
+routed database in 4 h 50 min and the bank in 5 h 50 min, 7 threads each,
+side by side, before the ECO stage, the final stage, the views, sign-off
+and the top. The target of a whole ``make signoff`` within 6 hours is
+therefore missed by a wide margin on this machine; detailed routing is
+most of it (3 h 34 min and 5 h 10 min), with iteration 0 to 2 taking 2 h 20
+min at each level and the stubborn tails 30 to 90 minutes more.

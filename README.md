@@ -28,7 +28,12 @@ buffer is open on setup, hold, one port register's clock skew and 5 slew
 pins. The top's clock tree was rebuilt for its port registers and its
 global routing opened over the partitions (runs T4 and T5,
 runs/top-clock-route.rst); its detailed routing ended with 2 violations
-(run R4). The misses are listed in `signoff/pending`.
+(run R4). The misses are listed in `signoff/pending`. The machine was
+then replaced and its build folder lost, so none of those databases
+exists any more; both partitions are being built again by the make chain
+alone (run F1, runs/full-rebuild.rst), and the row buffer came out of
+detailed routing clean, with setup -2.5 ps and hold -2.5 ps on extracted
+wires before its ECO stage.
 
 ## Targets and results
 
@@ -78,10 +83,16 @@ scripts under keys without a colon.
   85.8 ps ahead of the mean clock arrival; its round 2 made setup worse
   (-83.8 ps), because the slew repair re-buffered a high-fanout read-index
   tree whose route then differed from the placement estimate, and was set
-  aside. The tree stage now gives each SRAM clock pin its own buffer, and
-  the ECO stage moves stray flops to a leaf net; neither has run through a
-  whole partition yet. A whole `make signoff` within one session has not
-  been run: routing plus two ECO rounds take about 5 h for the bank.
+  aside. Two more rounds on round 1 with the reworked stage (run E4:
+  port registers moved to a leaf, low clock trunks rerouted, no slew
+  margin) mended the port skew but routed to setup -20.0 ps and hold
+  -18.9 ps, then -99.8 ps, and were set aside; the stage now keeps a round
+  only if it betters the routed figures (runs/eco-route.rst sections 13
+  and 14). A whole `make signoff` within one session has not been run.
+  In run F1 the make chain took the row buffer from synthesis to a clean
+  routed database in 4 h 50 min (detailed routing 3 h 34 min on 7
+  threads, beside the bank), and the bank's detailed routing had not
+  ended after 5 h; neither reached sign-off in that session.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1), and after one
@@ -100,9 +111,15 @@ scripts under keys without a colon.
   alone (peak 24.7 GB), it went from 15,306 violations after iteration 0 to
   2 from iteration 9 on (an M6 short on the row buffer's west edge and an
   M3 spacing at the sensor keep-out), and ended with those 2 after all 64
-  iterations (1 h 36 min; picture runs/top_route_R4.png).
-  `arr_out_ready`'s nearest first-level flops lie
-  17.3 um from its pin, against 10 um.
+  iterations (1 h 36 min; picture runs/top_route_R4.png). The keep-out's
+  routing blockages now end on the track grid and the placement stage
+  pulls port flops with the floorplan check's own search (078f40e): at
+  global routing (run U1) every floorplan item passes, the farthest port
+  flop lies 3.3 um from its pin (`arr_out_ready` was 17.3 um against
+  10 um), setup is +21.8 ps and hold -4.3 ps (estimates). Its detailed
+  routing (run R5) ended with 1 violation; the report of which was lost
+  with the build folder when the machine was replaced, and the check has
+  not run on a final top layout.
 * The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
   where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
   of it falls in the V6 arrays below the M7 pair. The grid now adds a second
@@ -199,7 +216,8 @@ top's sign-off run, and on commit 41c5c73 14 passed, 0 failed in 1,009 s at
 3 threads, beside three detailed-routing runs, on commit 4f8c200 15
 passed, 0 failed in 1,063 s at 3 threads, beside two ECO runs, and on
 commit d7c71eb 15 passed, 0 failed in 1,003 s at 3 threads, beside the
-top's detailed routing.
+top's detailed routing, and on commit 50c1cae 15 passed, 0 failed in
+1,249 s at 3 threads, beside both partitions' layout stages (run F1).
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
