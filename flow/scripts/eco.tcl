@@ -136,10 +136,13 @@ proc insert_hold_delays {hold_margin setup_margin} {
       }
       continue
     }
-    set iterm [$block findITerm $end]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      lappend short $end
-      continue
+    # The timer's pin names carry the brackets of bus bits bare, where the
+    # database escapes them, so the database's own name lookup misses every
+    # register of a bus (706 of the row buffer's endpoints in run F1's
+    # first round): the timer's pin is mapped to its instance pin instead.
+    set iterm [sta::sta_to_db_pin [get_pins $end]]
+    if {$iterm eq "NULL" || $iterm eq "" || [$iterm getNet] eq "NULL"} {
+      utl::error FLW 144 "Hold endpoint $end has no instance pin on a net in the database."
     }
     set net [$iterm getNet]
     set end_inst [$iterm getInst]
