@@ -428,3 +428,23 @@ router left violations in it. Applied by hand to the logged figures (not
 a run), the rule keeps E2's round 1 of the row buffer (E2's round 2 scores
 103.8 against its 44.5), and sets aside both rounds of E4 (52.9 after
 round 1 against 44.5 for its source), which leaves E2's round 1 standing.
+
+15. Hold delay cells on bus bits
+================================
+
+In run F2 (runs/full-rebuild.rst) the stage's own hold delay pass placed
+no cell in the row buffer's round 1 and counted 706 endpoints failing
+hold without the setup slack for a delay cell (322 in the bank's). The
+pass looked each failing endpoint up in the database by the timer's pin
+name. In the timer's names a bus bit's brackets stand bare
+(``u_ain_queue.g_entry[4].word[49]/SI``), while the database escapes
+them (``u_ain_queue.g_entry\[4\].word\[49\]``), so no register of a bus
+was found, and a register not found was counted as one without setup
+slack. A probe on F1's routed row buffer with its extracted wires read
+that pin at +6.0 ps of hold and +1,042.7 ps of setup: it had the slack.
+
+From a2de8e7 the pass maps the timer's pin to its instance pin
+(``sta::sta_to_db_pin``), and an endpoint without one stops the stage
+with FLW-144 instead of being counted. Run F2 ran the stage of 834e787,
+before this change. The fixed pass has not run on a whole partition yet
+(run F3).

@@ -123,3 +123,69 @@ and the top. The target of a whole ``make signoff`` within 6 hours is
 therefore missed by a wide margin on this machine; detailed routing is
 most of it (3 h 34 min and 5 h 10 min), with iteration 0 to 2 taking 2 h 20
 min at each level and the stubborn tails 30 to 90 minutes more.
+
+==============================================================
+Run F2: the ECO stage on the routed partitions of run F1
+==============================================================
+
+6. What was run
+===============
+
+F1's build folder was kept to the next session. The same command on the
+same clone of 834e787 was started again, and make went on from the
+routed databases of both partitions with the ECO stage (7 threads each,
+side by side). The machine was shut down about 2 h 10 min later, with
+both stages in their detailed routing, and the build folder was lost
+with it. The figures below come from the stage logs, read while the run
+went on; neither the logs nor the databases were kept.
+
+7. Row buffer, round 1
+======================
+
+==============================  ====================  ====================
+Figure (extracted, SS and FF)   routed (F1)           round 1
+==============================  ====================  ====================
+Setup WNS / TNS (ps)            -2.5 / --             -5.6 / -8.5
+Hold WNS (ps)                   -2.5                  +3.7
+Pins over the slew limit        62                    1
+Clock pin slew (ps)             277.4                 68.3
+Router violations               0                     0 (1,476, 408, 383
+                                                      ... 0 by iteration)
+==============================  ====================  ====================
+
+Round 1 inserted 13 buffers for slew and 170 and 191 hold buffers in the
+two modes (RSZ-0064), changed 8 clock nets, and removed and rerouted the
+wires of 755 nets. The stage's own hold delay pass placed no cell (see
+runs/eco-route.rst, section 15). The round scored better than the routed
+source and was kept. Its worst setup path starts at the ``ain_data[118]``
+input (input delay 764 ps) and passes two HB4 hold cells of 103.5 and
+164.9 ps on its way into ``u_ain_queue.g_entry[2].word[118]``:
+
+.. code-block:: text
+
+   ain_data[118] (in) -> hold3809 (HB4, 103.5 ps) -> input2176
+     -> hold6764 (HB4, 164.9 ps, 94 ps slew)
+     -> u_ain_queue.g_entry[2].word[118] D            slack -5.6 ps
+
+The next, at -2.9 ps, runs from ``u_ain_queue.read_index[1]`` through
+the HB4 hold cells ``hold3723`` and ``hold3724`` into an SRAM's
+``wd_in[47]``. Both are hold cells on port inputs whose setup slack the
+routed wires then used up. Round 2 (46 nets, 22 cells) had started when
+the machine was shut down.
+
+8. Bank, round 1
+================
+
+The bank's round 1 placed 5 cells of its own hold pass, touched 353
+nets, and its router was at 1,587 and then 677 violations after
+iterations 0 and 1 when the machine was shut down. No figure of the
+round came out.
+
+9. What F2 leaves
+=================
+
+No final database, view or sign-off run of either partition. The row
+buffer's round 1 is the first ECO result on a layout rebuilt by make
+alone with hold met on extracted wires at SS and FF; its setup miss of
+5.6 ps is a hold cell on a port input, which a later round or a smaller
+cell at the tree stage has to take back.
