@@ -281,3 +281,45 @@ The worst setup path runs again from ``arr_out_ready`` into the array output
 registers, and the worst hold paths end at the same south-strip registers,
 clocked at 540 ps at FF against 233 ps at the row buffer's clock pin. The
 top was not routed in detail.
+
+==========================================================
+Run G1: guides from the CUGR global router
+==========================================================
+
+7. What was run
+===============
+
+The bank's detailed routing takes three full passes over the die
+(iterations 0 to 2, about 2 h 40 min in run F1) before its tail. A known
+report on the router's issue tracker found that the CUGR engine of the
+global router (``global_route -use_cugr``) gave guides that the detailed
+router finished faster than the default engine's. Both tries below ran
+on copies of the bank's databases of run F3 (a2de8e7), 3 threads each,
+beside F3's two routers on 6 threads each.
+
+a. The global routing stage with ``GRT_ARGS=-use_cugr`` from the tree
+   database. CUGR routed 34,355 nets (365,947 um) with a wire overflow of
+   744 units against FastRoute's 342,029 um and none, and the stage
+   stopped at the first parasitics estimate after repair:
+
+   .. code-block:: text
+
+      [ERROR RSZ-0074] Failed to build tree from global routes for pin
+      '_40447_/Y' and net 's1_data_hit' at grid (65265, 37335): found
+      route to 1 pins, expected 2
+
+b. CUGR on F3's repaired global-routed bank, for the guides alone
+   (371,189 um, overflow 744), then the detailed router on them.
+
+==================================  =====================  =====================
+Iteration 0 of detailed routing     FastRoute guides (F3)  CUGR guides (G1 b)
+==================================  =====================  =====================
+Violations at 40% of the workers    2,557 (8.5 min)        3,368 (19.3 min)
+Violations at 60% of the workers    4,793 (17.9 min)       6,315 (42.9 min)
+Threads                             6                      3
+==================================  =====================  =====================
+
+At the same share of workers CUGR's guides left about a third more
+violations, and the try was stopped there. The stage's repair needs
+FastRoute's routes, and CUGR's guides did not help the detailed router on
+this block, so global routing stays on FastRoute.
