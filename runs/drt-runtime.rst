@@ -323,3 +323,42 @@ At the same share of workers CUGR's guides left about a third more
 violations, and the try was stopped there. The stage's repair needs
 FastRoute's routes, and CUGR's guides did not help the detailed router on
 this block, so global routing stays on FastRoute.
+
+==========================================================
+Run G2: cell padding against the M2 pin-access violations
+==========================================================
+
+8. What was run
+===============
+
+Most of iteration 0's violations stand on M2, where the cells' pins are
+reached (end-of-line keep-outs, rechecks, shorts). If they came from pins
+of abutting cells, a site of padding on each side of every cell would
+take them away. The bank of run F3 (a2de8e7) was placed again from its
+power grid with one site of padding on each side in global and detailed
+placement (``-pad_left 1 -pad_right 1`` and ``set_placement_padding``),
+on a scratch copy of the scripts, and taken through the tree and global
+routing to the end of iteration 0, on 3 threads beside F3's routers.
+
+==================================  =====================  =====================
+Figure                              F3 (no padding)        G2 (1 site a side)
+==================================  =====================  =====================
+Placement density (placer)          0.64                   0.75 (74.6% with
+                                                           padding)
+Hold cells in the tree              533 + 46               322 + 30
+Setup / hold at global routing      +16.5 / +1.2 ps        +16.0 / -3.0 ps
+(estimate)
+Global routing demand (tracks)      475,427 (M2 70.7%)     499,991 (M2 72.3%)
+Iteration 0 violations              12,897                 13,014
+of them M2 end-of-line keep-outs    3,162                  3,006
+of them M2 rechecks / shorts        2,248 / 627            2,288 / 600
+Iteration 0 CPU / elapsed time      5 h 15 min / 55 min    4 h 28 min / 1 h 31 min
+                                    (6 threads)            (3 threads)
+==================================  =====================  =====================
+
+Padding left iteration 0 where it was (13,014 against 12,897, and the same
+mix by layer), so the M2 violations do not come from abutting cells'
+pins; it was not taken into the flow. The CPU time of one pass is about
+the same at 3 and 6 threads, so a pass costs about 4.5 to 5 CPU hours on
+this block whatever the thread count, and the three full passes of
+iterations 0 to 2 set the routing time.
