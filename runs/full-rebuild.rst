@@ -189,3 +189,72 @@ buffer's round 1 is the first ECO result on a layout rebuilt by make
 alone with hold met on extracted wires at SS and FF; its setup miss of
 5.6 ps is a hold cell on a port input, which a later round or a smaller
 cell at the tree stage has to take back.
+
+==============================================================
+Run F3: both partitions rebuilt again, with the fixed ECO stage
+==============================================================
+
+10. What was run
+================
+
+The machine was replaced once more and F1's build folder was gone. Both
+partitions were built again from synthesis by the make chain alone, on a
+clone of a2de8e7 (the ECO stage's hold delay fix of runs/eco-route.rst,
+section 15) with an empty build folder:
+
+.. code-block:: text
+
+   make -j2 THREADS=6 signoff-tou_bank signoff-tou_rowbuf
+
+6 threads each, so that 3 cores stayed free for runs G1 and G2
+(runs/drt-runtime.rst) and for CI. The stages up to global routing gave
+the same netlists as F1 (533 + 46 and 1,397 + 128 hold cells in the
+trees, 4 and 8 SRAM clock pins moved).
+
+11. Stages
+==========
+
+==========================  ===========================  ===========================
+Stage                       tou_bank                     tou_rowbuf
+==========================  ===========================  ===========================
+Synthesis to tree           22:14 to 22:36               22:14 to 22:36
+Global routing and repair   16 min (1 round)             38 min (3 rounds)
+Setup / hold at global      +16.5 / +1.2 ps              +2.2 / +3.0 ps
+routing (estimate)
+Instances                   35,859                       36,833
+Detailed routing            from 22:52                   23:14 to 02:22, clean
+==========================  ===========================  ===========================
+
+Violations left after each iteration, with its elapsed and CPU time:
+
+=========  =============================  =============================
+Iteration  tou_bank                       tou_rowbuf
+=========  =============================  =============================
+0          12,897 (55 min, 5 h 15 min)    16,250 (49 min, 3 h 53 min)
+1          1,931 (70 min, 6 h 47 min)     2,745 (52 min, 4 h 14 min)
+2          1,415 (58 min, 5 h 39 min)     2,335 (43 min, 3 h 29 min)
+3          56 (33 min, 3 h 04 min)        82 (31 min, 2 h 06 min)
+4          13 (21 min)                    2 (9 min)
+5          10 (11 min)                    2 (0.3 min)
+6          --                             0 (4 min, stubborn tiles)
+=========  =============================  =============================
+
+The row buffer ended clean in 3 h 08 min (14 h 18 min of CPU time), with
+359,271 um of wire, 429,943 vias and a peak of 13.2 GB. Iteration 0 of
+each level cost about the same CPU time as in F1 on 7 threads (5 h 01 min
+for the bank), and its elapsed time was longer beside the trial runs.
+
+12. The row buffer's ECO stage
+==============================
+
+On extracted wires the routed row buffer read setup -0.2 ps, hold
+-1.3 ps, 59 pins over the slew limit and clock pin slew up to 284.5 ps
+(F1: -2.5, -2.5, 62 and 277.4 ps). Four clock nets between tree buffers
+carried more than 20 um below M4. Of 3,555 port registers, whose mean
+clock arrival is 388.3 ps, 11 moved to leaf nets nearer the mean and 41
+stay beyond 48.8 ps from it. Round 1 changed 17 clock nets (clock pin
+slew 51.3 ps in the estimate), and with the fix of a2de8e7 the stage's
+own hold pass placed 697 delay cells in the functional mode and 11 in the
+shift mode, with no failing endpoint left without the setup slack for a
+cell (F2 placed none). 2,215 nets were touched, and iteration 0 of the
+round's detailed routing left 3,075 violations.

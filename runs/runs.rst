@@ -11,8 +11,9 @@ setup slack at the SS corner with the func SDC, and hold the worst at SS and
 FF. From C1 on the clocks are propagated. The routed figures stay empty until
 a level has been routed. Area is the standard-cell area that OpenROAD
 reports after detailed placement, or sign-off's cell area for R1 and later
-sign-off runs. DRV is the detailed router's count of violations left (R4:
-after iteration 0). ECO rows are the stage's own extracted figures; the
+sign-off runs. DRV is the detailed router's count of violations left (R4
+and G2: after iteration 0). G2 ran the scripts of a2de8e7 on a scratch
+copy with cell padding added. ECO rows are the stage's own extracted figures; the
 runs of E2 and T4 to R4 ran the stage scripts by hand, with the scripts of
 the commit named or, for ECO round 1, of the versions that
 runs/eco-route.rst describes.
@@ -70,6 +71,11 @@ F1      834e787  tou_bank    global rt.  +15.1     0         -11.9   0         -
 F1      834e787  tou_rowbuf  global rt.  +3.6      0         +3.0    0         --      --
 F1      834e787  tou_bank    det. route  +6.8      --        -12.6   --        0       --
 F1      834e787  tou_rowbuf  det. route  -2.5      --        -2.5    --        0       --
+F2      834e787  tou_rowbuf  ECO 1       -5.6      -8.5      +3.7    --        0       --
+G2      scratch  tou_bank    global rt.  +16.0     0         -3.0    0         13,014  --
+F3      a2de8e7  tou_bank    global rt.  +16.5     0         +1.2    0         --      --
+F3      a2de8e7  tou_rowbuf  global rt.  +2.2      0         +3.0    0         --      --
+F3      a2de8e7  tou_rowbuf  det. route  -0.2      --        -1.3    --        0       --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -109,6 +115,11 @@ The records are:
 * ``full-rebuild.rst`` (F1): both partitions rebuilt by the make chain
   from an empty build folder on the replaced machine, routed clean, their
   ECO stages cut off by the end of the session
+* ``full-rebuild.rst`` (F2, F3): the ECO stage on F1's routed partitions
+  until the machine was shut down, and both partitions rebuilt again with
+  the fixed ECO stage (the row buffer routed clean in 3 h 08 min)
+* ``drt-runtime.rst`` (G1, G2): CUGR guides and cell padding tried
+  against iteration 0 of the bank's detailed routing, neither taken
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

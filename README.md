@@ -30,10 +30,12 @@ global routing opened over the partitions (runs T4 and T5,
 runs/top-clock-route.rst); its detailed routing ended with 2 violations
 (run R4). The misses are listed in `signoff/pending`. The machine was
 then replaced and its build folder lost, so none of those databases
-exists any more; both partitions are being built again by the make chain
-alone (run F1, runs/full-rebuild.rst), and the row buffer came out of
-detailed routing clean, with setup -2.5 ps and hold -2.5 ps on extracted
-wires before its ECO stage.
+exists any more. The machine has been replaced twice since, and both
+partitions were built again by the make chain alone each time (runs F1
+and F3, runs/full-rebuild.rst); in F3 the row buffer came out of detailed
+routing clean, with setup -0.2 ps and hold -1.3 ps on extracted wires
+before its ECO stage, which had not ended when the session's work was
+recorded. No level has a final database on this machine.
 
 ## Targets and results
 
@@ -92,7 +94,18 @@ scripts under keys without a colon.
   In run F1 the make chain took the row buffer from synthesis to a clean
   routed database in 4 h 50 min (detailed routing 3 h 34 min on 7
   threads, beside the bank), and the bank's detailed routing had not
-  ended after 5 h; neither reached sign-off in that session.
+  ended after 5 h; neither reached sign-off in that session. Run F2 went
+  on with F1's ECO stages until the machine was shut down: the row
+  buffer's round 1 read setup -5.6 ps, hold +3.7 ps and 1 slew pin on
+  extracted wires. Run F3 built both partitions again on a replaced
+  machine with the ECO stage's hold delay fix (a2de8e7); the row buffer
+  routed clean in 3 h 08 min on 6 threads (-0.2 ps and -1.3 ps on
+  extracted wires before its ECO stage), and the bank had 10 violations
+  left after iteration 5 (runs/full-rebuild.rst). Two tries against the
+  routing time, CUGR's guides and cell padding, left iteration 0 no better
+  (runs G1 and G2, runs/drt-runtime.rst): one full pass of the router
+  costs about 4.5 to 5 CPU hours on each partition, and iterations 0 to 2
+  are three such passes.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1), and after one
@@ -217,7 +230,10 @@ top's sign-off run, and on commit 41c5c73 14 passed, 0 failed in 1,009 s at
 passed, 0 failed in 1,063 s at 3 threads, beside two ECO runs, and on
 commit d7c71eb 15 passed, 0 failed in 1,003 s at 3 threads, beside the
 top's detailed routing, and on commit 50c1cae 15 passed, 0 failed in
-1,249 s at 3 threads, beside both partitions' layout stages (run F1).
+1,249 s at 3 threads, beside both partitions' layout stages (run F1),
+and on commit 5f30f4b 15 passed, 0 failed in about 1,220 s (from the
+clone's and the log's times) at 3 threads, beside both partitions'
+detailed routing (run F3).
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
