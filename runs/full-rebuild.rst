@@ -236,7 +236,10 @@ Iteration  tou_bank                       tou_rowbuf
 3          56 (33 min, 3 h 04 min)        82 (31 min, 2 h 06 min)
 4          13 (21 min)                    2 (9 min)
 5          10 (11 min)                    2 (0.3 min)
-6          --                             0 (4 min, stubborn tiles)
+6          10 (6 min)                     0 (4 min, stubborn tiles)
+7          8 at 60% of the stubborn       --
+           tiles after 21 min, still
+           running at 03:51
 =========  =============================  =============================
 
 The row buffer ended clean in 3 h 08 min (14 h 18 min of CPU time), with
@@ -256,5 +259,16 @@ stay beyond 48.8 ps from it. Round 1 changed 17 clock nets (clock pin
 slew 51.3 ps in the estimate), and with the fix of a2de8e7 the stage's
 own hold pass placed 697 delay cells in the functional mode and 11 in the
 shift mode, with no failing endpoint left without the setup slack for a
-cell (F2 placed none). 2,215 nets were touched, and iteration 0 of the
-round's detailed routing left 3,075 violations.
+cell (F2 placed none). 2,215 nets were touched, and the round's detailed
+routing left 3,075 violations after iteration 0 (28 min) and 451 after
+iteration 1 (35 min). It was still running when this record was written
+(03:51), so no extracted figure of the round is known.
+
+13. What F3 leaves
+==================
+
+The bank's detailed routing had not ended 5 h after it began, at 8
+violations in its stubborn-tile iteration, and the row buffer's ECO round
+1 was in its router. Neither partition reached a final database, view or
+sign-off run, and the top was not built. If the build folder is kept,
+make goes on from these stages; if not, the whole chain runs again.

@@ -101,7 +101,8 @@ scripts under keys without a colon.
   machine with the ECO stage's hold delay fix (a2de8e7); the row buffer
   routed clean in 3 h 08 min on 6 threads (-0.2 ps and -1.3 ps on
   extracted wires before its ECO stage), and the bank had 10 violations
-  left after iteration 5 (runs/full-rebuild.rst). Two tries against the
+  left after iteration 6, 5 h after its router began
+  (runs/full-rebuild.rst). Two tries against the
   routing time, CUGR's guides and cell padding, left iteration 0 no better
   (runs G1 and G2, runs/drt-runtime.rst): one full pass of the router
   costs about 4.5 to 5 CPU hours on each partition, and iterations 0 to 2
