@@ -218,9 +218,11 @@ ci-%:
 include flow/checks.mk
 include flow/handoff_checks.mk
 
-# Every level runs whole, partitions first, since the top reads their
-# views and their verdicts. Each part runs even after another has failed.
-SIGNOFF_PARTS := $(addprefix signoff-,$(LEVELS)) own-checks scan-shift flat-timing
+# Every level runs whole. The two partitions run side by side, each on its
+# own pinned thread count (THREADS_LEVEL in flow/physical.mk), and the top
+# after them, since it reads their views and their verdicts. Each part
+# runs even after another has failed.
+SIGNOFF_PARTS := signoff-partitions signoff-tou_top own-checks scan-shift flat-timing
 
 signoff:
 	@failed=0; \
@@ -230,10 +232,14 @@ signoff:
 	 echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; \
 	 test $$failed -eq 0
 
+.PHONY: signoff-partitions
+signoff-partitions:
+	@$(MAKE) --no-print-directory -k -j2 signoff-tou_bank signoff-tou_rowbuf
+
 signoff-tou_top: $(BUILD)/tou_bank/6_final.gds $(BUILD)/tou_rowbuf/6_final.gds
 
 signoff-%: $(BUILD)/%/6_final.gds FORCE
-	signoff run signoff/$*.toml -j $(THREADS)
+	signoff run signoff/$*.toml -j $(THREADS_$*)
 
 # ----------------------------------------------------------------------------
 # Hand-off views

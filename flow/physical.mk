@@ -7,6 +7,14 @@
 
 THREADS    ?= 8
 BUILD      ?= build
+
+# Thread count of each level's layout stages, pinned, since the detailed
+# router's result depends on it. The partitions are built side by side on
+# the 15 cores (9 + 6, the bank's router being the longer), the top alone
+# after them.
+THREADS_tou_bank   ?= 9
+THREADS_tou_rowbuf ?= 6
+THREADS_tou_top    ?= 12
 OPENROAD   ?= openroad
 PARTITIONS := tou_bank tou_rowbuf
 LEVELS     := $(PARTITIONS) tou_top
@@ -18,8 +26,8 @@ LEVELS     := $(PARTITIONS) tou_top
 define run_stage
 	@mkdir -p $(BUILD)/$(2)/logs
 	@echo "$(2): $(3)"
-	@env LEVEL=$(2) BUILD=$(BUILD) THREADS=$(THREADS) QT_QPA_PLATFORM=offscreen $(4) \
-	  $(OPENROAD) -no_init -exit -threads $(THREADS) flow/scripts/$(1) \
+	@env LEVEL=$(2) BUILD=$(BUILD) THREADS=$(THREADS_$(2)) QT_QPA_PLATFORM=offscreen $(4) \
+	  $(OPENROAD) -no_init -exit -threads $(THREADS_$(2)) flow/scripts/$(1) \
 	  > $(BUILD)/$(2)/logs/$(3).log 2>&1 \
 	  || { tail -n 40 $(BUILD)/$(2)/logs/$(3).log; exit 1; }
 	@cp -p $(BUILD)/$(2)/$(3).key $(BUILD)/$(2)/$(3).key.built
@@ -62,11 +70,12 @@ INPUTS_tou_top_2_floorplan    := constraints/tou_top_func.sdc constraints/tou_to
                                  views/tou_sensor_ff.lib
 INPUTS_tou_top_6_gds          := views/tou_sensor.lef
 
-# Environment by stage. The router's result depends on its thread count.
+# Environment by stage. The router's result depends on its thread count,
+# which the keys of the stages that route hold.
 ENV_5_cts   := CORNERS="SS FF"
 ENV_5_grt   := CORNERS="SS FF"
-ENV_5_route := THREADS=$(THREADS)
-ENV_5_eco   := CORNERS="SS FF" THREADS=$(THREADS)
+ENV_5_eco   := CORNERS="SS FF"
+ROUTING_STAGES := 5_route 5_eco
 
 # Variables that make or the machine set for every stage are not overrides
 MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME
@@ -86,7 +95,7 @@ overrides = $(filter-out $(MAKE_ENV),$(sort $(foreach read,$(filter $(addsuffix 
 # Key of a stage: level, stage
 define stage_key
 $(call checksum_lines,$(STAGE_SUMS),$(call scripts,$(2)) $(INPUTS_$(1)_$(2)))
-environment $(ENV_$(2))
+environment $(strip $(ENV_$(2)) $(if $(filter $(2),$(ROUTING_STAGES)),THREADS=$(THREADS_$(1))))
 openroad $(OPENROAD_VERSION)$(foreach name,$(call overrides,$(2)),$(newline)$(name)=$($(name)))
 endef
 
@@ -118,7 +127,7 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb $(BUILD)/%/5_grt.key
 	$(call run_stage,global_route.tcl,$*,5_grt,$(ENV_5_grt))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb $(BUILD)/%/5_route.key
-	$(call run_stage,detail_route.tcl,$*,5_route,$(ENV_5_route))
+	$(call run_stage,detail_route.tcl,$*,5_route)
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.key
 	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco))

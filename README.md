@@ -249,14 +249,14 @@ A stage is redone when the database before it is newer or when its key
 changes. The key (`build/LEVEL/STAGE.key`) holds the checksums of the
 scripts and committed inputs that the stage reads, its corners, the
 experiment overrides that its scripts read, the OpenROAD version and, for
-detailed routing, `THREADS`. Make rewrites a key as it starts, and only when
+detailed routing and the ECO stage, the level's thread count. Make rewrites a key as it starts, and only when
 its content changes, so a build folder restored beside a fresh checkout is
 reused and a changed script redoes its stage and every later one. A view
 that comes out of a new partition database unchanged keeps its date, so the
 top is redone only when the views change.
 
 `make signoff` rebuilds every level to GDS and runs `signoff run` on each
-(partitions first), the own checks (`own-checks`), the scan shift simulation
+(the two partitions side by side, then the top), the own checks (`own-checks`), the scan shift simulation
 (`scan-shift`) and flat timing (`flat-timing`). It takes hours and runs
 outside CI. `make handoff` takes each level's GDS, LEF, Liberty, netlists,
 SPEF and SDC from its final database into `build/handoff/LEVEL`, the sensor
@@ -265,8 +265,12 @@ derived from the top's timing, and lists every file with its checksum in
 `build/handoff/MANIFEST.sha256`. It rebuilds nothing and fails on a missing
 or outdated view. `make handoff-check` compares the views with that manifest,
 for example after a flat run that reads them. Other targets: `make synth`,
-`make cells`, `make model`. `THREADS` sets the thread count of every tool
-(default 8).
+`make cells`, `make model`. The layout stages of each level run on a
+pinned thread count, `THREADS_tou_bank` (9), `THREADS_tou_rowbuf` (6) and
+`THREADS_tou_top` (12), which is also the `-j` of that level's `signoff
+run`; the detailed router's result depends on it, so the keys of detailed
+routing and the ECO stage hold it. `THREADS` sets the thread count of the
+other tools (default 8).
 
 Detailed routing runs iterations 0 to `DRT_END_ITER` (64 unless set; the
 router stops earlier once nothing is left). Run R1 used `DRT_END_ITER=3` in
