@@ -145,11 +145,18 @@ proc insert_hold_delays {hold_margin setup_margin} {
       utl::error FLW 144 "Hold endpoint $end has no instance pin on a net in the database."
     }
     set net [$iterm getNet]
-    set end_inst [$iterm getInst]
     set inst [odb::dbInst_create $block [lindex $masters 0] "holdfix_${::hold_fix_serial}"]
     set new_net [odb::dbNet_create $block "holdfixnet_${::hold_fix_serial}"]
+    if {$inst eq "NULL" || $new_net eq "NULL"} {
+      utl::error FLW 145 "No hold delay cell holdfix_${::hold_fix_serial} could be made, the name is taken."
+    }
     incr ::hold_fix_serial
-    $inst setLocation {*}[$end_inst getLocation]
+    # The cell goes to the endpoint's pin, not to its instance's origin,
+    # which for an SRAM lies 20 to 30 um from its data pins: 20 of the row
+    # buffer's 708 cells of run F4's first round stood there and took setup
+    # into the RAMs' write data to -19.5 ps through the detour.
+    set pin_box [$iterm getBBox]
+    $inst setLocation [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
     $inst setPlacementStatus PLACED
     [$inst findITerm A] connect $net
     [$inst findITerm Y] connect $new_net
@@ -170,7 +177,15 @@ proc insert_hold_delays {hold_margin setup_margin} {
   utl::info FLW 140 "$inserted hold delay cells inserted, [llength $short] failing endpoints without the setup slack for one ([lrange $short 0 3])."
   return $inserted
 }
+
+# Serial numbers go on from those of a database that an earlier ECO run
+# left, since a name that exists already makes no instance
 set hold_fix_serial 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[regexp {^holdfix_([0-9]+)$} [$inst getName] -> serial] && $serial >= $hold_fix_serial} {
+    set hold_fix_serial [expr {$serial + 1}]
+  }
+}
 
 proc slew_violations {} {
   return [sta::max_slew_violation_count]
