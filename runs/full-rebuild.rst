@@ -272,3 +272,149 @@ violations in its stubborn-tile iteration, and the row buffer's ECO round
 1 was in its router. Neither partition reached a final database, view or
 sign-off run, and the top was not built. If the build folder is kept,
 make goes on from these stages; if not, the whole chain runs again.
+
+==============================================================
+Run F4: F3's build folder resumed, thread counts by level
+==============================================================
+
+14. What was run
+================
+
+The machine was kept this time, and F3's build folder with it, but every
+run had ended with the session: the bank's detailed routing in its
+stubborn-tile iteration and the row buffer's ECO round 1 in its router.
+Commit a8a39f3 pins the layout thread count by level (bank 9, row buffer
+6, top 12) and makes ``make signoff`` build the two partitions side by
+side. The keys of detailed routing and of the ECO stage hold the level's
+count, so the row buffer's routed database (6 threads) stayed valid and
+the bank's routing ran again from its global-routed database. On a clone
+of a8a39f3 with F3's build folder:
+
+.. code-block:: text
+
+   make signoff-partitions
+
+Make started the bank's detailed routing and the row buffer's ECO stage
+at 04:06 and redid no earlier stage.
+
+15. The bank's detailed routing on 9 threads
+============================================
+
+Every iteration left exactly the violations of F3 on 6 threads, so the
+router's result did not depend on the thread count here. The passes that
+route the whole block (iterations 0 to 2) took about 40% less time, and
+the iterations on guide and stubborn tiles run on one thread whatever the
+count.
+
+=========  ===================================  =============================
+Iteration  F4, 9 threads (elapsed, CPU)         F3, 6 threads (elapsed)
+=========  ===================================  =============================
+0          12,897 (33 min, 4 h 33 min)          12,897 (55 min)
+1          1,931 (44 min, 6 h 19 min)           1,931 (70 min)
+2          1,415 (39 min, 5 h 26 min)           1,415 (58 min)
+3          56 (26 min, 3 h 09 min)              56 (33 min)
+4          13 (22 min, 26 min, guide tiles)     13 (21 min)
+5          10 (9 min, one thread)               10 (11 min)
+6          10 (5 min, one thread)               10 (6 min)
+=========  ===================================  =============================
+
+The ten violations left after iteration 6 lie in one spot of about
+4 x 2 um (81.8 to 85.6 um, 27.4 to 28.8 um): M2 spacing and shorts
+between signal nets and the root nets of two request-table clock gates,
+``clknet_0_u_request_table.g_entry[0].gated_clk`` and ``[7]``, and two M3
+spacings to the rails. The bank has no clock layer setting, so its clock
+nets route from M2 like any signal.
+
+16. The row buffer's ECO round 1, and the hold cells at the RAM corner
+======================================================================
+
+Round 1 ran as in F3 (17 clock nets changed, 697 + 11 hold delay cells,
+2,215 nets touched) and its router ended clean after iteration 5 (3,075,
+451, 426, 2, 1 and 0 violations, 1 h 38 min). On extracted wires the
+round read:
+
+.. code-block:: text
+
+   [INFO FLW-0135] After round 1: setup WNS -19.5 ps, hold WNS -19.4 ps,
+                   11 slew violations, clock pin slew up to 52.2 ps.
+
+The stage kept the round (by its rule a penalty of 60.9 against 334.0 for the routed
+database, which carries 59 slew pins and 284.5 ps of clock pin slew). The
+five worst setup paths run from ``u_ain_queue.read_index[2]`` into the
+write data of ``u_array.g_half[1].g_macro[0]``, and the last cell of each
+is one of the stage's own hold delay cells:
+
+.. code-block:: text
+
+   1     5.9  149.4  219.8 1267.4 ^ hold4232/Y (HB4xp67_ASAP7_75t_R)
+   1    11.0  255.3  148.1 1508.0 ^ holdfix_64/Y (HB1xp67_ASAP7_75t_R)
+             192.1    8.9 1516.8 ^ u_array.g_half[1].g_macro[0].u_sram.u_ram/wd_in[22]
+                     -19.5   slack (VIOLATED)
+
+A probe on the round's database found ``holdfix_64`` at (24.9, 23.2) um,
+the RAM's corner, while its driver stands at (21.9, 46.0) and the pin at
+(27.3, 46.1): the pass placed each cell at its endpoint instance's origin.
+For a register that is the register itself, but 20 of the 708 cells drive
+RAM data pins 22 to 30 um away (the mean over all 708 is 1.5 um). Commit
+ec16f0b places the cell at the endpoint pin. The worst hold paths (-19.4
+to -18.0 ps at FF) are scan shifts between ``u_wdat.wd_data`` registers
+that the round had moved to other leaf nets (FLW-0137), with the capture
+register clocked 57.8 ps after the launch on the routed clock wires. The
+round's hold pass judged them on the estimated wires of the changed clock
+nets.
+
+Round 2 (old script) found 5 setup endpoints and none of the RAM paths on
+its own extraction (+1.1 ps), placed 12 + 26 hold buffers and 59 + 2
+delay cells, which took the scan shifts from -19.4 to +1.5 ps in the
+estimate, and touched 237 nets. Its router still took 28 min for
+iteration 0 (618 violations): in an ECO the first three iterations visit
+every tile of the block, however few nets are open. The round was stopped
+at 07:11 in iteration 1 so that the stage could run again with ec16f0b.
+
+Iteration 7, on stubborn tiles, left no violation after 32 min (4 h 34 min
+of CPU time, so the stubborn tiles did run in parallel here). The bank's
+routing ended clean in 3 h 29 min (24 h 40 min of CPU time) with
+275,856 um of wire and 407,162 vias, peak 14.9 GB, against 5 h and more
+on 6 threads in F3. On extracted wires it read setup +18.5 ps, hold
++0.3 ps, clock pin slew up to 44.8 ps and 38 pins over the 320 ps slew
+limit, the worst at 367.4 ps. Its ECO stage started at 07:40 with the
+script of ec16f0b (section 17).
+
+17. Both ECO stages again, with the hold cells at their pins
+============================================================
+
+The row buffer's ECO stage was started again at 07:11 and the bank's at
+07:40, each by ``make signoff-LEVEL`` on a clone of ec16f0b whose build
+folder holds the two partitions of F4 (the stage's key changed with its
+script, so make redid it from the routed database and nothing before it).
+The row buffer's round 1 placed the same cells as before (697 + 11 delay
+cells, 2,215 nets touched), the 20 RAM-side cells now at their pins. Its
+router ended clean after iteration 4 (2,697, 461, 409, 12 and 0
+violations, 1 h 44 min), and on extracted wires it read:
+
+.. code-block:: text
+
+   [INFO FLW-0135] After round 1: setup WNS 1.6 ps, hold WNS -9.1 ps,
+                   6 slew violations, clock pin slew up to 52.9 ps.
+
+==============================  ====================  ====================
+Row buffer, round 1             a8a39f3 (cell at      ec16f0b (cell at
+                                instance origin)      pin)
+==============================  ====================  ====================
+Setup WNS / TNS at SS           -19.5 / -71.8 ps      +1.6 / 0 ps
+Hold WNS / TNS at FF            -19.4 / -62.5 ps      -9.1 / -26.2 ps
+Pins over the slew limit        11                    6
+Clock pin slew                  52.2 ps               52.9 ps
+Router violations, iteration 0  3,075                 2,697
+==============================  ====================  ====================
+
+The RAM write data paths now pass at +1.6 ps. The hold misses left are
+the same scan shifts between ``u_wdat.wd_data`` registers as before
+(``wd_data[50]`` to ``wd_data[46]`` at -9.1 ps, the capture register
+clocked 48.2 ps after the launch) and one inside ``u_rd_queue`` at
+-0.4 ps. Round 2 began at 09:12 to repair them.
+
+The bank's round 1 repaired 6 slew nets (9 buffers), 16 setup endpoints
+under the margin and hold up to the margin (22 + 53 hold buffers and 331
+delay cells), and touched 867 nets. Its router left 1,567 violations
+after iteration 0 (30 min) and 700 after iteration 1 (38 min).

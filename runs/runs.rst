@@ -76,6 +76,8 @@ G2      scratch  tou_bank    global rt.  +16.0     0         -3.0    0         1
 F3      a2de8e7  tou_bank    global rt.  +16.5     0         +1.2    0         --      --
 F3      a2de8e7  tou_rowbuf  global rt.  +2.2      0         +3.0    0         --      --
 F3      a2de8e7  tou_rowbuf  det. route  -0.2      --        -1.3    --        0       --
+F4      a8a39f3  tou_bank    det. route  +18.5     0         +0.3    --        0       --
+F4      a8a39f3  tou_rowbuf  ECO 1       -19.5     -71.8     -19.4   --        0       --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -120,6 +122,9 @@ The records are:
   the fixed ECO stage (the row buffer routed clean in 3 h 08 min)
 * ``drt-runtime.rst`` (G1, G2): CUGR guides and cell padding tried
   against iteration 0 of the bank's detailed routing, neither taken
+* ``full-rebuild.rst`` (F4): F3's build folder resumed with thread counts
+  by level, the bank routed clean on 9 threads in 3 h 29 min, and the row
+  buffer's ECO round 1 with its hold cells at the RAM corner
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

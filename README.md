@@ -33,9 +33,14 @@ then replaced and its build folder lost, so none of those databases
 exists any more. The machine has been replaced twice since, and both
 partitions were built again by the make chain alone each time (runs F1
 and F3, runs/full-rebuild.rst); in F3 the row buffer came out of detailed
-routing clean, with setup -0.2 ps and hold -1.3 ps on extracted wires
-before its ECO stage, which had not ended when the session's work was
-recorded. No level has a final database on this machine.
+routing clean, with setup -0.2 ps and hold -1.3 ps on extracted wires.
+Run F4 went on in F3's build folder with the thread count pinned by level:
+the bank routed clean in 3 h 29 min on 9 threads (setup +18.5 ps, hold
++0.3 ps and 38 slew pins on extracted wires), and the row buffer's ECO
+round 1, with the hold delay cells placed at their pins (ec16f0b), read
+setup +1.6 ps, hold -9.1 ps and 6 slew pins. Both ECO stages were still
+running when this was recorded, so no level has a final database, view or
+sign-off run on this machine.
 
 ## Targets and results
 
@@ -106,7 +111,12 @@ scripts under keys without a colon.
   routing time, CUGR's guides and cell padding, left iteration 0 no better
   (runs G1 and G2, runs/drt-runtime.rst): one full pass of the router
   costs about 4.5 to 5 CPU hours on each partition, and iterations 0 to 2
-  are three such passes.
+  are three such passes. Run F4 gave the bank 9 threads beside the row
+  buffer's 6: the same violations in every iteration, and its routing
+  ended clean in 3 h 29 min. In an ECO round the router's first three
+  iterations still visit every tile of the block, so a round costs 1 to
+  2 hours however few nets it touches (28 min for iteration 0 with 237
+  nets touched).
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1), and after one
