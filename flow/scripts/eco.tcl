@@ -38,8 +38,6 @@ set port_skew_reach 40.0
 set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
 read_db $level_dir/$eco_source.odb
 set ::clock_tree_built 1
-read_constraints $sdc_file $level_dir/reports/5_eco_constraints.rpt
-set_propagated_clock [all_clocks]
 set_wire_parasitics
 set_dont_use $repair_dont_use
 
@@ -200,6 +198,18 @@ proc routed_figures {} {
 }
 
 annotate_routed $level_dir/5_eco_before.spef
+
+# The constraints are read on the extracted wires, as sign-off reads them.
+# Port delays are taken from the register whose clock arrives nearest the
+# mean (at_mean_arrival), which is chosen as the constraints are read. Read
+# before the wires' parasitics, the row buffer's took a register of
+# u_ain_queue's gated branch at 426 ps instead of one at 397 ps, and the
+# stage judged ain_crd at +4.9 ps where sign-off read -23.5 ps (run F4).
+# With both corners loaded the register nearest the mean at both is taken,
+# where sign-off takes each corner's own, so the two may still differ by a
+# few ps, within the setup margin.
+read_constraints $sdc_file $level_dir/reports/5_eco_constraints.rpt
+set_propagated_clock [all_clocks]
 report_stage $level_dir/reports/5_eco_before.rpt
 utl::info FLW 110 "Routed: [routed_figures]."
 
