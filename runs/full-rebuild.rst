@@ -418,3 +418,173 @@ The bank's round 1 repaired 6 slew nets (9 buffers), 16 setup endpoints
 under the margin and hold up to the margin (22 + 53 hold buffers and 331
 delay cells), and touched 867 nets. Its router left 1,567 violations
 after iteration 0 (30 min) and 700 after iteration 1 (38 min).
+
+18. The ECO stages' ends and the first sign-off runs
+====================================================
+
+Both ECO stages died with the session that started them, at 09:36: the
+bank's in its router's iteration 2, the row buffer's in round 2. The
+machine and the build folder were kept. The next session began at 09:54
+and ran, on a clone of 85bb1f5 (the stage scripts of ec16f0b):
+
+* the bank's ECO stage again from its routed database, by
+  ``make eco-tou_bank`` (9 threads), then ``make final-tou_bank
+  gds-tou_bank``;
+* the row buffer's round 2 by hand from the saved database of round 1,
+  with the stage's own override for a further round (``ECO_SOURCE`` named
+  a copy of ``5_eco_round1.odb``, ``ECO_ROUNDS=1``, 6 threads), then
+  ``make final-tou_rowbuf gds-tou_rowbuf``.
+
+===============================  =======================  =======================
+ECO run                          Bank, round 1            Row buffer, round 2
+===============================  =======================  =======================
+Repair                           6 slew nets, 16 setup    1 slew net, 28 setup
+                                 endpoints, 75 hold       endpoints, 65 hold
+                                 buffers, 331 delay       buffers, 30 delay
+                                 cells                    cells
+Nets touched                     867                      225
+Router violations, iterations    1,567 / 700 / 683 /      600 / 225 / 210 / 5 /
+                                 11 / 0                   0
+Router time, peak                1 h 41 min, 17.3 GB      1 h 32 min, 15.3 GB
+Stage time                       1 h 53 min               1 h 53 min
+Setup / hold (stage, extracted)  +27.4 / +9.7 ps          +2.2 / +5.6 ps
+Slew pins, clock pin slew        0, 44.9 ps               0, 52.9 ps
+===============================  =======================  =======================
+
+The bank's stage found nothing left to repair after round 1 and ended
+there. Its first three router iterations took 31, 30 and 20 min however
+few nets were open.
+
+The partitions' views (3 corners each, 1 min 25 s on 4 jobs) and
+``make signoff-tou_bank`` and ``make signoff-tou_rowbuf`` followed:
+
+.. code-block:: text
+
+   SIGNOFF PASS tou_bank: 28 passed; not applicable: lock, frozen,
+     antenna, rebuilt, levels, faults
+   SIGNOFF FAIL tou_rowbuf (not signed off): 24 passed; failed: clocks,
+     electrical, record; open: slack; not applicable: lock, frozen,
+     antenna, rebuilt, levels, faults
+     fail output_setup/func/SS: -0.023508 ns (at least 0),
+       u_sched.ain_written_valid$_SDFF_PN0_/QN to ain_crd
+
+The bank's figures (run with ``--record``, ``runs/signoff.csv``): setup
++27.4 ps at SS, hold +9.7 ps, clock pin slew 34.0 ps at TT, port
+register skew 29.7 ps, IR drop 0.53%, 18.9 mW at TT, wire 276,264 um,
+mutants 27 of 30 and 20 of 20, coverage 98.5% of lines and 97.4% of
+branches. The bank is signed off on the layout of F4.
+
+The row buffer's clocks and electrical checks failed only because their
+pending rows now have nothing under them (clock pin slew and slew pins
+pass); the rows are removed. Its record check failed on the wire length
+(360,470 um against 371,519 um recorded from E2). What stayed open is one
+output path, 23.5 ps short at SS.
+
+19. The port delays' reference register
+=======================================
+
+The output's required time is taken from the register that
+``at_mean_arrival`` names, the one whose clock arrives nearest the mean.
+It names it when the constraints are read. Sign-off reads them after the
+parasitics; the ECO stage read them right after the database, before any
+parasitics were loaded. A session on the row buffer's final database with
+sign-off's SS parasitics, the constraints read in each order:
+
+=============================  =============================  ========
+Order                          Reference register, arrival    ain_crd
+=============================  =============================  ========
+Parasitics, then constraints   ``u_tracker.beat1_in[6]``,     -23.5 ps
+(sign-off)                     397.5 ps
+Constraints, then parasitics   ``u_ain_queue.g_entry[0]       +4.9 ps
+(the ECO stage before)         .word[13]``, 425.9 ps
+=============================  =============================  ========
+
+The same session with the stage's own extraction of round 2 read the
+same -23.5 ps, so the extraction was not the cause. The stage judged
+every port path against a register clocked 28 ps late, so its setup
+figures on outputs were that much too kind and on inputs too harsh. The
+path carries a 113 ps HB4 (``hold6859``) behind the launch flop, ahead of
+a buffer that fans out to 9 loads.
+
+The stage now reads the constraints after the routed parasitics are
+annotated (5d45a88). With both corners loaded it names the register
+nearest the mean at both, where sign-off names each corner's own, so a
+few ps may still part them. Its round from round 2's database read the
+path as sign-off does:
+
+.. code-block:: text
+
+   [INFO FLW-0110] Routed: setup WNS -24.2 ps, hold WNS 3.0 ps,
+                   0 slew violations, clock pin slew up to 52.9 ps.
+
+20. The row buffer's round 3
+============================
+
+Round 3 ran by hand on a clone of 5d45a88, from a copy of round 2's
+``5_eco.odb`` (``ECO_SOURCE``, ``ECO_ROUNDS=1``, 6 threads), beside the
+top's stages. The setup repair removed one buffer and resized 6 cells
+for the one endpoint; hold repair placed 11 hold buffers and 6 + 16
+delay cells, and 98 nets were touched. The router left 642, 179, 166 and
+0 violations (1 h 28 min, 15.2 GB peak), and the stage read:
+
+.. code-block:: text
+
+   [INFO FLW-0135] After round 1: setup WNS 0.7 ps, hold WNS 5.8 ps,
+                   0 slew violations, clock pin slew up to 52.9 ps.
+
+The row buffer's final database thus rests on make's stage of ec16f0b
+for round 1 and two further rounds by hand, the last with the script of
+5d45a88. A make run of 5d45a88 redoes the stage from the routed database,
+since the script changed.
+
+21. The row buffer's sign-off
+=============================
+
+``make final-tou_rowbuf gds-tou_rowbuf``, the views and a sign-off run
+with ``--record`` followed round 3 on the clone of 85bb1f5 (whose
+``signoff/pending`` still held the row buffer's rows). Every check
+passed but three, each on a pending row with nothing left under it:
+
+.. code-block:: text
+
+   FAIL  slack   fail pending/*: nothing fails under the pending row
+                 tou_rowbuf:slack: remove the row
+   figures: ... cell_area_um2=5251.7 wire_length_um=3.6091e+05
+     power_mw=53.215 setup_slack_ns=0.000788 hold_slack_ns=0.005768 ...
+
+The row buffer's figures (``runs/signoff.csv``): setup +0.8 ps at SS,
+hold +5.8 ps, clock pin slew 44.4 ps at TT, port register skew 51.2 ps
+against 58.8 ps, IR drop 0.53%, 53.2 mW at TT, wire 360,905 um, line
+coverage 100% and branch coverage 99.3%, mutants 27 of 30 and 18 of 20.
+The rows ``tou_rowbuf:slack``, ``tou_rowbuf:clocks`` and
+``tou_rowbuf:electrical`` were removed, and the run was repeated with
+that ``signoff/pending`` on a clone of 5d45a88 (own ``--out``):
+
+.. code-block:: text
+
+   VERDICT_LINE
+
+Setup at +0.8 ps stands within a picosecond of its limit: the stage's
+10 ps setup margin was not met on this path, and the ECO stage's
+estimate (+0.7 ps) agreed with sign-off here.
+
+22. The top on the F4 partitions' views
+=======================================
+
+Once the partitions' views were written (12:26), ``make gds-tou_top``
+started on the clone of 85bb1f5, 12 threads, beside the sign-off runs and
+the row buffer's round 3. The views are those of the row buffer after
+round 2, not round 3, so make will redo the top from its tree stage on
+the new views. Floorplan to placement took 12 min, the tree 8 min and
+global routing 21 min. Global routing ended without overflow (16.7% of
+the resources used, M2 21.1%, M7 5.3%), with setup +11.9 ps and hold
+-1.6 ps in the estimate after one repair round (+2.5 and -21.1 ps
+before it, 129 slew pins). Each partition's clock pin came out within
+13 ps of its latency budget (banks 455.5 to 469.0 ps for 460.1 ps, row
+buffer 432.0 ps for 418.9 ps).
+
+Its detailed routing left 15,657, 2,286 and 1,632 violations after
+iterations 0 to 2 (31, 44 and 28 min, peak 25.7 GB), against 15,306,
+2,061 and 1,533 in R4. It was still running when this was recorded and
+goes on in the background; the top has no final database, and
+the top's rows of ``signoff/pending`` stand.

@@ -78,6 +78,15 @@ F3      a2de8e7  tou_rowbuf  global rt.  +2.2      0         +3.0    0         -
 F3      a2de8e7  tou_rowbuf  det. route  -0.2      --        -1.3    --        0       --
 F4      a8a39f3  tou_bank    det. route  +18.5     0         +0.3    --        0       --
 F4      a8a39f3  tou_rowbuf  ECO 1       -19.5     -71.8     -19.4   --        0       --
+F4      ec16f0b  tou_rowbuf  ECO 1       +1.6      0         -9.1    --        0       --
+F4      ec16f0b  tou_bank    ECO 1       +27.4     --        +9.7    --        0       --
+F4      ec16f0b  tou_bank    sign-off    +27.4     0         +9.7    --        0       5,749
+F4      ec16f0b  tou_rowbuf  ECO 2       +2.2      --        +5.6    --        0       --
+F4      ec16f0b  tou_rowbuf  sign-off    -23.5     -24       +1.0    --        0       5,247
+F4      5d45a88  tou_rowbuf  ECO 3       +0.7      --        +5.8    --        0       --
+F4      5d45a88  tou_rowbuf  sign-off    +0.8      0         +5.8    --        0       5,252
+F4      ec16f0b  tou_top     global rt.  +11.9     --        -1.6    0         --      --
+F4      ec16f0b  tou_top     det. route  --        --        --      --        15,657  --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -124,7 +133,10 @@ The records are:
   against iteration 0 of the bank's detailed routing, neither taken
 * ``full-rebuild.rst`` (F4): F3's build folder resumed with thread counts
   by level, the bank routed clean on 9 threads in 3 h 29 min, and the row
-  buffer's ECO round 1 with its hold cells at the RAM corner
+  buffer's ECO round 1 with its hold cells at the RAM corner; both ECO
+  stages to their end, the bank's SIGNOFF PASS, the port delays'
+  reference register read before the parasitics, and the row buffer's
+  round 3 (sections 18 to 21)
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

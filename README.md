@@ -20,27 +20,26 @@ The design is not signed off as a whole. The RTL was frozen at commit
 83c882b (doc/plan.rst section 11.1). Since then assertions changed
 (25cf582), and the bank gained a bypass for rows of one line parked one to
 three cycles ahead (1e8a90a), because the bench run park_order hung the
-frozen RTL (design review case A4). Both partitions were routed clean in
-run D1 (runs/drt-runtime.rst) and repaired on their routed databases by the
-ECO stage (run E2, runs/eco-route.rst). The bank is signed off: SIGNOFF
-PASS in run E3b, on commit 08c036c. The row
-buffer is open on setup, hold, one port register's clock skew and 5 slew
-pins. The top's clock tree was rebuilt for its port registers and its
-global routing opened over the partitions (runs T4 and T5,
-runs/top-clock-route.rst); its detailed routing ended with 2 violations
-(run R4). The misses are listed in `signoff/pending`. The machine was
-then replaced and its build folder lost, so none of those databases
-exists any more. The machine has been replaced twice since, and both
-partitions were built again by the make chain alone each time (runs F1
-and F3, runs/full-rebuild.rst); in F3 the row buffer came out of detailed
-routing clean, with setup -0.2 ps and hold -1.3 ps on extracted wires.
-Run F4 went on in F3's build folder with the thread count pinned by level:
-the bank routed clean in 3 h 29 min on 9 threads (setup +18.5 ps, hold
-+0.3 ps and 38 slew pins on extracted wires), and the row buffer's ECO
-round 1, with the hold delay cells placed at their pins (ec16f0b), read
-setup +1.6 ps, hold -9.1 ps and 6 slew pins. Both ECO stages were still
-running when this was recorded, so no level has a final database, view or
-sign-off run on this machine.
+frozen RTL (design review case A4). The machine has been replaced three
+times, and each time both partitions were built again by the make chain
+(runs F1, F3 and F4, runs/full-rebuild.rst). In run F4 both partitions
+reached sign-off:
+
+* The bank: routed clean in 3 h 29 min on 9 threads, one ECO round, then
+  SIGNOFF PASS (28 checks passed) with setup +27.4 ps and hold +9.7 ps,
+  on the scripts of ec16f0b.
+* The row buffer: three ECO rounds, the third by hand with the ECO
+  stage of 5d45a88, which reads the constraints on the extracted wires
+  as sign-off does. Its sign-off run reads setup +0.8 ps and hold
+  +5.8 ps, and every check passes. The run that names `signoff/pending`
+  without the row buffer's rows is recorded in runs/full-rebuild.rst
+  section 21.
+
+The top has not been built to a final database on these views. Its
+stages up to detailed routing ran on the partitions' views from before
+the row buffer's third round (section 22), and the misses are listed in
+`signoff/pending`. No `make signoff` run from a clean checkout has ended
+within one session.
 
 ## Targets and results
 
@@ -59,15 +58,15 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 418.18 x 209.09 um, widest channel 11.88 um | `check_floorplan.tcl` on the routed top of run R1, 8afede9 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +28.4, row buffer -20.9 ps; top -71.8 ps; top -47.2 ps after one routing iteration; top +5.2 ps at global routing (estimate) | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run T5, 3f0f83c |
-| Hold slack, routed, worst corner | 0 ps or better | bank +6.1, row buffer -13.6 ps; top -123.6 ps; top -8.5 ps after one routing iteration; top -3.4 ps at global routing (estimate) | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run T5, 3f0f83c |
+| Setup slack at SS, routed | 0 ps or better | bank +27.4, row buffer +0.8 ps; top -71.8 ps; top -47.2 ps after one routing iteration; top +11.9 ps at global routing (estimate) | sign-off F4, ec16f0b (bank) and 5d45a88 (row buffer); sign-off R1, 8afede9; top partial sign-off R2, 1421794; run F4 top, ec16f0b |
+| Hold slack, routed, worst corner | 0 ps or better | bank +9.7, row buffer +5.8 ps; top -123.6 ps; top -8.5 ps after one routing iteration; top -1.6 ps at global routing (estimate) | sign-off F4, ec16f0b and 5d45a88; sign-off R1, 8afede9; top partial sign-off R2, 1421794; run F4 top, ec16f0b |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank and row buffer none after iteration 7 (3 h 03 min and 1 h 54 min on 4 threads), and none after each ECO round (57 to 65 min on 6 threads); top 12,850 after iteration 0 (run R2), and 2 after all 64 iterations of run R4 (1 h 36 min on 6 threads, 24.7 GB) | run D1, 7c70ad6; run E2, 3f0f83c; run R2, 1421794; run R4, 3f0f83c |
-| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.76%; top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
-| Clock pin slew at TT | at most 60 ps | bank 35.4 ps, row buffer 47.8 ps (81.6 and 205 ps before the ECO stage); top 263 ps | sign-off E3 and E2, 3f0f83c; sign-off R1, 8afede9 |
-| Power at TT | none set | bank 18.7 mW, row buffer 53.3 mW, unit 139.9 mW | sign-off R1, 8afede9 |
+| Detailed routing | no violation | bank none after iteration 7 (3 h 29 min on 9 threads), row buffer none (3 h 08 min on 6 threads), and none after each ECO round (1 h 28 min to 1 h 44 min for the router); top 2 after all 64 iterations of run R4 (1 h 36 min on 6 threads, 24.7 GB) | runs F3 and F4, a2de8e7 to 5d45a88; run R4, 3f0f83c |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.53%; top 6.70% (VSS) and 4.02% (VDD), 7.22% together; top 2.59% (VSS) and 2.48% (VDD) on the new grid | sign-off F4, ec16f0b and 5d45a88; sign-off R1, 8afede9, and `make check-ir-split`; top partial sign-off R2, 1421794 |
+| Clock pin slew at TT | at most 60 ps | bank 34.0 ps, row buffer 44.4 ps; top 263 ps | sign-off F4, ec16f0b and 5d45a88; sign-off R1, 8afede9 |
+| Power at TT | none set | bank 18.9 mW, row buffer 53.2 mW; unit 139.9 mW | sign-off F4, ec16f0b and 5d45a88; sign-off R1, 8afede9 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (28 checks passed); row buffer OPEN with slack, clocks and electrical; top FAIL | sign-off E3b, 08c036c; sign-off E2, 3f0f83c; sign-off R1, 8afede9 |
+| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (28 checks passed); row buffer: see runs/full-rebuild.rst section 21; top FAIL | sign-off F4, ec16f0b; sign-off F4, 5d45a88; sign-off R1, 8afede9 |
 
 ## Open items
 
@@ -116,7 +115,14 @@ scripts under keys without a colon.
   ended clean in 3 h 29 min. In an ECO round the router's first three
   iterations still visit every tile of the block, so a round costs 1 to
   2 hours however few nets it touches (28 min for iteration 0 with 237
-  nets touched).
+  nets touched). F4's ECO stages then ran to their end: the bank's one
+  round (1 h 53 min) and SIGNOFF PASS; the row buffer's round 2, whose
+  sign-off missed one output path by 23.5 ps because the stage had read
+  its constraints before the parasitics and so took a port delay
+  reference register 28 ps late (mended in 5d45a88), and a third round
+  with the mended stage, after which its sign-off passes
+  (runs/full-rebuild.rst sections 18 to 21). Partition routing plus ECO
+  rounds still take 5 to 7 hours, so the 6-hour `make signoff` is open.
 * The top was first built on the partitions' early views, whose internal
   clock latency at SS was 73 ps (bank) and 91 ps (row buffer) above the
   final ones, so hold failed by up to 124 ps (run R1), and after one
