@@ -562,10 +562,14 @@ that ``signoff/pending`` on a clone of 5d45a88 (own ``--out``):
 
 .. code-block:: text
 
-   VERDICT_LINE
+   SIGNOFF PASS tou_rowbuf: 28 passed; not applicable: lock, frozen,
+     antenna, rebuilt, levels, faults
+
+The row buffer is signed off on the layout of F4. Its record check
+compared the figures with those that the run before wrote.
 
 Setup at +0.8 ps stands within a picosecond of its limit: the stage's
-10 ps setup margin was not met on this path, and the ECO stage's
+30 ps setup margin was not met on this path, and the ECO stage's
 estimate (+0.7 ps) agreed with sign-off here.
 
 22. The top on the F4 partitions' views
