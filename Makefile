@@ -218,24 +218,41 @@ ci-%:
 include flow/checks.mk
 include flow/handoff_checks.mk
 
-# Every level runs whole. The two partitions run side by side, each on its
-# own pinned thread count (THREADS_LEVEL in flow/physical.mk), and the top
-# after them, since it reads their views and their verdicts. Each part
-# runs even after another has failed.
-SIGNOFF_PARTS := signoff-partitions signoff-tou_top own-checks scan-shift flat-timing
+# Every level runs whole, in one make run with SIGNOFF_JOBS jobs: the
+# partitions side by side, each on its own pinned thread count
+# (THREADS_LEVEL in flow/physical.mk), and the top's layout as soon as the
+# routed partitions' views are written, beside their ECO stages. A
+# partition's sign-off run starts when its final layout exists, beside the
+# top's layout; the top's waits for both, since its levels check reads their
+# verdicts. Each run writes its exit status to build/signoff/LEVEL.status,
+# so that make goes on after a failed verdict. Scan shift runs beside the
+# top's sign-off; flat timing and the own checks read the sign-off outputs
+# and run after it. Each part runs even after another has failed.
+SIGNOFF_JOBS := 4
 
 signoff:
 	@failed=0; \
-	 for part in $(SIGNOFF_PARTS); do \
+	 $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(BUILD)/signoff/tou_top.status scan-shift \
+	   || { echo "signoff: a layout stage or scan shift failed"; failed=$$((failed + 1)); }; \
+	 for level in $(LEVELS); do \
+	   test "$$(cat $(BUILD)/signoff/$$level.status 2>/dev/null)" = 0 \
+	     || { echo "signoff: $$level is not signed off"; failed=$$((failed + 1)); }; \
+	 done; \
+	 for part in flat-timing own-checks; do \
 	   $(MAKE) --no-print-directory $$part || failed=$$((failed + 1)); \
 	 done; \
-	 echo "signoff: $$failed of $(words $(SIGNOFF_PARTS)) parts failed"; \
+	 echo "signoff: $$failed parts failed"; \
 	 test $$failed -eq 0
 
-.PHONY: signoff-partitions
-signoff-partitions:
-	@$(MAKE) --no-print-directory -k -j2 signoff-tou_bank signoff-tou_rowbuf
+$(BUILD)/signoff/%.status: $(BUILD)/%/6_final.gds FORCE
+	@mkdir -p $(dir $@)
+	@rm -f $@
+	signoff run signoff/$*.toml -j $(THREADS_$*); echo $$? > $@
 
+$(BUILD)/signoff/tou_top.status: $(BUILD)/signoff/tou_bank.status $(BUILD)/signoff/tou_rowbuf.status \
+  $(BUILD)/tou_bank/6_final.gds $(BUILD)/tou_rowbuf/6_final.gds
+
+# One level's sign-off run alone
 signoff-tou_top: $(BUILD)/tou_bank/6_final.gds $(BUILD)/tou_rowbuf/6_final.gds
 
 signoff-%: $(BUILD)/%/6_final.gds FORCE

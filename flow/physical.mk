@@ -43,7 +43,8 @@ endef
 # that its scripts take from the environment and the OpenROAD version. Keys
 # are written as make reads this file, and only when their content changes,
 # so a fresh checkout leaves a restored build folder as it is.
-STAGES := 2_floorplan 3_pdn 4_gpl 4_place 5_cts 5_grt 5_route 5_eco 6_final 6_gds views_ss views_tt views_ff
+STAGES := 2_floorplan 3_pdn 4_gpl 4_place 5_cts 5_grt 5_route 5_eco 6_final 6_gds views_ss views_tt views_ff \
+          views_route_ss views_route_tt views_route_ff
 
 STAGE_SCRIPTS := setup.tcl settings.tcl checks.tcl
 
@@ -60,6 +61,9 @@ SCRIPTS_6_gds       := gds.sh
 SCRIPTS_views_ss    := $(STAGE_SCRIPTS) views.tcl
 SCRIPTS_views_tt    := $(STAGE_SCRIPTS) views.tcl
 SCRIPTS_views_ff    := $(STAGE_SCRIPTS) views.tcl
+SCRIPTS_views_route_ss := $(STAGE_SCRIPTS) views.tcl
+SCRIPTS_views_route_tt := $(STAGE_SCRIPTS) views.tcl
+SCRIPTS_views_route_ff := $(STAGE_SCRIPTS) views.tcl
 
 # Committed inputs by level. The functional constraints source a file that
 # they share with the shift mode.
@@ -68,6 +72,7 @@ INPUTS_tou_rowbuf_2_floorplan := constraints/tou_rowbuf_func.sdc constraints/tou
 INPUTS_tou_top_2_floorplan    := constraints/tou_top_func.sdc constraints/tou_top_common.sdc \
                                  views/tou_sensor.lef views/tou_sensor_ss.lib views/tou_sensor_tt.lib \
                                  views/tou_sensor_ff.lib
+INPUTS_tou_top_3_pdn          := flow/scripts/pdn_top.tcl
 INPUTS_tou_top_6_gds          := views/tou_sensor.lef
 
 # Environment by stage. The router's result depends on its thread count,
@@ -77,8 +82,16 @@ ENV_5_grt   := CORNERS="SS FF"
 ENV_5_eco   := CORNERS="SS FF"
 ROUTING_STAGES := 5_route 5_eco
 
+# The views of a routed partition, written before its ECO stage, and the
+# top's stages that read them instead of the final views
+ENV_views_route_ss := VIEW_SOURCE=5_route PARTITION_VIEWS=views_route
+ENV_views_route_tt := VIEW_SOURCE=5_route PARTITION_VIEWS=views_route
+ENV_views_route_ff := VIEW_SOURCE=5_route PARTITION_VIEWS=views_route
+TOP_ROUTE_VIEW_STAGES := 2_floorplan 3_pdn 4_gpl 4_place 5_cts 5_grt 5_route
+$(foreach stage,$(TOP_ROUTE_VIEW_STAGES),$(eval ENV_tou_top_$(stage) := PARTITION_VIEWS=views_route))
+
 # Variables that make or the machine set for every stage are not overrides
-MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME
+MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME PARTITION_VIEWS VIEW_SOURCE
 
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 
@@ -95,7 +108,7 @@ overrides = $(filter-out $(MAKE_ENV),$(sort $(foreach read,$(filter $(addsuffix 
 # Key of a stage: level, stage
 define stage_key
 $(call checksum_lines,$(STAGE_SUMS),$(call scripts,$(2)) $(INPUTS_$(1)_$(2)))
-environment $(strip $(ENV_$(2)) $(if $(filter $(2),$(ROUTING_STAGES)),THREADS=$(THREADS_$(1))))
+environment $(strip $(ENV_$(2)) $(ENV_$(1)_$(2)) $(if $(filter $(2),$(ROUTING_STAGES)),THREADS=$(THREADS_$(1))))
 openroad $(OPENROAD_VERSION)$(foreach name,$(call overrides,$(2)),$(newline)$(name)=$($(name)))
 endef
 
@@ -109,25 +122,25 @@ endif
 # ----------------------------------------------------------------------------
 
 $(BUILD)/%/2_floorplan.odb: $(BUILD)/%/1_synth.v $(BUILD)/%/2_floorplan.key
-	$(call run_stage,floorplan.tcl,$*,2_floorplan)
+	$(call run_stage,floorplan.tcl,$*,2_floorplan,$(ENV_$*_2_floorplan))
 
 $(BUILD)/%/3_pdn.odb: $(BUILD)/%/2_floorplan.odb $(BUILD)/%/3_pdn.key
-	$(call run_stage,pdn.tcl,$*,3_pdn)
+	$(call run_stage,pdn.tcl,$*,3_pdn,$(ENV_$*_3_pdn))
 
 $(BUILD)/%/4_gpl.odb: $(BUILD)/%/3_pdn.odb $(BUILD)/%/4_gpl.key
-	$(call run_stage,global_place.tcl,$*,4_gpl)
+	$(call run_stage,global_place.tcl,$*,4_gpl,$(ENV_$*_4_gpl))
 
 $(BUILD)/%/4_place.odb: $(BUILD)/%/4_gpl.odb $(BUILD)/%/4_place.key
-	$(call run_stage,place.tcl,$*,4_place)
+	$(call run_stage,place.tcl,$*,4_place,$(ENV_$*_4_place))
 
 $(BUILD)/%/5_cts.odb: $(BUILD)/%/4_place.odb $(BUILD)/%/5_cts.key
-	$(call run_stage,cts.tcl,$*,5_cts,$(ENV_5_cts))
+	$(call run_stage,cts.tcl,$*,5_cts,$(ENV_5_cts) $(ENV_$*_5_cts))
 
 $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb $(BUILD)/%/5_grt.key
-	$(call run_stage,global_route.tcl,$*,5_grt,$(ENV_5_grt))
+	$(call run_stage,global_route.tcl,$*,5_grt,$(ENV_5_grt) $(ENV_$*_5_grt))
 
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb $(BUILD)/%/5_route.key
-	$(call run_stage,detail_route.tcl,$*,5_route)
+	$(call run_stage,detail_route.tcl,$*,5_route,$(ENV_$*_5_route))
 
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.key
 	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco))
@@ -143,11 +156,15 @@ $(BUILD)/%/6_final.gds: $(BUILD)/%/6_final.def $(BUILD)/%/6_gds.key
 
 # The top's floorplan reads the partitions' abstracts and its timing stages
 # their timing views, which keep their dates while their content stays the
-# same
-$(BUILD)/tou_top/2_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef)
+# same. Its stages up to detailed routing read the routed partitions' views,
+# and its ECO stage the final ones.
+$(BUILD)/tou_top/2_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views_route/$(p).lef)
 
 $(BUILD)/tou_top/5_cts.odb: \
-  $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD)/$(p)/views/$(p)_$(c).lib))
+  $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD)/$(p)/views_route/$(p)_$(c).lib))
+
+$(BUILD)/tou_top/5_eco.odb: \
+  $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach c,ss tt ff,$(BUILD)/$(p)/views/$(p)_$(c).lib))
 
 $(BUILD)/tou_top/6_final.gds: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gds)
 
@@ -155,17 +172,18 @@ $(BUILD)/tou_top/6_final.gds: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/6_final.gd
 # Partition views, one corner a session
 # ----------------------------------------------------------------------------
 
-# Written from the final database. The slow session also writes the
+# Final views (views/) come from the final database, route views
+# (views_route/) from the routed one. The slow session also writes the
 # abstract, which views.tcl replaces only when its content changes. A timing
 # view that comes out the same is put back with its old date, so the top is
 # redone only when a partition's views change, and each session leaves a
-# stamp for make to go by. A session: level, corner, its name in capitals,
-# view path.
+# stamp for make to go by. A session: level, stage name, corner in
+# capitals, view path without its corner, source database.
 define view_session
-$(4).done: $(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/views_$(2).key
-	@mkdir -p $(BUILD)/$(1)/views
+$(4).done: $(BUILD)/$(1)/$(5).odb $(BUILD)/$(1)/$(2).key
+	@mkdir -p $(dir $(4))
 	@test ! -f $(4).lib || mv $(4).lib $(4).lib.old
-	$$(call run_stage,views.tcl,$(1),views_$(2),CORNER=$(3))
+	$$(call run_stage,views.tcl,$(1),$(2),CORNER=$(3) $(ENV_$(2)))
 	@if cmp -s $(4).lib $(4).lib.old; then mv $(4).lib.old $(4).lib; touch $$@; \
 	 else rm -f $(4).lib.old; touch -r $(4).lib $$@; fi
 endef
@@ -174,26 +192,28 @@ endef
 # The command is marked to run even under make -n, so that make reads the
 # view's date again instead of taking it as new. Note that make -n cannot
 # tell whether a pending session will change a view, so it does not list
-# the top's stages that would follow.
+# the top's stages that would follow. Views of a level: level, folder,
+# stage prefix, source database.
 define partition_views
-$(call view_session,$(1),ss,SS,$(BUILD)/$(1)/views/$(1)_ss)
-$(call view_session,$(1),tt,TT,$(BUILD)/$(1)/views/$(1)_tt)
-$(call view_session,$(1),ff,FF,$(BUILD)/$(1)/views/$(1)_ff)
+$(call view_session,$(1),$(3)ss,SS,$(BUILD)/$(1)/$(2)/$(1)_ss,$(4))
+$(call view_session,$(1),$(3)tt,TT,$(BUILD)/$(1)/$(2)/$(1)_tt,$(4))
+$(call view_session,$(1),$(3)ff,FF,$(BUILD)/$(1)/$(2)/$(1)_ff,$(4))
 
-$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_ss.lib: $(BUILD)/$(1)/views/$(1)_ss.done ; +@: $$@ is written by views_ss
-$(BUILD)/$(1)/views/$(1)_tt.lib: $(BUILD)/$(1)/views/$(1)_tt.done ; +@: $$@ is written by views_tt
-$(BUILD)/$(1)/views/$(1)_ff.lib: $(BUILD)/$(1)/views/$(1)_ff.done ; +@: $$@ is written by views_ff
+$(BUILD)/$(1)/$(2)/$(1).lef $(BUILD)/$(1)/$(2)/$(1)_ss.lib: $(BUILD)/$(1)/$(2)/$(1)_ss.done ; +@: $$@ is written by $(3)ss
+$(BUILD)/$(1)/$(2)/$(1)_tt.lib: $(BUILD)/$(1)/$(2)/$(1)_tt.done ; +@: $$@ is written by $(3)tt
+$(BUILD)/$(1)/$(2)/$(1)_ff.lib: $(BUILD)/$(1)/$(2)/$(1)_ff.done ; +@: $$@ is written by $(3)ff
 
-views-$(1): $(BUILD)/$(1)/views/$(1)_ss.lib $(BUILD)/$(1)/views/$(1)_tt.lib $(BUILD)/$(1)/views/$(1)_ff.lib
+$(2)-$(1): $(BUILD)/$(1)/$(2)/$(1)_ss.lib $(BUILD)/$(1)/$(2)/$(1)_tt.lib $(BUILD)/$(1)/$(2)/$(1)_ff.lib
 endef
-$(foreach l,$(LEVELS),$(eval $(call partition_views,$(l))))
+$(foreach l,$(LEVELS),$(eval $(call partition_views,$(l),views,views_,6_final)))
+$(foreach l,$(PARTITIONS),$(eval $(call partition_views,$(l),views_route,views_route_,5_route)))
 
 # ----------------------------------------------------------------------------
 # Targets
 # ----------------------------------------------------------------------------
 
 .PHONY: $(foreach l,$(LEVELS),floorplan-$(l) pdn-$(l) gpl-$(l) place-$(l) cts-$(l) grt-$(l) route-$(l) eco-$(l) final-$(l) gds-$(l) check-floorplan-$(l)) \
-        $(foreach l,$(LEVELS),views-$(l)) check-floorplan-case
+        $(foreach l,$(LEVELS),views-$(l)) $(foreach l,$(PARTITIONS),views_route-$(l)) check-floorplan-case
 
 $(foreach l,$(LEVELS),floorplan-$(l)): floorplan-%: $(BUILD)/%/2_floorplan.odb
 $(foreach l,$(LEVELS),pdn-$(l)): pdn-%: $(BUILD)/%/3_pdn.odb

@@ -121,7 +121,7 @@ if {[info exists settings($level,clock_isolate_registers)] && $settings($level,c
 # in front until the middle of its partition's internal latency lands on the
 # mean latency of the top's registers.
 proc internal_latency {master} {
-  set view [open $::build_root/$master/views/${master}_ss.lib]
+  set view [open $::build_root/$master/$::partition_views/${master}_ss.lib]
   set text [read $view]
   close $view
   set latency {}

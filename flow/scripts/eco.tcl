@@ -41,6 +41,14 @@ set ::clock_tree_built 1
 set_wire_parasitics
 set_dont_use $repair_dont_use
 
+# Here repair may size scan flops up. Synthesis gives every flop the
+# smallest scan flop, SDFHx1, and the earlier stages never resize one, so
+# run F5 left the row buffer's last setup endpoint (-3.2 ps) and its six
+# slew pins (325.4 ps) behind SDFHx1 drivers. SDFHx2 to SDFHx4 have the same
+# function and pins. The earlier stages keep their list, since their
+# routed results are known.
+unset_dont_use [get_lib_cells {*/SDFHx2_ASAP7_75t_* */SDFHx3_ASAP7_75t_* */SDFHx4_ASAP7_75t_*}]
+
 set block [ord::get_db_block]
 set top_layer $settings($level,top_layer)
 set clock_layers [expr {[info exists settings($level,clock_layers)] ? $settings($level,clock_layers) : "$min_signal_layer-$top_layer"}]

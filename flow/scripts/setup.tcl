@@ -9,6 +9,13 @@ set corner     [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "SS"}]
 set threads    [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set sdc_file   [expr {[info exists ::env(SDC)] ? $::env(SDC) : "$level_dir/1_synth.sdc"}]
 
+# Folder of the partitions' views under each partition's build folder. The
+# top's stages up to detailed routing read the views of the routed
+# partitions (views_route), so that they need not wait for the partitions'
+# ECO stages; its ECO stage and everything after it read the final views
+# (views). A partition's view sessions write into the folder named here.
+set partition_views [expr {[info exists ::env(PARTITION_VIEWS)] ? $::env(PARTITION_VIEWS) : "views"}]
+
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir      $platform_dir/lib/NLDM
 
@@ -37,7 +44,7 @@ switch $level {
   tou_top {
     read_lef views/tou_sensor.lef
     foreach partition {tou_bank tou_rowbuf} {
-      read_lef $build_root/$partition/views/$partition.lef
+      read_lef $build_root/$partition/$partition_views/$partition.lef
     }
   }
 }
@@ -86,7 +93,7 @@ foreach view_corner $corners {
     tou_top {
       read_corner_liberty $view_corner views/tou_sensor_$view_lower.lib
       foreach partition {tou_bank tou_rowbuf} {
-        read_corner_liberty $view_corner $build_root/$partition/views/${partition}_$view_lower.lib
+        read_corner_liberty $view_corner $build_root/$partition/$partition_views/${partition}_$view_lower.lib
       }
     }
   }

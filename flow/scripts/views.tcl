@@ -9,18 +9,20 @@ set ::env(TOU_WRITE_VIEWS) 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 
-# Final database unless an earlier stage is named
+# Final database unless an earlier stage is named. The views of the routed
+# database (VIEW_SOURCE=5_route, PARTITION_VIEWS=views_route) serve the
+# top's stages up to detailed routing; the final views serve the rest.
 set source_stage [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "6_final"}]
 read_db $level_dir/$source_stage.odb
 set ::clock_tree_built [expr {$source_stage ne "4_place"}]
-read_constraints $sdc_file $level_dir/reports/views_constraints_$corner_lower.rpt
+read_constraints $sdc_file $level_dir/reports/${partition_views}_constraints_$corner_lower.rpt
 set_wire_parasitics
 
 # Routed wires are extracted, earlier ones estimated
 if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
-if {[string match 6_* $source_stage]} {
+if {[string match 6_* $source_stage] || $source_stage in {5_route 5_eco}} {
   extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
   estimate_parasitics -placement
@@ -30,7 +32,7 @@ if {[string match 6_* $source_stage]} {
 set_clock_latency -source 0 [all_clocks]
 
 # Timing view
-set views_dir $level_dir/views
+set views_dir $level_dir/$partition_views
 file mkdir $views_dir
 write_timing_model -library_name ${level}_$corner_lower -cell_name $level $views_dir/${level}_$corner_lower.lib
 
