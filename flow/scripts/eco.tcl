@@ -7,6 +7,15 @@ source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/clock_repair.tcl
 
+# A level may add repairs of its own in eco_LEVEL.tcl beside this script,
+# by defining level_eco_repair, which each round calls before its timing
+# repair. Only that level's stage key holds the file (INPUTS_LEVEL_5_eco in
+# flow/physical.mk), so that it changes no other level's ECO stage.
+set level_eco_script [file dirname [info script]]/eco_$level.tcl
+if {[file exists $level_eco_script]} {
+  source $level_eco_script
+}
+
 # Shift paths are repaired here on extracted wires. Flat timing reads hold
 # inside a partition some picoseconds worse than the partition alone, and
 # routing took the row buffer's shift paths from +3 ps in the estimate to
@@ -413,6 +422,9 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
     }
     annotate_routed $level_dir/5_eco_clock.spef
     utl::info FLW 133 "[llength $clock_nets] clock nets changed, clock pin slew now up to [format %.1f [lindex [clock_slew_nets $clock_slew_limit] 0]] ps in the estimate."
+  }
+  if {[llength [info procs level_eco_repair]] > 0} {
+    level_eco_repair
   }
   repair_stage_timing
   insert_hold_delays $hold_margin $setup_margin

@@ -66,19 +66,35 @@ if {$level eq "tou_top"} {
   # In run R2 the row buffer still read 2.48% (VDD) and 2.59% (VSS) there,
   # about a third of it in the V6 arrays under the pair, whose size the M6
   # pins' width fixes. A second strap of each net beside the pair, VDD to
-  # the east and VSS to the west, doubles the arrays that take the current
-  # off the line.
+  # the east and VSS to the west, doubled the arrays that take the current
+  # off the line (2.17% and 2.32% in run F5), and a third of each adds half
+  # as many again. In the grid solver's estimate below, the third straps
+  # took the row buffer from 2.00% to 1.92% (VDD) and from 2.22% to 2.09%
+  # (VSS).
   set m7_step [expr {$m7_width + $m7_gap}]
-  foreach {net centre} [list VDD [expr {$rowbuf_cx + $m7_step}] VSS [expr {$vss_centre - $m7_step}]] {
+  foreach {net centre} [list VDD [expr {$rowbuf_cx + $m7_step}] VSS [expr {$vss_centre - $m7_step}] \
+                             VDD [expr {$rowbuf_cx + 2 * $m7_step}] VSS [expr {$vss_centre - 2 * $m7_step}]] {
     set offset [expr {$centre - double([$core xMin]) / $dbu}]
     add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch $m7_pitch -offset [format %.3f $offset] \
       -number_of_straps 1 -nets $net
   }
-  set m9_offset  [expr {fmod(double($sensor_x - [$core xMin]) / $dbu - $mesh_pitch / 4 + 10 * $mesh_pitch, $mesh_pitch)}]
-  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset 2.0
-  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$mesh_pitch / 2 - $mesh_width}] \
-    -pitch $mesh_pitch -offset $m9_offset
+  # The M8 and M9 mesh is drawn at half the pitch that the settings give
+  # (mesh_pitch): a strap of each net every 4.5 um, the nets alternating
+  # every 2.25 um, so that each bump pad covers four straps of its net in
+  # place of two. The row buffer's current reaches the bumps through the
+  # mesh, and with the partitions' power alone OpenROAD's grid solver
+  # (analyze_power_grid on the top's grid database, partitions taken at
+  # 53.3 mW and 18.9 mW) read 2.00% (VDD) and 2.22% (VSS) at the row buffer
+  # with F5's grid, 1.06% and 1.63% with this mesh, and 1.02% and 1.58% with
+  # the third M7 straps as well. Those figures are the solver's, not
+  # sign-off's; sign-off read 2.17% and 2.32% on F5's grid with the top's
+  # own cells.
+  set grid_mesh_pitch [expr {$mesh_pitch / 2}]
+  set m9_offset  [expr {fmod(double($sensor_x - [$core xMin]) / $dbu - $grid_mesh_pitch / 4 + 10 * $grid_mesh_pitch, $grid_mesh_pitch)}]
+  add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$grid_mesh_pitch / 2 - $mesh_width}] \
+    -pitch $grid_mesh_pitch -offset 2.0
+  add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$grid_mesh_pitch / 2 - $mesh_width}] \
+    -pitch $grid_mesh_pitch -offset $m9_offset
   add_pdn_connect -grid core -layers {M1 M2}
   add_pdn_connect -grid core -layers {M2 M5}
   add_pdn_connect -grid core -layers {M5 M6}
