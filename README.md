@@ -262,7 +262,14 @@ detailed routing (run F3).
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
 writes the abstract and one Liberty view per corner, each in a session of
-its own. The top reads the partitions' views, so they are built first. The
+its own, from the final database; `views_route-LEVEL` writes the same views
+of a partition from its routed database into `build/LEVEL/views_route`.
+The top's stages up to detailed routing read the routed partitions' views,
+so that the top is built beside the partitions' ECO stages, and its ECO
+stage and everything after it read the final views. The routed views carry
+the partitions' extracted clock trees, which the ECO stage does not
+rebuild; unlike the early views of run R1, taken before routing, they do
+not leave the top's tree balanced to another latency. The
 ECO stage (`flow/scripts/eco.tcl`) repairs clock pin slew, slew, setup and
 hold on the routed database with extracted wires, routes the touched nets
 again and repeats while anything is left, up to `ECO_ROUNDS` rounds (2);
@@ -278,9 +285,15 @@ reused and a changed script redoes its stage and every later one. A view
 that comes out of a new partition database unchanged keeps its date, so the
 top is redone only when the views change.
 
-`make signoff` rebuilds every level to GDS and runs `signoff run` on each
-(the two partitions side by side, then the top), the own checks (`own-checks`), the scan shift simulation
-(`scan-shift`) and flat timing (`flat-timing`). It takes hours and runs
+`make signoff` rebuilds every level to GDS and runs `signoff run` on each,
+the own checks (`own-checks`), the scan shift simulation (`scan-shift`) and
+flat timing (`flat-timing`). The levels are built and judged in one make
+run with four jobs: the two partitions side by side, the top from their
+routed views beside their ECO stages, each partition's `signoff run` as
+soon as its final layout is written, and the top's after both, since its
+`levels` check reads their verdicts. Each verdict's exit status goes to
+`build/signoff/LEVEL.status`, so that one failed level stops no other
+part. It takes hours and runs
 outside CI. `make handoff` takes each level's GDS, LEF, Liberty, netlists,
 SPEF and SDC from its final database into `build/handoff/LEVEL`, the sensor
 views into `build/handoff/tou_sensor`, and the partitions' port budgets
