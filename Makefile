@@ -230,6 +230,10 @@ include flow/handoff_checks.mk
 # and run after it. Each part runs even after another has failed.
 SIGNOFF_JOBS := 4
 
+# Flags for each level's signoff run: SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv with the run's figures, after a change that moves them
+SIGNOFF_FLAGS ?=
+
 signoff:
 	@failed=0; \
 	 $(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) $(BUILD)/signoff/tou_top.status scan-shift \
@@ -247,7 +251,7 @@ signoff:
 $(BUILD)/signoff/%.status: $(BUILD)/%/6_final.gds FORCE
 	@mkdir -p $(dir $@)
 	@rm -f $@
-	signoff run signoff/$*.toml -j $(THREADS_$*); echo $$? > $@
+	signoff run signoff/$*.toml -j $(THREADS_$*) $(SIGNOFF_FLAGS); echo $$? > $@
 
 $(BUILD)/signoff/tou_top.status: $(BUILD)/signoff/tou_bank.status $(BUILD)/signoff/tou_rowbuf.status \
   $(BUILD)/tou_bank/6_final.gds $(BUILD)/tou_rowbuf/6_final.gds
