@@ -444,7 +444,7 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   # a delay cell in front of a wide net may leave. Run F5's top ended its
   # ECO stage with 67 slew pins, and sign-off counted 66, worst 435.5 ps on
   # the disp_desc_q scan enables, which share one net; placed in the
-  # scratch top of run G1 that net read 101 ps behind a BUFx16f. What
+  # scratch top of run K1 that net read 101 ps behind a BUFx16f. What
   # slowed it in F5 was not traced, and
   # the design rules are repaired once more here.
   repair_design -slew_margin $slew_margin -cap_margin $cap_margin

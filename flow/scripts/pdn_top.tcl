@@ -70,7 +70,7 @@ if {$level eq "tou_top"} {
   # off the line (2.17% and 2.32% in run F5), and a third of each adds half
   # as many again. In the grid solver's estimate below, the third straps
   # took the row buffer from 2.00% to 1.92% (VDD) and from 2.22% to 2.09%
-  # (VSS).
+  # (VSS) (run K1).
   set m7_step [expr {$m7_width + $m7_gap}]
   foreach {net centre} [list VDD [expr {$rowbuf_cx + $m7_step}] VSS [expr {$vss_centre - $m7_step}] \
                              VDD [expr {$rowbuf_cx + 2 * $m7_step}] VSS [expr {$vss_centre - 2 * $m7_step}]] {
@@ -83,8 +83,8 @@ if {$level eq "tou_top"} {
   # every 2.25 um, so that each bump pad covers four straps of its net in
   # place of two. The row buffer's current reaches the bumps through the
   # mesh, and with the partitions' power alone OpenROAD's grid solver
-  # (analyze_power_grid on the top's grid database, partitions taken at
-  # 53.3 mW and 18.9 mW) read 2.00% (VDD) and 2.22% (VSS) at the row buffer
+  # (scripts/grid_estimate.tcl on the top's grid database, partitions taken
+  # at 53.3 mW and 18.9 mW, run K1) read 2.00% (VDD) and 2.22% (VSS) at the row buffer
   # with F5's grid, 1.06% and 1.63% with this mesh, and 1.02% and 1.58% with
   # the third M7 straps as well. Those figures are the solver's, not
   # sign-off's; sign-off read 2.17% and 2.32% on F5's grid with the top's
