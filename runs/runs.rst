@@ -150,6 +150,9 @@ The records are:
   the replaced machine by make alone, both routers clean in about 90
   minutes, the bank's SIGNOFF PASS and the row buffer's two misses, and
   the top (sections 23 to 26)
+* ``one-run.rst`` (K1, F6): the flow as one make run, with the top built
+  from the routed partitions' views; a scratch top for the grid's drop and
+  the ``rtl`` miss, and every level rebuilt from an empty build folder
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.
