@@ -163,6 +163,12 @@ $(BUILD)/tou_top/2_floorplan.odb: $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views_
 $(BUILD)/tou_top/5_cts.odb: \
   $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD)/$(p)/views_route/$(p)_$(c).lib))
 
+# The top's detailed router (28 GB in run F6) does not fit beside both
+# partitions' ECO routers (15 to 17 GB each) in 48 GB: in run F6 the bank's
+# ECO stage was killed for memory. It waits for them, without taking their
+# dates as its own.
+$(BUILD)/tou_top/5_route.odb: | $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/5_eco.odb)
+
 $(BUILD)/tou_top/5_eco.odb: \
   $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach c,ss tt ff,$(BUILD)/$(p)/views/$(p)_$(c).lib))
 
