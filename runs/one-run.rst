@@ -107,3 +107,111 @@ at M9.W.5's limit. On F5's grid sign-off read 2.17% and 2.32% with the
 top's own cells. The solver's figures are estimates and are never taken
 for sign-off's. The grid check of the stage passes on all four nets,
 with 128 bump pins of each net in place of 64.
+
+3. Run F6: every level from an empty build folder
+=================================================
+
+Thread counts were those of ``flow/physical.mk``: bank 9, row buffer 6,
+top 12. The run did not go as one command:
+
+* A first start on 90c5799 was stopped after the partitions' placement,
+  when the scripts changed. Its synthesis of all three levels (23:04) was
+  kept, since the synthesis keys did not change.
+* ``make views_route-tou_bank views_route-tou_rowbuf`` on b871340 took
+  both partitions from floorplan to their routed views (23:09 to 00:58).
+* ``make signoff SIGNOFF_FLAGS=--record`` on 3149eed started at 00:58.
+  At about 02:05 the machine ran out of memory. The top's detailed router
+  (28.1 GB at its peak) was running beside both partitions' ECO routers,
+  and the kernel killed the bank's ECO stage in its first round. That make
+  run went on with the row buffer and the top's routing. It ended at 03:26
+  with the bank, the top's ECO stage and everything after them failed.
+* The bank's ECO stage and sign-off run ran again by
+  ``make -k build/signoff/tou_bank.status views-tou_bank SIGNOFF_FLAGS=--record``
+  on 389931c, from 02:30.
+* The top's ECO stage, final stage and sign-off run were started by hand
+  once the bank's final views were written: ``make
+  build/tou_top/6_final.gds``, then ``signoff run signoff/tou_top.toml -j 12
+  --record``.
+
+The scripts of 389931c differ from those of 3149eed only in
+``flow/physical.mk``: the top's detailed routing now waits for both
+partitions' ECO stages, so that its router never runs beside them. No
+stage's key changed.
+
+**Partitions to routing.**
+
+==========  ==========================  ===================================
+Level       Floorplan to global route   Detailed routing
+==========  ==========================  ===================================
+tou_bank    23:09 to 23:18              1 h 37 min, no violation after
+                                        iteration 7, peak 15.1 GB
+tou_rowbuf  23:09 to 23:29              1 h 13 min, no violation after
+                                        iteration 6, peak 13.0 GB
+==========  ==========================  ===================================
+
+**Routed views against final views.** The row buffer's ECO stage moved 11
+port registers to other leaf nets and rebuilt 17 clock nets. Its minimum
+internal clock latency in the SS view rose from 161.6 ps (routed view) to
+185.1 ps (final view), and from 94.9 to 108.8 ps in the FF view. The
+maximum stayed at 285.9 ps and 167.1 ps. The top's tree, balanced to the
+middle of the two, was therefore built about 12 ps off at SS. The top's
+ECO stage reads the final views.
+
+**Row buffer: ECO stage and sign-off.**
+
+* Routed and extracted, the row buffer read setup -0.2 ps, hold -1.3 ps,
+  59 slew pins and clock pin slew up to 284.5 ps.
+* Round 1: port registers moved, clock nets rebuilt, 695 and 10 hold
+  delay cells, 2,233 nets touched. It read +1.7 / -17.1 ps with 3 slew
+  pins.
+* Round 2 was kept: +9.2 / +8.6 ps, no slew pin. The stage ended at 02:30.
+* Seven scan flops were sized from SDFHx1 to SDFHx2 (``6_final.v``).
+* ``signoff run`` gave **SIGNOFF PASS tou_rowbuf** at 02:48 (27 passed;
+  lock, frozen, antenna, rebuilt, levels, faults and record not
+  applicable; the record was written, not compared):
+
+.. code-block:: text
+
+   slack setup/func/SS  0.008448 ns, ain_data[30] to u_ain_queue.g_entry[0].word[30]$_DFF_P_/D
+   slack hold/func/FF   0.006602 ns, ain_data[52] to u_ain_queue.g_entry[0].word[52]$_DFF_P_/D
+   clocks slew/func/TT  43.945 ps (at most 60); port_skew/func/SS 0.051336 ns (at most 0.0588)
+   electrical slew/func/SS 0 pins over; worst _36803_/B 0.3168 ns (at most 0.32)
+   ir drop/VDD 0.53171 % (at most 1); drop/VSS 0.51429 %
+   power total 53.21 mW; wire_length_um 3.6075e+05; cell_area_um2 5249.9
+
+The row buffer's scan shift in the same make run passed 4 of 4 chains.
+
+**Top to routing.** The top's floorplan to global routing ran from 00:58
+to 01:41, beside the partitions' ECO stages, with no overflow and
++22.2 / +1.2 ps in the estimate (5_grt report). Its detailed routing ran
+from 01:41 to 03:26 (1 h 45 min, peak 28.1 GB). The router left 15,841,
+1,977, 1,549, 139 and 60 violations after iterations 0 to 4. It then left
+1 to 7 until it stopped, with 1 left; the ECO stage routes that net's
+wires again.
+
+**Top, routed, before its ECO stage.** ``signoff run --only
+power,ir,electrical`` was run on a copy of the configuration that points at
+``5_route`` and the routed views:
+
+* electrical: 55 slew pins at SS, worst ``_49894_/Y`` at 425.5 ps, and one
+  pin at 23.9 fF against 23.04. TT and FF had no slew pin.
+* power and ir could not run: they need the bank's GDS, which did not
+  exist yet.
+
+**RTL check at the top's stages.** ``signoff run --only rtl`` was run on
+the top's stage databases as they were written:
+
+* ``5_cts``: PASS, 7,919 registers.
+* ``5_grt``: FAIL, the same miss as F5. Registers without a partner:
+  ``u_request.lost[1][0]`` and ``[2][0]`` of the RTL; ``_53239_``,
+  ``u_request.lost[2]`` and ``[4]`` of the netlist. Undecided: 4 more.
+* ``--only equiv`` on the same ``5_grt`` database: PASS, 7,925 registers
+  proved equal to the synthesised netlist.
+
+So the global route stage's repair changed no function. The check's own
+note asks for kept register names. The top's synthesis flattens the array
+``lost[4][2]`` into ``lost[0..7]`` and recodes the link handshake's state
+register (``_53239_``). After the repair the check matches neither by
+function. The row ``tou_top:rtl`` stays. The next step is for synthesis
+to keep these names (Yosys ``-nofsm`` for the handshake, and names for
+the array bits), which rebuilds the top.

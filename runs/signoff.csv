@@ -1,32 +1,32 @@
 name,figure,value
 tou_bank,bench_snoop_cycles,9
 tou_bank,bench_tile_cycles,62.11
-tou_bank,cell_area_um2,5749.21
+tou_bank,cell_area_um2,5752.04
 tou_bank,core_area_um2,9439.97
 tou_bank,die_area_um2,9651.79
 tou_bank,excepted_endpoints,0
 tou_bank,exceptions,1
-tou_bank,hold_slack_ns,0.00968
+tou_bank,hold_slack_ns,0.009907
 tou_bank,period_ns,1.176
-tou_bank,power_mw,18.8899
-tou_bank,setup_slack_ns,0.027406
+tou_bank,power_mw,18.897
+tou_bank,setup_slack_ns,0.03168
 tou_bank,synth_cells,31198
 tou_bank,timed_endpoints,30658
-tou_bank,wire_length_um,276264
+tou_bank,wire_length_um,276208
 tou_rowbuf,bench_snoop_cycles,9
 tou_rowbuf,bench_tile_cycles,62.11
-tou_rowbuf,cell_area_um2,5251.69
+tou_rowbuf,cell_area_um2,5249.92
 tou_rowbuf,core_area_um2,14559.2
 tou_rowbuf,die_area_um2,14840.2
 tou_rowbuf,excepted_endpoints,0
 tou_rowbuf,exceptions,1
-tou_rowbuf,hold_slack_ns,0.005768
+tou_rowbuf,hold_slack_ns,0.006602
 tou_rowbuf,period_ns,1.176
-tou_rowbuf,power_mw,53.215
-tou_rowbuf,setup_slack_ns,0.000788
+tou_rowbuf,power_mw,53.2122
+tou_rowbuf,setup_slack_ns,0.008448
 tou_rowbuf,synth_cells,28840
 tou_rowbuf,timed_endpoints,29192
-tou_rowbuf,wire_length_um,360905
+tou_rowbuf,wire_length_um,360749
 tou_top,bench_snoop_cycles,9
 tou_top,bench_tile_cycles,62.11
 tou_top,cell_area_um2,6441.21
