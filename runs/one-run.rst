@@ -122,7 +122,9 @@ top 12. The run did not go as one command:
 * ``make signoff SIGNOFF_FLAGS=--record`` on 3149eed started at 00:58.
   At about 02:05 the machine ran out of memory. The top's detailed router
   (28.1 GB at its peak) was running beside both partitions' ECO routers,
-  and the kernel killed the bank's ECO stage in its first round. That make
+  and the kernel killed the bank's ECO stage in its first round. Run R4
+  had already lost the top's router for memory beside the partitions' ECO
+  runs. The new ordering of the make run did not allow for it. That make
   run went on with the row buffer and the top's routing. It ended at 03:26
   with the bank, the top's ECO stage and everything after them failed.
 * The bank's ECO stage and sign-off run ran again by
@@ -195,8 +197,25 @@ power,ir,electrical`` was run on a copy of the configuration that points at
 
 * electrical: 55 slew pins at SS, worst ``_49894_/Y`` at 425.5 ps, and one
   pin at 23.9 fF against 23.04. TT and FF had no slew pin.
-* power and ir could not run: they need the bank's GDS, which did not
-  exist yet.
+* power and ir could not run at first: they need the bank's GDS, which did
+  not exist yet. They ran again at 04:05, once it did. The partitions'
+  power was set in the copy: 18.9 mW for a bank (F5) and 53.212 mW for the
+  row buffer (F6).
+
+.. code-block:: text
+
+   pass total: 138.2 mW on the run test=workload, mode func, corner TT
+   pass drop/VDD: 1.0414 % (at most 2), 7.29 mV at u_bank1 (54.666, 45.789)
+   pass drop/VSS: 1.6159 % (at most 2), 11.3 mV at u_rowbuf (208.746, 52.689)
+   pass drop/VDD_SNS: 0.029857 % (at most 2), 0.209 mV at u_sensor
+   pass drop/VSS_SNS: 0.029857 % (at most 2), 0.209 mV at u_sensor
+
+The new grid thus takes the top's drop from 2.17% and 2.32% (F5, final
+layout) to 1.04% and 1.62%. The grid solver's estimate of run K1 (1.02%
+and 1.58%, partitions only) came within 0.04 points of it. Added to the
+partitions' own drop, the rails read 1.04 + 0.53 = 1.57% (VDD, bank) and
+1.62 + 0.51 = 2.13% (VSS, row buffer), against 3%. This is the routed top
+before its ECO stage, not its final layout.
 
 **RTL check at the top's stages.** ``signoff run --only rtl`` was run on
 the top's stage databases as they were written:
@@ -215,3 +234,62 @@ register (``_53239_``). After the repair the check matches neither by
 function. The row ``tou_top:rtl`` stays. The next step is for synthesis
 to keep these names (Yosys ``-nofsm`` for the handshake, and names for
 the array bits), which rebuilds the top.
+
+**Bank: ECO stage and sign-off.**
+
+* Routed and extracted, the bank read setup +6.8 ps, hold -12.6 ps, 21
+  slew pins and clock pin slew up to 43.3 ps.
+* Round 1: 326 hold delay cells, 989 nets touched. It read +22.3 / +9.1
+  ps with 7 slew pins.
+* Round 2 was kept: 9 hold delay cells, 33 nets touched, +31.7 / +10.0
+  ps, no slew pin. The stage ended at 04:00.
+* ``signoff run`` gave **SIGNOFF PASS tou_bank** at 04:11 (27 passed; lock,
+  frozen, antenna, rebuilt, levels, faults and record not applicable):
+
+.. code-block:: text
+
+   slack setup/func/SS  0.03168 ns, u_request_table.busy[29]$_SDFFE_PN0P_/QN to u_request_table.snooped[22]$_SDFFE_PN0P_/D
+   slack hold/func/FF   0.009907 ns, rowq_line[17] to row_in_line[17]$_DFF_P_/D
+   clocks slew/func/TT  35.128 ps; port_skew/func/SS 0.027103 ns (at most 0.0588)
+   electrical slew/func/SS 0 pins over; worst _33131_/A2 0.3171 ns (at most 0.32)
+   ir drop/VDD 0.52943 %, drop/VSS 0.52343 % (at most 1)
+   power total 18.9 mW; wire_length_um 276208; cell_area_um2 5752.04
+
+Both partitions' figures were written to ``runs/signoff.csv`` by
+``--record``. The two runs stood in two clones, so the file keeps each
+level's rows from the run that judged that level. The top's rows are
+still those of run R1.
+
+**Top: ECO stage.** It started at 04:01, on the final views. Routed and
+extracted, the top read +33.5 / -3.9 ps, 55 slew pins and clock pin slew
+up to 136.0 ps. 34 port registers (``ring_in_data_q``, among others) were
+more than 48.8 ps from the mean arrival of 653.7 ps, and none could move to
+a nearer leaf; sign-off's limit is 58.8 ps. 16 clock nets were rebuilt,
+to 68.8 ps in the estimate. When this record was written (04:20), the
+stage was in its first round. The top's final stage and sign-off run were
+still to follow, so the top has no verdict in this record.
+
+**What run F6 shows about the 6-hour target.**
+
+* Synthesis took under two minutes.
+* Floorplan to global routing: 9 to 20 minutes for a partition, 43
+  minutes for the top beside the ECO stages.
+* Detailed routing: 1 h 13 min to 1 h 45 min for each level.
+* ECO stages: 1 h 30 min to 1 h 45 min each, two rounds each, beside the
+  other work.
+* Sign-off runs: 16 to 18 minutes for a partition.
+
+Had memory not stopped the bank, the top's ECO stage could have started
+near 02:35 instead of 04:01. The top's routing is now held behind the ECO
+stages, so the chain adds up as follows:
+
+* synthesis and floorplan to global routing: 22 min;
+* the partitions' routing: 1 h 37 min;
+* their ECO stages: 1 h 45 min;
+* the top's routing: 54 min (F5, alone) to 1 h 45 min (F6);
+* the top's ECO stage: about 1 h (F5: 1 h 16 min for two rounds);
+* the top's final stage and sign-off run: about 45 min.
+
+That is about 6 h 25 min to 7 h 30 min, over the 6 hours. The top's
+routing tail costs most. From iteration 5 to its end it left 1 to 7
+violations, for about an hour.

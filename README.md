@@ -14,34 +14,36 @@ level (`tou_top`) with four lookup-bank partitions (`tou_bank`, two 128x64
 two-port macros each), one row-buffer partition (`tou_rowbuf`, eight 256x64
 macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
-![Top level after detailed routing (run F5, commit c8fbbc4, no violation left, before the ECO stage): banks west and east, row buffer south, sensor in the centre, power mesh over all](runs/top_route_F5.png)
+![Top level after detailed routing (run F6, commit 3149eed, before its ECO stage): banks west and east, row buffer south, sensor in the centre, M8 and M9 power mesh over all](runs/top_route_F6.png)
 
 The design is not signed off as a whole. The RTL was frozen at commit
 83c882b (doc/plan.rst section 11.1). Since then assertions changed
 (25cf582), and the bank gained a bypass for rows of one line parked one to
 three cycles ahead (1e8a90a), because the bench run park_order hung the
-frozen RTL (design review case A4). The machine has been replaced four
-times. In run F5 every level was built again from an empty build folder
-by make alone, on c8fbbc4 (runs/full-rebuild.rst sections 23 to 26):
+frozen RTL (design review case A4). In run F6 every level was built again
+from an empty build folder (runs/one-run.rst):
 
-* The bank: routed clean in 1 h 32 min on 9 threads, one ECO round, then
-  SIGNOFF PASS (28 checks passed) with setup +22.4 ps and hold +9.1 ps.
-* The row buffer: routed clean in 1 h 24 min on 6 threads. Its ECO
-  stage kept round 1 and set round 2 aside, and sign-off fails on one
-  setup endpoint (-3.2 ps into a RAM's write data) and six slew pins of
-  one net (325.4 ps against 320 ps), both behind SDFHx1 scan flops, which
-  the repair never resizes. In run F4 it passed after three ECO rounds,
-  two of them by hand.
-* The top: built on these partitions' views from 19:35, 3 h 39 min after
-  synthesis began. Its detailed routing ended with no violation for the
-  first time (54 min on 12 threads, 26.0 GB). After two ECO rounds its
-  sign-off passes setup (+27.8 ps), hold (+6.2 ps), clocks, routing, DRC
-  and LVS, and fails on IR drop (2.17% and 2.32% against 2%), 66 slew
-  pins, the row buffer's verdict and two registers that the ``rtl`` check
-  finds different from the RTL (section 26).
+* The bank: routed clean in 1 h 37 min on 9 threads, two ECO rounds, then
+  **SIGNOFF PASS** (27 checks passed) with setup +31.7 ps and hold +9.9 ps.
+* The row buffer: routed clean in 1 h 13 min on 6 threads, two ECO
+  rounds, with seven scan flops sized up, then **SIGNOFF PASS** (27
+  checks passed) with setup +8.4 ps and hold +6.6 ps.
+* The top: built from the routed partitions' views beside their ECO
+  stages, and routed with one violation left for its ECO stage (1 h
+  45 min on 12 threads, 28.1 GB). On that routed layout its IR drop is
+  1.04% (VDD) and 1.62% (VSS) against 2%, with the new M8 and M9 mesh (F5:
+  2.17% and 2.32%). Its ECO stage, final stage and sign-off run had not
+  ended when this was recorded, so the top has no verdict from F6. The
+  ``rtl`` check fails from the top's global routing stage on, while
+  ``equiv`` proves that netlist equal to the synthesised one
+  (runs/one-run.rst section 3).
 
-The misses are listed in `signoff/pending`. No `make signoff` run has yet
-ended with every level signed off.
+The misses are listed in `signoff/pending`. F6 was not one `make signoff`
+command: the machine ran out of memory when the top's router ran beside
+both partitions' ECO routers, and the bank's ECO stage was killed. The
+top's routing now waits for those stages. No `make signoff` run has yet
+ended with every level signed off, and on F6's times such a run would
+take about 6.5 to 7.5 hours.
 
 ## Targets and results
 
@@ -60,15 +62,15 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 417.02 x 208.51 um, widest channel 11.63 um | `check_floorplan.tcl` on the final top of run F5, c8fbbc4 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +22.4 ps; row buffer -3.2 ps (+0.8 ps in F4 after three ECO rounds); top +27.8 ps | sign-off F5, c8fbbc4 (F4: 5d45a88) |
-| Hold slack, routed, worst corner | 0 ps or better | bank +9.1, row buffer +3.9 ps; top +6.2 ps | sign-off F5, c8fbbc4 |
+| Setup slack at SS, routed | 0 ps or better | bank +31.7 ps, row buffer +8.4 ps; top +27.8 ps (F5; F6's top was in its ECO stage) | sign-off F6: bank on 389931c, row buffer on 3149eed; top F5, c8fbbc4 |
+| Hold slack, routed, worst corner | 0 ps or better | bank +9.9 ps, row buffer +6.6 ps; top +6.2 ps (F5) | sign-off F6 (as above); top F5, c8fbbc4 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank none after iteration 7 (1 h 32 min on 9 threads), row buffer none after iteration 8 (1 h 24 min on 6 threads), and none after each ECO round (27 to 52 min for the router); top none after iteration 17 (54 min on 12 threads, 26.0 GB), before its ECO stage | run F5, c8fbbc4 |
-| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.57%; top 2.32% (VSS) and 2.17% (VDD), missed; with the partition 2.89% (VSS) and 2.70% (VDD) | sign-off F5, c8fbbc4, and `make check-ir-split` in the same run |
-| Clock pin slew at TT | at most 60 ps | bank 35.1 ps, row buffer 57.7 ps, top 55.8 ps | sign-off F5, c8fbbc4 |
-| Power at TT | none set | bank 18.9 mW, row buffer 53.2 mW, unit 138.1 mW | sign-off F5, c8fbbc4 |
+| Detailed routing | no violation | bank none after iteration 7 (1 h 37 min on 9 threads), row buffer none after iteration 6 (1 h 13 min on 6 threads), and none after each ECO round; top 1 violation left after 1 h 45 min on 12 threads (28.1 GB), for its ECO stage | run F6, 3149eed |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.53% (VDD) and 0.51% (VSS); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F6; the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
+| Clock pin slew at TT | at most 60 ps | bank 35.1 ps, row buffer 43.9 ps; top 55.8 ps (F5) | sign-off F6; top F5, c8fbbc4 |
+| Power at TT | none set | bank 18.9 mW, row buffer 53.2 mW; unit 138.2 mW (routed top before its ECO stage) | sign-off F6 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (28 checks passed); row buffer FAIL on slack and electrical (26 passed; SIGNOFF PASS in F4 after three ECO rounds); top FAIL on rtl, IR drop, electrical and levels (19 passed; routing, drc, lvs, slack and clocks failed only on stale pending rows, now removed) | sign-off F5, c8fbbc4; sign-off F4, 5d45a88 |
+| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks passed), row buffer SIGNOFF PASS (27 checks passed); top: no verdict in F6 (F5: FAIL on rtl, IR drop, electrical and levels) | sign-off F6: bank on 389931c, row buffer on 3149eed |
 
 ## Open items
 
@@ -157,13 +159,12 @@ scripts under keys without a colon.
   routing (run R5) ended with 1 violation; the report of which was lost
   with the build folder when the machine was replaced, and the check has
   not run on a final top layout.
-* The top's drop is 2.48% on VDD and 2.59% on VSS against 2% (run R2), both
-  where sign-off feeds the row buffer's current into its M6 pins; about 6 mV
-  of it falls in the V6 arrays below the M7 pair. The grid now adds a second
-  M7 strap of each net beside that pair, which has not been through
-  sign-off. Run R1's 6.70% came from a rail that no strap reached, which the
-  new grid mends. The sensor pads' M9 runs are now 1.6 um wide, against the
-  2 um limit, and drc has not run on them.
+* The top's drop was 2.48% and 2.59% (R2), then 2.17% and 2.32% (F5) against
+  2%, both at the row buffer. The top's M8 and M9 mesh is now drawn at half
+  the pitch, and a third M7 strap of each net stands on the row buffer's
+  centre line. On the routed top of run F6, before its ECO stage, sign-off's
+  ir check reads 1.04% (VDD) and 1.62% (VSS). It has not yet run on a final
+  top layout with the new grid, and drc has not run on the denser mesh.
 * The top's floorplan failed with the narrower bank of the bypass fix, with
   side channels of 12.04 um; the die height is now rounded to the nearest
   0.576 um, which gives 11.47 um (run R3). A scratch build of the top on
