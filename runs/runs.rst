@@ -96,6 +96,16 @@ F5      c8fbbc4  tou_rowbuf  ECO 1       -3.2      --        +3.9    --        0
 F5      c8fbbc4  tou_rowbuf  ECO 2       -13.3     --        +9.5    --        0       --
 F5      c8fbbc4  tou_bank    sign-off    +22.4     0         +9.1    --        0       5,751
 F5      c8fbbc4  tou_rowbuf  sign-off    -3.2      -3        +3.9    --        0       5,250
+F6      3149eed  tou_top     global rt.  +22.2     0         +1.2    0         --      --
+F6      b871340  tou_bank    det. route  +6.8      --        -12.6   --        0       --
+F6      b871340  tou_rowbuf  det. route  -0.2      --        -1.3    --        0       --
+F6      3149eed  tou_rowbuf  ECO 1       +1.7      --        -17.1   --        0       --
+F6      3149eed  tou_rowbuf  ECO 2       +9.2      --        +8.6    --        0       --
+F6      3149eed  tou_rowbuf  sign-off    +8.4      0         +6.6    --        0       5,250
+F6      389931c  tou_bank    ECO 1       +22.3     --        +9.1    --        0       --
+F6      389931c  tou_bank    ECO 2       +31.7     --        +10.0   --        0       --
+F6      389931c  tou_bank    sign-off    +31.7     0         +9.9    --        0       5,752
+F6      3149eed  tou_top     det. route  +33.5     --        -3.9    --        1       --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
