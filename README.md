@@ -258,7 +258,11 @@ top's detailed routing, and on commit 50c1cae 15 passed, 0 failed in
 1,249 s at 3 threads, beside both partitions' layout stages (run F1),
 and on commit 5f30f4b 15 passed, 0 failed in about 1,220 s (from the
 clone's and the log's times) at 3 threads, beside both partitions'
-detailed routing (run F3).
+detailed routing (run F3). In run F6 CI gave 15 passed, 0 failed on
+commit 3149eed (about 25 min at 3 threads, beside both partitions'
+detailed routing) and on commit 547aeda (about 29 min at 2 threads,
+beside the top's ECO stage); both times are from the clone's and the
+log's times.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
