@@ -259,8 +259,8 @@ top's detailed routing, and on commit 50c1cae 15 passed, 0 failed in
 and on commit 5f30f4b 15 passed, 0 failed in about 1,220 s (from the
 clone's and the log's times) at 3 threads, beside both partitions'
 detailed routing (run F3). In run F6 CI gave 15 passed, 0 failed on
-commit 3149eed (about 25 min at 3 threads, beside both partitions'
-detailed routing) and on commit 547aeda (about 29 min at 2 threads,
+commit 3149eed (about 19 min at 3 threads, beside both partitions'
+detailed routing) and on commit 547aeda (about 25 min at 2 threads,
 beside the top's ECO stage); both times are from the clone's and the
 log's times.
 
