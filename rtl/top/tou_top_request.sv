@@ -335,7 +335,7 @@ module tou_top_request
   // which the answer can be at the pins.
   logic [3:0]            mark_previous;
   logic [ENTRY_BITS-1:0] mark_previous_entry [4];
-  logic                  lost [4][REQ_DEPTH];
+  logic [3:0][REQ_DEPTH-1:0] lost;
   logic [ENTRY_BITS-1:0] queued_entry [4][REQ_DEPTH];
 
   always_ff @(posedge clk) begin

@@ -13,6 +13,10 @@ export VERILOG_FILES   = $(SHARED_FILES) \
                          $(sort $(wildcard $(PROJECT_DIR)/rtl/top/*.sv))
 export SDC_FILE        = $(PROJECT_DIR)/constraints/tou_top_func.sdc
 
+# The link handshake keeps its binary state register and RTL names, so the
+# sign-off rtl check partners it after repair has changed the logic around it
+export SYNTH_ARGS      = -noabc -nofsm
+
 # Partitions and the sensor keep only their ports here. Their RTL is read
 # for the port lists, so the top links before any partition view exists.
 export SYNTH_BLACKBOXES       = tou_bank tou_rowbuf tou_sensor
