@@ -396,6 +396,7 @@ module tou_bank #(
   logic              s4_request_overflow;
   logic [4:0]        s4_request_location;
   logic              s4_request_copy_lost;
+  logic              s4_request_late;
   logic              s4_park_write;
   logic              s4_park_new;
   logic [PARK_BITS-1:0] s4_park_index;
@@ -626,6 +627,8 @@ module tou_bank #(
     .write_overflow       (s4_request_overflow),
     .write_location       (s4_request_location),
     .copy_lost            (s4_valid && s4_request_copy_lost),
+    .write_late           (s4_request_late),
+    .oldest_slot          (oldest_slot_q),
     .completion_valid     (completion_in_valid),
     .completion_opcode    (completion_in_opcode),
     .completion_entry     (completion_in_entry),
@@ -1767,6 +1770,7 @@ module tou_bank #(
     s4_request_overflow   <= next_request_overflow;
     s4_request_location   <= next_request_location;
     s4_request_copy_lost  <= next_request_copy_lost;
+    s4_request_late       <= s3_source != SOURCE_NEW;
     s4_park_write         <= next_park_write;
     s4_park_new           <= next_park_new;
     s4_park_index         <= next_park_index;

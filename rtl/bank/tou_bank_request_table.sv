@@ -39,6 +39,8 @@ module tou_bank_request_table #(
   input  logic                  write_overflow,
   input  logic [4:0]            write_location,
   input  logic                  copy_lost,
+  input  logic                  write_late,
+  input  logic [2:0]            oldest_slot,
 
   input  logic                  completion_valid,
   input  logic [1:0]            completion_opcode,
@@ -248,12 +250,15 @@ module tou_bank_request_table #(
   logic [4:0]  queue_head;
   logic [5:0]  queue_count;
   logic        send_queued;
+  logic        send_late;
   logic [2:0]  credits;
   logic        credit_ready;
   logic        prefer_writeback;
   logic [31:0] writeback_ready;
   logic [4:0]  send_index;
 
+  // Rows that come from the row queue arrive in dispatch order and keep it
+  // in the FIFO. Replays and woken rows are decided late and wait outside it.
   tou_bank_fifo #(
     .WIDTH      (5),
     .DEPTH_BITS (5)
@@ -261,7 +266,7 @@ module tou_bank_request_table #(
     .clk       (clk),
     .reset     (reset),
     .scan_en   (scan_en),
-    .push      (allocate),
+    .push      (allocate && !write_late),
     .push_data (write_index),
     .pop       (send_queued),
     .empty     (queue_empty),
@@ -298,25 +303,108 @@ module tou_bank_request_table #(
     writeback_choice <= writeback_index;
   end
 
+  // --------------------------------------------------------------------------
+  // Late requests
+  // --------------------------------------------------------------------------
+
+  logic [31:0] late_pending;
+  logic [31:0] late_sent;
+  logic [31:0] late_urgent;
+  logic [31:0] late_ahead;
+  logic        head_none;
+  logic [2:0]  head_slot;
+  logic [7:0]  window;
+  logic [4:0]  urgent_index;
+  logic [4:0]  ahead_index;
+  logic        late_chosen;
+  logic [4:0]  late_choice;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_pending <= '0;
+    end else begin
+      for (int entry = 0; entry < 32; entry++) begin
+        if (allocate && write_late && (write_index == 5'(entry))) begin
+          late_pending[entry] <= 1'b1;
+        end else if (late_sent[entry]) begin
+          late_pending[entry] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Slots whose tiles are no younger than that of the FIFO head, two cycles
+  // old. A stale window only changes the order, and keeps the age compare
+  // off the path to the choice.
+  always_ff @(posedge clk) begin
+    head_none <= queue_empty;
+    head_slot <= slot[queue_head];
+  end
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 8; index++) begin
+      window[index] <= head_none || ((3'(index) - oldest_slot) <= (head_slot - oldest_slot));
+    end
+  end
+
+  // A late request goes ahead of the FIFO head when its tile is in the
+  // window, and one of the oldest tile goes first. The choice is made a
+  // cycle ahead like that of the write-back, and leaves out the entry that
+  // is sent now, so a chosen entry is always still waiting.
+  always_comb begin
+    for (int entry = 0; entry < 32; entry++) begin
+      late_sent[entry]   = send_late && (late_choice == 5'(entry));
+      late_urgent[entry] = late_pending[entry] && !late_sent[entry] && (slot[entry] == oldest_slot);
+      late_ahead[entry]  = late_pending[entry] && !late_sent[entry] && (window[slot[entry]] || (slot[entry] == oldest_slot));
+    end
+    urgent_index = '0;
+    ahead_index  = '0;
+    for (int entry = 31; entry >= 0; entry--) begin
+      if (late_urgent[entry]) begin
+        urgent_index = 5'(entry);
+      end
+      if (late_ahead[entry]) begin
+        ahead_index = 5'(entry);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      late_chosen <= 1'b0;
+    end else begin
+      late_chosen <= |late_ahead;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    late_choice <= (|late_urgent) ? urgent_index : ahead_index;
+  end
+
+  // --------------------------------------------------------------------------
+  // Send
+  // --------------------------------------------------------------------------
+
   // A returned credit is used in the cycle it arrives, so two credits
   // send two requests in every three cycles through the top's queue
   assign credit_ready   = (credits != 3'd0) || credit_return;
 
-  // Write-backs and queued requests take turns
-  assign writeback_turn = writeback_chosen && (prefer_writeback || queue_empty);
+  // Write-backs take turns with the other requests
+  assign writeback_turn = writeback_chosen && (prefer_writeback || (queue_empty && !late_chosen));
   assign send_writeback = credit_ready && writeback_turn && writeback_ready[writeback_choice];
-  assign send_queued    = credit_ready && !queue_empty && !writeback_turn;
-  assign send_index     = writeback_turn ? writeback_choice : queue_head;
+  assign send_late      = credit_ready && late_chosen && !writeback_turn;
+  assign send_queued    = credit_ready && !queue_empty && !late_chosen && !writeback_turn;
+  assign send_index     = writeback_turn ? writeback_choice : (late_chosen ? late_choice : queue_head);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       credits          <= 3'(CREDITS);
       prefer_writeback <= 1'b0;
     end else begin
-      credits <= credits + 3'(credit_return) - 3'(send_writeback || send_queued);
+      credits <= credits + 3'(credit_return) - 3'(send_writeback || send_late || send_queued);
       if (send_writeback) begin
         prefer_writeback <= 1'b0;
-      end else if (send_queued) begin
+      end else if (send_late || send_queued) begin
         prefer_writeback <= 1'b1;
       end
     end
@@ -327,7 +415,7 @@ module tou_bank_request_table #(
     if (reset) begin
       req_valid <= 1'b0;
     end else begin
-      req_valid <= send_writeback || send_queued;
+      req_valid <= send_writeback || send_late || send_queued;
     end
   end
 
