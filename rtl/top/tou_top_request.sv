@@ -132,6 +132,7 @@ module tou_top_request
   logic [3:0]            head_opcode [4];
   logic [3:0]            push_fresh;
   logic [1:0]            push_gen [4];
+  logic [REQ_PTR:0]      queue_count [4];
 
   // A request may leave only after every SnpResp_SC and CompAck that its
   // bank sent before it. A SnpResp_SC still waiting for a response credit
@@ -232,7 +233,7 @@ module tou_top_request
       .pop       (grant[b] && send),
       .empty     (queue_empty[b]),
       .head_data (queue_head[b]),
-      .count     ()
+      .count     (queue_count[b])
     );
 
     assign head_opcode[b]     = {1'b0, queue_head[b][REQ_BITS-1 -: 3]};
@@ -242,19 +243,56 @@ module tou_top_request
 
   // The oldest row goes first, by the age of its tile and then its row
   // number, so the L2 sees the rows close to the order the drain needs them.
-  // Every pair of heads is compared at once and a tie goes to the lower
+  // Every pair of banks is compared at once and a tie goes to the lower
   // bank, because a running minimum over the banks is too slow for the
   // select that drives the port flops.
   logic [SLOT_BITS+DEP_BITS-1:0] age [4];
   logic [3:0]                    beats [4];
+  logic [SLOT_BITS-1:0]          queued_slot [4][REQ_DEPTH];
+  logic [DEP_BITS-1:0]           queued_row [4][REQ_DEPTH];
+  logic [3:0]                    behind_older;
+  logic [SLOT_BITS+DEP_BITS-1:0] behind_age [4];
 
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int e = 0; e < REQ_DEPTH; e++) begin
+        if (req_valid[b] && (write_slot[b] == REQ_PTR'(e))) begin
+          queued_slot[b][e] <= req_slot[b];
+          queued_row[b][e]  <= req_row[b];
+        end
+      end
+    end
+  end
+
+  // A bank whose second request is older than its head takes that age, so
+  // the bank is served ahead of younger heads and the older row leaves
+  // next. The compare is registered, and after a pop the flag still holds
+  // the age of the request that became the head.
   for (genvar b = 0; b < 4; b++) begin : g_age
-    logic [SLOT_BITS-1:0] head_slot;
-    logic [DEP_BITS-1:0]  head_row;
+    logic [SLOT_BITS-1:0]          head_slot;
+    logic [DEP_BITS-1:0]           head_row;
+    logic [SLOT_BITS+DEP_BITS-1:0] head_age;
+    logic [REQ_PTR-1:0]            behind;
+    logic [SLOT_BITS+DEP_BITS-1:0] behind_now;
 
-    assign head_row  = queue_head[b][3 +: DEP_BITS];
-    assign head_slot = queue_head[b][3 + DEP_BITS +: SLOT_BITS];
-    assign age[b]    = {head_slot - oldest_slot, head_row};
+    assign head_row   = queue_head[b][3 +: DEP_BITS];
+    assign head_slot  = queue_head[b][3 + DEP_BITS +: SLOT_BITS];
+    assign head_age   = {head_slot - oldest_slot, head_row};
+    assign behind     = read_slot[b] + 1'b1;
+    assign behind_now = {queued_slot[b][behind] - oldest_slot, queued_row[b][behind]};
+    assign age[b]     = behind_older[b] ? behind_age[b] : head_age;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        behind_older[b] <= 1'b0;
+      end else begin
+        behind_older[b] <= (queue_count[b] == (REQ_PTR + 1)'(REQ_DEPTH)) && (behind_now < head_age);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      behind_age[b] <= behind_now;
+    end
   end
 
   for (genvar b = 0; b < 4; b++) begin : g_pair
