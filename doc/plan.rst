@@ -429,10 +429,22 @@ would let younger rows take the entries that free first, and its request
 would reach the L2 far behind the rows around it. Completions do not use the
 pipeline.
 
+A bank sends its L2 requests to the top against 2 credits. Rows from the row
+queue send their requests in the order in which they took their entries,
+which is dispatch order. A replay or a woken row takes its entry after rows
+of younger tiles have taken theirs, so its request waits apart from that
+order. It leaves after the waiting requests of older tiles and ahead of those
+of its own and younger tiles. Of several replays and woken rows, one of the
+oldest tile leaves first. The bank judges tile ages from registers up to two
+cycles old, which can change the order by a request when a tile completes.
+Write-backs take turns with the other requests.
+
 The top keeps a request queue of 2 entries per bank for the bank's L2 requests
 and sends the oldest row first, by the age of its tile and then its row
-number. It holds requests that end in a CompAck while 12 of them are open over
-all banks, and WriteBackFull while 32 write-backs are open, so the CompAck
+number. A bank whose second request is older than its head is ranked by that
+request, so its head leaves first and the older row next. The top holds
+requests that end in a CompAck while 12 of them are open over all banks,
+and WriteBackFull while 32 write-backs are open, so the CompAck
 queue of the top and the write-back queue of the row buffer cannot overflow
 when the L2 withholds credits. The same limit bounds the routes that take
 CompData beats to their slot and row, so 12 of them are kept. The limit is
