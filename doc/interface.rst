@@ -181,12 +181,12 @@ Step  Event
 2     The unit waits until ``l2_link_ack`` is low and raises ``l2_link_req``,
       within 160 cycles of ``core_rst_n`` rising.
 3     The L2 raises ``l2_link_ack``.
-4     From the cycle after the unit samples ``l2_link_ack`` high, the unit
-      grants 8 credits on each of ``l2_snp0_crd``, ``l2_snp1_crd`` and
-      ``l2_rdat_crd``, one pulse per cycle on each.
-5     The L2 grants its credits for ``l2_req``, ``l2_rsp0``, ``l2_rsp1`` and
-      ``l2_wdat``. The unit counts at most 15 per channel, and the L2 must not
-      grant more.
+4     From cycle a+3, where a is the first cycle in which ``l2_link_ack`` is
+      high, the unit grants 8 credits on each of ``l2_snp0_crd``,
+      ``l2_snp1_crd`` and ``l2_rdat_crd``, one pulse per cycle on each.
+5     The L2 grants at least one credit on ``l2_req``, ``l2_rsp0`` and
+      ``l2_rsp1`` and at least two on ``l2_wdat``. The unit counts at most 15
+      per channel, and the L2 must not grant more.
 6     ``disp_ready`` may rise.
 ====  ========================================================================
 
@@ -208,7 +208,8 @@ fields are used as follows:
 * Each request of a row carries the TxnID of the bank entry that tracks it,
   so both requests of a store row carry the same TxnID. Bit 7 of a TxnID is
   always 0.
-* The CompAck after a CompData or Comp carries that completion's DBID.
+* The CompAck after a CompData or Comp carries that completion's DBID. The
+  CompAck of a CompData leaves after both of its beats have arrived.
 * CopyBackWrData carries the DBID of its CompDBIDResp, state ``WRESP_UD`` and
   the row's data, or ``WRESP_I`` when a snoop took the line first.
 * SnpRespData carries the snoop's TxnID, state ``WRESP_I_PD`` and the row's
@@ -327,9 +328,10 @@ Port                Dir  Width  Function
 5.2 Load tiles
 --------------
 
-Each row is delivered as beat 0 followed by beat 1. Rows are delivered in
-order 0 to 31, and load tiles in dispatch order. All first deliveries of one
-load tile are done before the first delivery of the next load tile begins.
+Each row is delivered as beat 0 followed by beat 1, and beat 1 of a row is the
+next beat transferred after its beat 0. Rows are delivered in order 0 to 31,
+and load tiles in dispatch order. All first deliveries of one load tile are
+done before the first delivery of the next load tile begins.
 
 A row that is squashed after its delivery is delivered again, both beats with
 ``arr_out_squash`` high, and the array replaces its copy. Such a redelivery
@@ -390,10 +392,10 @@ Bits         Field   Values
 A request with a nonzero hops field is forwarded with hops reduced by one. A
 request with hops 0 is taken by this node, which answers with a response
 packet. The response has kind 2 or 3, hops 0, the status and the request's
-address, and its data flit holds the read data or the written value. Data is
-0 whenever the status is not 0. Responses that arrive are forwarded
-unchanged. A forwarded flit leaves 2 ring cycles after it arrives. The data
-flit of a request is forwarded unchanged with its header.
+address, and its data flit holds the read data or, for a write, the request's
+data flit unchanged. Data is 0 whenever the status is not 0. Responses that
+arrive are forwarded unchanged. A forwarded flit leaves 2 ring cycles after it
+arrives. The data flit of a request is forwarded unchanged with its header.
 
 The response header leaves within 12 ring cycles after the request's data
 flit arrived, unless forwarded flits are passing at the time. Packets are
@@ -433,11 +435,11 @@ Address  Name            Domain  Access  Contents
 Core registers reset to 0 with the core reset, and ``TEMP`` resets to 0 with
 the ring reset. ``TEMP`` takes ``temp_code`` in every ring cycle. The counters
 wrap at 16 bits and count every event, several in one cycle where they occur
-together. ``TILES`` counts each completed tile and ``SNOOPS`` each answer
-when it leaves, dataless or with data. ``SQUASHES`` counts each squashed
-dependent once, so a stride-0 squash counts one. ``ECC_CORR`` and
-``ECC_UNCORR`` count every read that finds an error, so one stored error can
-be counted more than once.
+together. ``TILES`` counts each completed tile and ``SNOOPS`` each answer when
+it leaves, dataless or with data. ``SQUASHES`` counts each squashed dependent
+once, including a squash that the row buffer ignores, and a stride-0 squash
+counts one. ``ECC_CORR`` and ``ECC_UNCORR`` count every read that finds an
+error, so one stored error can be counted more than once.
 
 The ``STATUS`` fields are listed below.
 
@@ -550,9 +552,9 @@ No.  Requests              Outcome
      row                   the tile's final beat.
 12   Invalidating snoop    Counting from the snoop at the pins (cycle 0), a
      and the final beat    final beat first offered by cycle 9 ends the tile
-     of its tile           without a redelivery. One first offered in cycle
-                           12 or later follows the redelivery. In cycles 10
-                           and 11 either is correct.
+     of its tile           without a redelivery. One first offered 3 or more
+                           cycles after the answer is at the pins follows the
+                           redelivery. In between, either is correct.
 13   Older load tile and   The store row waits until the load tile
      younger store tile    completes. The load delivers the data from before
      on one line           the store.

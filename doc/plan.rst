@@ -235,9 +235,11 @@ are RD (ReadShared sent), UP (CleanUnique or MakeUnique sent), UD (upgrade
 complete, write-back not yet sent) and WB (WriteBackFull sent). A row that
 takes a way writes its entry in the same pipeline pass, with the state that
 its request will reach (SC for a load, I for a store) and the row as the
-dependent. The way stays reserved in the request table, and no lookup hits
-it, until the request completes, so no completion needs a pipeline pass. A
-row therefore costs one read and at most one write of its bank.
+dependent. The way stays reserved in the request table, and no lookup hits it,
+until the request completes, so no completion needs a pipeline pass. A row
+therefore costs one read and at most one write of its bank. A row whose line
+is not held takes the lowest way that is not reserved and is invalid or holds
+a dead dependent, so a line held SC may be dropped while another way is empty.
 
 3.2 Row flows
 -------------
