@@ -96,9 +96,13 @@ module tou_top_registers
   // Ring crossing, core half
   // ----------------------------------------------------------------------------
 
-  // Four-phase handshake. The ring holds address and write data while its
-  // request is high, and this side holds status and read data while its
-  // acknowledge is high. Both buses are therefore stable when sampled.
+  // Four-phase handshake. The access is taken in the one cycle in which the
+  // synchronized request is first seen, and status and read data are loaded
+  // with the acknowledge. The acknowledge falls only once the request has
+  // fallen, in a core reset too, so an access taken before the reset keeps
+  // its acknowledge and its result until the ring has read them. After a
+  // reset core_alive stays low until the request is seen low, so that the
+  // ring sees every reset that meets a request the core has not taken.
 
   logic        request;
   logic        access;
@@ -116,7 +120,7 @@ module tou_top_registers
     .sync_out (request)
   );
 
-  assign access        = request && !cross_ack;
+  assign access        = rst_n && core_alive && request && !cross_ack;
   assign write_control = access && all_clear && cross_write && (cross_addr == REG_CONTROL[2:0]);
 
   always_comb begin
@@ -135,20 +139,18 @@ module tou_top_registers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_alive <= 1'b0;
-      cross_ack  <= 1'b0;
-    end else begin
+    end else if (!request) begin
       core_alive <= 1'b1;
-      if (access) begin
-        cross_ack <= 1'b1;
-      end else if (cross_ack && !request) begin
-        cross_ack <= 1'b0;
-      end
     end
   end
 
-  // Status and read data have no reset. The ring side may still sample them
-  // after a core reset has cleared an acknowledge that it saw, and they must
-  // not change under it.
+  // The acknowledge and the result have no reset, because the ring may not
+  // yet have read them when a core reset comes. A ring reset clears the
+  // request, which then clears the acknowledge.
+  always_ff @(posedge clk) begin
+    cross_ack <= request && (cross_ack || access);
+  end
+
   always_ff @(posedge clk) begin
     if (access) begin
       if (!all_clear) begin

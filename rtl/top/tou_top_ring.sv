@@ -109,10 +109,7 @@ module tou_top_ring
     if (!rst_n) begin
       state           <= NODE_IDLE;
       cross_req       <= 1'b0;
-      response_write  <= 1'b0;
       response_status <= RING_OK;
-      response_addr   <= '0;
-      response_data   <= '0;
     end else begin
       case (state)
         NODE_IDLE : begin
@@ -152,7 +149,8 @@ module tou_top_ring
           end
         end
 
-        // A core reset during the crossing abandons it with status 1
+        // A core reset that meets the request before the core has taken it
+        // abandons the access with status 1
         NODE_CROSS : begin
           if (ack) begin
             state           <= NODE_RESPONSE;
@@ -180,7 +178,9 @@ module tou_top_ring
     end
   end
 
-  // Crossing bus, held while the request is high
+  // Crossing bus. The response fields that drive it keep their values in a
+  // ring reset, because the core may still take the bus in the core cycle
+  // after the reset has dropped the request.
   assign cross_addr  = response_addr[2:0];
   assign cross_write = response_write;
   assign cross_wdata = response_data;
