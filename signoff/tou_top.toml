@@ -113,19 +113,19 @@ reason = "ring request level of the four-phase register handshake, into u_regist
 scheme = "qualified"
 from   = ["u_ring.cross_write*", "u_ring.cross_wdata*", "u_ring.response_addr*"]
 modes  = ["func"]
-reason = "held by the ring side while its request is high and read by the core only after u_request_sync shows the request"
+reason = "set by the ring node before it raises its request and changed only after it has seen the acknowledge or core_alive low, or after its own reset. The core takes them only in the first cycle in which u_request_sync shows the request, with its acknowledge low and core_alive high. A ring reset drops the request and leaves them unchanged, the core can take them at most one core cycle after that, and the node loads them again no earlier than two ring cycles later"
 
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_registers.cross_ack*", "u_registers.core_alive*"]
 modes  = ["func"]
-reason = "core acknowledge and core-out-of-reset levels, into u_ring.u_core_sync"
+reason = "core acknowledge and core_alive levels of the four-phase register handshake, into u_ring.u_core_sync"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_registers.cross_status*", "u_registers.cross_rdata*"]
 modes  = ["func"]
-reason = "held by the core side while its acknowledge is high and read by the ring only after u_core_sync shows the acknowledge"
+reason = "loaded only in the cycle in which the core raises its acknowledge, and never in a core reset. The acknowledge has no reset and stays high until u_request_sync shows the request low, so the values hold through a core reset. The ring takes them only in the first cycle in which u_core_sync shows the acknowledge, before it drops its request"
 
 # ----------------------------------------------------------------------------
 # Structure
