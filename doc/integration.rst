@@ -149,7 +149,7 @@ Reset             Effect
                   and a core register access meanwhile gets status 1.
 ``ring_rst_n``    Drops the flits held in the ring node and abandons a
                   register access that is crossing to the core, whose write
-                  may or may not have taken effect. ``ring_out_valid`` falls
+                  takes effect in full or not at all. ``ring_out_valid`` falls
                   within 4 ring cycles, and the node takes flits again from
                   the sixth ``ring_clk`` edge after release. ``ID`` and
                   ``TEMP`` return to their reset values. Tiles, the L2 link

@@ -405,8 +405,8 @@ Status 2 is decided in the ring domain from the address and the kind. It
 takes precedence over status 1, so a write to a read-only core register gets
 status 2 even while the core is in reset. A core register access gets status
 1 while the core is in reset or has not finished its table clear, and also
-when a core reset comes while the access is crossing to the core. An access
-with a nonzero status has no effect.
+when a core reset comes before the core has acknowledged it (section 8, row
+26). An access with a nonzero status has no effect.
 
 6.3 Registers
 -------------
@@ -589,13 +589,13 @@ No.  Requests              Outcome
 25   Counter read and an   The read returns the value before or after the
      increment             increment. Either is correct.
 26   Ring access and a     Status 1 and data 0 while the core is in reset or
-     core reset            clearing. An access crossing when the reset comes
-                           gets status 1, and its write may or may not have
-                           been made before ``CONTROL`` was reset. An access
-                           that the core acknowledged before the reset
-                           returns its result.
+     core reset            clearing. An access that the core acknowledged
+                           before the reset returns its result, and a write
+                           among them is then undone by the reset of
+                           ``CONTROL``. Any other access that is crossing
+                           when the reset comes gets status 1.
 27   Ring access and a     The access is abandoned and no response is sent.
-     ring reset            A write may or may not have taken effect.
+     ring reset            A write takes effect in full or not at all.
 28   Own response and      Packets are not interleaved. Arriving flits wait
      forwarded flits       in the node's buffer.
 29   Descriptor and        A descriptor transferred at an edge is carried

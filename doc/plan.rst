@@ -154,30 +154,56 @@ interface specification, section 7.
 The ring side keeps running. It forwards flits as before, and a core register
 access that arrives while the core is in reset or still clearing is answered
 with status 1 (not ready). An access that was crossing to the core when the
-reset came is also answered with status 1.
+reset came is also answered with status 1, unless the core had already
+acknowledged it (section 2.5).
 
 2.4 Ring reset alone
 --------------------
 
 A ring reset drops the flits held in the ring node and abandons a register
 access that is crossing to the core. The core half of the crossing sees the
-ring domain's reset through a synchronizer and returns to idle, so a write
-may or may not have taken effect. ``ID`` and ``TEMP`` return to their reset
-values. The core side keeps working, tiles and the L2 link are not disturbed,
-and the core counters keep their values.
+request fall through its synchronizer and returns to idle. A write may or
+may not have taken effect, but never in part (section 2.5). ``ID`` and
+``TEMP`` return to their reset values. The core side keeps working, tiles and
+the L2 link are not disturbed, and the core counters keep their values.
 
 2.5 Crossings
 -------------
 
-Register accesses cross between ``ring_clk`` and ``core_clk`` by a request
-and an acknowledge, each passed through a ``tou_sync``. The address and data
-are held stable while the request is pending and are sampled only after the
-synchronized request arrives. The status and read data of the core side
-have no reset, so an access that the core acknowledged just before a core
-reset returns its result even when the ring side sees the acknowledge only
-after the reset. ``temp_code`` is captured by ``ring_clk``
-flip-flops and never enters the core domain. ``droop_alert`` is launched from
-``core_clk`` and needs no synchronizer.
+Register accesses cross between ``ring_clk`` and ``core_clk`` by a
+four-phase handshake. The ring node's request ``cross_req`` and the core
+half's ``cross_ack`` and ``core_alive`` each pass through a ``tou_sync``.
+The ring node sets the address, kind and write data at least one ring cycle
+before it raises the request. The core half takes the access in the one
+cycle in which its synchronized request first appears, and only while
+``core_alive`` is high and ``cross_ack`` is low. In that cycle it loads the
+status and read data and raises the acknowledge. The ring node takes the
+result in the first cycle in which its synchronized acknowledge appears and
+lowers the request, and the core half lowers the acknowledge once it sees
+the request low. Neither side changes its bus while the other can take it.
+
+A reset of one domain alone keeps that rule:
+
+* In a core reset no access is taken. ``cross_ack`` has no reset and falls
+  only after the request has fallen, and the status and read data are loaded
+  only in the cycle of an access. An access that the core acknowledged
+  before the reset therefore returns its result, even when the ring node
+  sees the acknowledge only after the reset. ``core_alive`` is low in the
+  reset and stays low until the core half has seen the request low, so a
+  request that the core half sees during the reset always meets a low
+  ``core_alive`` at the ring node, however short the reset. The ring node
+  then lowers the request and answers status 1. An acknowledge wins when
+  both appear in one ring cycle. A request that first reaches the core half
+  after the reset is taken during the table clear and gets status 1 there.
+* A ring reset lowers the request as soon as it reaches the node and leaves
+  the address, kind and write data unchanged, so the core half takes the
+  access whole or not at all. It can take it at most one core cycle after
+  the request falls, while the ring node loads new values no earlier than
+  two ring cycles later. This leaves 8.8 ns at the specified clocks.
+
+``temp_code`` is captured by ``ring_clk`` flip-flops and never enters the
+core domain. ``droop_alert`` is launched from ``core_clk`` and needs no
+synchronizer.
 
 2.6 Scan and clock gating
 -------------------------
@@ -906,7 +932,8 @@ checks the split.
 
 Paths between ``core_clk`` and ``ring_clk`` are bounded by a maximum delay of
 one core period (1.176 ns) that ignores clock latency, with hold not checked,
-because the crossing samples them only after a synchronized request. The
+because each side samples them only after a synchronized request or
+acknowledge (section 2.5). The
 sensor's ``droop_alert`` leaves 661 ps to its capture flip-flop after the
 setup uncertainty, and ``temp_code`` leaves 3.465 ns.
 
