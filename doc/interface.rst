@@ -590,10 +590,10 @@ No.  Requests              Outcome
      increment             increment. Either is correct.
 26   Ring access and a     Status 1 and data 0 while the core is in reset or
      core reset            clearing. An access that the core acknowledged
-                           before the reset returns its result, and a write
-                           among them is then undone by the reset of
-                           ``CONTROL``. Any other access that is crossing
-                           when the reset comes gets status 1.
+                           before the reset returns its result. After such a
+                           write the reset clears ``CONTROL`` as usual. Any
+                           other access that is crossing when the reset
+                           comes gets status 1 and has no effect.
 27   Ring access and a     The access is abandoned and no response is sent.
      ring reset            A write takes effect in full or not at all.
 28   Own response and      Packets are not interleaved. Arriving flits wait
