@@ -137,6 +137,7 @@ module tou_l2_model
     longint       sent;
     int           beats;
     logic [255:0] data0;
+    int           squashed;
   } snoop_entry_t;
 
   typedef struct {
@@ -151,6 +152,13 @@ module tou_l2_model
     logic [7:0] txnid;
     line_t      line;
   } deferred_t;
+
+  typedef struct {
+    int     entry;
+    line_t  line;
+    longint sent;
+    longint answered;
+  } squash_answer_t;
 
   // ==========================================================================
   // Settings for the tests
@@ -181,10 +189,14 @@ module tou_l2_model
   int     on_request     [line_t];
   int     on_writeback   [line_t];
 
-  // Background snoops from other cores
+  // Background snoops from other cores. A channel with lines of its own
+  // snoops only those, in turn, so that none is still outstanding.
   int     auto_percent       = 0;
   int     auto_store_percent = 0;
   line_t  auto_lines [$];
+  bit     auto_channel [2]   = '{1'b1, 1'b1};
+  line_t  channel_lines [2][$];
+  int     channel_next [2]   = '{0, 0};
 
   // Pin cycles in which a first request of a row is an error
   longint new_row_block_start = -1;
@@ -243,6 +255,7 @@ module tou_l2_model
   int     count_copyback_i  = 0;
   int     count_reserved    = 0;
   int     snoops_sent       = 0;
+  int     channel_snoops [2];
   int     snoops_answered   = 0;
   int     epoch_answered    = 0;
   int     data_answers      = 0;
@@ -254,6 +267,9 @@ module tou_l2_model
   int     rdat_sent         = 0;
   int     late_refetches    = 0;
   int     rdat_starved      = 0;
+
+  // Answers to snoops that squashed a load row, in the order they reached the pins
+  squash_answer_t squash_answers [$];
 
   // Outputs of this cycle
   logic         snoop_valid  [2];
@@ -299,6 +315,7 @@ module tou_l2_model
       unit_snoop_credits[channel]  = 0;
       snoop_credit_pulses[channel] = 0;
       snoop_starved[channel]       = 0;
+      channel_snoops[channel]      = 0;
     end
     for (int channel = 0; channel < 4; channel++) begin
       owed[channel] = 0;
@@ -801,6 +818,10 @@ module tou_l2_model
       end
     end
 
+    if (snoops[txnid].squashed >= 0) begin
+      squash_answers.push_back('{snoops[txnid].squashed, line, snoops[txnid].sent, cycle - 1});
+    end
+
     if (snoops[txnid].probe) begin
       clean_snoops++;
       clean_latency_max = (latency > clean_latency_max) ? latency : clean_latency_max;
@@ -1107,6 +1128,7 @@ module tou_l2_model
 
   function automatic void send_snoop(int channel, snoop_command_t command);
     int          txnid;
+    int          squashed;
     line_state_t state;
 
     txnid = free_snoop_txnid();
@@ -1117,9 +1139,10 @@ module tou_l2_model
 
     // The squash is decided in the bank, and its refetch may leave before
     // the answer when response credits are short, so it is booked here.
+    squashed = -1;
     if (command.kind != CORE_READ && state.held == HELD_SC && state.txn == TXN_NONE) begin
       squash_bound++;
-      squash(command.line, cycle);
+      squashed = squash(command.line, cycle);
     end
 
     // A line in UD or WB owes its data to the snoop
@@ -1138,6 +1161,7 @@ module tou_l2_model
     snoops[txnid].probe      = command.probe;
     snoops[txnid].sent       = cycle;
     snoops[txnid].beats      = 0;
+    snoops[txnid].squashed   = squashed;
     if (command.kind != CORE_READ) begin
       core_store_sent(command.line, cycle);
     end
@@ -1151,7 +1175,20 @@ module tou_l2_model
     snoop_sent_cycles[channel].push_back(cycle);
     snoops_out++;
     snoops_sent++;
+    channel_snoops[channel]++;
     probe_out = probe_out | command.probe;
+  endfunction
+
+  function automatic int auto_count(int channel);
+    return (channel_lines[channel].size() > 0) ? channel_lines[channel].size() : auto_lines.size();
+  endfunction
+
+  function automatic line_t auto_pick(int channel);
+    if (channel_lines[channel].size() > 0) begin
+      channel_next[channel] = (channel_next[channel] + 1) % channel_lines[channel].size();
+      return channel_lines[channel][channel_next[channel]];
+    end
+    return auto_lines[$urandom_range(auto_lines.size() - 1)];
   endfunction
 
   function automatic void send_snoops();
@@ -1190,13 +1227,13 @@ module tou_l2_model
         blocked.push_back(commands[index].line);
       end
 
-      if (!found && auto_percent > 0 && auto_lines.size() > 0 && commands.size() == 0 &&
+      if (!found && auto_percent > 0 && auto_channel[channel] && auto_count(channel) > 0 && commands.size() == 0 &&
           $urandom_range(99) < auto_percent) begin
         command.kind    = ($urandom_range(99) < auto_store_percent) ? $urandom_range(CORE_STORE_SPARE, CORE_STORE) : CORE_READ;
         command.channel = channel;
         command.probe   = 1'b0;
         for (int attempt = 0; attempt < 4 && !found; attempt++) begin
-          command.line = auto_lines[$urandom_range(auto_lines.size() - 1)];
+          command.line = auto_pick(channel);
           found = snoop_allowed(command.line);
         end
       end

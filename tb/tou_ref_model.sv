@@ -445,8 +445,9 @@ package tou_ref_model;
   // An invalidating snoop on a line held SC squashes the load row that
   // fetched the line, when its tile had not completed before the snoop
   // reached the pins. A tile that completes after the snoop may still send
-  // the refetch, which then counts as late.
-  function automatic void squash(line_t line, longint snoop_cycle);
+  // the refetch, which then counts as late. Returns the squashed row
+  // (tile * ROWS + row), or -1.
+  function automatic int squash(line_t line, longint snoop_cycle);
     for (int tile = tile_count - 1; tile >= 0; tile--) begin
       if (tiles[tile].store || tiles[tile].status == TILE_VOID ||
           (tiles[tile].status == TILE_DONE && tiles[tile].done_cycle < snoop_cycle)) begin
@@ -459,10 +460,11 @@ package tou_ref_model;
         if (tile_line(tile, row) == line && tiles[tile].requested[row]) begin
           refetch_owed[line] = tile * ROWS + row;
           note($sformatf("squash tile %0d row %0d line %h", tile, row, line));
-          return;
+          return tile * ROWS + row;
         end
       end
     end
+    return -1;
   endfunction
 
   // Checks an upgrade against the oldest pending store row of the line.

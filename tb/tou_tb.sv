@@ -124,6 +124,14 @@ module tou_tb;
 
   tou_top dut (.*);
 
+  // Signals inside the design, which only the probe bench (tou_probe_tb)
+  // drives, because this bench must also run on netlists
+  bit           probes_connected;
+  logic         probe_squash_valid;
+  logic [2:0]   probe_squash_slot;
+  logic [5:0]   probe_squash_row;
+  logic         probe_cross_ack;
+
   tou_l2_model u_l2 (
     .clk               (core_clk),
     .l2_link_req       (l2_link_req),
@@ -219,6 +227,7 @@ module tou_tb;
     u_dispatch.step();
     u_array.step();
     check_ports();
+    watch_squashes();
     if (cycle > cycle_limit) begin
       fail("bench", $sformatf("watchdog: run %s still going after %0d cycles", test_name, cycle_limit));
       stopping = 1'b1;
@@ -2381,6 +2390,610 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: squash_race (extra bench)
+  // ==========================================================================
+
+  // Two load tiles, A and B, and invalidating snoops on A's row 3 and B's
+  // row 0 in one cycle on the two channels, swept across the cycle in which
+  // A's final beat would be offered. A final beat first offered 12 cycles
+  // or more after a snoop must follow the redelivery of the row that it
+  // squashed, and the array model checks the data of every row at the final
+  // beat. The lone cases put A's snoop one cycle behind two squashes of other
+  // banks, and the storm cases squash rows on both channels in consecutive
+  // cycles while A waits for its last row.
+  localparam int    RACE_LATENCY     = 6;
+  localparam int    RACE_STRIDE_A    = 4097;
+  localparam int    RACE_STRIDE_B    = 8197;
+  localparam int    RACE_TRIGGER_ROW = 24;
+  localparam int    RACE_DELAYS      = 6;
+  localparam int    STORM_PAIRS      = 6;
+  localparam line_t RACE_BASE        = 42'h2A0_0000_0000;
+
+  // Squashes at the row buffer's input, (cycle, slot, row), from the probe bench
+  longint rowbuf_squash_cycle [$];
+  int     rowbuf_squash_slot  [$];
+  int     rowbuf_squash_row   [$];
+
+  int     race_final_delay [2];
+  int     storm_final_delay = 0;
+  bit     race_offsets [int];
+  int     race_cases = 0;
+
+  function automatic void watch_squashes();
+    if (probes_connected && probe_squash_valid) begin
+      rowbuf_squash_cycle.push_back(cycle - 1);
+      rowbuf_squash_slot.push_back(int'(probe_squash_slot));
+      rowbuf_squash_row.push_back(int'(probe_squash_row));
+    end
+  endfunction
+
+  // Each squash must be in the row buffer when its answer is at the l2_rsp
+  // pins, so it is at the row buffer's input one cycle before at the latest.
+  // A squash whose tile had offered its final beat by then changes nothing
+  // and is not matched.
+  function automatic void check_squash_boundary(string what);
+    int tile;
+    int row;
+    int found;
+    if (!probes_connected) begin
+      u_l2.squash_answers.delete();
+      return;
+    end
+    foreach (u_l2.squash_answers[index]) begin
+      tile = u_l2.squash_answers[index].entry / ROWS;
+      row  = u_l2.squash_answers[index].entry % ROWS;
+      if (tiles[tile].final_offer >= 0 && tiles[tile].final_offer <= u_l2.squash_answers[index].answered) begin
+        continue;
+      end
+      found = -1;
+      foreach (rowbuf_squash_cycle[event_index]) begin
+        if (rowbuf_squash_cycle[event_index] > u_l2.squash_answers[index].sent &&
+            rowbuf_squash_slot[event_index] == tiles[tile].slot &&
+            (tiles[tile].stride == 0 || rowbuf_squash_row[event_index] == row)) begin
+          found = event_index;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail("rowbuf", $sformatf("%s: squash of tile %0d row %0d (snoop in cycle %0d) never reached the row buffer",
+                                 what, tile, row, u_l2.squash_answers[index].sent));
+        continue;
+      end
+      if (rowbuf_squash_cycle[found] >= u_l2.squash_answers[index].answered) begin
+        fail("rowbuf", $sformatf("%s: squash of tile %0d row %0d at the row buffer's input in cycle %0d, its answer at the l2_rsp pins in cycle %0d (snoop in cycle %0d)",
+                                 what, tile, row, rowbuf_squash_cycle[found], u_l2.squash_answers[index].answered,
+                                 u_l2.squash_answers[index].sent));
+      end
+      rowbuf_squash_cycle.delete(found);
+      rowbuf_squash_slot.delete(found);
+      rowbuf_squash_row.delete(found);
+    end
+    u_l2.squash_answers.delete();
+    rowbuf_squash_cycle.delete();
+    rowbuf_squash_slot.delete();
+    rowbuf_squash_row.delete();
+  endfunction
+
+  // From start on, the first base whose row folds to the bank
+  function automatic line_t bank_base(line_t start, int stride, int row, int bank);
+    line_t base;
+    base = start;
+    while (bank_of(row_line(base, 20'(stride), row)) != 2'(bank)) begin
+      base++;
+    end
+    return base;
+  endfunction
+
+  // The first row of a tile from row 1 on whose line folds to none of the banks
+  function automatic int row_outside(line_t base, int stride, int bank, int other);
+    for (int row = 1; row < ROWS; row++) begin
+      if (bank_of(row_line(base, 20'(stride), row)) != 2'(bank) &&
+          bank_of(row_line(base, 20'(stride), row)) != 2'(other)) begin
+        return row;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic longint snoop_cycle_of(line_t line, int tile);
+    foreach (u_l2.squash_answers[index]) begin
+      if (u_l2.squash_answers[index].line == line && u_l2.squash_answers[index].entry / ROWS == tile) begin
+        return u_l2.squash_answers[index].sent;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic wait_delivered(int tile, int rows, string what);
+    for (int waited = 0; tile >= tile_count || u_array.first_row[tile] < rows; waited++) begin
+      wait_cycle(waited, 1500, $sformatf("%s: tile %0d did not deliver %0d rows", what, tile, rows));
+    end
+  endtask
+
+  // One case. With stride 0 for A the snooped line is its only line. With
+  // lone set, B's row 0 and another row of B in a third bank are snooped a
+  // cycle ahead of A's row. With delay below 0, no snoop is sent and the
+  // delay from the trigger to A's final beat is measured.
+  task automatic race_case(int a_stride, int a_bank, int b_bank, int a_channel, int delay, bit lone);
+    line_t  a_base;
+    line_t  b_base;
+    line_t  a_line;
+    line_t  b_line;
+    line_t  other_line;
+    int     other_row;
+    int     first;
+    longint trigger;
+    longint snoop;
+    int     offset;
+    int     offered;
+    string  what;
+    string  kind;
+    int     errors_before;
+
+    errors_before = errors;
+    race_cases++;
+    kind   = lone ? ", lone" : "";
+    a_base = bank_base(RACE_BASE + line_t'(race_cases) * 42'h10_0000, a_stride, (a_stride == 0) ? 0 : 3, a_bank);
+    b_base = bank_base(RACE_BASE + line_t'(race_cases) * 42'h10_0000 + 42'h8_0000, RACE_STRIDE_B, 0, b_bank);
+    a_line = row_line(a_base, 20'(a_stride), 3);
+    b_line = b_base;
+    other_row  = row_outside(b_base, RACE_STRIDE_B, a_bank, b_bank);
+    other_line = row_line(b_base, 20'(RACE_STRIDE_B), other_row);
+    what = $sformatf("race case %0d (A stride %0d bank %0d channel %0d, B bank %0d, delay %0d%s)", race_cases,
+                     a_stride, a_bank, a_channel, b_bank, delay, kind);
+
+    first = tile_count;
+    push_tile(1'b0, a_base, a_stride);
+    push_tile(1'b0, b_base, RACE_STRIDE_B);
+    wait_delivered(first, RACE_TRIGGER_ROW, what);
+    trigger = cycle;
+    if (delay < 0) begin
+      wait_done(1000, what);
+      race_final_delay[a_stride == 0] = int'(tiles[first].final_offer - trigger);
+      $display("INFO %s: final beat offered %0d cycles after the trigger", what, race_final_delay[a_stride == 0]);
+      return;
+    end
+
+    cycles(delay);
+    if (lone) begin
+      u_l2.push_snoop(b_line, CORE_FLUSH, 0, 1'b0);
+      u_l2.push_snoop(other_line, CORE_STORE, 1, 1'b0);
+      cycles(1);
+      u_l2.push_snoop(a_line, CORE_STORE, a_channel, 1'b0);
+    end else begin
+      u_l2.push_snoop(a_line, CORE_STORE, a_channel, 1'b0);
+      u_l2.push_snoop(b_line, CORE_FLUSH, 1 - a_channel, 1'b0);
+    end
+    wait_snoops(200);
+    snoop = snoop_cycle_of(a_line, first);
+    if (snoop < 0 || snoop_cycle_of(b_line, first + 1) != snoop - lone ||
+        (lone && snoop_cycle_of(other_line, first + 1) != snoop - 1)) begin
+      fail("bench", $sformatf("%s: the snoops did not squash live rows in the cycles planned", what));
+    end
+    wait_done(2000, what);
+    check_squash_boundary(what);
+
+    // Cycle, counted from A's snoop, in which A's final beat would have been
+    // offered without the snoops, and in which it was first offered
+    offset  = int'(trigger + race_final_delay[a_stride == 0] - snoop);
+    offered = int'(tiles[first].final_offer - snoop);
+    race_offsets[offset] = 1'b1;
+    if (offered >= FINAL_NEW_FIRST && u_array.tile_redeliveries[first] == 0) begin
+      fail("array", $sformatf("%s: final beat first offered in cycle %0d after the snoop on A's line, without the redelivery",
+                              what, offered));
+    end
+    $display("INFO %s: final beat due in cycle %0d, offered in cycle %0d, %0d rows of A redelivered, %0d errors", what,
+             offset, offered, u_array.tile_redeliveries[first], errors - errors_before);
+  endtask
+
+  // A waits for its row 31 while snoops on both channels take rows of B in
+  // consecutive cycles, and in the cycle after the last of those pairs the
+  // snoop on A's row 3 goes with one more of B. Row 31 is released
+  // release_delay cycles after the snoops are queued, or at once and
+  // without snoops when release_delay is below 0, which measures the delay
+  // from the release to the final beat.
+  task automatic storm_case(int release_delay);
+    line_t  a_base;
+    line_t  b_base;
+    line_t  a_line;
+    line_t  held;
+    int     first;
+    int     offset;
+    int     offered;
+    longint freed;
+    longint snoop;
+    string  what;
+    int     errors_before;
+
+    errors_before = errors;
+    race_cases++;
+    a_base = RACE_BASE + line_t'(race_cases) * 42'h10_0000;
+    b_base = a_base + 42'h8_0000;
+    a_line = row_line(a_base, 20'(RACE_STRIDE_A), 3);
+    held   = row_line(a_base, 20'(RACE_STRIDE_A), ROWS - 1);
+    what   = $sformatf("storm case %0d (release %0d)", race_cases, release_delay);
+
+    u_l2.hold_line[held] = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, a_base, RACE_STRIDE_A);
+    push_tile(1'b0, b_base, RACE_STRIDE_B);
+    wait_delivered(first, ROWS - 1, what);
+    for (int waited = 0; first + 1 >= tile_count || tiles[first + 1].requested != '1 || u_l2.request_order.size() > 1;
+         waited++) begin
+      wait_cycle(waited, 1000, $sformatf("%s: tile B not fetched", what));
+    end
+    cycles(20);
+
+    if (release_delay >= 0) begin
+      for (int pair = 0; pair < STORM_PAIRS; pair++) begin
+        u_l2.push_snoop(row_line(b_base, 20'(RACE_STRIDE_B), 2 * pair), CORE_FLUSH, 0, 1'b0);
+        u_l2.push_snoop(row_line(b_base, 20'(RACE_STRIDE_B), 2 * pair + 1), CORE_STORE, 1, 1'b0);
+      end
+      u_l2.push_snoop(row_line(b_base, 20'(RACE_STRIDE_B), 2 * STORM_PAIRS), CORE_STORE, 0, 1'b0);
+      u_l2.push_snoop(a_line, CORE_STORE, 1, 1'b0);
+      cycles(release_delay);
+    end
+    u_l2.hold_line[held] = 1'b0;
+    freed = cycle;
+    wait_snoops(200);
+    snoop = snoop_cycle_of(a_line, first);
+    wait_done(2000, what);
+    if (release_delay < 0) begin
+      storm_final_delay = int'(tiles[first].final_offer - freed);
+      $display("INFO %s: final beat offered %0d cycles after the release", what, storm_final_delay);
+      return;
+    end
+    if (snoop < 0 || u_l2.squash_answers.size() != 2 * STORM_PAIRS + 2) begin
+      fail("bench", $sformatf("%s: %0d of %0d snoops squashed a live row", what, u_l2.squash_answers.size(),
+                              2 * STORM_PAIRS + 2));
+    end
+    check_squash_boundary(what);
+
+    offset  = int'(freed + storm_final_delay - snoop);
+    offered = int'(tiles[first].final_offer - snoop);
+    race_offsets[offset] = 1'b1;
+    if (offered >= FINAL_NEW_FIRST && u_array.tile_redeliveries[first] == 0) begin
+      fail("array", $sformatf("%s: final beat first offered in cycle %0d after the snoop on A's line, without the redelivery",
+                              what, offered));
+    end
+    $display("INFO %s: final beat due in cycle %0d after the snoop on A, offered in cycle %0d, %0d rows of A redelivered, %0d errors",
+             what, offset, offered, u_array.tile_redeliveries[first], errors - errors_before);
+  endtask
+
+  task automatic run_squash_race();
+    int banks [4][2];
+    u_l2.latency_min = RACE_LATENCY;
+    u_l2.latency_max = RACE_LATENCY;
+    start_up();
+    u_l2.push_snoop(region(62), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+    if (!probes_connected) begin
+      $display("INFO squash_race: the row buffer's input is not observed in this bench, only the probe bench checks it");
+    end
+
+    // Final beat timing without snoops
+    race_case(RACE_STRIDE_A, 0, 2, 0, -1, 1'b0);
+    race_case(0, 0, 2, 0, -1, 1'b0);
+
+    // Banks 0 and 2 either way round, each snoop on either channel
+    banks = '{'{0, 2}, '{2, 0}, '{1, 3}, '{3, 1}};
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+          race_case(RACE_STRIDE_A, banks[pair][0], banks[pair][1], channel, delay, 1'b0);
+        end
+      end
+    end
+
+    // Stride-0 tile A
+    for (int pair = 0; pair < 2; pair++) begin
+      for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+        race_case(0, banks[pair][0], banks[pair][1], 0, delay, 1'b0);
+      end
+    end
+
+    // A's squash alone in its cycle, behind two squashes of other banks
+    for (int pair = 0; pair < 4; pair++) begin
+      for (int delay = 0; delay < RACE_DELAYS; delay++) begin
+        race_case(RACE_STRIDE_A, banks[pair][0], banks[pair][1], pair % 2, delay, 1'b1);
+      end
+    end
+    // Storms, the release of A's last row swept across A's snoop
+    storm_case(-1);
+    for (int release_delay = 0; release_delay < 8; release_delay++) begin
+      storm_case(STORM_PAIRS - 2 + release_delay);
+    end
+    for (int offset = FINAL_OLD_LAST; offset <= FINAL_NEW_FIRST + 2; offset++) begin
+      if (!race_offsets.exists(offset)) begin
+        fail("bench", $sformatf("no race case had A's final beat due in cycle %0d after its snoop", offset));
+      end
+    end
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: snoop_rate (extra bench)
+  // ==========================================================================
+
+  // The L2 sends a snoop on a channel in every cycle in which it holds one of
+  // its credits, each to a line of one bank that misses, first on channel 0
+  // alone and then on both channels to two banks.
+  localparam int RATE_WARMUP = 100;
+  localparam int RATE_WINDOW = 400;
+
+  task automatic snoop_rate_window(input bit both, output real rate0, output real rate1);
+    int first [2];
+    u_l2.auto_channel[1] = both;
+    u_l2.auto_percent    = 100;
+    cycles(RATE_WARMUP);
+    first = u_l2.channel_snoops;
+    cycles(RATE_WINDOW);
+    rate0 = real'(u_l2.channel_snoops[0] - first[0]) / real'(RATE_WINDOW);
+    rate1 = real'(u_l2.channel_snoops[1] - first[1]) / real'(RATE_WINDOW);
+    u_l2.auto_percent = 0;
+    wait_snoops(200);
+  endtask
+
+  task automatic run_snoop_rate();
+    real rate0;
+    real rate1;
+    u_l2.latency_min = 4;
+    u_l2.latency_max = 4;
+    start_up();
+    u_l2.push_snoop(region(62), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+
+    // Lines of region 93 that banks 0 and 1 miss
+    for (int offset = 0; u_l2.channel_lines[0].size() < 256 || u_l2.channel_lines[1].size() < 256; offset++) begin
+      if (bank_of(region(93) + line_t'(offset)) == 2'd0 && u_l2.channel_lines[0].size() < 256) begin
+        u_l2.channel_lines[0].push_back(region(93) + line_t'(offset));
+      end
+      if (bank_of(region(93) + line_t'(offset)) == 2'd1 && u_l2.channel_lines[1].size() < 256) begin
+        u_l2.channel_lines[1].push_back(region(93) + line_t'(offset));
+      end
+    end
+    u_l2.auto_store_percent = 0;
+
+    snoop_rate_window(1'b0, rate0, rate1);
+    $display("INFO snoop_rate: channel 0 alone into bank 0, %0.3f snoops per cycle, no snoop credit in %0d cycles",
+             rate0, u_l2.snoop_starved[0]);
+    if (rate0 < 1.0) begin
+      fail("bench", $sformatf("channel 0 alone into bank 0 sent %0.3f snoops per cycle, expected 1", rate0));
+    end
+
+    snoop_rate_window(1'b1, rate0, rate1);
+    $display("INFO snoop_rate: both channels into banks 0 and 1, %0.3f and %0.3f snoops per cycle", rate0, rate1);
+    if (rate0 + rate1 < 2.0) begin
+      fail("bench", $sformatf("both channels into banks 0 and 1 sent %0.3f snoops per cycle, expected 2",
+                              rate0 + rate1));
+    end
+
+    // Tiles after the snoops
+    push_tile(1'b0, region(1), 1);
+    push_tile(1'b1, region(2), 1);
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: mixed_rate and scattered_rate (extra bench)
+  // ==========================================================================
+
+  // Tiles after the first RATE_SKIP completions are counted
+  localparam int    RATE_SKIP      = 8;
+  localparam line_t MIXED_BASE     = 42'h0C0_0000_0000;
+  localparam int    MIXED_TILES    = 64;
+  localparam int    SCATTER_TILES  = 48;
+  localparam line_t SCATTER_BASE   = 42'h1EC_419C_FFFF;
+  localparam int    SCATTER_STRIDE = 40495;
+
+  function automatic real steady_cycles();
+    return real'(done_cycles[$] - done_cycles[RATE_SKIP]) / real'(done_cycles.size() - 1 - RATE_SKIP);
+  endfunction
+
+  task automatic rate_tiles(string name, int count);
+    int     rdat_first;
+    longint first;
+    real    steady;
+    print_tiles = 1'b1;
+    for (int waited = 0; done_cycles.size() <= RATE_SKIP; waited++) begin
+      wait_cycle(waited, count * 200, $sformatf("%s: first tiles not done", name));
+    end
+    rdat_first = u_l2.rdat_sent;
+    first      = cycle;
+    wait_done(count * 200, name);
+    steady = steady_cycles();
+    $display("INFO %s: %0.2f cycles per tile over tiles %0d to %0d, l2_rdat carried a flit in %0.1f%% of cycles", name,
+             steady, RATE_SKIP, count - 1, 100.0 * real'(u_l2.rdat_sent - rdat_first) / real'(cycle - first));
+    if (steady > 64.0) begin
+      fail("bench", $sformatf("%s: %0.2f cycles per tile in steady state, more than 64", name, steady));
+    end
+  endtask
+
+  // Load and store tiles in turn, each on 32 lines of its own, so no set is
+  // shared between tiles in flight. Latency 7 puts each completion at the
+  // pins 8 cycles after its request.
+  task automatic run_mixed_rate();
+    u_l2.latency_min = 7;
+    u_l2.latency_max = 7;
+    u_array.shuffle  = 1'b0;
+    start_up();
+    for (int tile = 0; tile < MIXED_TILES; tile++) begin
+      push_tile(tile % 2 == 1, MIXED_BASE + line_t'(ROWS * tile), 1);
+    end
+    rate_tiles("mixed_rate", MIXED_TILES);
+    end_limit = 2000;
+  endtask
+
+  // Load tiles on random bases with random odd strides below 2^19 in
+  // magnitude, from a fixed sequence. Tile 2 has rows 0, 8 and 24 in one
+  // set of bank 1.
+  task automatic run_scattered_rate();
+    token_t draw;
+    line_t  base;
+    int     stride;
+    u_l2.latency_min = 8;
+    u_l2.latency_max = 8;
+    start_up();
+    for (int tile = 0; tile < SCATTER_TILES; tile++) begin
+      draw   = mix(64'h5CA7_7E8E_D000_0000 + token_t'(tile));
+      base   = line_t'(draw);
+      stride = int'(draw[62:44]) | 1;
+      stride = draw[63] ? -stride : stride;
+      if (tile == 2) begin
+        base   = SCATTER_BASE;
+        stride = SCATTER_STRIDE;
+      end
+      push_tile(1'b0, base, stride);
+    end
+    rate_tiles("scattered_rate", SCATTER_TILES);
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: ring_cross_reset (extra bench)
+  // ==========================================================================
+
+  // The L2 keeps l2_link_ack low, so STATUS reads 0x0002 whenever a read
+  // succeeds. A read of STATUS is cut by a core reset 0 to 8 core cycles
+  // after the core raises its acknowledge, which only the probe bench sees.
+  // Without it the reset follows the read's submission by a fixed time in
+  // the same range, and only the outcomes of section 8 row 26 are checked.
+  localparam int   CROSS_CYCLES    = 9;
+  localparam int   CROSS_NO_PROBE  = 3;
+  localparam logic [15:0] CROSS_STATUS = 16'h0002;
+
+  task automatic wait_core_ready(string what);
+    logic [15:0] value;
+    logic [1:0]  status;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      read_register(REG_STATUS, value, status);
+      if (status == RING_OK) begin
+        return;
+      end
+      ring_cycles(10);
+    end
+    fail("ring", $sformatf("%s: STATUS not ready long after the core reset", what));
+  endtask
+
+  task automatic cross_reset_case(real length_ns, int delay);
+    int    ticket;
+    bit    acknowledged;
+    string what;
+    string unit;
+    unit = probes_connected ? "core cycles after the acknowledge" : "ring cycles after the request";
+    what = $sformatf("core reset of %0.1f ns %0d %s", length_ns, delay, unit);
+    wait_core_ready(what);
+    ticket = u_ring.submit_access(1'b0, REG_STATUS, 16'h0000);
+    if (probes_connected) begin
+      @(posedge probe_cross_ack);
+      repeat (delay) @(posedge core_clk);
+    end else begin
+      repeat (CROSS_NO_PROBE + delay) @(posedge ring_clk);
+    end
+    acknowledged = probes_connected;
+    #0.3ns;
+    core_rst_n          = 1'b0;
+    core_in_reset       = 1'b1;
+    core_reset_cycle    = cycle;
+    u_array.reset_cycle = cycle;
+    #(length_ns * 1ns);
+    core_rst_n         = 1'b1;
+    core_in_reset      = 1'b0;
+    core_release_cycle = cycle;
+    while (u_ring.completed <= ticket) begin
+      ring_cycles(1);
+    end
+    if (!u_ring.result_done[ticket]) begin
+      fail("ring", $sformatf("%s: STATUS read not answered", what));
+    end else if (acknowledged && (u_ring.result_status[ticket] != RING_OK || u_ring.result_data[ticket] != CROSS_STATUS)) begin
+      fail("ring", $sformatf("%s: STATUS read answered status %0d data %h, expected status 0 data %h", what,
+                             u_ring.result_status[ticket], u_ring.result_data[ticket], CROSS_STATUS));
+    end else if (!(u_ring.result_status[ticket] == RING_OK && u_ring.result_data[ticket] == CROSS_STATUS) &&
+                 !(u_ring.result_status[ticket] == RING_NOT_READY && u_ring.result_data[ticket] == 16'h0000)) begin
+      fail("ring", $sformatf("%s: STATUS read answered status %0d data %h", what, u_ring.result_status[ticket],
+                             u_ring.result_data[ticket]));
+    end else begin
+      $display("INFO ring_cross_reset: %s, status %0d data %h", what, u_ring.result_status[ticket],
+               u_ring.result_data[ticket]);
+    end
+  endtask
+
+  // A CONTROL write of pause and sticky clear, cut by a ring reset, must set
+  // pause and clear the sticky bit together or do neither
+  task automatic control_write_case(int delay);
+    int          ticket;
+    logic [15:0] control;
+    logic [15:0] state;
+    logic [1:0]  status;
+    string       outcome;
+    droop_pulse(2);
+    write_register(REG_CONTROL, 16'h0000);
+    ticket = u_ring.submit_access(1'b1, REG_CONTROL, 16'h0003);
+    ring_cycles(delay);
+    ring_reset_pulse(2);
+    wait_ring_idle();
+    read_register(REG_CONTROL, control, status);
+    read_register(REG_STATUS, state, status);
+    expect_pause  = control[0];
+    expect_sticky = state[3];
+    if (control[0] == state[3]) begin
+      fail("ring", $sformatf("CONTROL write cut by a ring reset %0d ring cycles after it was queued took effect in part: pause %0d, sticky %0d",
+                             delay, control[0], state[3]));
+    end else if (u_ring.result_done[ticket] && u_ring.result_status[ticket] == RING_OK && control[0] != 1'b1) begin
+      fail("ring", $sformatf("CONTROL write answered OK before a ring reset %0d ring cycles after it was queued, without effect",
+                             delay));
+    end
+    outcome = control[0] ? "written" : "not written";
+    $display("INFO ring_cross_reset: ring reset %0d ring cycles after a CONTROL write, %s", delay, outcome);
+  endtask
+
+  task automatic run_ring_cross_reset();
+    real lengths [2];
+    lengths = '{20.0, 0.8};
+
+    // Bring-up with the L2 silent
+    core_rst_n       = 1'b0;
+    ring_rst_n       = 1'b0;
+    core_in_reset    = 1'b1;
+    core_reset_cycle = 0;
+    cycles(6);
+    u_array.active    = 1'b1;
+    u_dispatch.active = 1'b1;
+    u_ring.active     = 1'b1;
+    cycles(10);
+    ring_rst_n = 1'b1;
+    cycles(3);
+    core_in_reset      = 1'b0;
+    core_rst_n         = 1'b1;
+    core_release_cycle = cycle;
+    ring_cycles(8);
+    if (!probes_connected) begin
+      $display("INFO ring_cross_reset: the core's acknowledge is not observed in this bench, only the probe bench checks the result");
+    end
+    wait_core_ready("bring-up");
+    expect_register(REG_STATUS, CROSS_STATUS);
+    foreach (lengths[index]) begin
+      for (int delay = 0; delay < CROSS_CYCLES; delay++) begin
+        cross_reset_case(lengths[index], delay);
+      end
+    end
+    wait_core_ready("last core reset");
+
+    // The L2 answers from here on
+    u_l2.active   = 1'b1;
+    link_expected = 1'b1;
+    wait_link(400);
+    for (int delay = 0; delay < 16; delay++) begin
+      control_write_case(delay);
+    end
+    write_register(REG_CONTROL, 16'h0000);
+    expect_pause = 1'b0;
+    push_tile(1'b0, region(1), 1);
+    push_tile(1'b1, region(2), 1);
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -2404,6 +3017,11 @@ module tou_tb;
       "squash_storm": begin cycle_limit = 12000; run_squash_storm(); end
       "generations":  begin cycle_limit = 30000; run_generations();  end
       "park_order":   begin cycle_limit = 8000;  run_park_order();   end
+      "squash_race":  begin cycle_limit = 24000; run_squash_race();  end
+      "snoop_rate":   begin cycle_limit = 4000;  run_snoop_rate();   end
+      "mixed_rate":   begin cycle_limit = 8000;  run_mixed_rate();   end
+      "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
+      "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
