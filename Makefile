@@ -175,7 +175,7 @@ CI_STEPS := bench-tou_bank bench-tou_rowbuf bench-tou_top \
             synth-tou_bank synth-tou_rowbuf synth-tou_top \
             gpl-tou_bank check-floorplan-tou_bank check-floorplan-case \
             early-tou_bank early-tou_rowbuf early-tou_top \
-            check-xprop check-generations own-check-cases
+            check-xprop check-generations check-probes own-check-cases
 
 # Steps that read another step's result
 NEEDS_gpl-tou_bank             := synth-tou_bank

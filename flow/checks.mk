@@ -14,7 +14,7 @@ CHECK_LEVELS    := tou_bank tou_rowbuf tou_top
 CHECK_THREADS   := 4
 SIGNOFF_REPORTS ?= build/signoff
 
-OWN_CHECKS      := check-xprop check-generations $(addprefix check-slvt-,$(CHECK_LEVELS)) check-floorplan-final \
+OWN_CHECKS      := check-xprop check-generations check-probes $(addprefix check-slvt-,$(CHECK_LEVELS)) check-floorplan-final \
                    check-ir-split
 OWN_CHECK_CASES := check-xprop-case check-slvt-case check-floorplan-top-case check-ir-split-case
 
@@ -100,6 +100,40 @@ check-generations:
 	     echo "PASS   generations seed $$seed"; \
 	   else \
 	     tail -n 5 $(GENERATIONS)/run_$$seed.log; echo "FAIL   generations seed $$seed"; failed=1; \
+	   fi; \
+	 done; \
+	 test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Probe bench
+# ----------------------------------------------------------------------------
+
+# Runs squash_race and ring_cross_reset of the top-level testbench under
+# tou_probe_tb, which reads the row buffer's squash input and the core's ring
+# acknowledge inside the design. The sign-off benches cannot reach inside it.
+PROBES     := $(CHECKS)/probes
+PROBE_RUNS := squash_race ring_cross_reset
+
+check-probes:
+	@rm -rf $(PROBES)
+	@mkdir -p $(PROBES)
+	@verilator --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+	  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= \
+	  --Mdir $(PROBES) --cc --main --exe --prefix Vbench --top-module tou_probe_tb -o bench \
+	  --x-initial unique --x-assign unique -Itb -Irtl $(GENERATIONS_RTL) $(GENERATIONS_TB) tb/tou_probe_tb.sv \
+	  > $(PROBES)/verilate.log 2>&1 \
+	  || { tail -n 20 $(PROBES)/verilate.log; echo "FAIL   probes: the bench does not build"; exit 1; }
+	@$(MAKE) -s -C $(PROBES) -f Vbench.mk -j $(CHECK_THREADS) OPT_FAST=-O1 OPT_GLOBAL=-O1 \
+	  > $(PROBES)/make.log 2>&1 \
+	  || { tail -n 20 $(PROBES)/make.log; echo "FAIL   probes: the bench does not compile"; exit 1; }
+	@failed=0; \
+	 for run in $(PROBE_RUNS); do \
+	   $(PROBES)/bench +test=$$run +period_ns=1.176 > $(PROBES)/$$run.log 2>&1; \
+	   if grep -q '^BENCH PASS' $(PROBES)/$$run.log; then \
+	     echo "PASS   probes $$run"; \
+	   else \
+	     grep '^ERROR' $(PROBES)/$$run.log | head -n 5; tail -n 1 $(PROBES)/$$run.log; \
+	     echo "FAIL   probes $$run"; failed=1; \
 	   fi; \
 	 done; \
 	 test $$failed -eq 0
