@@ -512,6 +512,8 @@ module tou_top
   logic [3:0]          ack_sent;
   logic [3:0]          ack_left;
   logic [1:0]          answer_left [4];
+  logic [1:0]          squash_passed [4];
+  logic [1:0]          squash_left [4];
   logic [1:0]          rsp_snp_valid;
   logic [TXN_BITS-1:0] rsp_snp_txnid [2];
   logic [1:0]          rsp_snp_resp [2];
@@ -529,12 +531,15 @@ module tou_top
     .srsp_chan     (srsp_chan),
     .srsp_txnid    (srsp_txnid),
     .srsp_resp     (srsp_resp),
+    .srsp_squash   (sq_valid),
+    .squash_passed (squash_passed),
     .ack_valid     (ack_valid),
     .ack_dbid      (ack_dbid),
     .srsp_fill     (srsp_fill),
     .ack_sent      (ack_sent),
     .ack_left      (ack_left),
     .answer_left   (answer_left),
+    .squash_left   (squash_left),
     .rsp_crd       (rsp_crd_q),
     .rsp_snp_valid (rsp_snp_valid),
     .rsp_snp_txnid (rsp_snp_txnid),
@@ -548,24 +553,29 @@ module tou_top
   // two cycles fewer to reach the pins.
   localparam int SDAT_BITS    = 1 + TXN_BITS + SLOT_BITS + DEP_BITS;
   localparam int WB_BITS      = TXN_BITS + SLOT_BITS + DEP_BITS + 2;
-  localparam int EVENT_BITS   = 1 + SLOT_BITS + GEN_TAG_BITS + DEP_BITS;
+  localparam int EVENT_BITS   = 2 + SLOT_BITS + GEN_TAG_BITS + DEP_BITS;
 
   logic [SDAT_BITS-1:0]  sdat_in [4];
   logic [WB_BITS-1:0]    wb_in [4];
   logic [3:0]            event_valid;
   logic [EVENT_BITS-1:0] event_in [4];
+  logic [3:0]            event_taken;
+  logic [EVENT_BITS-1:0] event_taken_data;
+  logic                  rb_event_chan;
 
   // A squash and a row done come from different snoops, so a bank never
-  // sends both in one cycle and they share one queue. A squash carries only
-  // the low bits of its generation. It reaches the row buffer within about
-  // 40 cycles, and a slot completes at most one tile in that time, because
-  // every tile moves 64 beats through one of the array ports.
+  // sends both in one cycle and they share one queue. A squash leaves the
+  // bank with its snoop's SnpResp_I and carries that answer's channel, which
+  // the row buffer does not take. It also carries only the low bits of its
+  // generation. It reaches the row buffer within about 40 cycles, and a
+  // slot completes at most one tile in that time, because every tile moves
+  // 64 beats through one of the array ports.
   for (genvar b = 0; b < 4; b++) begin : g_stream
     assign sdat_in[b]     = {sdat_chan[b], sdat_txnid[b], sdat_slot[b], sdat_row[b]};
     assign wb_in[b]       = {wb_dbid[b], wb_slot[b], wb_row[b], wb_resp[b]};
     assign event_valid[b] = sq_valid[b] || rowdone_valid[b];
-    assign event_in[b]    = rowdone_valid[b] ? {1'b1, rowdone_slot[b], GEN_TAG_BITS'(0), rowdone_row[b]}
-                                             : {1'b0, sq_slot[b], sq_gen[b][GEN_TAG_BITS-1:0], sq_row[b]};
+    assign event_in[b]    = rowdone_valid[b] ? {2'b10, rowdone_slot[b], GEN_TAG_BITS'(0), rowdone_row[b]}
+                                             : {1'b0, srsp_chan[b], sq_slot[b], sq_gen[b][GEN_TAG_BITS-1:0], sq_row[b]};
   end
 
   // Snoop data requests wait here while the row buffer's queue is full, and
@@ -587,15 +597,17 @@ module tou_top
     .DEPTH      (ANSWER_DEPTH),
     .REGISTERED (1'b0)
   ) u_sdat_merge (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n_q),
-    .scan_en   (scan_en),
-    .in_valid  (sdat_valid),
-    .in_data   (sdat_in),
-    .out_ready (sdat_credit != '0),
-    .out_valid (rb_sdat_valid),
-    .out_data  ({rb_sdat_chan, rb_sdat_txnid, rb_sdat_slot, rb_sdat_row}),
-    .fill      (sdat_fill)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
+    .in_valid   (sdat_valid),
+    .in_data    (sdat_in),
+    .out_ready  (sdat_credit != '0),
+    .out_valid  (rb_sdat_valid),
+    .out_data   ({rb_sdat_chan, rb_sdat_txnid, rb_sdat_slot, rb_sdat_row}),
+    .taken      (),
+    .taken_data (),
+    .fill       (sdat_fill)
   );
 
   tou_top_merge #(
@@ -603,19 +615,31 @@ module tou_top
     .DEPTH      (ANSWER_DEPTH),
     .REGISTERED (1'b1)
   ) u_event_merge (
-    .clk       (core_clk),
-    .rst_n     (core_rst_n_q),
-    .scan_en   (scan_en),
-    .in_valid  (event_valid),
-    .in_data   (event_in),
-    .out_ready (1'b1),
-    .out_valid (rb_event_valid),
-    .out_data  ({rb_event_rowdone, rb_event_slot, rb_event_gen, rb_event_row}),
-    .fill      (event_fill)
+    .clk        (core_clk),
+    .rst_n      (core_rst_n_q),
+    .scan_en    (scan_en),
+    .in_valid   (event_valid),
+    .in_data    (event_in),
+    .out_ready  (1'b1),
+    .out_valid  (rb_event_valid),
+    .out_data   ({rb_event_rowdone, rb_event_chan, rb_event_slot, rb_event_gen, rb_event_row}),
+    .taken      (event_taken),
+    .taken_data (event_taken_data),
+    .fill       (event_fill)
   );
 
   assign rb_sq_valid      = rb_event_valid && !rb_event_rowdone;
   assign rb_rowdone_valid = rb_event_valid && rb_event_rowdone;
+
+  // Squashes passed by the merge, per bank and channel
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      squash_passed[b] = '0;
+      if (event_taken[b] && !event_taken_data[EVENT_BITS-1]) begin
+        squash_passed[b][event_taken_data[EVENT_BITS-2]] = 1'b1;
+      end
+    end
+  end
 
   // Write-backs follow CompDBIDResp flits, which reach the banks one a
   // cycle, so at most one bank sends one in a cycle
@@ -646,6 +670,49 @@ module tou_top
   end
 
   wb_check : assert property (@(posedge core_clk) disable iff (!core_rst_n_q || !reset_seen) $onehot0(wb_valid));
+
+  // Every squash leaves its bank together with the SnpResp_I of its snoop,
+  // and is at the row buffer's input no later than the cycle in which that
+  // answer goes into the l2_rsp output flip-flops. The check counts, per
+  // bank and channel, the squashes that have reached the row buffer and the
+  // answers of squashing snoops that have gone to the pins.
+  logic [3:0] squash_source;
+  logic [4:0] squash_lead [4][2];
+  logic [1:0] squash_arriving [4];
+
+  always_ff @(posedge core_clk) begin
+    squash_source <= event_taken;
+  end
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 2; c++) begin
+        squash_arriving[b][c] = rb_sq_valid && squash_source[b] && (rb_event_chan == 1'(c));
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 2; c++) begin
+        if (!core_rst_n_q) begin
+          squash_lead[b][c] <= '0;
+        end else begin
+          squash_lead[b][c] <= squash_lead[b][c] + 5'(squash_arriving[b][c]) - 5'(squash_left[b][c]);
+        end
+      end
+    end
+  end
+
+  for (genvar b = 0; b < 4; b++) begin : g_squash_check
+    squash_answer_check : assert property (@(posedge core_clk) disable iff (!core_rst_n_q || !reset_seen)
+      !(sq_valid[b] && !(srsp_valid[b] && (srsp_resp[b] == RESP_I))));
+
+    for (genvar c = 0; c < 2; c++) begin : g_channel
+      squash_order_check : assert property (@(posedge core_clk) disable iff (!core_rst_n_q || !reset_seen)
+        !(squash_left[b][c] && !squash_arriving[b][c] && (squash_lead[b][c] == '0)));
+    end
+  end
 
   // ============================================================================
   // Requests and completions

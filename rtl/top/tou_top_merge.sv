@@ -15,6 +15,8 @@ module tou_top_merge #(
   input  logic                           out_ready,
   output logic                           out_valid,
   output logic [WIDTH-1:0]               out_data,
+  output logic [3:0]                     taken,
+  output logic [WIDTH-1:0]               taken_data,
   output logic [$clog2(DEPTH+1)-1:0]     fill [4]
 );
 
@@ -70,6 +72,10 @@ module tou_top_merge #(
       end
     end
   end
+
+  // Entry chosen in this cycle and its bank
+  assign taken      = chosen_valid ? grant : 4'b0000;
+  assign taken_data = chosen_data;
 
   // Output stage
   if (REGISTERED) begin : g_registered

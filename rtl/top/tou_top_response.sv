@@ -16,12 +16,15 @@ module tou_top_response
   input  logic [3:0]          srsp_chan,
   input  logic [TXN_BITS-1:0] srsp_txnid [4],
   input  logic [1:0]          srsp_resp [4],
+  input  logic [3:0]          srsp_squash,
+  input  logic [1:0]          squash_passed [4],
   input  logic [3:0]          ack_valid,
   input  logic [TXN_BITS-1:0] ack_dbid [4],
   output logic [$clog2(SRSP_DEPTH+1)-1:0] srsp_fill [4][2],
   output logic [3:0]          ack_sent,
   output logic [3:0]          ack_left,
   output logic [1:0]          answer_left [4],
+  output logic [1:0]          squash_left [4],
 
   input  logic [1:0]          rsp_crd,
   output logic [1:0]          rsp_snp_valid,
@@ -32,8 +35,8 @@ module tou_top_response
 );
 
   // A dataless answer is SnpResp_I or SnpResp_SC, so one bit of the state
-  // is kept
-  localparam int SRSP_BITS  = TXN_BITS + 1;
+  // is kept, and one more marks an answer whose snoop squashed a row
+  localparam int SRSP_BITS  = TXN_BITS + 2;
   localparam int ACK_BITS   = 2 + TXN_BITS;
 
   // CompAcks follow completions, which reach the banks one a cycle, so all
@@ -53,7 +56,7 @@ module tou_top_response
   logic [1:0]           srsp_take [4];
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign srsp_in[b] = {srsp_txnid[b], srsp_resp[b][0]};
+    assign srsp_in[b] = {srsp_txnid[b], srsp_resp[b][0], srsp_squash[b]};
 
     for (genvar c = 0; c < 2; c++) begin : g_channel
       logic                 arriving;
@@ -140,6 +143,8 @@ module tou_top_response
   logic [TXN_BITS-1:0] slot_snp_txnid [2];
   logic [1:0]          slot_snp_resp [2];
   logic [1:0]          slot_snp_bank [2];
+  logic [1:0]          slot_snp_squash;
+  logic [1:0]          snp_ready;
   logic [1:0]          slot_ack_valid;
   logic [TXN_BITS-1:0] slot_ack_txnid [2];
   logic [1:0]          slot_ack_bank [2];
@@ -152,10 +157,53 @@ module tou_top_response
   logic [1:0]          ack_grant;
   logic [3:0]          ack_waiting;
 
+  // ----------------------------------------------------------------------------
+  // Squashes ahead of their answers
+  // ----------------------------------------------------------------------------
+
+  // The answer of a snoop that squashed a row waits in its slot until the
+  // event merge has passed the squash. The squash is then at the row
+  // buffer's input no later than the cycle in which the answer enters the
+  // output flip-flops. A bank's squashes and answers keep their order on
+  // each channel, so a count per bank and channel of squashes passed ahead
+  // of their answers is enough. A squash counts from the cycle after the
+  // merge chooses it, which is the cycle in which it is at the row buffer's
+  // input and an uncontended answer first waits in its slot.
+  logic [3:0] squash_ahead [4][2];
+  logic [1:0] squash_clear [4];
+  logic [1:0] squash_sent [4];
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      for (int c = 0; c < 2; c++) begin
+        squash_clear[b][c] = (squash_ahead[b][c] != '0);
+        squash_sent[b][c]  = send[c] && snp_ready[c] && slot_snp_squash[c] && (slot_snp_bank[c] == 2'(b));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < 4; b++) begin
+        squash_ahead[b][0] <= '0;
+        squash_ahead[b][1] <= '0;
+      end
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        for (int c = 0; c < 2; c++) begin
+          squash_ahead[b][c] <= squash_ahead[b][c] + 4'(squash_passed[b][c]) - 4'(squash_sent[b][c]);
+        end
+      end
+    end
+  end
+
+  assign squash_left = squash_sent;
+
   for (genvar c = 0; c < 2; c++) begin : g_channel
-    assign send[c]     = (slot_snp_valid[c] || slot_ack_valid[c]) && (credit[c] != '0);
-    assign snp_free[c] = !slot_snp_valid[c] || send[c];
-    assign ack_free[c] = !slot_ack_valid[c] || send[c];
+    assign snp_ready[c] = slot_snp_valid[c] && (!slot_snp_squash[c] || squash_clear[slot_snp_bank[c]][c]);
+    assign send[c]      = (snp_ready[c] || slot_ack_valid[c]) && (credit[c] != '0);
+    assign snp_free[c]  = !slot_snp_valid[c] || (send[c] && snp_ready[c]);
+    assign ack_free[c]  = !slot_ack_valid[c] || send[c];
 
     // Snoop responses leave on their own channel
     for (genvar b = 0; b < 4; b++) begin : g_request
@@ -221,7 +269,8 @@ module tou_top_response
       end
       for (int b = 0; b < 4; b++) begin
         if (snp_grant[c][b]) begin
-          {slot_snp_txnid[c], slot_snp_resp[c]} <= {srsp_head[b][c][SRSP_BITS-1:1], 1'b0, srsp_head[b][c][0]};
+          {slot_snp_txnid[c], slot_snp_resp[c]} <= {srsp_head[b][c][SRSP_BITS-1:2], 1'b0, srsp_head[b][c][1]};
+          slot_snp_squash[c]                     <= srsp_head[b][c][0];
           slot_snp_bank[c]                       <= 2'(b);
         end
       end
@@ -233,7 +282,7 @@ module tou_top_response
     for (int b = 0; b < 4; b++) begin
       ack_left[b] = 1'b0;
       for (int c = 0; c < 2; c++) begin
-        answer_left[b][c] = send[c] && slot_snp_valid[c] && (slot_snp_bank[c] == 2'(b)) && (slot_snp_resp[c] == RESP_SC);
+        answer_left[b][c] = send[c] && snp_ready[c] && (slot_snp_bank[c] == 2'(b)) && (slot_snp_resp[c] == RESP_SC);
         if (send[c] && slot_ack_valid[c] && (slot_ack_bank[c] == 2'(b))) begin
           ack_left[b] = 1'b1;
         end
@@ -243,7 +292,7 @@ module tou_top_response
 
   // Output flop inputs
   for (genvar c = 0; c < 2; c++) begin : g_out
-    assign rsp_snp_valid[c] = send[c] && slot_snp_valid[c];
+    assign rsp_snp_valid[c] = send[c] && snp_ready[c];
     assign rsp_snp_txnid[c] = slot_snp_txnid[c];
     assign rsp_snp_resp[c]  = slot_snp_resp[c];
     assign rsp_ack_valid[c] = send[c] && slot_ack_valid[c];
