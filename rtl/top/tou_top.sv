@@ -460,7 +460,12 @@ module tou_top
   // Snoop distribution
   // ============================================================================
 
-  localparam int SRSP_DEPTH   = 6;
+  // An uncontended dataless answer leaves its bank six cycles after its
+  // snoop is accepted, so seven places per bank and channel sustain one
+  // snoop per cycle on a channel. The eighth lets answers fall a cycle
+  // behind, as when an answer waits for its squash, without losing a cycle
+  // of snoops.
+  localparam int SRSP_DEPTH   = 8;
   localparam int ANSWER_DEPTH = 8;
   localparam int SRSP_FILL    = $clog2(SRSP_DEPTH + 1);
   localparam int FILL_BITS    = $clog2(ANSWER_DEPTH + 1);

@@ -5,7 +5,7 @@
 module tou_top_response
   import tou_pkg::*;
 #(
-  parameter int SRSP_DEPTH = 6
+  parameter int SRSP_DEPTH = 8
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -5,8 +5,8 @@
 module tou_top_snoop
   import tou_pkg::*;
 #(
-  parameter int SRSP_DEPTH   = 6,
-  parameter int ANSWER_DEPTH = 6
+  parameter int SRSP_DEPTH   = 8,
+  parameter int ANSWER_DEPTH = 8
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
