@@ -80,6 +80,13 @@ module tou_top_request
   localparam int ACK_LIMIT  = 12;
   localparam int WB_LIMIT   = 32;
 
+  // CompAcks of one bank still in the unit fill at most the CompAck queue
+  // and both response slots. SnpResp_SC answers of one bank and channel
+  // fill at most its answer queue of 8 and a response slot.
+  localparam int OPEN_BITS   = $clog2(ACK_LIMIT + 1);
+  localparam int ACK_BITS    = $clog2(ACK_LIMIT + 3);
+  localparam int ANSWER_BITS = 4;
+
   // A bank marks each request with whether the tile of its row was still
   // live when the request left the bank, judged from slot state a few
   // cycles old. A request that reaches the top within this many cycles of
@@ -142,22 +149,22 @@ module tou_top_request
   // the CompAcks of its bank that were in the unit when it arrived, and
   // counts them down as they leave. Each of these three streams leaves in
   // order.
-  logic [3:0]           acks_held [4];
-  logic [2:0]           answers_held [4][2];
-  logic [3:0]           acks_held_next [4];
-  logic [2:0]           answers_held_next [4][2];
-  logic [REQ_PTR-1:0]   write_slot [4];
-  logic [REQ_PTR-1:0]   read_slot [4];
-  logic [3:0]           acks_ahead [4][REQ_DEPTH];
-  logic [2:0]           answers_ahead [4][REQ_DEPTH][2];
-  logic [3:0]           responses_clear;
+  logic [ACK_BITS-1:0]    acks_held [4];
+  logic [ANSWER_BITS-1:0] answers_held [4][2];
+  logic [ACK_BITS-1:0]    acks_held_next [4];
+  logic [ANSWER_BITS-1:0] answers_held_next [4][2];
+  logic [REQ_PTR-1:0]     write_slot [4];
+  logic [REQ_PTR-1:0]     read_slot [4];
+  logic [ACK_BITS-1:0]    acks_ahead [4][REQ_DEPTH];
+  logic [ANSWER_BITS-1:0] answers_ahead [4][REQ_DEPTH][2];
+  logic [3:0]             responses_clear;
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
-      acks_held_next[b] = acks_held[b] + 4'(ack_valid[b]) - 4'(ack_left[b]);
+      acks_held_next[b] = acks_held[b] + ACK_BITS'(ack_valid[b]) - ACK_BITS'(ack_left[b]);
       for (int c = 0; c < 2; c++) begin
-        answers_held_next[b][c] = answers_held[b][c] + 3'(srsp_valid[b] && (srsp_chan[b] == 1'(c)) && (srsp_resp[b] == RESP_SC))
-                                - 3'(answer_left[b][c]);
+        answers_held_next[b][c] = answers_held[b][c] + ANSWER_BITS'(srsp_valid[b] && (srsp_chan[b] == 1'(c)) && (srsp_resp[b] == RESP_SC))
+                                - ANSWER_BITS'(answer_left[b][c]);
       end
     end
   end
@@ -300,17 +307,17 @@ module tou_top_request
   end
 
   // Open CompAcks and open write-backs
-  logic [3:0] ack_open;
-  logic [3:0] ack_open_next;
-  logic [2:0] acks_taken;
-  logic [5:0] wb_open;
-  logic       wb_request;
-  logic       ack_request;
+  logic [OPEN_BITS-1:0] ack_open;
+  logic [OPEN_BITS-1:0] ack_open_next;
+  logic [2:0]           acks_taken;
+  logic [5:0]           wb_open;
+  logic                 wb_request;
+  logic                 ack_request;
 
   assign wb_request    = send && (chosen_opcode == REQ_WRITEBACKFULL);
   assign ack_request   = send && (chosen_opcode != REQ_WRITEBACKFULL);
   assign acks_taken    = 3'(ack_sent[0]) + 3'(ack_sent[1]) + 3'(ack_sent[2]) + 3'(ack_sent[3]);
-  assign ack_open_next = ack_open + 4'(ack_request) - 4'(acks_taken);
+  assign ack_open_next = ack_open + OPEN_BITS'(ack_request) - OPEN_BITS'(acks_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -322,7 +329,7 @@ module tou_top_request
       wb_open  <= wb_open + 6'(wb_request) - 6'(wb_sent);
       wb_full  <= (wb_open + 6'(wb_request) - 6'(wb_sent)) >= 6'(WB_LIMIT);
       ack_open <= ack_open_next;
-      ack_full <= ack_open_next >= 4'(ACK_LIMIT);
+      ack_full <= ack_open_next >= OPEN_BITS'(ACK_LIMIT);
     end
   end
 
