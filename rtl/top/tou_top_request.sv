@@ -77,7 +77,7 @@ module tou_top_request
   // limit over all banks lets the oldest row go first whatever its bank,
   // where a limit per bank would hold back a busy bank's older rows behind
   // younger rows of the others.
-  localparam int ACK_LIMIT  = 12;
+  localparam int ACK_LIMIT  = 15;
   localparam int WB_LIMIT   = 32;
 
   // CompAcks of one bank still in the unit fill at most the CompAck queue
