@@ -431,11 +431,11 @@ pipeline.
 
 The top keeps a request queue of 2 entries per bank for the bank's L2 requests
 and sends the oldest row first, by the age of its tile and then its row
-number. It holds requests that end in a CompAck while 12 of them are open over
+number. It holds requests that end in a CompAck while 15 of them are open over
 all banks, and WriteBackFull while 32 write-backs are open, so the CompAck
 queue of the top and the write-back queue of the row buffer cannot overflow
 when the L2 withholds credits. The same limit bounds the routes that take
-CompData beats to their slot and row, so 12 of them are kept. The limit is
+CompData beats to their slot and row, so 15 of them are kept. The limit is
 shared by the banks because a limit per bank would send a busy bank's older
 rows after younger rows of the others. A request also waits until every
 SnpResp_SC and CompAck that its bank sent before it has left the unit. A
@@ -611,14 +611,17 @@ queues of the top are sized for two snoops per cycle. They are listed below.
 =========================  =================  ===========
 Queue                      One per            Entries
 =========================  =================  ===========
-Dataless answers           bank and channel   6
+Dataless answers           bank and channel   8
 Snoop data requests        bank               8
 Squashes and rows done     bank               8
 =========================  =================  ===========
 
 A bank takes a snoop only while its outstanding snoops and the answers in its
-queues fit in these entries. A squash and a row done never come from one
-snoop, so they share a queue. The queues of snoop data requests and of
+queues fit in these entries. An uncontended dataless answer leaves its bank
+six cycles after its snoop is accepted, so 7 entries per bank and channel
+carry one snoop per cycle on a channel, and the eighth lets the answers fall
+a cycle behind without losing a snoop. A squash and a row done never come
+from one snoop, so they share a queue. The queues of snoop data requests and of
 squashes and rows done keep one entry spare for a row done that leaves the
 bank a cycle after its data answer. Nothing is dropped, and a snoop that finds
 no room stays in the buffer and keeps its credit. Snoop data requests pass to
@@ -627,8 +630,18 @@ bits of its generation, which tell a squash of the current tile from one of
 the tile before, because it reaches the row buffer within about 40 cycles
 and every tile takes at least 64 cycles on an array port.
 
+The row buffer takes one squash or row done per cycle, so a squash can wait
+in the top's event merge behind those of other banks. The answer of a snoop
+that squashed a row therefore leaves its response slot only after the merge
+has passed the squash. Every squash is then at the row buffer's input no
+later than the cycle before its answer is at the ``l2_rsp`` pins, however
+many banks squash in one cycle. A bank's squashes and answers keep their
+order on each channel, so the top counts, per bank and channel, the squashes
+passed ahead of their answers. An uncontended answer is not delayed, and
+squashing snoops are answered at most one per cycle over both channels.
+
 Completions reach the banks one a cycle, so CompAcks and write-backs leave
-the banks one a cycle as well. CompAcks wait in one queue of 12 for all
+the banks one a cycle as well. CompAcks wait in one queue of 15 for all
 banks, which the CompAck limit of section 4.1 keeps from overflowing.
 
 5.4 Load tiles under squashes
