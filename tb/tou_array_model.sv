@@ -127,8 +127,8 @@ module tou_array_model
         fail("array", $sformatf("tile %0d went final before older store tile %0d wrote line %h", tile, older, line));
       end else if (!load_data_ok(line, 1'b0, row_beat0[tile][row], offer, tile) ||
                    !load_data_ok(line, 1'b1, row_beat1[tile][row], offer, tile)) begin
-        fail("array", $sformatf("tile %0d row %0d (line %h) does not hold current data at its final beat",
-                                tile, row, line));
+        fail("array", $sformatf("tile %0d row %0d (line %h) does not hold current data at its final beat (offered in cycle %0d)",
+                                tile, row, line, offer));
       end
     end
   endfunction

@@ -104,6 +104,7 @@ module tou_l2_model
     longint copyback_cycle;
     bit     store_after_write;
     longint store_snoop;
+    longint store_answer;
     longint invalidated;
   } line_state_t;
 
@@ -135,6 +136,7 @@ module tou_l2_model
     bit           core_store;
     bit           probe;
     longint       sent;
+    longint       answered;
     int           beats;
     logic [255:0] data0;
     int           squashed;
@@ -344,6 +346,7 @@ module tou_l2_model
     state.copyback_cycle    = -1;
     state.store_after_write = 1'b0;
     state.store_snoop       = 0;
+    state.store_answer      = 0;
     state.invalidated       = -1000;
     return state;
   endfunction
@@ -455,7 +458,8 @@ module tou_l2_model
     line_t line;
     foreach (snoops[index]) begin
       if (snoops[index].valid && snoops[index].core_store) begin
-        core_store(snoops[index].line, snoops[index].sent);
+        core_store(snoops[index].line, snoops[index].sent,
+                   (snoops[index].answered >= 0) ? snoops[index].answered : cycle - 1);
       end
       snoops[index].valid  = 1'b0;
       requests[index].valid = 1'b0;
@@ -821,6 +825,10 @@ module tou_l2_model
     if (snoops[txnid].squashed >= 0) begin
       squash_answers.push_back('{snoops[txnid].squashed, line, snoops[txnid].sent, cycle - 1});
     end
+    snoops[txnid].answered = cycle - 1;
+    if (snoops[txnid].core_store) begin
+      core_store_answered(line, cycle - 1);
+    end
 
     if (snoops[txnid].probe) begin
       clean_snoops++;
@@ -846,9 +854,10 @@ module tou_l2_model
       if (state.txn == TXN_WB_DATA) begin
         state.store_after_write = 1'b1;
         state.store_snoop       = snoops[txnid].sent;
+        state.store_answer      = snoops[txnid].answered;
         directory[line]         = state;
       end else begin
-        core_store(line, snoops[txnid].sent);
+        core_store(line, snoops[txnid].sent, snoops[txnid].answered);
       end
     end
     state = line_state(line);
@@ -961,7 +970,7 @@ module tou_l2_model
     state.dirty_taken    = 1'b0;
     state.copyback_cycle = cycle - 1;
     if (state.store_after_write) begin
-      core_store(line, state.store_snoop);
+      core_store(line, state.store_snoop, state.store_answer);
       state.store_after_write = 1'b0;
     end
     directory[line] = state;
@@ -1160,11 +1169,9 @@ module tou_l2_model
     snoops[txnid].core_store = command.kind != CORE_READ;
     snoops[txnid].probe      = command.probe;
     snoops[txnid].sent       = cycle;
+    snoops[txnid].answered   = -1;
     snoops[txnid].beats      = 0;
     snoops[txnid].squashed   = squashed;
-    if (command.kind != CORE_READ) begin
-      core_store_sent(command.line, cycle);
-    end
 
     note($sformatf("snoop %h opcode %0d line %h channel %0d", txnid, snoops[txnid].opcode, command.line, channel));
     snoop_valid[channel]  = 1'b1;

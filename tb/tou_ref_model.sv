@@ -16,10 +16,10 @@ package tou_ref_model;
 
   // A final beat first offered up to FINAL_OLD_LAST cycles after a core
   // store's snoop carries the data from before the store, and one offered
-  // FINAL_NEW_FIRST cycles after it or later carries the new data. In between
-  // either is correct.
-  localparam int FINAL_OLD_LAST  = 9;
-  localparam int FINAL_NEW_FIRST = 12;
+  // FINAL_NEW_GAP cycles or more after the snoop's answer is at the l2_rsp
+  // pins carries the new data. In between either is correct.
+  localparam int FINAL_OLD_LAST = 9;
+  localparam int FINAL_NEW_GAP  = 3;
 
   // Cause of a line version that no snoop made
   localparam longint BY_START = -2;
@@ -82,8 +82,9 @@ package tou_ref_model;
   token_t history_token  [line_t][$];
   longint history_cause  [line_t][$];
   longint history_made   [line_t][$];
+  longint history_answer [line_t][$];
   int     history_writer [line_t][$];
-  longint open_snoop     [line_t];
+  longint open_answer    [line_t];
   int     pending        [line_t][$];
   token_t expect_final   [line_t];
   bit     expect_unsure  [line_t];
@@ -174,6 +175,7 @@ package tou_ref_model;
       history_token[line].push_back(core_token(line, 0));
       history_cause[line].push_back(BY_START);
       history_made[line].push_back(0);
+      history_answer[line].push_back(0);
       history_writer[line].push_back(-1);
     end
   endfunction
@@ -186,19 +188,21 @@ package tou_ref_model;
     return pending.exists(line) ? pending[line].size() : 0;
   endfunction
 
-  // A core store is ordered at its snoop and done when the snoop is answered
-  function automatic void core_store_sent(line_t line, longint snoop_cycle);
-    open_snoop[line] = snoop_cycle;
+  // A core store is ordered at its snoop and done once the snoop's data has
+  // moved, which may be after its answer is at the pins
+  function automatic void core_store_answered(line_t line, longint answer_cycle);
+    open_answer[line] = answer_cycle;
   endfunction
 
-  function automatic void core_store(line_t line, longint snoop_cycle);
+  function automatic void core_store(line_t line, longint snoop_cycle, longint answer_cycle);
     touch_history(line);
     history_token[line].push_back(core_token(line, history_token[line].size()));
     history_cause[line].push_back(snoop_cycle);
     history_made[line].push_back(cycle - 1);
+    history_answer[line].push_back(answer_cycle);
     history_writer[line].push_back(-1);
-    if (open_snoop.exists(line)) begin
-      open_snoop.delete(line);
+    if (open_answer.exists(line)) begin
+      open_answer.delete(line);
     end
     if (expect_final.exists(line) && pending_count(line) == 0) begin
       expect_final[line] = memory_token(line);
@@ -207,8 +211,9 @@ package tou_ref_model;
 
   // Whether a load row of a tile holds a version of the line that its final
   // beat, first offered in cycle offer, may carry. Stores of older tiles must
-  // be in it and stores of younger tiles must not. Core stores count from the
-  // cycle of their snoop.
+  // be in it and stores of younger tiles must not. A core store may be in it
+  // from FINAL_OLD_LAST + 1 cycles after its snoop, and must be from
+  // FINAL_NEW_GAP cycles after its answer.
   function automatic bit load_data_ok(line_t line, bit beat, logic [255:0] data, longint offer, int tile);
     int     low;
     int     high;
@@ -217,7 +222,7 @@ package tou_ref_model;
     bit     before_low;
     bit     before_high;
 
-    if (open_snoop.exists(line) && open_snoop[line] <= offer - FINAL_NEW_FIRST) begin
+    if (open_answer.exists(line) && open_answer[line] <= offer - FINAL_NEW_GAP) begin
       return 1'b0;
     end
     touch_history(line);
@@ -233,8 +238,8 @@ package tou_ref_model;
         before_low  = 1'b1;
         before_high = 1'b1;
       end else begin
-        before_low  = cause <= offer - FINAL_NEW_FIRST;
         before_high = cause <= offer - FINAL_OLD_LAST - 1;
+        before_low  = before_high && history_answer[line][version] <= offer - FINAL_NEW_GAP;
       end
       low  = before_low  ? version : low;
       high = before_high ? version : high;
@@ -286,6 +291,7 @@ package tou_ref_model;
     history_token[line].push_back(token);
     history_cause[line].push_back(BY_STORE);
     history_made[line].push_back(cycle - 1);
+    history_answer[line].push_back(cycle - 1);
     history_writer[line].push_back(tile);
     tiles[tile].rows_left--;
     if (tiles[tile].rows_left == 0) begin

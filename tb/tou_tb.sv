@@ -2395,18 +2395,23 @@ module tou_tb;
 
   // Two load tiles, A and B, and invalidating snoops on A's row 3 and B's
   // row 0 in one cycle on the two channels, swept across the cycle in which
-  // A's final beat would be offered. A final beat first offered 12 cycles
-  // or more after a snoop must follow the redelivery of the row that it
-  // squashed, and the array model checks the data of every row at the final
-  // beat. The lone cases put A's snoop one cycle behind two squashes of other
-  // banks, and the storm cases squash rows on both channels in consecutive
-  // cycles while A waits for its last row.
+  // A's final beat would be offered. A final beat first offered up to 9
+  // cycles after the snoop must end A without a redelivery, one first
+  // offered 3 cycles or more after the snoop's answer is at the l2_rsp pins
+  // must follow the redelivery of the squashed row, and the array model
+  // checks the data of every row at the final beat. The lone cases put A's
+  // snoop one cycle behind two squashes of other banks, and the storm cases
+  // squash rows on both channels in consecutive cycles while A waits for its
+  // last row, released until A's final beat is due 3 cycles or more after
+  // the answer on A's line.
   localparam int    RACE_LATENCY     = 6;
   localparam int    RACE_STRIDE_A    = 4097;
   localparam int    RACE_STRIDE_B    = 8197;
   localparam int    RACE_TRIGGER_ROW = 24;
   localparam int    RACE_DELAYS      = 6;
+  localparam int    RACE_DUE_LAST    = 14;
   localparam int    STORM_PAIRS      = 6;
+  localparam int    STORM_RELEASES   = 13;
   localparam line_t RACE_BASE        = 42'h2A0_0000_0000;
 
   // Squashes at the row buffer's input, (cycle, slot, row), from the probe bench
@@ -2416,6 +2421,7 @@ module tou_tb;
 
   int     race_final_delay [2];
   int     storm_final_delay = 0;
+  int     storm_past_answer = -100;
   bit     race_offsets [int];
   int     race_cases = 0;
 
@@ -2504,6 +2510,29 @@ module tou_tb;
     return -1;
   endfunction
 
+  function automatic longint answer_cycle_of(line_t line, int tile);
+    foreach (u_l2.squash_answers[index]) begin
+      if (u_l2.squash_answers[index].line == line && u_l2.squash_answers[index].entry / ROWS == tile) begin
+        return u_l2.squash_answers[index].answered;
+      end
+    end
+    return -1;
+  endfunction
+
+  // Row 12 of the snoop rules, in cycles counted from A's snoop
+  function automatic void check_final_race(string what, int tile, int offered, int answered);
+    int redelivered;
+    redelivered = u_array.tile_redeliveries[tile];
+    if (offered <= FINAL_OLD_LAST && redelivered != 0) begin
+      fail("array", $sformatf("%s: final beat first offered in cycle %0d after the snoop on A's line, after %0d redeliveries",
+                              what, offered, redelivered));
+    end
+    if (offered - answered >= FINAL_NEW_GAP && redelivered == 0) begin
+      fail("array", $sformatf("%s: final beat first offered in cycle %0d after the snoop on A's line, %0d after its answer at the l2_rsp pins, without the redelivery",
+                              what, offered, offered - answered));
+    end
+  endfunction
+
   task automatic wait_delivered(int tile, int rows, string what);
     for (int waited = 0; tile >= tile_count || u_array.first_row[tile] < rows; waited++) begin
       wait_cycle(waited, 1500, $sformatf("%s: tile %0d did not deliver %0d rows", what, tile, rows));
@@ -2524,6 +2553,7 @@ module tou_tb;
     int     first;
     longint trigger;
     longint snoop;
+    int     answered;
     int     offset;
     int     offered;
     string  what;
@@ -2565,7 +2595,8 @@ module tou_tb;
       u_l2.push_snoop(b_line, CORE_FLUSH, 1 - a_channel, 1'b0);
     end
     wait_snoops(200);
-    snoop = snoop_cycle_of(a_line, first);
+    snoop    = snoop_cycle_of(a_line, first);
+    answered = int'(answer_cycle_of(a_line, first) - snoop);
     if (snoop < 0 || snoop_cycle_of(b_line, first + 1) != snoop - lone ||
         (lone && snoop_cycle_of(other_line, first + 1) != snoop - 1)) begin
       fail("bench", $sformatf("%s: the snoops did not squash live rows in the cycles planned", what));
@@ -2578,12 +2609,9 @@ module tou_tb;
     offset  = int'(trigger + race_final_delay[a_stride == 0] - snoop);
     offered = int'(tiles[first].final_offer - snoop);
     race_offsets[offset] = 1'b1;
-    if (offered >= FINAL_NEW_FIRST && u_array.tile_redeliveries[first] == 0) begin
-      fail("array", $sformatf("%s: final beat first offered in cycle %0d after the snoop on A's line, without the redelivery",
-                              what, offered));
-    end
-    $display("INFO %s: final beat due in cycle %0d, offered in cycle %0d, %0d rows of A redelivered, %0d errors", what,
-             offset, offered, u_array.tile_redeliveries[first], errors - errors_before);
+    check_final_race(what, first, offered, answered);
+    $display("INFO %s: answer in cycle %0d, final beat due in cycle %0d, offered in cycle %0d, %0d rows of A redelivered, %0d errors",
+             what, answered, offset, offered, u_array.tile_redeliveries[first], errors - errors_before);
   endtask
 
   // A waits for its row 31 while snoops on both channels take rows of B in
@@ -2600,6 +2628,7 @@ module tou_tb;
     int     first;
     int     offset;
     int     offered;
+    int     answered;
     longint freed;
     longint snoop;
     string  what;
@@ -2636,7 +2665,8 @@ module tou_tb;
     u_l2.hold_line[held] = 1'b0;
     freed = cycle;
     wait_snoops(200);
-    snoop = snoop_cycle_of(a_line, first);
+    snoop    = snoop_cycle_of(a_line, first);
+    answered = int'(answer_cycle_of(a_line, first) - snoop);
     wait_done(2000, what);
     if (release_delay < 0) begin
       storm_final_delay = int'(tiles[first].final_offer - freed);
@@ -2652,12 +2682,10 @@ module tou_tb;
     offset  = int'(freed + storm_final_delay - snoop);
     offered = int'(tiles[first].final_offer - snoop);
     race_offsets[offset] = 1'b1;
-    if (offered >= FINAL_NEW_FIRST && u_array.tile_redeliveries[first] == 0) begin
-      fail("array", $sformatf("%s: final beat first offered in cycle %0d after the snoop on A's line, without the redelivery",
-                              what, offered));
-    end
-    $display("INFO %s: final beat due in cycle %0d after the snoop on A, offered in cycle %0d, %0d rows of A redelivered, %0d errors",
-             what, offset, offered, u_array.tile_redeliveries[first], errors - errors_before);
+    storm_past_answer = (offset - answered > storm_past_answer) ? offset - answered : storm_past_answer;
+    check_final_race(what, first, offered, answered);
+    $display("INFO %s: answer in cycle %0d after the snoop on A, final beat due in cycle %0d, offered in cycle %0d, %0d rows of A redelivered, %0d errors",
+             what, answered, offset, offered, u_array.tile_redeliveries[first], errors - errors_before);
   endtask
 
   task automatic run_squash_race();
@@ -2700,10 +2728,13 @@ module tou_tb;
     end
     // Storms, the release of A's last row swept across A's snoop
     storm_case(-1);
-    for (int release_delay = 0; release_delay < 8; release_delay++) begin
+    for (int release_delay = 0; release_delay < STORM_RELEASES; release_delay++) begin
       storm_case(STORM_PAIRS - 2 + release_delay);
     end
-    for (int offset = FINAL_OLD_LAST; offset <= FINAL_NEW_FIRST + 2; offset++) begin
+    if (storm_past_answer < FINAL_NEW_GAP) begin
+      fail("bench", $sformatf("no storm case had A's final beat due %0d cycles or more after its answer", FINAL_NEW_GAP));
+    end
+    for (int offset = FINAL_OLD_LAST; offset <= RACE_DUE_LAST; offset++) begin
       if (!race_offsets.exists(offset)) begin
         fail("bench", $sformatf("no race case had A's final beat due in cycle %0d after its snoop", offset));
       end
