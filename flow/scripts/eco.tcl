@@ -101,6 +101,13 @@ proc annotate_routed {spef_file} {
     $wire attach $net
     $net destroyParasitics
   }
+
+  # The extraction leaves the resizer's incremental updates on the global
+  # router. A later round's repair then rebuilt a buffered net from the
+  # previous round's global routes and crashed (RSZ-0074, then signal 11, in
+  # the row buffer's second round). The estimate puts them back on the
+  # placement, and the extracted values are read over it.
+  estimate_parasitics -placement
   foreach corner_name $::corners {
     read_spef -corner [string tolower $corner_name] $spef_file
   }
