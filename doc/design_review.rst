@@ -214,8 +214,9 @@ covering test marked open does not exist yet. The cases are listed below.
      - low
      - No bound while the stream lasts, which the L2 must end. After the
        answer to the last such snoop, with the array and credits free, the
-       oldest load tile completes within 96 cycles plus the L2's latency
-       (design specification, section 5.4).
+       oldest load tile completes within the bound that the design
+       specification derives from the limit on open CompAck requests and
+       the L2's latency (section 5.4, 152 cycles at an L2 latency of 12).
      - bench run squash_storm (extra bench of the top's sign-off), 41 cycles
        after the last answer against 116, and failing with a bound of 20.
        Backpressure with seed 2 passes.

@@ -580,6 +580,31 @@ A stream of store tiles fills the request channel, and a mix with loads leaves
 room. A snoop that reads the row buffer takes a cycle from the drain, so the
 tile rate is stated without snoops.
 
+The rate needs an L2 latency (from request to completion, credits returned
+at once) of at most 23 cycles. Every row holds one of the 15 open requests
+that end in a CompAck (section 4.1) from its request until its CompAck
+leaves, 7 cycles after its completion. A tile then takes at least
+32(L + 7)/15 cycles, which is 64 cycles at L = 2 x 15 - 7 = 23. In the
+workload run given load tiles on consecutive lines only, tiles take at most
+64 cycles up to L = 23 and 66.09 cycles at L = 24.
+
+Within that range the unit misses the rate for the patterns listed below.
+Each figure is the mean cycles per tile of the named testbench run. L is
+counted to the last CompData beat of a load and to the Comp of a store, and
+the workload run is given the tiles and latency shown. Its own mix makes
+every third tile a store and every fourth tile stride 4.
+
+===================================  =======  ==============  ======
+Tiles                                L        Run             Cycles
+===================================  =======  ==============  ======
+Stores only, stride 1                5        workload        64.37
+Stores only, stride 1                22       workload        64.49
+Loads and stores in turn, stride 1   8 and 9  mixed_rate      64.20
+Loads, random bases and odd strides  10       scattered_rate  68.90
+Workload mix                         22, 23   workload        68.94
+Loads, all rows in one set           6        workload        94.89
+===================================  =======  ==============  ======
+
 5.2 Snoop latency
 -----------------
 
@@ -694,11 +719,27 @@ a refetch returns, the tile cannot complete, and the unit bounds no
 completion for that time. Such a stream is the L2's to end, by leaving a
 gap in the core stores to the lines of a tile.
 
-Once the answer to the last such snoop is at the pins, and from then on the
-array takes every beat and the L2 returns every credit, the oldest load tile
-completes within 96 cycles plus the L2's latency from request to CompData.
-The 96 cycles are the 64 beats of the tile's own rows and 32 cycles for the
-refetch through the bank, the top and the row buffer (sections 4.2 and 5.2).
+Once the answer to the last such snoop is at the pins in cycle A, and from
+then on the array takes every beat and the L2 returns every credit at once,
+the final beat of the oldest load tile is at the ``arr_out`` pins by cycle
+A + T, where N is the limit of 15 open requests that end in a CompAck
+(section 4.1) and L is the L2's latency from request to the last CompData
+beat.
+
+    T = ceil((32 - N) / N) * max(L + 7, 2N) + L + 78
+
+In cycle A at most N refetches of the tile are open, and the others, at most
+32 - N, wait for the limit. A request stays open until its CompAck leaves 7
+cycles after its last CompData beat, and the CompData of N requests take 2N
+cycles of ``l2_rdat``, so a group of N refetches takes max(L + 7, 2N) cycles
+to make room for the next. The last refetch then waits L for its data. The
+78 cycles are the replay of the last squashed row through the bank and the
+top's request queue (about 5), the CompData from the ``l2_rdat`` pins to the
+``arr_out`` pins (about 10) and the redelivery of the tile from row 0 (63
+cycles after its first beat). With N = 15 and L = 14 (an L2 that answers 12
+cycles after the request, with the second beat 2 cycles later), T is 152
+cycles.
+
 Credits that the L2 withholds hold a refetch behind the answers and CompAcks
 owed before it (section 4.1), so the bound counts from their return.
 

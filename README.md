@@ -199,8 +199,11 @@ scripts under keys without a colon.
 * While invalidating snoops keep taking a load tile's rows, its completion
   has no bound, and the specification leaves such a stream to the L2 to
   end (review case A2, doc/plan.rst section 5.4). After the last one, the
-  tile must complete within 96 cycles plus the L2's latency, which run
-  squash_storm checks (41 cycles measured).
+  tile completes within the bound derived there from the 15 open CompAck
+  requests and the L2's latency (152 cycles at an L2 latency of 12). Run
+  squash_storm checks a tighter figure, 96 cycles plus its L2 latency of 20,
+  which the design meets in that run (42 cycles measured) but does not
+  promise.
 * Flat timing warned of 4,099 drivers without parasitics, and that list has
   not been gone through. It reads 80 ps better hold than the run with views
   on paths out of the row buffer, which has not been traced.
