@@ -477,7 +477,12 @@ queue of the top and the write-back queue of the row buffer cannot overflow
 when the L2 withholds credits. The same limit bounds the routes that take
 CompData beats to their slot and row, so 15 of them are kept. The limit is
 shared by the banks because a limit per bank would send a busy bank's older
-rows after younger rows of the others. A request also waits until every
+rows after younger rows of the others. While the write-backs are at their
+limit the top also holds ``arr_in_ready`` low. The data of a write-back
+leaves only on a row buffer half that L2 data and the drain leave free, and
+store beats take half 0 ahead of the drain, so without the hold write-backs
+can wait for tens of cycles while those held at the limit block the requests
+behind them. A request also waits until every
 SnpResp_SC and CompAck that its bank sent before it has left the unit. A
 SnpResp_SC must reach the L2 before the next request for its line (section
 3.3), and the L2 takes a request for a line whose CompAck is still open as a

@@ -729,6 +729,7 @@ module tou_top
   logic [LINE_BITS-1:0] req_addr_next;
 
   logic                 wb_sent;
+  logic                 wb_full;
 
   // A write-back is closed when its first beat leaves the row buffer
   assign wb_sent = wd_valid && (wd_opcode == WDAT_COPYBACK) && !wd_beat;
@@ -753,6 +754,7 @@ module tou_top
     .lost_valid      (lost_valid),
     .lost_entry      (lost_entry),
     .wb_sent         (wb_sent),
+    .wb_full         (wb_full),
     .req_valid       (bank_req_valid),
     .req_opcode      (bank_req_opcode),
     .req_entry       (bank_req_entry),
@@ -798,6 +800,7 @@ module tou_top
     .rst_n      (core_rst_n_q),
     .in_valid   (arr_in_valid_q),
     .ready_pin  (arr_in_ready),
+    .hold       (wb_full),
     .ready_next (arr_in_ready_next),
     .ain_valid  (ain_valid),
     .ain_crd    (ain_crd)

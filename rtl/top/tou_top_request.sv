@@ -25,6 +25,7 @@ module tou_top_request
   input  logic [3:0]            lost_valid,
   input  logic [ENTRY_BITS-1:0] lost_entry [4],
   input  logic                  wb_sent,
+  output logic                  wb_full,
 
   input  logic [3:0]            req_valid,
   input  logic [3:0]            req_opcode [4],
@@ -135,7 +136,6 @@ module tou_top_request
   logic                  chosen_fresh;
   logic [1:0]            chosen_gen;
   logic                  ack_full;
-  logic                  wb_full;
   logic [3:0]            head_opcode [4];
   logic [3:0]            push_fresh;
   logic [1:0]            push_gen [4];
