@@ -2806,7 +2806,7 @@ module tou_tb;
   endtask
 
   // ==========================================================================
-  // Run: mixed_rate and scattered_rate (extra bench)
+  // Run: mixed_rate and scattered_rate
   // ==========================================================================
 
   // Tiles after the first RATE_SKIP completions are counted
