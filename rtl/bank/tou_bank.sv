@@ -358,6 +358,7 @@ module tou_bank #(
   logic [4:0]        s3_request_index;
   logic              s3_park_hit;
   logic [PARK_BITS-1:0] s3_park_match_index;
+  logic              s3_behind_space;
   logic              s3_data_hit;
   logic [2:0]        s3_match_slot;
   logic [5:0]        s3_match_row;
@@ -592,6 +593,7 @@ module tou_bank #(
   logic [1:0]      request_state_value;
   logic [31:0]     request_busy;
   logic [31:0]     snoop_pending;
+  logic            rows_parked;
 
   tou_bank_request_table #(
     .TRACK_WAYS (WAYS)
@@ -629,6 +631,7 @@ module tou_bank #(
     .copy_lost            (s4_valid && s4_request_copy_lost),
     .write_late           (s4_request_late),
     .oldest_slot          (oldest_slot_q),
+    .rows_parked          (rows_parked),
     .completion_valid     (completion_in_valid),
     .completion_opcode    (completion_in_opcode),
     .completion_entry     (completion_in_entry),
@@ -663,6 +666,9 @@ module tou_bank #(
   logic [11:0]  park_select_gen;
   logic [PARK_ENTRIES-1:0] park_free;
   logic [PARK_BITS:0] park_free_count;
+  logic [PARK_ENTRIES-1:0] park_space_wait;
+  logic [6:0]   park_space_set  [PARK_ENTRIES];
+  logic [2:0]   park_space_slot [PARK_ENTRIES];
   logic         space_event;
 
   tou_bank_park #(
@@ -687,11 +693,15 @@ module tou_bank #(
     .select_grant    (grant_parked),
     .free            (park_free),
     .free_count      (park_free_count),
+    .space_wait      (park_space_wait),
+    .space_set       (park_space_set),
+    .space_slot      (park_space_slot),
     .park_write      (s4_valid && s4_park_write),
     .park_new        (s4_park_new),
     .park_index      (s4_park_index),
     .park_tail       (s4_park_tail),
     .park_line       (s4_line),
+    .park_set        (s4_set),
     .park_store      (s4_store),
     .park_slot       (s4_slot),
     .park_row        (s4_row),
@@ -704,6 +714,8 @@ module tou_bank #(
     .release_valid   (s4_valid && s4_park_release),
     .release_index   (s4_park_release_index)
   );
+
+  assign rows_parked = park_free != '1;
 
   // ==========================================================================
   // Arbitration
@@ -1049,6 +1061,31 @@ module tou_bank #(
   assign s2_overflow_hit = |s2_overflow_match;
   assign s2_request_hit  = |s2_request_match;
 
+  // A row parks instead of taking a way in a set where a row of an older
+  // tile waits for space, so the older row gets the next way that frees.
+  // Each parked row's age against every slot is kept a cycle old, so that
+  // stage 2 only selects by slot and compares the set.
+  logic [7:0] park_older [PARK_ENTRIES];
+  logic       s2_behind_space;
+
+  always_ff @(posedge clk) begin
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      for (int index = 0; index < 8; index++) begin
+        park_older[entry][index] <= park_space_wait[entry]
+                                 && ((park_space_slot[entry] - oldest_slot_q) < (3'(index) - oldest_slot_q));
+      end
+    end
+  end
+
+  always_comb begin
+    s2_behind_space = 1'b0;
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (park_older[entry][s2_slot] && park_space_wait[entry] && (park_space_set[entry] == s2_set)) begin
+        s2_behind_space = 1'b1;
+      end
+    end
+  end
+
   // A row of the same line two or three cycles ahead parks after the
   // stage-1 lookup, so its place comes from stage 4 or the first last-write
   // record. It is the new tail of the line, and the nearer one wins.
@@ -1082,6 +1119,7 @@ module tou_bank #(
     s3_kind             <= s2_kind;
     s3_source           <= s2_source;
     s3_park_index       <= s2_park_index;
+    s3_behind_space     <= s2_behind_space && (s2_kind == KIND_ROW) && (s2_source != SOURCE_REPLAY);
     s3_line             <= s2_line;
     s3_set              <= s2_set;
     s3_store            <= s2_store;
@@ -1633,6 +1671,9 @@ module tou_bank #(
             take_overflow          = held_overflow;
             take_index             = held_location;
             take_clean             = s3_store && (held_state == STATE_SC);
+          end else if (s3_behind_space) begin
+            park_row               = 1'b1;
+            park_reason            = WAIT_SPACE;
           end else if (way_free_any) begin
             take_location          = 1'b1;
             take_index             = 5'(way_free_index);

@@ -41,6 +41,7 @@ module tou_bank_request_table #(
   input  logic                  copy_lost,
   input  logic                  write_late,
   input  logic [2:0]            oldest_slot,
+  input  logic                  rows_parked,
 
   input  logic                  completion_valid,
   input  logic [1:0]            completion_opcode,
@@ -318,6 +319,7 @@ module tou_bank_request_table #(
   logic [4:0]  ahead_index;
   logic        late_chosen;
   logic [4:0]  late_choice;
+  logic        late_oldest;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -379,6 +381,7 @@ module tou_bank_request_table #(
 
   always_ff @(posedge clk) begin
     late_choice <= (|late_urgent) ? urgent_index : ahead_index;
+    late_oldest <= |late_urgent;
   end
 
   // --------------------------------------------------------------------------
@@ -389,11 +392,39 @@ module tou_bank_request_table #(
   // send two requests in every three cycles through the top's queue
   assign credit_ready   = (credits != 3'd0) || credit_return;
 
+  // Credit kept for the oldest tile
+  logic keep_credit;
+  logic credit_spare;
+  logic head_steady;
+  logic head_oldest;
+
+  // While a row waits in the park or a late request of the oldest tile
+  // waits, requests of younger tiles leave only with two credits free, so
+  // the top's queue of this bank never fills with them ahead of the oldest
+  // tile's late request. Write-backs never wait for the spare credit,
+  // because they free the places that parked rows wait for.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      keep_credit <= 1'b0;
+      head_steady <= 1'b0;
+    end else begin
+      keep_credit <= rows_parked || (|late_urgent);
+      head_steady <= !queue_empty && !send_queued;
+    end
+  end
+
+  // The head's slot is a cycle old, so a head that has just changed counts
+  // as younger and waits at most a cycle
+  assign credit_spare = (credits > 3'd1) || ((credits == 3'd1) && credit_return);
+  assign head_oldest  = head_steady && (head_slot == oldest_slot);
+
   // Write-backs take turns with the other requests
   assign writeback_turn = writeback_chosen && (prefer_writeback || (queue_empty && !late_chosen));
   assign send_writeback = credit_ready && writeback_turn && writeback_ready[writeback_choice];
-  assign send_late      = credit_ready && late_chosen && !writeback_turn;
-  assign send_queued    = credit_ready && !queue_empty && !late_chosen && !writeback_turn;
+  assign send_late      = credit_ready && late_chosen && !writeback_turn
+                       && (credit_spare || !keep_credit || late_oldest);
+  assign send_queued    = credit_ready && !queue_empty && !late_chosen && !writeback_turn
+                       && (credit_spare || !keep_credit || head_oldest);
   assign send_index     = writeback_turn ? writeback_choice : (late_chosen ? late_choice : queue_head);
 
   always_ff @(posedge clk) begin
