@@ -380,7 +380,7 @@ module tou_top_request
   // which the answer can be at the pins.
   logic [3:0]            mark_previous;
   logic [ENTRY_BITS-1:0] mark_previous_entry [4];
-  logic [3:0][REQ_DEPTH-1:0] lost;
+  logic [4*REQ_DEPTH-1:0] lost;
   logic [ENTRY_BITS-1:0] queued_entry [4][REQ_DEPTH];
 
   always_ff @(posedge clk) begin
@@ -397,10 +397,10 @@ module tou_top_request
       for (int e = 0; e < REQ_DEPTH; e++) begin
         if (req_valid[b] && (write_slot[b] == REQ_PTR'(e))) begin
           queued_entry[b][e] <= req_entry[b];
-          lost[b][e]         <= (lost_valid[b] && (lost_entry[b] == req_entry[b]))
-                                || (mark_previous[b] && (mark_previous_entry[b] == req_entry[b]));
+          lost[b*REQ_DEPTH+e] <= (lost_valid[b] && (lost_entry[b] == req_entry[b]))
+                                 || (mark_previous[b] && (mark_previous_entry[b] == req_entry[b]));
         end else if (lost_valid[b] && (lost_entry[b] == queued_entry[b][e])) begin
-          lost[b][e] <= 1'b1;
+          lost[b*REQ_DEPTH+e] <= 1'b1;
         end
       end
     end
@@ -412,7 +412,7 @@ module tou_top_request
   logic [3:0] chosen_sent_opcode;
 
   for (genvar b = 0; b < 4; b++) begin : g_convert
-    assign head_sent_opcode[b] = ((head_opcode[b] == REQ_CLEANUNIQUE) && lost[b][read_slot[b]]) ? REQ_MAKEUNIQUE : head_opcode[b];
+    assign head_sent_opcode[b] = ((head_opcode[b] == REQ_CLEANUNIQUE) && lost[b*REQ_DEPTH+read_slot[b]]) ? REQ_MAKEUNIQUE : head_opcode[b];
   end
 
   always_comb begin
