@@ -463,9 +463,15 @@ which is dispatch order. A replay or a woken row takes its entry after rows
 of younger tiles have taken theirs, so its request waits apart from that
 order. It leaves after the waiting requests of older tiles and ahead of those
 of its own and younger tiles. Of several replays and woken rows, one of the
-oldest tile leaves first. The bank judges tile ages from registers up to two
-cycles old, which can change the order by a request when a tile completes.
-Write-backs take turns with the other requests.
+oldest tile leaves first. While a row is parked or a late request of the
+oldest tile waits, a request of a younger tile leaves only with both credits
+free, so the last credit is kept for the oldest tile. Write-backs take turns
+with the other requests and never wait for that credit, because they free
+the places that parked rows wait for. A row parks for space instead of
+taking a way of a set in which a row of an older tile is parked for space,
+so the older row takes the next way that frees. The bank judges tile ages
+from registers up to two cycles old, which can change the order by a request
+when a tile completes.
 
 The top keeps a request queue of 2 entries per bank for the bank's L2 requests
 and sends the oldest row first, by the age of its tile and then its row
@@ -600,7 +606,7 @@ Tiles                                L        Run             Cycles
 Stores only, stride 1                5        workload        64.37
 Stores only, stride 1                22       workload        64.49
 Loads and stores in turn, stride 1   8 and 9  mixed_rate      64.20
-Loads, random bases and odd strides  10       scattered_rate  68.90
+Loads, random bases and odd strides  10       scattered_rate  65.54
 Workload mix                         22, 23   workload        68.94
 Loads, all rows in one set           6        workload        94.89
 ===================================  =======  ==============  ======
