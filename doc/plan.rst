@@ -601,16 +601,18 @@ workload run given load tiles on consecutive lines only, tiles take at most
 
 Within that range the unit misses the rate for the patterns listed below.
 Each figure is the mean cycles per tile of the named testbench run. L is
-counted to the last CompData beat of a load and to the Comp of a store, and
-the workload run is given the tiles and latency shown. Its own mix makes
-every third tile a store and every fourth tile stride 4.
+counted to the last CompData beat of a load and to the Comp of a store. The
+workload rows come from the workload run with the tiles and latency shown,
+set in a copy of the testbench, and its own mix makes every third tile a
+store and every fourth tile stride 4. They were measured before the bank's
+spare request credit and the hold of ``arr_in_ready`` at the write-back
+limit (run F7).
 
 ===================================  =======  ==============  ======
 Tiles                                L        Run             Cycles
 ===================================  =======  ==============  ======
 Stores only, stride 1                5        workload        64.37
 Stores only, stride 1                22       workload        64.49
-Loads and stores in turn, stride 1   8 and 9  mixed_rate      64.20
 Loads, random bases and odd strides  10       scattered_rate  65.54
 Workload mix                         22, 23   workload        68.94
 Loads, all rows in one set           6        workload        94.89
