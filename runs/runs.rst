@@ -106,6 +106,12 @@ F6      389931c  tou_bank    ECO 1       +22.3     --        +9.1    --        0
 F6      389931c  tou_bank    ECO 2       +31.7     --        +10.0   --        0       --
 F6      389931c  tou_bank    sign-off    +31.7     0         +9.9    --        0       5,752
 F6      3149eed  tou_top     det. route  +33.5     --        -3.9    --        1       --
+F7      0dfaa09  tou_bank    det. route  +16.5     --        -1.5    --        0       --
+F7      0dfaa09  tou_bank    ECO 1       +28.7     --        +9.7    --        0       --
+F7      29007cc  tou_rowbuf  det. route  --        --        --      --        0       --
+F7      29007cc  tou_rowbuf  ECO 1       -3.8      --        +4.2    --        0       --
+F7      9708995  tou_top     global rt.  +38.5     0         -0.5    0         --      --
+F7      fa16a5e  tou_top     global rt.  +7.6      0         -8.3    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -163,6 +169,9 @@ The records are:
 * ``one-run.rst`` (K1, F6): the flow as one make run, with the top built
   from the routed partitions' views; a scratch top for the grid's drop and
   the ``rtl`` miss, and every level rebuilt from an empty build folder
+* ``rtl-mends.rst`` (F7): bench runs for the squash order, the snoop and
+  tile rates and the ring crossing, the mends, the scattered-line miss, and
+  the partitions and the top up to global routing on the mended RTL
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

@@ -16,7 +16,30 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 ![Top level after detailed routing (run F6, commit 3149eed, before its ECO stage): banks west and east, row buffer south, sensor in the centre, M8 and M9 power mesh over all](runs/top_route_F6.png)
 
-The design is not signed off as a whole. The RTL was frozen at commit
+The design is not signed off at any level on its present RTL. Simulations
+of the whole top found five faults after run F6, each now covered by a run
+of the testbench that fails on the RTL before it (runs/rtl-mends.rst):
+
+* A squash could reach the row buffer after its snoop's answer was at the
+  pins. An answer of a squashing snoop now waits until its squash has
+  passed the event merge.
+* One snoop channel into one bank took 6 snoops in 7 cycles. Each bank and
+  channel now has eight answer places.
+* Alternating load and store tiles ran at 64.4 cycles per tile. The top now
+  keeps 15 open CompAck requests and holds `arr_in_ready` low while the
+  write-backs are at their limit.
+* Load tiles on scattered lines ran at 72 to 73 cycles per tile. A bank now
+  sends late rows of older tiles first, keeps a spare credit for the
+  oldest tile while a row is parked, and lets an older parked row have a
+  freed way. The run `scattered_rate` still reads 65.54 and stays in as a
+  listed miss.
+* The ring crossing could lose an acknowledged result under a core reset
+  and take part of a write under a ring reset. Both sides now hold their
+  buses until the other side can no longer sample them.
+
+Run F7 laid these out up to the partitions' ECO stages and the top's
+global routing (below). The figures of run F6 that follow are of the RTL
+before these changes. The RTL was frozen at commit
 83c882b (doc/plan.rst section 11.1). Since then assertions changed
 (25cf582), and the bank gained a bypass for rows of one line parked one to
 three cycles ahead (1e8a90a), because the bench run park_order hung the
@@ -38,6 +61,16 @@ from an empty build folder (runs/one-run.rst):
   ``equiv`` proves that netlist equal to the synthesised one
   (runs/one-run.rst section 3).
 
+In run F7 (runs/rtl-mends.rst) the row buffer, whose RTL did not change,
+routed clean in 1 h 51 min on 6 threads, and its ECO stage crashed in its
+second round (RSZ-0074, then signal 11), which d95da71 mends. The bank
+routed clean in 1 h 45 min on 9 threads and its ECO stage kept one round
+(+28.7 ps setup, +9.7 ps hold), on the RTL before its spare credit and
+park order, so its layout was started again on 9d79711. The top reached global routing
+with no overflow on fa16a5e (+7.6 ps setup, -8.3 ps hold, estimates), and
+on 9708995 the `rtl` check passed there (8,429 registers), where it had
+failed in runs F5 and F6.
+
 The misses are listed in `signoff/pending`. F6 was not one `make signoff`
 command: the machine ran out of memory when the top's router ran beside
 both partitions' ECO routers, and the bank's ECO stage was killed. The
@@ -52,9 +85,11 @@ was measured on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile rate, workload run | at most 64 cycles per tile | 62.11 | mutants M1, 99d5abf |
-| Snoop answer without contention | at most 10 cycles | 9 | mutants M1, 99d5abf |
-| Bench runs passing | 12 of 12 | 12 of 12 (16 of 16 items) | mutants M1, 99d5abf |
+| Tile rate, workload run | at most 64 cycles per tile | 62.23 | `make check-probes` build, run F7, 64d7046 |
+| Tile rate, other runs | at most 64 cycles per tile | mixed_rate passes (whole run 63.43); scattered_rate 65.54 (missed, listed) | `make check-probes` build, run F7, 64d7046 |
+| Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | `make check-probes` build, run F7, 64d7046 |
+| Snoop answer without contention | at most 10 cycles | 9 | `make check-probes` build, run F7, 64d7046 |
+| Bench runs passing | every run | 16 of 16 sign-off bench items and the extra runs squash_storm, squash_race, snoop_rate, mixed_rate and ring_cross_reset; scattered_rate fails (listed) | `signoff run --only bench` and `make check-probes`, run F7 |
 | Coverage, lines / branches | 90% / 90% | 99.07% / 98.34% | mutants M3 (top), d5b7f65 |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 at the top, 27 of 30 / 20 of 20 at the bank | mutants M3, d5b7f65 |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
@@ -196,6 +231,19 @@ scripts under keys without a colon.
 * The bypass fix took the bank's synthesis slack at SS from 341 ps to
   254 ps (worst path from the ECC syndrome register, not through the new
   logic).
+* Run scattered_rate misses one tile every 64 cycles (65.54, run F7). Of
+  the loss, most is a row whose set holds two live rows of an older tile
+  or of its own, which waits until its tile is the oldest and takes the
+  overflow store. The design specification, section 5.1, lists this and
+  the other patterns measured to miss the rate.
+* An answer held for its squash blocks its channel's response slot for
+  the other banks' answers while the squash waits in the event merge.
+  Squashing snoops into one bank run at about 0.49 a cycle, since each
+  squash also sends a replay through the bank.
+* The core side of the ring crossing keeps its acknowledge through a core
+  reset and clears it only through the ring's request, so after power-up
+  it is known only once `ring_rst_n` has been asserted, as the bench and
+  the four-state check do.
 * While invalidating snoops keep taking a load tile's rows, its completion
   has no bound, and the specification leaves such a stream to the L2 to
   end (review case A2, doc/plan.rst section 5.4). After the last one, the
@@ -248,8 +296,14 @@ It runs `signoff run --only lock,design,bench` at every level (with
 `coverage` and `mutants` at the top, whose bench covers every partition),
 synthesizes all three levels, takes `tou_bank` through global placement,
 holds it to the floorplan and scan targets, and runs `signoff run --early` on
-every level. It also runs the four-state simulation (`check-xprop`) and holds
-every own check to its bad case (`own-check-cases`). It ends with a line
+every level. It also runs the four-state simulation (`check-xprop`), the
+generation crossings (`check-generations`), the probe bench
+(`check-probes`) and holds every own check to its bad case
+(`own-check-cases`). The probe bench runs squash_race and ring_cross_reset
+with checks inside the design, and the runs that miss a target of the
+specification (scattered_rate): such a run reports MISS while
+`signoff/pending` lists it by name, and fails the check once it passes
+with its row still there. It ends with a line
 `N passed, N failed`. On commit 7690201 a clean clone with an empty HOME gave
 14 passed, 0 failed in 918 s at 4 threads, beside two detailed-routing runs,
 on commit 2da746f 14 passed, 0 failed in 833 s at 4 threads, beside the
