@@ -415,13 +415,14 @@ module tou_tb;
     end
   endtask
 
-  task automatic start_up();
+  // Both resets, then the models, with the L2 left silent if asked
+  task automatic power_up(input bit l2_active);
     core_rst_n       = 1'b0;
     ring_rst_n       = 1'b0;
     core_in_reset    = 1'b1;
     core_reset_cycle = 0;
     cycles(6);
-    u_l2.active       = 1'b1;
+    u_l2.active       = l2_active;
     u_array.active    = 1'b1;
     u_dispatch.active = 1'b1;
     u_ring.active     = 1'b1;
@@ -431,7 +432,11 @@ module tou_tb;
     core_in_reset      = 1'b0;
     core_rst_n         = 1'b1;
     core_release_cycle = cycle;
-    link_expected      = 1'b1;
+  endtask
+
+  task automatic start_up();
+    power_up(1'b1);
+    link_expected = 1'b1;
     wait_link(400);
   endtask
 
@@ -2983,20 +2988,7 @@ module tou_tb;
     lengths = '{20.0, 0.8};
 
     // Bring-up with the L2 silent
-    core_rst_n       = 1'b0;
-    ring_rst_n       = 1'b0;
-    core_in_reset    = 1'b1;
-    core_reset_cycle = 0;
-    cycles(6);
-    u_array.active    = 1'b1;
-    u_dispatch.active = 1'b1;
-    u_ring.active     = 1'b1;
-    cycles(10);
-    ring_rst_n = 1'b1;
-    cycles(3);
-    core_in_reset      = 1'b0;
-    core_rst_n         = 1'b1;
-    core_release_cycle = cycle;
+    power_up(1'b0);
     ring_cycles(8);
     if (!probes_connected) begin
       $display("INFO ring_cross_reset: the core's acknowledge is not observed in this bench, only the probe bench checks the result");
