@@ -163,6 +163,34 @@ the snoop admission to the clock gates of the snoop queue entries (+7.6 to
 +29.8 ps), then from ``arr_out_ready`` to the output skid's gates
 (+10.5 ps).
 
+The bank was built again up to global routing on 9d79711, with the spare
+credit and the park order: +18.6 ps setup and -0.2 ps hold (estimates),
+no overflow. Its detailed routing did not start in this run. The row
+buffer's ECO stage, started again on d95da71, was still in its first round
+when this was written, so the mend of its second round's crash is not yet
+seen to work.
+
+On 9d79711 ``signoff run signoff/tou_top.toml --only
+lock,design,bench,coverage,mutants`` passed design (14 of 14), bench (16
+of 16), coverage (lines 99.1%, branches 98.5%) and mutants (86.7% of all,
+85.0% of the control mutants, 1,756 s). Its survivors are listed below
+and have no better test yet.
+
+=====  ========  ==========================================================
+No.    Draw      Mutant
+=====  ========  ==========================================================
+2      all       ``u_bank2.row_in_gen[8]`` stuck at 0 (``tou_bank.sv``)
+6      all       ``u_bank1.u_overflow.free[10]`` stuck at 0
+19     all       ``u_bank0.u_park.valid[2]`` stuck at 0 in the wake of
+                 entry 1 (``tou_bank_park.sv``)
+27     all       bit 0 of the request arbiter's grant stuck at 0
+                 (``tou_top_arbiter.sv``)
+92     control   ``u_bank0.request_room`` stuck at 1 in the row queue's pop
+102    control   ``lw1_valid && lw1_reserve_change`` stuck at 0 in the view
+                 of reserved ways (``tou_bank.sv``)
+109    control   the scrub way compare inverted in ``next_way``
+=====  ========  ==========================================================
+
 5. Not run
 ==========
 

@@ -112,6 +112,7 @@ F7      29007cc  tou_rowbuf  det. route  --        --        --      --        0
 F7      29007cc  tou_rowbuf  ECO 1       -3.8      --        +4.2    --        0       --
 F7      9708995  tou_top     global rt.  +38.5     0         -0.5    0         --      --
 F7      fa16a5e  tou_top     global rt.  +7.6      0         -8.3    0         --      --
+F7      9d79711  tou_bank    global rt.  +18.6     0         -0.2    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:

@@ -63,10 +63,13 @@ from an empty build folder (runs/one-run.rst):
 
 In run F7 (runs/rtl-mends.rst) the row buffer, whose RTL did not change,
 routed clean in 1 h 51 min on 6 threads, and its ECO stage crashed in its
-second round (RSZ-0074, then signal 11), which d95da71 mends. The bank
+second round (RSZ-0074, then signal 11). Commit d95da71 puts the repair back
+on placement estimates, which should avoid it; the stage started again on
+that commit had not reached its second round when this was written. The bank
 routed clean in 1 h 45 min on 9 threads and its ECO stage kept one round
 (+28.7 ps setup, +9.7 ps hold), on the RTL before its spare credit and
-park order, so its layout was started again on 9d79711. The top reached global routing
+park order, so its layout was started again on 9d79711 (global routing:
++18.6 ps setup, -0.2 ps hold, estimates). The top reached global routing
 with no overflow on fa16a5e (+7.6 ps setup, -8.3 ps hold, estimates), and
 on 9708995 the `rtl` check passed there (8,429 registers), where it had
 failed in runs F5 and F6.
@@ -90,8 +93,8 @@ was measured on.
 | Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | `make check-probes` build, run F7, 64d7046 |
 | Snoop answer without contention | at most 10 cycles | 9 | `make check-probes` build, run F7, 64d7046 |
 | Bench runs passing | every run | 16 of 16 sign-off bench items and the extra runs squash_storm, squash_race, snoop_rate, mixed_rate and ring_cross_reset; scattered_rate fails (listed) | `signoff run --only bench` and `make check-probes`, run F7 |
-| Coverage, lines / branches | 90% / 90% | 99.07% / 98.34% | mutants M3 (top), d5b7f65 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 26 of 30 / 18 of 20 at the top, 27 of 30 / 20 of 20 at the bank | mutants M3, d5b7f65 |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 98.5% | `signoff run --only coverage`, run F7, 9d79711 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% at the top (survivors listed in runs/rtl-mends.rst) | `signoff run --only mutants`, run F7, 9d79711 |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
 | SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
