@@ -16,9 +16,11 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 ![Top level after detailed routing (run F6, commit 3149eed, before its ECO stage): banks west and east, row buffer south, sensor in the centre, M8 and M9 power mesh over all](runs/top_route_F6.png)
 
-The design is not signed off at any level on its present RTL. Simulations
-of the whole top found five faults after run F6, each now covered by a run
-of the testbench that fails on the RTL before it (runs/rtl-mends.rst):
+The design is not signed off as a whole. The bank and the top are not
+signed off on their present RTL. The row buffer's RTL has not changed since
+its SIGNOFF PASS of run F6, whose build folder is gone. Simulations of the
+whole top found five faults after run F6, each now covered by a run of the
+testbench that fails on the RTL before it (runs/rtl-mends.rst):
 
 * A squash could reach the row buffer after its snoop's answer was at the
   pins. An answer of a squashing snoop now waits until its squash has
