@@ -324,7 +324,9 @@ detailed routing (run F3). In run F6 CI gave 15 passed, 0 failed on
 commit 3149eed (about 19 min at 3 threads, beside both partitions'
 detailed routing) and on commit 547aeda (about 25 min at 2 threads,
 beside the top's ECO stage); both times are from the clone's and the
-log's times.
+log's times. In run F7 CI gave 16 passed, 0 failed on commit 297b03c
+(about 17 min at 3 threads, beside the row buffer's ECO stage and the
+top's sign-off bench checks).
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
