@@ -91,7 +91,7 @@ TOP_ROUTE_VIEW_STAGES := 2_floorplan 3_pdn 4_gpl 4_place 5_cts 5_grt 5_route
 $(foreach stage,$(TOP_ROUTE_VIEW_STAGES),$(eval ENV_tou_top_$(stage) := PARTITION_VIEWS=views_route))
 
 # Variables that make or the machine set for every stage are not overrides
-MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME PARTITION_VIEWS VIEW_SOURCE
+MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME PARTITION_VIEWS VIEW_SOURCE ECO_ROUND
 
 OPENROAD_VERSION := $(shell $(OPENROAD) -version 2>/dev/null)
 
@@ -142,8 +142,21 @@ $(BUILD)/%/5_grt.odb: $(BUILD)/%/5_cts.odb $(BUILD)/%/5_grt.key
 $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb $(BUILD)/%/5_route.key
 	$(call run_stage,detail_route.tcl,$*,5_route,$(ENV_$*_5_route))
 
+# Each ECO round runs in a session of its own (flow/scripts/eco.tcl): a
+# round that leaves 5_eco.next asks for the next, logged in
+# logs/5_eco_roundN.log.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.key
+	@rm -f $(BUILD)/$*/5_eco.next
 	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco))
+	@while test -f $(BUILD)/$*/5_eco.next; do \
+	  round=$$(cat $(BUILD)/$*/5_eco.next); rm -f $(BUILD)/$*/5_eco.next; \
+	  echo "$*: 5_eco round $$round"; \
+	  env LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS_$*) QT_QPA_PLATFORM=offscreen $(ENV_5_eco) ECO_ROUND=$$round \
+	    $(OPENROAD) -no_init -exit -threads $(THREADS_$*) flow/scripts/eco.tcl \
+	    > $(BUILD)/$*/logs/5_eco_round$$round.log 2>&1 \
+	    || { tail -n 40 $(BUILD)/$*/logs/5_eco_round$$round.log; rm -f $(BUILD)/$*/5_eco.odb; exit 1; }; \
+	done
+	@test -f $@ || { echo "$*: 5_eco ended without $@"; exit 1; }
 
 $(BUILD)/%/6_final.odb $(BUILD)/%/6_final.def $(BUILD)/%/6_final.v &: $(BUILD)/%/5_eco.odb $(BUILD)/%/6_final.key
 	$(call run_stage,final.tcl,$*,6_final)

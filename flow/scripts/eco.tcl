@@ -42,9 +42,26 @@ set port_skew_limit 58.8
 set port_skew_guard 10.0
 set port_skew_reach 40.0
 
-# ECO_SOURCE names another routed database to start from (by hand, for a
-# further round on a repaired one)
-set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+# Each round runs in an OpenROAD session of its own (ECO_ROUND, set by the
+# stage's rule in flow/physical.mk). A second round in the session of the
+# first crashed twice on the row buffer of run F7, in repair_design, with
+# RSZ-0074 (a tree from global routes that reached 1 of 2 pins) and with
+# signal 11 in GlobalRouter::addDirtyNet, called from the detailed router's
+# pin access update: the repair took its parasitics from the global routes
+# that the first round's routing left in the session, and its edits reached
+# the detailed router that the first round had run. Putting the estimate
+# back on the placement after each extraction did not prevent it. A new
+# session starts as the first round does, from a database and its guides.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+
+# ECO_SOURCE names another routed database for the first round to start
+# from (by hand, for a further round on a repaired one). A later round
+# starts from the database that the round before it kept.
+if {$eco_round > 1} {
+  set eco_source 5_eco_round[expr {$eco_round - 1}]
+} else {
+  set eco_source [expr {[info exists ::env(ECO_SOURCE)] ? $::env(ECO_SOURCE) : "5_route"}]
+}
 read_db $level_dir/$eco_source.odb
 set ::clock_tree_built 1
 set_wire_parasitics
@@ -102,12 +119,6 @@ proc annotate_routed {spef_file} {
     $net destroyParasitics
   }
 
-  # The extraction leaves the resizer's incremental updates on the global
-  # router. A later round's repair then rebuilt a buffered net from the
-  # previous round's global routes and crashed (RSZ-0074, then signal 11, in
-  # the row buffer's second round). The estimate puts them back on the
-  # placement, and the extracted values are read over it.
-  estimate_parasitics -placement
   foreach corner_name $::corners {
     read_spef -corner [string tolower $corner_name] $spef_file
   }
@@ -234,7 +245,7 @@ annotate_routed $level_dir/5_eco_before.spef
 # few ps, within the setup margin.
 read_constraints $sdc_file $level_dir/reports/5_eco_constraints.rpt
 set_propagated_clock [all_clocks]
-report_stage $level_dir/reports/5_eco_before.rpt
+report_stage $level_dir/reports/[expr {$eco_round == 1 ? "5_eco_before" : "5_eco_round${eco_round}_before"}].rpt
 utl::info FLW 110 "Routed: [routed_figures]."
 
 # ----------------------------------------------------------------------------
@@ -356,19 +367,29 @@ if {$eco_source eq "5_route" && [file exists $drc_report]} {
 # rounds whose repair was judged on placement estimates of the changed nets
 # made setup worse once routed: -20.9 to -83.8 ps in run E2, -20.0 to
 # -99.8 ps in run E4. The stage then ends on the best round's database.
-# The routed source stands as round 0 unless the router left violations.
+# The routed source stands as round 0 unless the router left violations; a
+# later round's session starts from the round before it as the best.
 proc routed_penalty {} {
   return [expr {max(0.0, -$::setup_before * 1e12) + max(0.0, -$::hold_before * 1e12)
                 + 2.0 * $::slew_before + max(0.0, $::clock_before - $::clock_slew_limit)}]
 }
-set best_round 0
+proc misses_left {} {
+  return [expr {$::setup_before < 0 || $::hold_before < 0 || $::slew_before > 0 || $::clock_before > $::clock_slew_limit}]
+}
+set best_round [expr {$eco_round - 1}]
 set best_penalty [expr {[llength $drc_nets] > 0 ? 1e30 : [routed_penalty]}]
-file delete -force {*}[glob -nocomplain $level_dir/5_eco_round*.odb]
+set best_figures [routed_figures]
+set next_marker $level_dir/5_eco.next
+file delete -force $next_marker
+if {$eco_round == 1} {
+  file delete -force {*}[glob -nocomplain $level_dir/5_eco_round*.odb]
+}
 
+# One round in this session: the stage's rule starts the next one in a new
+# session while this one leaves the marker 5_eco.next
 set rounds_run 0
-for {set round 1} {$round <= $eco_rounds} {incr round} {
-  if {!($setup_before < 0 || $hold_before < 0 || $slew_before > 0 || $clock_before > $clock_slew_limit
-        || ($round == 1 && [llength $drc_nets] + [llength $low_clock_nets] > 0))} {
+for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round} {
+  if {!([misses_left] || ($round == 1 && [llength $drc_nets] + [llength $low_clock_nets] > 0))} {
     break
   }
   incr rounds_run
@@ -694,6 +715,13 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   set best_figures [routed_figures]
   write_db $level_dir/5_eco_round$round.odb
   report_stage $level_dir/reports/5_eco_round$round.rpt
+  if {$round < $eco_rounds && [misses_left]} {
+    set marker [open $next_marker w]
+    puts $marker [expr {$round + 1}]
+    close $marker
+    utl::info FLW 146 "Round [expr {$round + 1}] follows in a session of its own."
+    exit 0
+  }
 }
 if {$rounds_run == 0} {
   utl::info FLW 112 "Nothing to repair."
