@@ -341,8 +341,9 @@ rebuild; unlike the early views of run R1, taken before routing, they do
 not leave the top's tree balanced to another latency. The
 ECO stage (`flow/scripts/eco.tcl`) repairs clock pin slew, slew, setup and
 hold on the routed database with extracted wires, routes the touched nets
-again and repeats while anything is left, up to `ECO_ROUNDS` rounds (2);
-the final stage reads its result.
+again and repeats while anything is left, up to `ECO_ROUNDS` rounds (2),
+each round in an OpenROAD session of its own; the final stage reads its
+result.
 
 A stage is redone when the database before it is newer or when its key
 changes. The key (`build/LEVEL/STAGE.key`) holds the checksums of the
