@@ -1394,6 +1394,10 @@ module tou_l2_model
     return line_state(line).held == HELD_UD && line_state(line).txn == TXN_NONE;
   endfunction
 
+  function automatic bit held_shared(line_t line);
+    return line_state(line).held == HELD_SC;
+  endfunction
+
   function automatic bit credits_settled();
     return owed[CHANNEL_REQ] == 0 && owed[CHANNEL_WDAT] == 0;
   endfunction

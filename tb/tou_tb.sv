@@ -970,11 +970,22 @@ module tou_tb;
     wait_done(1500, "stores spending credits");
   endtask
 
-  task automatic snoops_ahead_of_rows();
+  // In the case of snoops ahead of rows, with bank at 0 or more, the lines
+  // are the first from each region that fold to that bank. With holder
+  // set, a load of another line of the set is held live at the array while
+  // the store row takes its way, so the store row takes way 1, and that
+  // load completes before the load row comes. The line in way 0 must then
+  // still answer SnpShared with SnpResp_SC, because the load row takes the
+  // store row's way.
+  localparam line_t SAME_SET_TAG = 42'h000_0004_0200;
+
+  task automatic snoops_ahead_of_rows(int first_region = 70, int bank = -1, bit holder = 1'b0);
     line_t line;
     line_t other;
+    line_t held;
     int    drains;
     int    store_tile;
+    int    holder_tile;
     int    tile;
     int    writebacks;
 
@@ -983,7 +994,20 @@ module tou_tb;
     writebacks = u_l2.count_writeback;
 
     for (int delay = 1; delay <= 5; delay++) begin
-      line = region(70 + delay);
+      line = region(first_region + delay);
+      while (bank >= 0 && bank_of(line) != 2'(bank)) begin
+        line++;
+      end
+
+      // Line of the same set in way 0, fetched with a credit of its own
+      held = line ^ SAME_SET_TAG;
+      if (holder) begin
+        u_array.hold_ready = 1'b1;
+        u_l2.req_credit_passes += 1;
+        holder_tile = tile_count;
+        push_tile(1'b0, held, 0);
+        wait_requested(holder_tile, 600, $sformatf("line %h in the set of line %h", held, line));
+      end
 
       // Store row in UD, its WriteBackFull held in the bank
       store_tile = tile_count;
@@ -1003,14 +1027,25 @@ module tou_tb;
       for (int waited = 0; !u_l2.in_unique_dirty(line); waited++) begin
         wait_cycle(waited, 600, $sformatf("store row of line %h did not reach UD", line));
       end
+      if (holder) begin
+        u_array.hold_ready = 1'b0;
+        for (int waited = 0; tiles[holder_tile].status == TILE_ACTIVE; waited++) begin
+          wait_cycle(waited, 600, $sformatf("load of line %h did not complete", held));
+        end
+      end
 
       // Load row behind the snoop. It is always pushed in an odd cycle, so
       // that each delay gives the same distance in the bank on every run.
+      // After a holder the descriptor may wait a cycle for its turn, so the
+      // delay then counts from its acceptance.
       u_array.hold_ready = 1'b1;
       cycles(1 + int'(cycle % 2));
       tile = tile_count;
       push_tile(1'b0, line, 0);
-      cycles(delay);
+      for (int waited = 0; holder && tile >= tile_count; waited++) begin
+        wait_cycle(waited, 100, $sformatf("load of line %h not accepted", line));
+      end
+      cycles(holder ? delay - 1 : delay);
       u_l2.push_snoop(line, CORE_READ, -1, 1'b0);
       wait_snoops(200);
       u_l2.req_credit_passes = 4;
@@ -1019,6 +1054,14 @@ module tou_tb;
       wait_snoops(200);
       u_array.hold_ready = 1'b0;
       wait_done(1000, "load row behind a snoop");
+      if (holder) begin
+        u_l2.push_snoop(held, CORE_READ, -1, 1'b0);
+        wait_snoops(200);
+        if (!u_l2.held_shared(held)) begin
+          fail("l2", $sformatf("SnpShared on line %h, held SC in the set of line %h, answered SnpResp_I after a load row %0d cycles behind a snoop on line %h",
+                               held, line, delay, line));
+        end
+      end
     end
     u_l2.hold_req_credit = 1'b0;
     if (u_l2.count_writeback != writebacks) begin
@@ -3017,6 +3060,23 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: reserve_bypass (extra bench)
+  // ==========================================================================
+
+  // The case of snoops ahead of rows with the lines in bank 0, first with the
+  // store row in way 0 and then in way 1
+  task automatic run_reserve_bypass();
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 6;
+    start_up();
+    u_l2.push_snoop(region(62), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+    snoops_ahead_of_rows(70, 0, 1'b0);
+    snoops_ahead_of_rows(80, 0, 1'b1);
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3045,6 +3105,7 @@ module tou_tb;
       "mixed_rate":   begin cycle_limit = 8000;  run_mixed_rate();   end
       "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
       "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
+      "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
