@@ -3060,6 +3060,56 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: park_wake (extra bench)
+  // ==========================================================================
+
+  // Stride-0 load tiles on line and other, two lines of bank 0, whose first
+  // ReadShared the L2 holds. The second row of line parks in place 0, a row
+  // of other in place 1 and the third row of line in place 2, behind the
+  // second. The row of other leaves once its holder completes, and the
+  // fourth row of line then parks in place 1, behind place 2. Rows of one
+  // line must go on in tile order (interface specification, section 8,
+  // row 17), so the fourth row may not wake before the third has left.
+  task automatic run_park_wake();
+    line_t other;
+    line_t line;
+    int    first;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    start_up();
+
+    other = region(20);
+    while (bank_of(other) != 2'd0 || other[8:0] > 9'h180) begin
+      other++;
+    end
+    line = other + 4;
+    u_l2.hold_line[other] = 1'b1;
+    u_l2.hold_line[line]  = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, other, 0);
+    push_tile(1'b0, line, 0);
+    cycles(20);
+    push_tile(1'b0, line, 0);
+    cycles(20);
+    push_tile(1'b0, other, 0);
+    cycles(20);
+    push_tile(1'b0, line, 0);
+    cycles(150);
+
+    // The row of other takes its line and gives up place 1
+    u_l2.hold_line[other] = 1'b0;
+    for (int waited = 0; tiles[first + 3].requested == '0; waited++) begin
+      wait_cycle(waited, 1000, $sformatf("parked row of line %h was not requested", other));
+    end
+    cycles(20);
+    push_tile(1'b0, line, 0);
+    cycles(100);
+    u_l2.hold_line[line] = 1'b0;
+    wait_done(3000, $sformatf("rows parked behind each other on line %h", line));
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run: reserve_bypass (extra bench)
   // ==========================================================================
 
@@ -3105,6 +3155,7 @@ module tou_tb;
       "mixed_rate":   begin cycle_limit = 8000;  run_mixed_rate();   end
       "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
       "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
+      "park_wake":     begin cycle_limit = 4000;  run_park_wake();     end
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
