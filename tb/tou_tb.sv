@@ -3110,6 +3110,77 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: request_order (extra bench)
+  // ==========================================================================
+
+  // The first base from start on that keeps the 32 rows of a stride-4 tile
+  // in the bank
+  function automatic line_t stride4_base(line_t start, int bank);
+    line_t base;
+    base = start;
+    while (bank_of(base) != 2'(bank) || base[8:0] > 9'd387) begin
+      base++;
+    end
+    return base;
+  endfunction
+
+  // Rows of a tile whose ReadShared left in row order so far
+  function automatic bit requested_in_order(int tile);
+    return (tiles[tile].requested & (tiles[tile].requested + 32'd1)) == '0;
+  endfunction
+
+  // A stride-4 store tile fills the request table of bank 0 in WB while the
+  // L2 holds every CompDBIDResp, and a stride-4 load tile follows it into
+  // that bank. The CompDBIDResp are then released one every 12 cycles. The
+  // load rows find their lines in no table and wait only for request table
+  // entries, so they take them in dispatch order, and their ReadShared must
+  // leave in row order (design specification, section 4.1).
+  task automatic run_request_order();
+    line_t store_base;
+    line_t load_base;
+    int    tile;
+    int    waited;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 6;
+    start_up();
+
+    store_base = stride4_base(region(30), 0);
+    load_base  = stride4_base(region(31), 0);
+    for (int row = 0; row < ROWS; row++) begin
+      u_l2.hold_writeback[row_line(store_base, 20'd4, row)] = 1'b1;
+    end
+    push_tile(1'b1, store_base, 4);
+    waited = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      while (!u_l2.in_writeback(row_line(store_base, 20'd4, row))) begin
+        wait_cycle(waited, 1500, $sformatf("store row %0d of a stride-4 tile did not reach WB", row));
+        waited++;
+      end
+    end
+
+    tile = tile_count;
+    push_tile(1'b0, load_base, 4);
+    cycles(150);
+    waited = 0;
+    for (int row = 0; row < ROWS || tiles[tile].requested != '1; row++) begin
+      if (row < ROWS) begin
+        u_l2.hold_writeback.delete(row_line(store_base, 20'd4, row));
+      end
+      for (int step = 0; step < 12; step++) begin
+        wait_cycle(waited, 1500, "load rows behind a full request table not requested");
+        waited++;
+        if (!requested_in_order(tile)) begin
+          fail("l2", $sformatf("ReadShared of tile %0d left out of row order, rows %b requested", tile,
+                               tiles[tile].requested));
+          stop_run();
+        end
+      end
+    end
+    wait_done(2000, "load rows behind a full request table");
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run: reserve_bypass (extra bench)
   // ==========================================================================
 
@@ -3156,6 +3227,7 @@ module tou_tb;
       "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
       "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
       "park_wake":     begin cycle_limit = 4000;  run_park_wake();     end
+      "request_order": begin cycle_limit = 4000;  run_request_order(); end
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
