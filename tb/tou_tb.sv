@@ -3198,6 +3198,81 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: first_inject (extra bench)
+  // ==========================================================================
+
+  // A double-bit inject is written as soon as the core has cleared its
+  // tables. Every entry is then invalid, so nothing is left for the scrub to
+  // rewrite, and the next table write of each bank is that of row 0 of a
+  // stride-4 tile in the bank. Row 0 must answer SnpShared with SnpResp_I
+  // while its tile is live (interface specification, section 8, row 31),
+  // and the other rows with SnpResp_SC.
+  task automatic run_first_inject();
+    bit          done;
+    logic [1:0]  status;
+    logic [15:0] data;
+    int          tile;
+    int          attempts;
+    int          uncorrected;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    power_up(1'b1);
+    link_expected = 1'b1;
+    ring_cycles(8);
+
+    // Written as soon as the core takes core register accesses
+    status   = RING_NOT_READY;
+    attempts = 0;
+    while (status != RING_OK && attempts < 100) begin
+      ring_access(1'b1, REG_CONTROL, 16'h0008, done, status, data);
+      attempts++;
+    end
+    $display("INFO first_inject: CONTROL written %0d cycles after the core reset, at attempt %0d",
+             cycle - core_release_cycle, attempts);
+    expect_register(REG_CONTROL, 16'h0008);
+    wait_link(400);
+    u_l2.push_snoop(region(60), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+
+    u_array.hold_ready = 1'b1;
+    tile = tile_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      push_tile(1'b0, ECC_BANK_BASE + line_t'(bank), 4);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_requested(tile + bank, 1500, "stride-4 tile after the first inject");
+    end
+    u_l2.exact_shared = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      u_l2.push_snoop(ECC_BANK_BASE + line_t'(bank), CORE_READ, -1, 1'b0);
+    end
+    wait_snoops(200);
+    u_l2.exact_shared = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (u_l2.held_shared(ECC_BANK_BASE + line_t'(bank))) begin
+        fail("l2", $sformatf("SnpShared on line %h answered SnpResp_SC, but row 0 of its tile made the first table write of bank %0d after a double-bit inject",
+                             ECC_BANK_BASE + line_t'(bank), bank));
+      end
+    end
+    for (int row = 1; row < ROWS; row++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        u_l2.push_snoop(row_line(ECC_BANK_BASE + line_t'(bank), 20'd4, row), CORE_READ, -1, 1'b0);
+      end
+    end
+    wait_snoops(800);
+    u_array.hold_ready = 1'b0;
+    wait_done(3000, "tiles after the first inject");
+    wait_inject_done();
+    read_count(REG_ECC_UNCORR, uncorrected);
+    if (uncorrected < 4) begin
+      fail("ring", $sformatf("ECC_UNCORR %0d after double-bit errors in four banks", uncorrected));
+    end
+    ecc_uncorr_min = uncorrected;
+    ecc_free       = 1'b1;
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3229,6 +3304,7 @@ module tou_tb;
       "park_wake":     begin cycle_limit = 4000;  run_park_wake();     end
       "request_order": begin cycle_limit = 4000;  run_request_order(); end
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
+      "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
