@@ -3273,6 +3273,97 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: overflow_full (extra bench)
+  // ==========================================================================
+
+  // Lines of bank 1. Tile A's base plus k * 513 folds to set 93 for k up to
+  // 31, so A fills both ways of the set and overflow entries 0 to 29. Rows 0
+  // and 1 of a stride-503 tile from OVERFLOW_PAIR_BASE fold to set 93 too,
+  // and its other rows to 30 other sets. OVERFLOW_OTHER folds to set 92.
+  localparam line_t OVERFLOW_A_BASE    = 42'h000_05D4_0000;
+  localparam line_t OVERFLOW_PAIR_BASE = 42'h000_7500_2E2C;
+  localparam int    OVERFLOW_STRIDE    = 503;
+  localparam int    OVERFLOW_SET       = 93;
+  localparam line_t OVERFLOW_OTHER     = 42'h000_05D4_0004;
+  localparam int    OVERFLOW_OTHER_SET = 92;
+
+  // The oldest tile must be able to take all 32 overflow entries (design
+  // specification, section 3.1). Tile A leaves its lines in the set, and
+  // tile C takes them back while tile B, older, has two rows of new lines
+  // parked for space in the set. Stride-0 loads of two of A's lines, Z0 and
+  // Z1, hold the ways, and the L2 holds their CompData until C's rows have
+  // taken the 30 overflow entries. C's last two rows, on the lines of
+  // Z0 and Z1, wait in places 0 and 1, because stride-0 loads of other held
+  // places 0 and 1 when B's rows parked in places 2 and 3. When Z0 and Z1
+  // complete, C's rows take the ways first, and B, now the oldest tile,
+  // needs overflow entries 30 and 31.
+  task automatic run_overflow_full();
+    line_t line_a0;
+    line_t line_a1;
+    line_t line_c;
+    int    first;
+    int    tile_b;
+    int    tile_c;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 6;
+    start_up();
+
+    // The folds the case rests on
+    line_a0 = OVERFLOW_A_BASE;
+    line_a1 = OVERFLOW_A_BASE + line_t'(513);
+    line_c  = OVERFLOW_A_BASE + line_t'(31 * 513);
+    for (int row = 0; row < ROWS; row++) begin
+      if (line_index(row_line(OVERFLOW_A_BASE, 20'd513, row)) != 9'(OVERFLOW_SET * 4 + 1) ||
+          (line_index(row_line(OVERFLOW_PAIR_BASE, 20'(OVERFLOW_STRIDE), row)) == 9'(OVERFLOW_SET * 4 + 1)) != (row < 2)) begin
+        fail("bench", $sformatf("row %0d of the overflow case does not fold as planned", row));
+      end
+    end
+    if (line_index(OVERFLOW_OTHER) != 9'(OVERFLOW_OTHER_SET * 4 + 1)) begin
+      fail("bench", "line other of the overflow case does not fold as planned");
+    end
+
+    // Tile A
+    push_tile(1'b0, OVERFLOW_A_BASE, 513);
+    wait_done(1500, "tile filling the overflow store");
+
+    // Places 0 and 1, the ways and places 2 and 3
+    u_l2.hold_line[OVERFLOW_OTHER] = 1'b1;
+    u_l2.hold_line[line_a0]        = 1'b1;
+    u_l2.hold_line[line_a1]        = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, OVERFLOW_OTHER, 0);
+    cycles(20);
+    push_tile(1'b0, OVERFLOW_OTHER, 0);
+    cycles(20);
+    push_tile(1'b0, OVERFLOW_OTHER, 0);
+    cycles(20);
+    push_tile(1'b0, line_a0, 0);
+    push_tile(1'b0, line_a1, 0);
+    cycles(20);
+    tile_b = tile_count;
+    push_tile(1'b0, OVERFLOW_PAIR_BASE, OVERFLOW_STRIDE);
+    cycles(150);
+
+    // Places 0 and 1 free up
+    u_l2.hold_line[OVERFLOW_OTHER] = 1'b0;
+    for (int waited = 0; tiles[first + 2].status == TILE_ACTIVE; waited++) begin
+      wait_cycle(waited, 1500, $sformatf("loads of line %h did not complete", OVERFLOW_OTHER));
+    end
+
+    // Tile C, A's lines in reverse
+    tile_c = tile_count;
+    push_tile(1'b0, line_c, -513);
+    for (int waited = 0; tiles[tile_c].requested[29:0] != '1; waited++) begin
+      wait_cycle(waited, 1500, "rows of the overflow store not taken back");
+    end
+    cycles(50);
+    u_l2.hold_line[line_a0] = 1'b0;
+    u_l2.hold_line[line_a1] = 1'b0;
+    wait_done(3000, $sformatf("tile %0d with two rows waiting for overflow entries", tile_b));
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3305,6 +3396,7 @@ module tou_tb;
       "request_order": begin cycle_limit = 4000;  run_request_order(); end
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
+      "overflow_full": begin cycle_limit = 6000;  run_overflow_full(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
