@@ -1056,23 +1056,37 @@ backpressure  array not ready, credits withheld, pause
 ordering      load and store tiles on one line, parked rows, final flag
 ============  ================================================================
 
-Two more runs stand outside that list. Run squash_storm is an extra bench
+More runs stand outside that list. Runs squash_storm, first_inject,
+overflow_full, park_wake, request_order and reserve_bypass are extra benches
 of the top's sign-off. Run generations needs a build that counts
 generations through 3 bits (define ``TOU_GEN_COUNT_BITS``) to reach slot
 crossings in a few thousand cycles. It is one of the project's own checks
 (``make check-generations``, seeds 1 and 2), apart from the sign-off, whose
 mutants check reads the RTL without the define. They are listed below.
 
-============  ================================================================
-Run           Stimulus and checks
-============  ================================================================
-generations   one slot through its whole generation count while snoops keep
-              a bank from scrubbing, core stores to the lines of the slot's
-              first tile when its generation comes round again
-squash_storm  invalidating snoops on the rows of the oldest load tile while
-              the array and a response channel stall, completion bound of
-              section 5.4 after the last one
-============  ================================================================
+==============  ==============================================================
+Run             Stimulus and checks
+==============  ==============================================================
+first_inject    double-bit inject written as soon as the table clear ends,
+                taken by row 0 of a stride-4 tile in each bank, which then
+                answers SnpShared with SnpResp_I
+generations     one slot through its whole generation count while snoops
+                keep a bank from scrubbing, core stores to the lines of the
+                slot's first tile when its generation comes round again
+overflow_full   the oldest tile needs overflow entries 30 and 31 of a bank
+                while a younger tile holds the other 30 and both ways of the
+                set
+park_wake       a row parked in place 1 behind a row of its line in place 2,
+                rows of the line in tile order
+request_order   load rows behind a request table that held write-backs
+                fill, ReadShared in row order
+reserve_bypass  the case of snoop_data with a load row behind a snoop on a
+                line in UD, on lines of bank 0, with the store row in way 0
+                and then in way 1
+squash_storm    invalidating snoops on the rows of the oldest load tile while
+                the array and a response channel stall, completion bound of
+                section 5.4 after the last one
+==============  ==============================================================
 
 The workload run prints ``FIGURE tile_cycles X``, the mean cycles per
 completed tile after the first. Every run that measures snoops prints
