@@ -970,11 +970,22 @@ module tou_tb;
     wait_done(1500, "stores spending credits");
   endtask
 
-  task automatic snoops_ahead_of_rows();
+  // In the case of snoops ahead of rows, with bank at 0 or more, the lines
+  // are the first from each region that fold to that bank. With holder
+  // set, a load of another line of the set is held live at the array while
+  // the store row takes its way, so the store row takes way 1, and that
+  // load completes before the load row comes. The line in way 0 must then
+  // still answer SnpShared with SnpResp_SC, because the load row takes the
+  // store row's way.
+  localparam line_t SAME_SET_TAG = 42'h000_0004_0200;
+
+  task automatic snoops_ahead_of_rows(int first_region = 70, int bank = -1, bit holder = 1'b0);
     line_t line;
     line_t other;
+    line_t held;
     int    drains;
     int    store_tile;
+    int    holder_tile;
     int    tile;
     int    writebacks;
 
@@ -983,7 +994,20 @@ module tou_tb;
     writebacks = u_l2.count_writeback;
 
     for (int delay = 1; delay <= 5; delay++) begin
-      line = region(70 + delay);
+      line = region(first_region + delay);
+      while (bank >= 0 && bank_of(line) != 2'(bank)) begin
+        line++;
+      end
+
+      // Line of the same set in way 0, fetched with a credit of its own
+      held = line ^ SAME_SET_TAG;
+      if (holder) begin
+        u_array.hold_ready = 1'b1;
+        u_l2.req_credit_passes += 1;
+        holder_tile = tile_count;
+        push_tile(1'b0, held, 0);
+        wait_requested(holder_tile, 600, $sformatf("line %h in the set of line %h", held, line));
+      end
 
       // Store row in UD, its WriteBackFull held in the bank
       store_tile = tile_count;
@@ -1003,14 +1027,25 @@ module tou_tb;
       for (int waited = 0; !u_l2.in_unique_dirty(line); waited++) begin
         wait_cycle(waited, 600, $sformatf("store row of line %h did not reach UD", line));
       end
+      if (holder) begin
+        u_array.hold_ready = 1'b0;
+        for (int waited = 0; tiles[holder_tile].status == TILE_ACTIVE; waited++) begin
+          wait_cycle(waited, 600, $sformatf("load of line %h did not complete", held));
+        end
+      end
 
       // Load row behind the snoop. It is always pushed in an odd cycle, so
       // that each delay gives the same distance in the bank on every run.
+      // After a holder the descriptor may wait a cycle for its turn, so the
+      // delay then counts from its acceptance.
       u_array.hold_ready = 1'b1;
       cycles(1 + int'(cycle % 2));
       tile = tile_count;
       push_tile(1'b0, line, 0);
-      cycles(delay);
+      for (int waited = 0; holder && tile >= tile_count; waited++) begin
+        wait_cycle(waited, 100, $sformatf("load of line %h not accepted", line));
+      end
+      cycles(holder ? delay - 1 : delay);
       u_l2.push_snoop(line, CORE_READ, -1, 1'b0);
       wait_snoops(200);
       u_l2.req_credit_passes = 4;
@@ -1019,6 +1054,14 @@ module tou_tb;
       wait_snoops(200);
       u_array.hold_ready = 1'b0;
       wait_done(1000, "load row behind a snoop");
+      if (holder) begin
+        u_l2.push_snoop(held, CORE_READ, -1, 1'b0);
+        wait_snoops(200);
+        if (!u_l2.held_shared(held)) begin
+          fail("l2", $sformatf("SnpShared on line %h, held SC in the set of line %h, answered SnpResp_I after a load row %0d cycles behind a snoop on line %h",
+                               held, line, delay, line));
+        end
+      end
     end
     u_l2.hold_req_credit = 1'b0;
     if (u_l2.count_writeback != writebacks) begin
@@ -3017,6 +3060,310 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: park_wake (extra bench)
+  // ==========================================================================
+
+  // Stride-0 load tiles on line and other, two lines of bank 0, whose first
+  // ReadShared the L2 holds. The second row of line parks in place 0, a row
+  // of other in place 1 and the third row of line in place 2, behind the
+  // second. The row of other leaves once its holder completes, and the
+  // fourth row of line then parks in place 1, behind place 2. Rows of one
+  // line must go on in tile order (interface specification, section 8,
+  // row 17), so the fourth row may not wake before the third has left.
+  task automatic run_park_wake();
+    line_t other;
+    line_t line;
+    int    first;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    start_up();
+
+    other = region(20);
+    while (bank_of(other) != 2'd0 || other[8:0] > 9'h180) begin
+      other++;
+    end
+    line = other + 4;
+    u_l2.hold_line[other] = 1'b1;
+    u_l2.hold_line[line]  = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, other, 0);
+    push_tile(1'b0, line, 0);
+    cycles(20);
+    push_tile(1'b0, line, 0);
+    cycles(20);
+    push_tile(1'b0, other, 0);
+    cycles(20);
+    push_tile(1'b0, line, 0);
+    cycles(150);
+
+    // The row of other takes its line and gives up place 1
+    u_l2.hold_line[other] = 1'b0;
+    for (int waited = 0; tiles[first + 3].requested == '0; waited++) begin
+      wait_cycle(waited, 1000, $sformatf("parked row of line %h was not requested", other));
+    end
+    cycles(20);
+    push_tile(1'b0, line, 0);
+    cycles(100);
+    u_l2.hold_line[line] = 1'b0;
+    wait_done(3000, $sformatf("rows parked behind each other on line %h", line));
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: request_order (extra bench)
+  // ==========================================================================
+
+  // The first base from start on that keeps the 32 rows of a stride-4 tile
+  // in the bank
+  function automatic line_t stride4_base(line_t start, int bank);
+    line_t base;
+    base = start;
+    while (bank_of(base) != 2'(bank) || base[8:0] > 9'd387) begin
+      base++;
+    end
+    return base;
+  endfunction
+
+  // Rows of a tile whose ReadShared left in row order so far
+  function automatic bit requested_in_order(int tile);
+    return (tiles[tile].requested & (tiles[tile].requested + 32'd1)) == '0;
+  endfunction
+
+  // A stride-4 store tile fills the request table of bank 0 in WB while the
+  // L2 holds every CompDBIDResp, and a stride-4 load tile follows it into
+  // that bank. The CompDBIDResp are then released one every 12 cycles. The
+  // load rows find their lines in no table and wait only for request table
+  // entries, so they take them in dispatch order, and their ReadShared must
+  // leave in row order (design specification, section 4.1).
+  task automatic run_request_order();
+    line_t store_base;
+    line_t load_base;
+    int    tile;
+    int    waited;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 6;
+    start_up();
+
+    store_base = stride4_base(region(30), 0);
+    load_base  = stride4_base(region(31), 0);
+    for (int row = 0; row < ROWS; row++) begin
+      u_l2.hold_writeback[row_line(store_base, 20'd4, row)] = 1'b1;
+    end
+    push_tile(1'b1, store_base, 4);
+    waited = 0;
+    for (int row = 0; row < ROWS; row++) begin
+      while (!u_l2.in_writeback(row_line(store_base, 20'd4, row))) begin
+        wait_cycle(waited, 1500, $sformatf("store row %0d of a stride-4 tile did not reach WB", row));
+        waited++;
+      end
+    end
+
+    tile = tile_count;
+    push_tile(1'b0, load_base, 4);
+    cycles(150);
+    waited = 0;
+    for (int row = 0; row < ROWS || tiles[tile].requested != '1; row++) begin
+      if (row < ROWS) begin
+        u_l2.hold_writeback.delete(row_line(store_base, 20'd4, row));
+      end
+      for (int step = 0; step < 12; step++) begin
+        wait_cycle(waited, 1500, "load rows behind a full request table not requested");
+        waited++;
+        if (!requested_in_order(tile)) begin
+          fail("l2", $sformatf("ReadShared of tile %0d left out of row order, rows %b requested", tile,
+                               tiles[tile].requested));
+          stop_run();
+        end
+      end
+    end
+    wait_done(2000, "load rows behind a full request table");
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: reserve_bypass (extra bench)
+  // ==========================================================================
+
+  // The case of snoops ahead of rows with the lines in bank 0, first with the
+  // store row in way 0 and then in way 1
+  task automatic run_reserve_bypass();
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 6;
+    start_up();
+    u_l2.push_snoop(region(62), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+    snoops_ahead_of_rows(70, 0, 1'b0);
+    snoops_ahead_of_rows(80, 0, 1'b1);
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: first_inject (extra bench)
+  // ==========================================================================
+
+  // A double-bit inject is written as soon as the core has cleared its
+  // tables. Every entry is then invalid, so nothing is left for the scrub to
+  // rewrite, and the next table write of each bank is that of row 0 of a
+  // stride-4 tile in the bank. Row 0 must answer SnpShared with SnpResp_I
+  // while its tile is live (interface specification, section 8, row 31),
+  // and the other rows with SnpResp_SC.
+  task automatic run_first_inject();
+    bit          done;
+    logic [1:0]  status;
+    logic [15:0] data;
+    int          tile;
+    int          attempts;
+    int          uncorrected;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 8;
+    power_up(1'b1);
+    link_expected = 1'b1;
+    ring_cycles(8);
+
+    // Written as soon as the core takes core register accesses
+    status   = RING_NOT_READY;
+    attempts = 0;
+    while (status != RING_OK && attempts < 100) begin
+      ring_access(1'b1, REG_CONTROL, 16'h0008, done, status, data);
+      attempts++;
+    end
+    $display("INFO first_inject: CONTROL written %0d cycles after the core reset, at attempt %0d",
+             cycle - core_release_cycle, attempts);
+    expect_register(REG_CONTROL, 16'h0008);
+    wait_link(400);
+    u_l2.push_snoop(region(60), CORE_READ, -1, 1'b1);
+    wait_snoops(100);
+
+    u_array.hold_ready = 1'b1;
+    tile = tile_count;
+    for (int bank = 0; bank < 4; bank++) begin
+      push_tile(1'b0, ECC_BANK_BASE + line_t'(bank), 4);
+    end
+    for (int bank = 0; bank < 4; bank++) begin
+      wait_requested(tile + bank, 1500, "stride-4 tile after the first inject");
+    end
+    u_l2.exact_shared = 1'b0;
+    for (int bank = 0; bank < 4; bank++) begin
+      u_l2.push_snoop(ECC_BANK_BASE + line_t'(bank), CORE_READ, -1, 1'b0);
+    end
+    wait_snoops(200);
+    u_l2.exact_shared = 1'b1;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (u_l2.held_shared(ECC_BANK_BASE + line_t'(bank))) begin
+        fail("l2", $sformatf("SnpShared on line %h answered SnpResp_SC, but row 0 of its tile made the first table write of bank %0d after a double-bit inject",
+                             ECC_BANK_BASE + line_t'(bank), bank));
+      end
+    end
+    for (int row = 1; row < ROWS; row++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        u_l2.push_snoop(row_line(ECC_BANK_BASE + line_t'(bank), 20'd4, row), CORE_READ, -1, 1'b0);
+      end
+    end
+    wait_snoops(800);
+    u_array.hold_ready = 1'b0;
+    wait_done(3000, "tiles after the first inject");
+    wait_inject_done();
+    read_count(REG_ECC_UNCORR, uncorrected);
+    if (uncorrected < 4) begin
+      fail("ring", $sformatf("ECC_UNCORR %0d after double-bit errors in four banks", uncorrected));
+    end
+    ecc_uncorr_min = uncorrected;
+    ecc_free       = 1'b1;
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
+  // Run: overflow_full (extra bench)
+  // ==========================================================================
+
+  // Lines of bank 1. Tile A's base plus k * 513 folds to set 93 for k up to
+  // 31, so A fills both ways of the set and overflow entries 0 to 29. Rows 0
+  // and 1 of a stride-503 tile from OVERFLOW_PAIR_BASE fold to set 93 too,
+  // and its other rows to 30 other sets. OVERFLOW_OTHER folds to set 92.
+  localparam line_t OVERFLOW_A_BASE    = 42'h000_05D4_0000;
+  localparam line_t OVERFLOW_PAIR_BASE = 42'h000_7500_2E2C;
+  localparam int    OVERFLOW_STRIDE    = 503;
+  localparam int    OVERFLOW_SET       = 93;
+  localparam line_t OVERFLOW_OTHER     = 42'h000_05D4_0004;
+  localparam int    OVERFLOW_OTHER_SET = 92;
+
+  // The oldest tile must be able to take all 32 overflow entries (design
+  // specification, section 3.1). Tile A leaves its lines in the set, and
+  // tile C takes them back while tile B, older, has two rows of new lines
+  // parked for space in the set. Stride-0 loads of two of A's lines, Z0 and
+  // Z1, hold the ways, and the L2 holds their CompData until C's rows have
+  // taken the 30 overflow entries. C's last two rows, on the lines of
+  // Z0 and Z1, wait in places 0 and 1, because stride-0 loads of other held
+  // places 0 and 1 when B's rows parked in places 2 and 3. When Z0 and Z1
+  // complete, C's rows take the ways first, and B, now the oldest tile,
+  // needs overflow entries 30 and 31.
+  task automatic run_overflow_full();
+    line_t line_a0;
+    line_t line_a1;
+    line_t line_c;
+    int    first;
+    int    tile_b;
+    int    tile_c;
+    u_l2.latency_min = 3;
+    u_l2.latency_max = 6;
+    start_up();
+
+    // The folds the case rests on
+    line_a0 = OVERFLOW_A_BASE;
+    line_a1 = OVERFLOW_A_BASE + line_t'(513);
+    line_c  = OVERFLOW_A_BASE + line_t'(31 * 513);
+    for (int row = 0; row < ROWS; row++) begin
+      if (line_index(row_line(OVERFLOW_A_BASE, 20'd513, row)) != 9'(OVERFLOW_SET * 4 + 1) ||
+          (line_index(row_line(OVERFLOW_PAIR_BASE, 20'(OVERFLOW_STRIDE), row)) == 9'(OVERFLOW_SET * 4 + 1)) != (row < 2)) begin
+        fail("bench", $sformatf("row %0d of the overflow case does not fold as planned", row));
+      end
+    end
+    if (line_index(OVERFLOW_OTHER) != 9'(OVERFLOW_OTHER_SET * 4 + 1)) begin
+      fail("bench", "line other of the overflow case does not fold as planned");
+    end
+
+    // Tile A
+    push_tile(1'b0, OVERFLOW_A_BASE, 513);
+    wait_done(1500, "tile filling the overflow store");
+
+    // Places 0 and 1, the ways and places 2 and 3
+    u_l2.hold_line[OVERFLOW_OTHER] = 1'b1;
+    u_l2.hold_line[line_a0]        = 1'b1;
+    u_l2.hold_line[line_a1]        = 1'b1;
+    first = tile_count;
+    push_tile(1'b0, OVERFLOW_OTHER, 0);
+    cycles(20);
+    push_tile(1'b0, OVERFLOW_OTHER, 0);
+    cycles(20);
+    push_tile(1'b0, OVERFLOW_OTHER, 0);
+    cycles(20);
+    push_tile(1'b0, line_a0, 0);
+    push_tile(1'b0, line_a1, 0);
+    cycles(20);
+    tile_b = tile_count;
+    push_tile(1'b0, OVERFLOW_PAIR_BASE, OVERFLOW_STRIDE);
+    cycles(150);
+
+    // Places 0 and 1 free up
+    u_l2.hold_line[OVERFLOW_OTHER] = 1'b0;
+    for (int waited = 0; tiles[first + 2].status == TILE_ACTIVE; waited++) begin
+      wait_cycle(waited, 1500, $sformatf("loads of line %h did not complete", OVERFLOW_OTHER));
+    end
+
+    // Tile C, A's lines in reverse
+    tile_c = tile_count;
+    push_tile(1'b0, line_c, -513);
+    for (int waited = 0; tiles[tile_c].requested[29:0] != '1; waited++) begin
+      wait_cycle(waited, 1500, "rows of the overflow store not taken back");
+    end
+    cycles(50);
+    u_l2.hold_line[line_a0] = 1'b0;
+    u_l2.hold_line[line_a1] = 1'b0;
+    wait_done(3000, $sformatf("tile %0d with two rows waiting for overflow entries", tile_b));
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run selection
   // ==========================================================================
 
@@ -3045,6 +3392,11 @@ module tou_tb;
       "mixed_rate":   begin cycle_limit = 8000;  run_mixed_rate();   end
       "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
       "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
+      "park_wake":     begin cycle_limit = 4000;  run_park_wake();     end
+      "request_order": begin cycle_limit = 4000;  run_request_order(); end
+      "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
+      "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
+      "overflow_full": begin cycle_limit = 6000;  run_overflow_full(); end
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
