@@ -51,7 +51,7 @@ set port_skew_reach 40.0
 # that the first round's routing left in the session, and its edits reached
 # the detailed router that the first round had run. Putting the estimate
 # back on the placement after each extraction did not prevent it. A new
-# session starts as the first round does, from a database and its guides.
+# session starts from a database, and global routes of every net (below).
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
 
 # ECO_SOURCE names another routed database for the first round to start
@@ -230,6 +230,31 @@ proc routed_figures {} {
   set ::slew_before  [slew_violations]
   set ::clock_before [lindex [clock_slew_nets $::clock_slew_limit] 0]
   return "setup WNS [sta::format_time $::setup_before 1] ps, hold WNS [sta::format_time $::hold_before 1] ps, $::slew_before slew violations, clock pin slew up to [format %.1f $::clock_before] ps"
+}
+
+# A later round's session starts with global routes of every net. Its
+# repair_timing takes a routed design's changed nets to the incremental
+# global router, and the guides that the round before it left in the
+# database did not serve: the row buffer's second round of run F7, in a
+# session of its own, crashed in GlobalRouter::getPinGridPositions from
+# repair_timing. Every wire is detached over the call, so that the router
+# routes each net afresh and keeps what it has.
+if {$eco_round > 1} {
+  set parked {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      set wire [$net getWire]
+      $wire detach
+      lappend parked $net $wire
+    }
+  }
+  set_global_routing_layers
+  global_route -allow_congestion -congestion_iterations 20 -verbose
+  foreach {net wire} $parked {
+    $wire attach $net
+  }
+  set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
+  utl::info FLW 147 "[expr {[llength $parked] / 2}] routed nets given global routes for the round's repair."
 }
 
 annotate_routed $level_dir/5_eco_before.spef
