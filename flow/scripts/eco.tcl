@@ -480,6 +480,13 @@ for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round}
     level_eco_repair
   }
   repair_stage_timing
+
+  # repair_timing sets a routed design's parasitics source to detailed
+  # routing, and a later repair_design then built trees from global routes
+  # that the nets of the delay cells below do not have (signal 11 in
+  # GlobalRouter::getPinGridPositions, bank, a second round's session).
+  # Those repairs estimate changed nets from their placement.
+  est::set_parasitics_src placement
   insert_hold_delays $hold_margin $setup_margin
   set held {}
   foreach port {scan_en test_mode} {
