@@ -547,6 +547,20 @@ for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round}
   # can neither remove nor reroute them; it then routes every net, and only
   # the touched nets, whose wires are removed here, take its routes to the
   # detailed router.
+  # Nets that lost their wires in the repair without a change of their own
+  # are routed again with the touched nets
+  set unwired {}
+  foreach name [dict keys $routed_before] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![dict exists $touched $name] && [$net getWire] eq "NULL"} {
+      dict set touched $name 1
+      lappend unwired $name
+    }
+  }
+  if {[llength $unwired] > 0} {
+    utl::warn FLW 148 "[llength $unwired] nets lost their wires in the repair and are routed again: [lrange $unwired 0 4]."
+  }
+
   set parked {}
   set gone 0
   foreach name [dict keys $routed_before] {
