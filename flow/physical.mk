@@ -90,6 +90,15 @@ ENV_views_route_ff := VIEW_SOURCE=5_route PARTITION_VIEWS=views_route
 TOP_ROUTE_VIEW_STAGES := 2_floorplan 3_pdn 4_gpl 4_place 5_cts 5_grt 5_route
 $(foreach stage,$(TOP_ROUTE_VIEW_STAGES),$(eval ENV_tou_top_$(stage) := PARTITION_VIEWS=views_route))
 
+# Top global routing by resistance, critical nets first, three repair
+# rounds, as the row buffer's settings. In run F8 the repair's long-wire
+# buffers from the bank queues of u_request to the l2_req_addr port flops
+# were routed on M2 and M3 alone (76 um at 658 ps), and one round took setup
+# from -23.9 to -480.4 ps with slews up to 1,464 ps. It is given here, in
+# the top's own stage key, since every stage of every level reads
+# settings.tcl.
+ENV_tou_top_5_grt += GRT_ARGS="-critical_nets_percentage 10 -resistance_aware" GRT_REPAIR_ROUNDS=3
+
 # Variables that make or the machine set for every stage are not overrides
 MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME PARTITION_VIEWS VIEW_SOURCE ECO_ROUND
 
