@@ -183,8 +183,9 @@ No.    Draw      Mutant
 6      all       ``u_bank1.u_overflow.free[10]`` stuck at 0
 19     all       ``u_bank0.u_park.valid[2]`` stuck at 0 in the wake of
                  entry 1 (``tou_bank_park.sv``)
-27     all       bit 0 of the request arbiter's grant stuck at 0
-                 (``tou_top_arbiter.sv``)
+27     all       bit 0 of the winner carried through the loop of channel
+                 1's answer arbiter (``u_response.g_channel[1]``,
+                 ``tou_top_arbiter.sv``) stuck at 0
 92     control   ``u_bank0.request_room`` stuck at 1 in the row queue's pop
 102    control   ``lw1_valid && lw1_reserve_change`` stuck at 0 in the view
                  of reserved ways (``tou_bank.sv``)
