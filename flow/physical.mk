@@ -74,6 +74,7 @@ INPUTS_tou_top_2_floorplan    := constraints/tou_top_func.sdc constraints/tou_to
                                  views/tou_sensor_ff.lib
 INPUTS_tou_top_3_pdn          := flow/scripts/pdn_top.tcl
 INPUTS_tou_top_6_gds          := views/tou_sensor.lef
+INPUTS_tou_rowbuf_5_eco       := flow/scripts/eco_tou_rowbuf.tcl
 
 # Environment by stage. The router's result depends on its thread count,
 # which the keys of the stages that route hold.
