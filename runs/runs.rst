@@ -113,6 +113,14 @@ F7      29007cc  tou_rowbuf  ECO 1       -3.8      --        +4.2    --        0
 F7      9708995  tou_top     global rt.  +38.5     0         -0.5    0         --      --
 F7      fa16a5e  tou_top     global rt.  +7.6      0         -8.3    0         --      --
 F7      9d79711  tou_bank    global rt.  +18.6     0         -0.2    0         --      --
+F8      202ee09  tou_bank    det. route  +15.0     --        -5.3    --        0       --
+F8      4b5001d  tou_bank    ECO 1       +21.0     --        +9.8    --        0       --
+F8      5ab2687  tou_bank    sign-off    +21.0     0         +9.8    --        0       5,940
+F8      4b5001d  tou_rowbuf  ECO 1       -3.8      --        +4.2    --        0       --
+F8      5ab2687  tou_rowbuf  ECO 2       -0.1      --        +9.9    --        0       --
+F8      5ab2687  tou_rowbuf  sign-off    +0.5      0         +9.9    --        0       5,254
+F8      5ab2687  tou_top     global rt.  -480.4    -2,675    -38.3   0         --      --
+F8      4dee7fd  tou_top     global rt.  +36.1     0         +3.1    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -173,6 +181,10 @@ The records are:
 * ``rtl-mends.rst`` (F7): bench runs for the squash order, the snoop and
   tile rates and the ring crossing, the mends, the scattered-line miss, and
   the partitions and the top up to global routing on the mended RTL
+* ``mended-layout.rst`` (F8): ECO rounds in sessions of their own, the
+  partitions signed off on the mended RTL with one miss each (the bank's
+  die area, the row buffer's slew on one net), the top's global routing by
+  resistance, and bench runs for five mutant survivors
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.
