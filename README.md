@@ -16,11 +16,9 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 ![Top level after detailed routing (run F6, commit 3149eed, before its ECO stage): banks west and east, row buffer south, sensor in the centre, M8 and M9 power mesh over all](runs/top_route_F6.png)
 
-The design is not signed off as a whole. The bank and the top are not
-signed off on their present RTL. The row buffer's RTL has not changed since
-its SIGNOFF PASS of run F6, whose build folder is gone. Simulations of the
-whole top found five faults after run F6, each now covered by a run of the
-testbench that fails on the RTL before it (runs/rtl-mends.rst):
+The design is not signed off. Simulations of the whole top found five
+faults after run F6, each now covered by a run of the testbench that fails
+on the RTL before it (runs/rtl-mends.rst):
 
 * A squash could reach the row buffer after its snoop's answer was at the
   pins. An answer of a squashing snoop now waits until its squash has
@@ -39,49 +37,32 @@ testbench that fails on the RTL before it (runs/rtl-mends.rst):
   and take part of a write under a ring reset. Both sides now hold their
   buses until the other side can no longer sample them.
 
-Run F7 laid these out up to the partitions' ECO stages and the top's
-global routing (below). The figures of run F6 that follow are of the RTL
-before these changes. The RTL was frozen at commit
-83c882b (doc/plan.rst section 11.1). Since then assertions changed
-(25cf582), and the bank gained a bypass for rows of one line parked one to
-three cycles ahead (1e8a90a), because the bench run park_order hung the
-frozen RTL (design review case A4). In run F6 every level was built again
-from an empty build folder (runs/one-run.rst):
+The RTL was frozen at 83c882b (doc/plan.rst section 11.1). The changes
+since then are these mends, assertions (25cf582) and the bank's bypass for
+rows of one line parked one to three cycles ahead (1e8a90a, design review
+case A4).
 
-* The bank: routed clean in 1 h 37 min on 9 threads, two ECO rounds, then
-  **SIGNOFF PASS** (27 checks passed) with setup +31.7 ps and hold +9.9 ps.
-* The row buffer: routed clean in 1 h 13 min on 6 threads, two ECO
-  rounds, with seven scan flops sized up, then **SIGNOFF PASS** (27
-  checks passed) with setup +8.4 ps and hold +6.6 ps.
-* The top: built from the routed partitions' views beside their ECO
-  stages, and routed with one violation left for its ECO stage (1 h
-  45 min on 12 threads, 28.1 GB). On that routed layout its IR drop is
-  1.04% (VDD) and 1.62% (VSS) against 2%, with the new M8 and M9 mesh (F5:
-  2.17% and 2.32%). Its ECO stage, final stage and sign-off run had not
-  ended when this was recorded, so the top has no verdict from F6. The
-  ``rtl`` check fails from the top's global routing stage on, while
-  ``equiv`` proves that netlist equal to the synthesised one
-  (runs/one-run.rst section 3).
+Run F8 (runs/mended-layout.rst) laid out this RTL (9d79711). Each ECO round
+now runs in an OpenROAD session of its own, since a second round in the
+first round's session crashed.
 
-In run F7 (runs/rtl-mends.rst) the row buffer, whose RTL did not change,
-routed clean in 1 h 51 min on 6 threads, and its ECO stage crashed in its
-second round (RSZ-0074, then signal 11). Commit d95da71 puts the repair back
-on placement estimates, which should avoid it; the stage started again on
-that commit had not reached its second round when this was written. The bank
-routed clean in 1 h 45 min on 9 threads and its ECO stage kept one round
-(+28.7 ps setup, +9.7 ps hold), on the RTL before its spare credit and
-park order, so its layout was started again on 9d79711 (global routing:
-+18.6 ps setup, -0.2 ps hold, estimates). The top reached global routing
-with no overflow on fa16a5e (+7.6 ps setup, -8.3 ps hold, estimates), and
-on 9708995 the `rtl` check passed there (8,429 registers), where it had
-failed in runs F5 and F6.
+* The bank routed clean in 1 h 22 min on 9 threads and kept one ECO round.
+  `signoff run` passed 26 checks (setup +21.0 ps, hold +9.8 ps) and failed
+  its die area goal: 9,989.1 um2 against 9,700. The required starting
+  utilization of 53% gives that die for the mended bank, which has 4% more
+  cells than the frozen one, so the goal is listed in `signoff/pending`.
+* The row buffer, whose RTL did not change, passed 26 checks (setup
+  +0.5 ps, hold +9.9 ps) and failed `electrical`: eight loads of one net
+  at up to 325.4 ps of slew at SS against 320. Its ECO stage now buffers
+  such loads from its second round on (5aeaf92), and was started again.
+* The top reached global routing with no overflow at +36.1 ps setup and
+  +3.1 ps hold (estimates), once it routed globally by resistance with
+  critical nets first (4dee7fd). Its detailed routing was started. It has
+  no ECO stage, final layout or sign-off run on this RTL.
 
-The misses are listed in `signoff/pending`. F6 was not one `make signoff`
-command: the machine ran out of memory when the top's router ran beside
-both partitions' ECO routers, and the bank's ECO stage was killed. The
-top's routing now waits for those stages. No `make signoff` run has yet
-ended with every level signed off, and on F6's times such a run would
-take about 6.5 to 7.5 hours.
+Flat timing, scan shift, hand-off and the release have not run on the
+mended RTL. No `make signoff` run has yet ended with every level signed
+off; on the times of runs F6 and F8 such a run takes 6.5 to 7.5 hours.
 
 ## Targets and results
 
@@ -102,15 +83,15 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 417.02 x 208.51 um, widest channel 11.63 um | `check_floorplan.tcl` on the final top of run F5, c8fbbc4 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +31.7 ps, row buffer +8.4 ps; top +27.8 ps (F5; F6's top was in its ECO stage) | sign-off F6: bank on 389931c, row buffer on 3149eed; top F5, c8fbbc4 |
-| Hold slack, routed, worst corner | 0 ps or better | bank +9.9 ps, row buffer +6.6 ps; top +6.2 ps (F5) | sign-off F6 (as above); top F5, c8fbbc4 |
+| Setup slack at SS, routed | 0 ps or better | bank +21.0 ps, row buffer +0.5 ps (F8); top +27.8 ps (F5, before the mends) | sign-off F8: bank and row buffer on 5ab2687; top F5, c8fbbc4 |
+| Hold slack, routed, worst corner | 0 ps or better | bank +9.8 ps, row buffer +9.9 ps (F8); top +6.2 ps (F5) | sign-off F8 (as above); top F5, c8fbbc4 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank none after iteration 7 (1 h 37 min on 9 threads), row buffer none after iteration 6 (1 h 13 min on 6 threads), and none after each ECO round; top 1 violation left after 1 h 45 min on 12 threads (28.1 GB), for its ECO stage | run F6, 3149eed |
+| Detailed routing | no violation | bank none after 1 h 22 min on 9 threads (F8), row buffer none after 1 h 51 min on 6 threads (F7), and none after each ECO round; top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6 to F8 |
 | IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.53% (VDD) and 0.51% (VSS); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F6; the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
 | Clock pin slew at TT | at most 60 ps | bank 35.1 ps, row buffer 43.9 ps; top 55.8 ps (F5) | sign-off F6; top F5, c8fbbc4 |
 | Power at TT | none set | bank 18.9 mW, row buffer 53.2 mW; unit 138.2 mW (routed top before its ECO stage) | sign-off F6 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks passed), row buffer SIGNOFF PASS (27 checks passed); top: no verdict in F6 (F5: FAIL on rtl, IR drop, electrical and levels) | sign-off F6: bank on 389931c, row buffer on 3149eed |
+| Sign-off verdict | SIGNOFF PASS | bank FAIL on its die area goal (26 checks passed, goal listed as pending), row buffer FAIL on slew at one net (26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F8 on 5ab2687 |
 
 ## Open items
 
