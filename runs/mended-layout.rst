@@ -149,9 +149,10 @@ started at 03:03.
 5. Bench
 ========
 
-Five new runs catch five of the seven survivors of the top's mutant draw
-of F7 (863c139 to 6f8a728). Each was seen to fail on its mutant, applied by
-hand to a scratch copy of the RTL, and to pass on the RTL:
+Five new runs were written for five of the seven survivors of the top's
+mutant draw of F7 (863c139 to 6f8a728). Each was seen to fail on its
+mutant, applied by hand to a scratch copy of the RTL, and to pass on the
+RTL:
 
 =======  ==============  ===================================================
 Mutant   Run             Failure on the mutant
@@ -164,7 +165,17 @@ Mutant   Run             Failure on the mutant
                          double-bit inject and answers SnpResp_SC
 =======  ==============  ===================================================
 
-Two are not caught:
+``signoff run signoff/tou_top.toml --only lock,design,bench,coverage,mutants``
+on 5ab2687 then passed design (14 of 14), bench (16 of 16), coverage (lines
+99.1%, branches 98.5%) and mutants. With the extra runs 27 of 30 mutants
+of the whole draw were caught (one more was equivalent) and 20 of 20
+control mutants. The check's binding figures, by the design's own bench
+alone, stay at 86.7% and 85.0%. Mutant 6 survived there, although
+``overflow_full`` hangs on the hand-applied copy. Why the sign-off's
+mutant of line 108 of ``tou_bank_overflow.sv`` escapes the run was not
+traced.
+
+Two more are not caught:
 
 * Mutant 2 (bit 8 of bank 2's row generation) shows only after 256
   completions in one slot, which is 2,048 tiles or at least 65,536 cycles.

@@ -75,9 +75,9 @@ was measured on.
 | Tile rate, other runs | at most 64 cycles per tile | mixed_rate passes (whole run 63.43); scattered_rate 65.54 (missed, listed) | `make check-probes` build, run F7, 64d7046 |
 | Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | `make check-probes` build, run F7, 64d7046 |
 | Snoop answer without contention | at most 10 cycles | 9 | `make check-probes` build, run F7, 64d7046 |
-| Bench runs passing | every run | 16 of 16 sign-off bench items and the extra runs squash_storm, squash_race, snoop_rate, mixed_rate and ring_cross_reset; scattered_rate fails (listed) | `signoff run --only bench` and `make check-probes`, run F7 |
-| Coverage, lines / branches | 90% / 90% | 99.1% / 98.5% | `signoff run --only coverage`, run F7, 9d79711 |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% at the top (survivors listed in runs/rtl-mends.rst) | `signoff run --only mutants`, run F7, 9d79711 |
+| Bench runs passing | every run | 16 of 16 sign-off bench items and the extra runs squash_storm, squash_race, snoop_rate, mixed_rate, ring_cross_reset, park_wake, request_order, reserve_bypass, first_inject and overflow_full; scattered_rate fails (listed) | `signoff run --only bench,coverage,mutants`, run F8, 5ab2687, and `make check-probes`, run F7 |
+| Coverage, lines / branches | 90% / 90% | 99.1% / 98.5% | `signoff run --only coverage`, run F8, 5ab2687 |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% by the design's own bench; with the extra runs 27 of 30 and 20 of 20 (survivors 2, 6 and 27, runs/mended-layout.rst section 5) | `signoff run --only mutants`, run F8, 5ab2687 |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
 | SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
