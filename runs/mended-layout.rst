@@ -144,7 +144,9 @@ layers by resistance, three repair rounds), given in its own stage
 environment (4dee7fd) because every stage reads ``settings.tcl``. The
 repair's rounds then read -562.1 and +36.1 ps, and the stage ended at
 +36.1 ps setup and +3.1 ps hold, with no overflow. Its detailed routing
-started at 03:03.
+started at 03:03, beside the row buffer's ECO stage, and was killed for
+memory at 03:40 in its first optimization iteration (29.4 GB, 8,765
+violations at 50%) when the CI run started beside them.
 
 5. Bench
 ========

@@ -57,8 +57,9 @@ first round's session crashed.
   such loads from its second round on (5aeaf92), and was started again.
 * The top reached global routing with no overflow at +36.1 ps setup and
   +3.1 ps hold (estimates), once it routed globally by resistance with
-  critical nets first (4dee7fd). Its detailed routing was started. It has
-  no ECO stage, final layout or sign-off run on this RTL.
+  critical nets first (4dee7fd). Its detailed routing was killed for memory
+  beside the row buffer's ECO stage and a CI run. It has no routed or
+  final layout and no sign-off run on this RTL.
 
 Flat timing, scan shift, hand-off and the release have not run on the
 mended RTL. No `make signoff` run has yet ended with every level signed
