@@ -308,7 +308,8 @@ detailed routing) and on commit 547aeda (about 25 min at 2 threads,
 beside the top's ECO stage); both times are from the clone's and the
 log's times. In run F7 CI gave 16 passed, 0 failed on commit 297b03c
 (about 17 min at 3 threads, beside the row buffer's ECO stage and the
-top's sign-off bench checks).
+top's sign-off bench checks), and in run F8 on commit dbc5332 (about
+17 min at 3 threads, beside the row buffer's ECO stage).
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
