@@ -118,7 +118,9 @@ placement estimate, which stays under the limit. From the second round on,
 such a net's violating loads with ``insert_buffer``. Buffers made by odb
 calls stopped the next repair with EST-0104 (inconsistent parasitics
 state). On a scratch copy of a third round it split ``net6591`` and the
-round went on. The row buffer's ECO stage was started again with it.
+round went on. The row buffer's ECO stage was started again with it at
+03:14 and was still in its first round when this record was written, so
+the mend is not yet seen at sign-off.
 
 4. Top
 ======
@@ -190,5 +192,6 @@ Two more are not caught:
 ==========
 
 Flat timing, scan shift, the own checks on final layouts, hand-off and the
-release did not run. The top has no ECO stage, final layout or sign-off
+release did not run. The scratch rounds of section 1 and section 3 were
+stopped before their detailed routing ended. The top has no ECO stage, final layout or sign-off
 run in F8.

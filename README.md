@@ -54,7 +54,8 @@ first round's session crashed.
 * The row buffer, whose RTL did not change, passed 26 checks (setup
   +0.5 ps, hold +9.9 ps) and failed `electrical`: eight loads of one net
   at up to 325.4 ps of slew at SS against 320. Its ECO stage now buffers
-  such loads from its second round on (5aeaf92), and was started again.
+  such loads from its second round on (5aeaf92). The stage was started
+  again with it and was in its first round when this was written.
 * The top reached global routing with no overflow at +36.1 ps setup and
   +3.1 ps hold (estimates), once it routed globally by resistance with
   critical nets first (4dee7fd). Its detailed routing was killed for memory
