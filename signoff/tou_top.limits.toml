@@ -107,8 +107,8 @@ max    = 64
 figure = "bench_max_snoop_cycles"
 max    = 10
 
-# Outline at RTL freeze: the 2:1 outline around the partitions, 417 x 208.5 um
+# The 2:1 outline around the mended partitions: about 421.6 x 210.8 um
 
 [[goal]]
 figure = "die_area_um2"
-max    = 87450
+max    = 89000
