@@ -2854,7 +2854,7 @@ module tou_tb;
   endtask
 
   // ==========================================================================
-  // Run: mixed_rate and scattered_rate
+  // Run: mixed_rate, scattered_rate and mixed_latency
   // ==========================================================================
 
   // Tiles after the first RATE_SKIP completions are counted
@@ -2925,6 +2925,31 @@ module tou_tb;
       push_tile(1'b0, base, stride);
     end
     rate_tiles("scattered_rate", SCATTER_TILES);
+    end_limit = 2000;
+  endtask
+
+  // Load and store tiles in turn at four L2 latencies, 32 tiles on fresh
+  // lines at each, from an idle unit. The completions of the loads and the
+  // stores then share a fully used l2_rdat, which keeps each request that
+  // ends in a CompAck open well past its latency.
+  localparam int MIXED_LATENCY_TILES = 32;
+  localparam int MIXED_LATENCIES [4] = '{13, 17, 19, 21};
+
+  task automatic run_mixed_latency();
+    int tile;
+    u_array.shuffle = 1'b0;
+    start_up();
+    tile = 0;
+    foreach (MIXED_LATENCIES[step]) begin
+      u_l2.latency_min = MIXED_LATENCIES[step];
+      u_l2.latency_max = MIXED_LATENCIES[step];
+      done_cycles.delete();
+      for (int count = 0; count < MIXED_LATENCY_TILES; count++) begin
+        push_tile(count % 2 == 1, MIXED_BASE + line_t'(ROWS * tile), 1);
+        tile++;
+      end
+      rate_tiles($sformatf("mixed_latency at L2 latency %0d", MIXED_LATENCIES[step] + 1), MIXED_LATENCY_TILES);
+    end
     end_limit = 2000;
   endtask
 
@@ -3391,6 +3416,7 @@ module tou_tb;
       "snoop_rate":   begin cycle_limit = 4000;  run_snoop_rate();   end
       "mixed_rate":   begin cycle_limit = 8000;  run_mixed_rate();   end
       "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
+      "mixed_latency":  begin cycle_limit = 14000; run_mixed_latency();  end
       "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
       "park_wake":     begin cycle_limit = 4000;  run_park_wake();     end
       "request_order": begin cycle_limit = 4000;  run_request_order(); end
