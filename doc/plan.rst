@@ -477,13 +477,13 @@ The top keeps a request queue of 2 entries per bank for the bank's L2 requests
 and sends the oldest row first, by the age of its tile and then its row
 number. A bank whose second request is older than its head is ranked by that
 request, so its head leaves first and the older row next. The top holds
-requests that end in a CompAck while 15 of them are open over all banks, and
-WriteBackFull while 32 write-backs are open, so the CompAck
-queue of the top and the write-back queue of the row buffer cannot overflow
-when the L2 withholds credits. The same limit bounds the routes that take
-CompData beats to their slot and row, so 15 of them are kept. The limit is
-shared by the banks because a limit per bank would send a busy bank's older
-rows after younger rows of the others. While the write-backs are at their
+requests that end in a CompAck while 32 of them are open over all banks, or
+15 while no store tile is in flight (section 5.1), and WriteBackFull while 32
+write-backs are open, so the CompAck queue of the top and the write-back
+queue of the row buffer cannot overflow when the L2 withholds credits. The
+same limit bounds the routes that take CompData beats to their slot and row,
+so 32 of them are kept. The limit is shared by the banks because a limit per
+bank would send a busy bank's older rows after younger rows of the others. While the write-backs are at their
 limit the top also holds ``arr_in_ready`` low. The data of a write-back
 leaves only on a row buffer half that L2 data and the drain leave free, and
 store beats take half 0 ahead of the drain, so without the hold write-backs
@@ -592,12 +592,22 @@ room. A snoop that reads the row buffer takes a cycle from the drain, so the
 tile rate is stated without snoops.
 
 The rate needs an L2 latency (from request to completion, credits returned
-at once) of at most 23 cycles. Every row holds one of the 15 open requests
+at once) of at most 23 cycles. Every row holds one of the N open requests
 that end in a CompAck (section 4.1) from its request until its CompAck
-leaves, 7 cycles after its completion. A tile then takes at least
-32(L + 7)/15 cycles, which is 64 cycles at L = 2 x 15 - 7 = 23. In the
-workload run given load tiles on consecutive lines only, tiles take at most
-64 cycles up to L = 23 and 66.09 cycles at L = 24.
+leaves, 7 cycles after its completion. With load tiles alone a tile then
+takes at least 32(L + 7)/N cycles, and N = 15 gives 64 cycles at
+L = 2N - 7 = 23.
+
+A store row sends its WriteBackFull only after its Comp, so the CompDBIDResp
+flits of a store tile reach ``l2_rdat`` about L + 5 cycles after its Comp
+flits. Until they do, the store tile fills only half of ``l2_rdat``, and the
+L2 must hold that much more work from the rows of the tiles around it. A
+request in a mix of load and store tiles therefore stays open about
+2L + 12 cycles, and a tile takes at least 32(2L + 12)/N cycles, which is 64
+cycles at L = N - 6. The top allows N = 32 while a store tile is in flight,
+which holds the rate up to L = 26 and leaves 3 cycles of margin. Load tiles
+alone keep N = 15, because rows that run further ahead take ways that rows
+of older tiles on scattered lines then lack.
 
 Within that range the unit misses the rate for the patterns listed below.
 Each figure is the mean cycles per tile of the named testbench run. L is
@@ -719,7 +729,7 @@ passed ahead of their answers. An uncontended answer is not delayed, and
 squashing snoops are answered at most one per cycle over both channels.
 
 Completions reach the banks one a cycle, so CompAcks and write-backs leave
-the banks one a cycle as well. CompAcks wait in one queue of 15 for all
+the banks one a cycle as well. CompAcks wait in one queue of 32 for all
 banks, which the CompAck limit of section 4.1 keeps from overflowing.
 
 5.4 Load tiles under squashes
@@ -735,23 +745,25 @@ gap in the core stores to the lines of a tile.
 Once the answer to the last such snoop is at the pins in cycle A, and from
 then on the array takes every beat and the L2 returns every credit at once,
 the final beat of the oldest load tile is at the ``arr_out`` pins by cycle
-A + T, where N is the limit of 15 open requests that end in a CompAck
-(section 4.1) and L is the L2's latency from request to the last CompData
-beat.
+A + T, where L is the L2's latency from request to the last CompData beat.
 
-    T = ceil((32 - N) / N) * max(L + 7, 2N) + L + 78
+    T = max(L + 7, 64) + 2 * max(L + 7, 30) + L + 78
 
-In cycle A at most N refetches of the tile are open, and the others, at most
-32 - N, wait for the limit. A request stays open until its CompAck leaves 7
-cycles after its last CompData beat, and the CompData of N requests take 2N
-cycles of ``l2_rdat``, so a group of N refetches takes max(L + 7, 2N) cycles
-to make room for the next. The last refetch then waits L for its data. The
-78 cycles are the replay of the last squashed row through the bank and the
-top's request queue (about 5), the CompData from the ``l2_rdat`` pins to the
-``arr_out`` pins (about 10) and the redelivery of the tile from row 0 (63
-cycles after its first beat). With N = 15 and L = 14 (an L2 that answers 12
-cycles after the request, with the second beat 2 cycles later), T is 152
-cycles.
+In cycle A at most 32 requests that end in a CompAck are open (section 4.1),
+and none of them need be a refetch of the tile. The refetches, at most 32,
+take every place that frees, because the top sends the oldest row first. A
+request stays open until its CompAck leaves 7 cycles after its last CompData
+beat, and the CompData of n requests take 2n cycles of ``l2_rdat``. The
+requests open in cycle A have therefore left within max(L + 7, 64) cycles.
+The refetches then go in groups of at least 15, the limit while no store
+tile is in flight, and each group makes room for the next within
+max(L + 7, 30) cycles, so the last of three groups starts after two of these
+rounds. The last refetch then waits L for its data. The 78 cycles are the
+replay of the last squashed row through the bank and the top's request queue
+(about 5), the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins
+(about 10) and the redelivery of the tile from row 0 (63 cycles after its
+first beat). With L = 14 (an L2 that answers 12 cycles after the request,
+with the second beat 2 cycles later), T is 216 cycles.
 
 Credits that the L2 withholds hold a refetch behind the answers and CompAcks
 owed before it (section 4.1), so the bound counts from their return.

@@ -13,6 +13,7 @@ module tou_top_request
   input  logic [SLOTS*GEN_BITS-1:0] slot_gen,
   input  logic [SLOTS-1:0]      slot_active,
   input  logic [SLOT_BITS-1:0]  oldest_slot,
+  input  logic                  store_in_flight,
   input  logic                  tile_done_valid,
   input  logic [SLOT_BITS-1:0]  tile_done_slot,
   input  logic [3:0]            ack_valid,
@@ -72,14 +73,21 @@ module tou_top_request
   localparam int ROUTE_BITS = SLOT_BITS + DEP_BITS;
 
   // Requests that end in a CompAck are held while as many are open over
-  // all banks as one bank's CompAck queue holds, and WriteBackFull while as
-  // many write-backs are open as the row buffer queues, so neither queue can
+  // all banks as the CompAck queue holds, and WriteBackFull while as many
+  // write-backs are open as the row buffer queues, so neither queue can
   // overflow when the L2 withholds response or write data credits. One
   // limit over all banks lets the oldest row go first whatever its bank,
   // where a limit per bank would hold back a busy bank's older rows behind
   // younger rows of the others.
-  localparam int ACK_LIMIT  = 15;
+  localparam int ACK_LIMIT  = 32;
   localparam int WB_LIMIT   = 32;
+
+  // While no store tile is in flight the lower limit applies. Load tiles
+  // alone need no more, and more would let their rows take ways further
+  // ahead, which on scattered lines crowds out rows of older tiles. A store
+  // tile's write-back completions reach l2_rdat about an L2 latency after
+  // its Comps, and the L2 must hold that much work from the rows around it.
+  localparam int ACK_LIMIT_LOADS = 15;
 
   // CompAcks of one bank still in the unit fill at most the CompAck queue
   // and both response slots. SnpResp_SC answers of one bank and channel
@@ -367,7 +375,7 @@ module tou_top_request
       wb_open  <= wb_open + 6'(wb_request) - 6'(wb_sent);
       wb_full  <= (wb_open + 6'(wb_request) - 6'(wb_sent)) >= 6'(WB_LIMIT);
       ack_open <= ack_open_next;
-      ack_full <= ack_open_next >= OPEN_BITS'(ACK_LIMIT);
+      ack_full <= ack_open_next >= (store_in_flight ? OPEN_BITS'(ACK_LIMIT) : OPEN_BITS'(ACK_LIMIT_LOADS));
     end
   end
 

@@ -42,7 +42,7 @@ module tou_top_response
   // CompAcks follow completions, which reach the banks one a cycle, so all
   // banks share one queue. It holds no more CompAcks than requests that the
   // top lets out while CompAcks are open.
-  localparam int ACK_DEPTH  = 15;
+  localparam int ACK_DEPTH  = 32;
 
   // ----------------------------------------------------------------------------
   // Bank queues
