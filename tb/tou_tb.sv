@@ -2954,6 +2954,58 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: store_rate and mixed_steady (extra bench)
+  // ==========================================================================
+
+  // Store tiles back to back at L2 latencies of 2, 4 and 6, so each Comp and
+  // CompDBIDResp is at the pins 3, 5 and 7 cycles after its request. Each
+  // latency starts from an idle unit. The tiles go round the 512 lines of
+  // one block, so every tile meets the banks in the same order.
+  localparam line_t STORE_BASE   = 42'h0D0_0000_0000;
+  localparam int    STORE_TILES  = 64;
+  localparam int    STORE_BLOCK  = 16;
+  localparam int    STEADY_TILES = 256;
+
+  task automatic run_store_rate();
+    u_array.shuffle = 1'b0;
+    start_up();
+    for (int latency = 2; latency <= 6; latency += 2) begin
+      u_l2.latency_min = latency;
+      u_l2.latency_max = latency;
+      done_cycles.delete();
+      for (int tile = 0; tile < STORE_TILES; tile++) begin
+        push_tile(1'b1, STORE_BASE + line_t'(ROWS * (tile % STORE_BLOCK)), 1);
+      end
+      rate_tiles($sformatf("store_rate at latency %0d", latency), STORE_TILES);
+    end
+    end_limit = 2000;
+  endtask
+
+  // Load and store tiles in turn, as in mixed_rate, but long enough for the
+  // queues in front of the row buffer to settle. Both row buffer halves are
+  // busy in every cycle at the rate, so a loss there shows only after a few
+  // hundred tiles. The rate is taken over the middle half of the tiles.
+  task automatic run_mixed_steady();
+    real steady;
+    u_l2.latency_min = 7;
+    u_l2.latency_max = 7;
+    u_array.shuffle  = 1'b0;
+    start_up();
+    for (int tile = 0; tile < STEADY_TILES; tile++) begin
+      push_tile(tile % 2 == 1, MIXED_BASE + line_t'(ROWS * tile), 1);
+    end
+    print_tiles = 1'b1;
+    wait_done(STEADY_TILES * 200, "mixed_steady");
+    steady = real'(done_cycles[STEADY_TILES * 3 / 4] - done_cycles[STEADY_TILES / 4]) / real'(STEADY_TILES / 2);
+    $display("INFO mixed_steady: %0.2f cycles per tile over tiles %0d to %0d", steady, STEADY_TILES / 4,
+             STEADY_TILES * 3 / 4);
+    if (steady > 64.0) begin
+      fail("bench", $sformatf("mixed_steady: %0.2f cycles per tile over the middle tiles, more than 64", steady));
+    end
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run: ring_cross_reset (extra bench)
   // ==========================================================================
 
@@ -3417,6 +3469,8 @@ module tou_tb;
       "mixed_rate":   begin cycle_limit = 8000;  run_mixed_rate();   end
       "scattered_rate": begin cycle_limit = 8000; run_scattered_rate(); end
       "mixed_latency":  begin cycle_limit = 14000; run_mixed_latency();  end
+      "store_rate":   begin cycle_limit = 16000; run_store_rate();   end
+      "mixed_steady": begin cycle_limit = 20000; run_mixed_steady(); end
       "ring_cross_reset": begin cycle_limit = 20000; run_ring_cross_reset(); end
       "park_wake":     begin cycle_limit = 4000;  run_park_wake();     end
       "request_order": begin cycle_limit = 4000;  run_request_order(); end
