@@ -483,12 +483,11 @@ write-backs are open, so the CompAck queue of the top and the write-back
 queue of the row buffer cannot overflow when the L2 withholds credits. The
 same limit bounds the routes that take CompData beats to their slot and row,
 so 32 of them are kept. The limit is shared by the banks because a limit per
-bank would send a busy bank's older rows after younger rows of the others. While the write-backs are at their
-limit the top also holds ``arr_in_ready`` low. The data of a write-back
-leaves only on a row buffer half that L2 data and the drain leave free, and
-store beats take half 0 ahead of the drain, so without the hold write-backs
-can wait for tens of cycles while those held at the limit block the requests
-behind them. A request also waits until every
+bank would send a busy bank's older rows after younger rows of the others.
+While the write-backs are at their limit the top also holds
+``arr_in_ready`` low, so no new store row is requested until write-back data
+has left. The data of a write-back goes ahead of store beats on the row
+buffer once 8 write-backs wait there (section 6). A request also waits until every
 SnpResp_SC and CompAck that its bank sent before it has left the unit. A
 SnpResp_SC must reach the L2 before the next request for its line (section
 3.3), and the L2 takes a request for a line whose CompAck is still open as a
@@ -782,8 +781,8 @@ half, which gives one beat in and one beat out per cycle.
 A transfer on ``l2_wdat``, snoop data or a write-back, reads half 0 in its
 first cycle and half 1 in the next, and each beat goes from the macro's
 registered output straight into the row buffer's output register. Transfers
-start at least two cycles apart. The users of each half are served in a fixed
-order, which is listed below.
+start at least two cycles apart. The users of each half are served in the
+order listed below.
 
 ========  ============  ======================================================
 Priority  User          Notes
@@ -796,9 +795,17 @@ Priority  User          Notes
                         array data queue
 4         drain         load rows to the array, replays ahead of first
                         deliveries
-5         write-back    a start on half 0 that L2 data and the drain do not
-                        need
+5         write-back    a start on half 0 that L2 data, array data and the
+                        drain do not need, or ahead of array data and the
+                        drain while 8 or more write-backs wait
 ========  ============  ======================================================
+
+At one tile per 64 cycles both halves are busy in every cycle, so a cycle
+that a half loses is never made up. Array data goes ahead of a write-back
+start because a store beat that waits delays every later request of a store
+stream by a cycle, and that delay comes back as a late write-back. The
+write-backs held back in this way form a reserve of up to 8, which fills a
+half that the other users leave idle, as in a mix of load and store tiles.
 
 L2 data has no flow control, so a transfer starts only while its input queue
 holds at most two beats, and the two cycles that a transfer may block leave it

@@ -286,6 +286,7 @@ module tou_rowbuf
   logic [SLOT_BITS-1:0]     wb_head_slot;
   logic [DEP_BITS-1:0]      wb_head_row;
   logic [1:0]               wb_head_resp;
+  logic [WB_PTR_BITS:0]     wb_count;
   logic                     wb_pop;
 
   tou_rowbuf_fifo #(
@@ -300,7 +301,7 @@ module tou_rowbuf
     .pop        (wb_pop),
     .head_valid (wb_head_valid),
     .head_data  ({wb_head_dbid, wb_head_slot, wb_head_row, wb_head_resp}),
-    .count      ()
+    .count      (wb_count)
   );
 
   // ==========================================================================
@@ -438,7 +439,8 @@ module tou_rowbuf
 
   tou_rowbuf_sched #(
     .RD_COUNT_BITS (RD_COUNT_BITS),
-    .AOUT_PTR_BITS (AOUT_PTR_BITS)
+    .AOUT_PTR_BITS (AOUT_PTR_BITS),
+    .WB_PTR_BITS   (WB_PTR_BITS)
   ) u_sched (
     .clk               (clk),
     .rst_n             (rst_n_q),
@@ -458,6 +460,7 @@ module tou_rowbuf
     .sdat_slot         (sdat_next_slot),
     .sdat_row          (sdat_next_row),
     .wb_valid          (wb_head_valid),
+    .wb_count          (wb_count),
     .wb_dbid           (wb_head_dbid),
     .wb_slot           (wb_head_slot),
     .wb_row            (wb_head_row),

@@ -6,7 +6,8 @@ module tou_rowbuf_sched
   import tou_pkg::*;
 #(
   parameter int RD_COUNT_BITS = 3,
-  parameter int AOUT_PTR_BITS = 2
+  parameter int AOUT_PTR_BITS = 2,
+  parameter int WB_PTR_BITS   = 5
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -31,6 +32,7 @@ module tou_rowbuf_sched
   input  logic [DEP_BITS-1:0]      sdat_row,
 
   input  logic                     wb_valid,
+  input  logic [WB_PTR_BITS:0]     wb_count,
   input  logic [TXN_BITS-1:0]      wb_dbid,
   input  logic [SLOT_BITS-1:0]     wb_slot,
   input  logic [DEP_BITS-1:0]      wb_row,
@@ -110,10 +112,20 @@ module tou_rowbuf_sched
   // A transfer to l2_wdat reads half 0 in its start cycle and half 1 in the
   // next, which is then held for it. Starts are at least two cycles apart.
   // Each half takes one access per cycle, in this order: the transfer, L2
-  // data, array data and the drain. A snoop starts ahead of L2 data, while a
-  // write-back starts only on a half that L2 data and the drain do not need.
+  // data, array data and the drain. A snoop starts ahead of L2 data. A
+  // write-back starts only on a half that L2 data, array data and the drain
+  // do not need, and ahead of array data and the drain once WB_RESERVE
+  // write-backs wait.
   // L2 data has no flow control, so a transfer starts only while its queue
   // can take the beats of the two cycles that the transfer may block.
+  //
+  // At the tile rate both halves are busy in every cycle. A store beat that
+  // waited for a late write-back would delay every later request of the
+  // stream by a cycle, and that delay returns as the next late write-back,
+  // so store beats go first. The write-backs held back meanwhile are kept
+  // as a reserve that fills a half which the other users leave idle.
+  localparam int WB_RESERVE = 8;
+
   logic commit;
   logic transfer_ok;
   logic snoop_go;
@@ -124,24 +136,29 @@ module tou_rowbuf_sched
   logic write_ain;
   logic [1:0] busy;
   logic [1:0] used;
+  logic wb_ready;
+  logic wb_first;
 
   assign transfer_ok = !commit && (credits >= 4'd2) && (rd_occupancy <= RD_COUNT_BITS'(2));
   assign drain_want  = cand_ready && (({1'b0, aout_count} + (AOUT_PTR_BITS+2)'(drain_data_valid)) < (AOUT_PTR_BITS+2)'(AOUT_DEPTH));
   assign rd_half     = rd_beat;
 
   assign snoop_go = sdat_valid && transfer_ok;
-  assign wb_go    = wb_valid && !sdat_valid && transfer_ok
-                    && !(rd_valid && !rd_half) && !(drain_want && !cand_beat);
+  assign wb_ready = wb_valid && !sdat_valid && transfer_ok && !(rd_valid && !rd_half);
+  assign wb_first = wb_ready && (wb_count >= (WB_PTR_BITS+1)'(WB_RESERVE));
+  assign wb_go    = wb_first || (wb_ready && !(ain_valid && !ain_beat) && !(drain_want && !cand_beat));
   assign start    = snoop_go || wb_go;
 
-  assign busy[0]    = start;
+  // Below the reserve a write-back starts only when array data and the
+  // drain leave half 0 free, so only these starts hold it against them
+  assign busy[0]    = snoop_go || wb_first;
   assign busy[1]    = commit;
   assign write_rd   = rd_valid && !busy[rd_half];
   assign write_ain  = ain_valid && !busy[ain_beat] && !(write_rd && (rd_half == ain_beat));
   assign drain_take = drain_want && !busy[cand_beat] && !(write_rd && (rd_half == cand_beat))
                       && !(write_ain && (ain_beat == cand_beat));
 
-  assign used[0]   = busy[0] || (write_rd && !rd_half) || (drain_take && !cand_beat);
+  assign used[0]   = start || (write_rd && !rd_half) || (drain_take && !cand_beat);
   assign used[1]   = busy[1] || (write_rd && rd_half) || (drain_take && cand_beat);
 
   assign rd_pop   = write_rd;
