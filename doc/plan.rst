@@ -609,23 +609,19 @@ alone keep N = 15, because rows that run further ahead take ways that rows
 of older tiles on scattered lines then lack.
 
 Within that range the unit misses the rate for the patterns listed below.
-Each figure is the mean cycles per tile of the named testbench run. L is
-counted to the last CompData beat of a load and to the Comp of a store. The
-workload rows come from the workload run with the tiles and latency shown,
-set in a copy of the testbench, and its own mix makes every third tile a
-store and every fourth tile stride 4. They were measured before the bank's
-spare request credit and the hold of ``arr_in_ready`` at the write-back
-limit (run F7).
+Each figure is the mean cycles per tile of the named testbench run, and the
+latency is the L2 model's, from the request at the pins to the first
+CompData beat or the Comp.
 
-===================================  =======  ==============  ======
-Tiles                                L        Run             Cycles
-===================================  =======  ==============  ======
-Stores only, stride 1                5        workload        64.37
-Stores only, stride 1                22       workload        64.49
-Loads, random bases and odd strides  10       scattered_rate  65.54
-Workload mix                         22, 23   workload        68.94
-Loads, all rows in one set           6        workload        94.89
-===================================  =======  ==============  ======
+===================================  =======  ===============  ======
+Tiles                                Latency  Run              Cycles
+===================================  =======  ===============  ======
+Loads, random bases and odd strides  8        scattered_rate   65.54
+Loads and stores in turn, 256 tiles  7        mixed_steady     64.01
+===================================  =======  ===============  ======
+
+Other mixes, long runs at other latencies and loads with all rows in one set
+have not been measured on this RTL.
 
 5.2 Snoop latency
 -----------------
