@@ -185,6 +185,9 @@ The records are:
   partitions signed off on the mended RTL with one miss each (the bank's
   die area, the row buffer's slew on one net), the top's global routing by
   resistance, and bench runs for five mutant survivors
+* ``tile-rate.rst`` (F9): the top's CompAck limit for mixed tiles, the row
+  buffer's write-back reserve for store tiles, the rate runs on both, and
+  the bank routed again on the replaced machine before the RTL changed
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

@@ -2891,14 +2891,18 @@ module tou_tb;
   // Load and store tiles in turn, each on 32 lines of its own, so no set is
   // shared between tiles in flight. Latency 7 puts each completion at the
   // pins 8 cycles after its request.
-  task automatic run_mixed_rate();
+  task automatic push_mixed(int tiles);
     u_l2.latency_min = 7;
     u_l2.latency_max = 7;
     u_array.shuffle  = 1'b0;
     start_up();
-    for (int tile = 0; tile < MIXED_TILES; tile++) begin
+    for (int tile = 0; tile < tiles; tile++) begin
       push_tile(tile % 2 == 1, MIXED_BASE + line_t'(ROWS * tile), 1);
     end
+  endtask
+
+  task automatic run_mixed_rate();
+    push_mixed(MIXED_TILES);
     rate_tiles("mixed_rate", MIXED_TILES);
     end_limit = 2000;
   endtask
@@ -2987,13 +2991,7 @@ module tou_tb;
   // hundred tiles. The rate is taken over the middle half of the tiles.
   task automatic run_mixed_steady();
     real steady;
-    u_l2.latency_min = 7;
-    u_l2.latency_max = 7;
-    u_array.shuffle  = 1'b0;
-    start_up();
-    for (int tile = 0; tile < STEADY_TILES; tile++) begin
-      push_tile(tile % 2 == 1, MIXED_BASE + line_t'(ROWS * tile), 1);
-    end
+    push_mixed(STEADY_TILES);
     print_tiles = 1'b1;
     wait_done(STEADY_TILES * 200, "mixed_steady");
     steady = real'(done_cycles[STEADY_TILES * 3 / 4] - done_cycles[STEADY_TILES / 4]) / real'(STEADY_TILES / 2);
