@@ -86,9 +86,35 @@ bank went from synthesis to global routing in 16 minutes and routed clean
 in 1 h 42 min on 9 threads (peak 15.6 GB), beside simulations. Its ECO
 stage and the row buffer's detailed routing were stopped unfinished.
 
-5. Not run
+5. Bench checks
+===============
+
+CI on a clean clone of 3d9863c (16 passed, 0 failed, about 18 minutes at
+3 threads) ran ``signoff run --only lock,design,bench,coverage,mutants`` on
+the top:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 234 s
+   PASS  coverage     3 of 3 items passed, 243 s
+           note: lines: 99.2% by the design's own bench alone
+           note: branches: 98.7% by the design's own bench alone
+   PASS  mutants      2 of 2 items passed, 1027 s
+           note: all: 86.7% by the design's own bench alone
+           note: survivor 2 (all): rtl/bank/tou_bank.sv:206: u_bank2.row_in_gen[8] stuck at 0
+           note: survivor 6 (all): rtl/bank/tou_bank_overflow.sv:108: u_bank1.u_overflow.free[10] stuck at 0
+           note: survivor 27 (all): rtl/top/tou_top_arbiter.sv:30: ... u_response.g_channel[1].u_snp_arbiter.winner
+           note: control: 85.0% by the design's own bench alone
+
+Mutant 2 shows only after 256 completions in one slot (2,048 tiles).
+Mutant 27 changes only where channel 1's answer arbiter looks first, and
+the specifications leave the order between banks free. Why mutant 6,
+which takes one overflow entry out of use, escapes overflow_full has not
+been traced.
+
+6. Not run
 ==========
 
-Coverage and mutants ran only in CI. No layout, gate simulation, flat
+No layout, gate simulation, flat
 timing or scan shift of this RTL was run. The rate over every latency from
 2 to 23 for every mix was not measured on 3d9863c.
