@@ -3004,6 +3004,94 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Tile mixes for the rate runs
+  // ==========================================================================
+
+  // A pattern of load (L) and store (S) tiles repeats over the run, at each
+  // L2 latency from an idle unit. Lines are consecutive (no set shared
+  // between tiles in flight), scattered (random base and odd stride below
+  // 2^19 in magnitude) or all 32 rows of a tile in one set (stride 513).
+  // The rate is taken over the middle half of the tiles.
+  typedef enum int {LINES_CONSECUTIVE, LINES_SCATTERED, LINES_ONE_SET} lines_t;
+
+  localparam line_t RATE_MIX_BASE = 42'h0E0_0000_0000;
+
+  int rate_mix_region = 0;
+
+  function automatic void push_rate_tile(bit store, lines_t lines, int tile);
+    token_t draw;
+    line_t  base;
+    int     stride;
+    case (lines)
+      LINES_SCATTERED: begin
+        draw   = mix(64'h3A7E_5CA7_0000_0000 + token_t'(rate_mix_region) * 64'h1_0000 + token_t'(tile));
+        base   = line_t'(draw);
+        stride = int'(draw[62:44]) | 1;
+        stride = draw[63] ? -stride : stride;
+      end
+      LINES_ONE_SET: begin
+        base   = same_set_base(1024 * rate_mix_region + tile + 1);
+        stride = 513;
+      end
+      default: begin
+        base   = RATE_MIX_BASE + line_t'(rate_mix_region) * 42'h0000_0100_0000 + line_t'(ROWS * tile);
+        stride = 1;
+      end
+    endcase
+    push_tile(store, base, stride);
+  endfunction
+
+  task automatic rate_mix(string name, string pattern, int latency, int tiles, lines_t lines, output real steady);
+    u_l2.latency_min = latency;
+    u_l2.latency_max = latency;
+    done_cycles.delete();
+    for (int tile = 0; tile < tiles; tile++) begin
+      push_rate_tile(pattern[tile % pattern.len()] == "S", lines, tile);
+    end
+    wait_done(tiles * 200, name);
+    rate_mix_region++;
+    steady = real'(done_cycles[tiles * 3 / 4] - done_cycles[tiles / 4]) / real'(tiles / 2);
+    $display("FIGURE %s latency %0d pattern %s: %0.2f cycles per tile over tiles %0d to %0d", name, latency,
+             pattern, steady, tiles / 4, tiles * 3 / 4);
+    if (steady > 64.0) begin
+      fail("bench", $sformatf("%s: pattern %s at L2 latency %0d took %0.2f cycles per tile, more than 64", name,
+                              pattern, latency, steady));
+    end
+  endtask
+
+  // One pattern over a list of latencies
+  task automatic rate_runs(string name, string pattern, int latencies [$], int tiles, lines_t lines);
+    real steady;
+    u_array.shuffle = 1'b0;
+    start_up();
+    foreach (latencies[step]) begin
+      rate_mix(name, pattern, latencies[step], tiles, lines, steady);
+    end
+    end_limit = 2000;
+  endtask
+
+  // Any pattern from the command line, for measurements:
+  // +pattern=LLLS +lines=0|1|2 +latency=FIRST +latency_last=LAST +tiles=N
+  task automatic run_rate_mix();
+    string  pattern = "LS";
+    int     lines   = 0;
+    int     first   = 8;
+    int     last    = -1;
+    int     tiles   = 256;
+    int     latencies [$];
+    void'($value$plusargs("pattern=%s", pattern));
+    void'($value$plusargs("lines=%d", lines));
+    void'($value$plusargs("latency=%d", first));
+    void'($value$plusargs("latency_last=%d", last));
+    void'($value$plusargs("tiles=%d", tiles));
+    for (int latency = first; latency <= ((last < first) ? first : last); latency++) begin
+      latencies.push_back(latency);
+    end
+    cycle_limit = longint'(latencies.size()) * tiles * 200 + 4000;
+    rate_runs("rate_mix", pattern, latencies, tiles, lines_t'(lines));
+  endtask
+
+  // ==========================================================================
   // Run: ring_cross_reset (extra bench)
   // ==========================================================================
 
@@ -3475,6 +3563,7 @@ module tou_tb;
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
       "overflow_full": begin cycle_limit = 6000;  run_overflow_full(); end
+      "rate_mix":      run_rate_mix();
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
         stop_run();
