@@ -3092,6 +3092,44 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Runs: load_latency_rate, one_set_rate, one_set_store_rate,
+  // scattered_store_rate and scattered_mix_rate (extra bench)
+  // ==========================================================================
+
+  // Each latency starts from an idle unit with 80 tiles, which keeps three
+  // latencies within the tiles that the bench tracks.
+  localparam int RATE_CASE_TILES = 80;
+
+  task automatic rate_latencies(string name, string pattern, lines_t lines, int latencies [$]);
+    cycle_limit = longint'(latencies.size()) * RATE_CASE_TILES * 200 + 4000;
+    rate_runs(name, pattern, latencies, RATE_CASE_TILES, lines);
+  endtask
+
+  // Load tiles alone at both ends of the L2 latency range
+  task automatic run_load_latency_rate();
+    rate_latencies("load_latency_rate", "L", LINES_CONSECUTIVE, '{2, 22, 23});
+  endtask
+
+  // All 32 rows of each tile in one set, so a tile needs 30 overflow entries
+  // of its bank beside both ways
+  task automatic run_one_set_rate();
+    rate_latencies("one_set_rate", "L", LINES_ONE_SET, '{2, 6, 22});
+  endtask
+
+  task automatic run_one_set_store_rate();
+    rate_latencies("one_set_store_rate", "S", LINES_ONE_SET, '{2, 6, 22});
+  endtask
+
+  // Random bases and odd strides
+  task automatic run_scattered_store_rate();
+    rate_latencies("scattered_store_rate", "S", LINES_SCATTERED, '{2, 8, 23});
+  endtask
+
+  task automatic run_scattered_mix_rate();
+    rate_latencies("scattered_mix_rate", "LS", LINES_SCATTERED, '{2, 8, 14});
+  endtask
+
+  // ==========================================================================
   // Run: ring_cross_reset (extra bench)
   // ==========================================================================
 
@@ -3439,27 +3477,25 @@ module tou_tb;
   // Run: overflow_full (extra bench)
   // ==========================================================================
 
-  // Lines of bank 1. Tile A's base plus k * 513 folds to set 93 for k up to
-  // 31, so A fills both ways of the set and overflow entries 0 to 29. Rows 0
-  // and 1 of a stride-503 tile from OVERFLOW_PAIR_BASE fold to set 93 too,
-  // and its other rows to 30 other sets. OVERFLOW_OTHER folds to set 92.
+  // Lines of bank 1. Tile A's base plus k * 513 folds to set 93 for k from
+  // -1 to 31, so A fills both ways of the set and overflow entries 0 to 29,
+  // the last of which is a reserve entry. OVERFLOW_OTHER folds to set 92.
   localparam line_t OVERFLOW_A_BASE    = 42'h000_05D4_0000;
-  localparam line_t OVERFLOW_PAIR_BASE = 42'h000_7500_2E2C;
-  localparam int    OVERFLOW_STRIDE    = 503;
   localparam int    OVERFLOW_SET       = 93;
   localparam line_t OVERFLOW_OTHER     = 42'h000_05D4_0004;
   localparam int    OVERFLOW_OTHER_SET = 92;
 
-  // The oldest tile must be able to take all 32 overflow entries (design
-  // specification, section 3.1). Tile A leaves its lines in the set, and
-  // tile C takes them back while tile B, older, has two rows of new lines
-  // parked for space in the set. Stride-0 loads of two of A's lines, Z0 and
-  // Z1, hold the ways, and the L2 holds their CompData until C's rows have
-  // taken the 30 overflow entries. C's last two rows, on the lines of
-  // Z0 and Z1, wait in places 0 and 1, because stride-0 loads of other held
-  // places 0 and 1 when B's rows parked in places 2 and 3. When Z0 and Z1
-  // complete, C's rows take the ways first, and B, now the oldest tile,
-  // needs overflow entries 30 and 31.
+  // The oldest tile must be able to take a reserve entry of the overflow
+  // store while a younger tile holds every entry below the reserve and both
+  // ways of the set (design specification, section 3.1). Tile A leaves its
+  // lines in the set. Stride-0 loads of another line hold places 0 and 1,
+  // and stride-0 loads of A's lines 0 and 1, Z0 and Z1, hold the ways while
+  // the L2 holds their CompData. A stride-0 load B of A's line 31, in
+  // reserve entry 29, parks in place 2, because it is not the oldest tile
+  // and rows of other tiles are parked. Tile C takes back A's lines 30 to 2
+  // in entries 28 to 0, and its rows on the lines of Z0 and Z1 park. B must
+  // stay parked while C's rows are parked, and when Z0 and Z1 complete, B,
+  // now the oldest tile, takes entry 29.
   task automatic run_overflow_full();
     line_t line_a0;
     line_t line_a1;
@@ -3474,11 +3510,10 @@ module tou_tb;
     // The folds the case rests on
     line_a0 = OVERFLOW_A_BASE;
     line_a1 = OVERFLOW_A_BASE + line_t'(513);
-    line_c  = OVERFLOW_A_BASE + line_t'(31 * 513);
-    for (int row = 0; row < ROWS; row++) begin
-      if (line_index(row_line(OVERFLOW_A_BASE, 20'd513, row)) != 9'(OVERFLOW_SET * 4 + 1) ||
-          (line_index(row_line(OVERFLOW_PAIR_BASE, 20'(OVERFLOW_STRIDE), row)) == 9'(OVERFLOW_SET * 4 + 1)) != (row < 2)) begin
-        fail("bench", $sformatf("row %0d of the overflow case does not fold as planned", row));
+    line_c  = OVERFLOW_A_BASE + line_t'(30 * 513);
+    for (int row = -1; row < ROWS; row++) begin
+      if (line_index(row_line(OVERFLOW_A_BASE, 20'd513, row)) != 9'(OVERFLOW_SET * 4 + 1)) begin
+        fail("bench", $sformatf("line %0d of the overflow case does not fold as planned", row));
       end
     end
     if (line_index(OVERFLOW_OTHER) != 9'(OVERFLOW_OTHER_SET * 4 + 1)) begin
@@ -3504,25 +3539,32 @@ module tou_tb;
     push_tile(1'b0, line_a1, 0);
     cycles(20);
     tile_b = tile_count;
-    push_tile(1'b0, OVERFLOW_PAIR_BASE, OVERFLOW_STRIDE);
+    push_tile(1'b0, row_line(OVERFLOW_A_BASE, 20'd513, 31), 0);
     cycles(150);
 
-    // Places 0 and 1 free up
+    // Tile C, A's lines 30 down to -1
+    tile_c = tile_count;
+    push_tile(1'b0, line_c, -513);
+    for (int waited = 0; tiles[tile_c].requested[28:0] != '1; waited++) begin
+      wait_cycle(waited, 1500, "rows of the overflow store not taken back");
+    end
+    cycles(50);
+    if (tiles[tile_b].requested != '0) begin
+      fail("bench", "a tile that is not the oldest took a reserve entry while other tiles had rows parked");
+    end
+
+    // Places 0 and 1 free up, and C's rows stay parked
     u_l2.hold_line[OVERFLOW_OTHER] = 1'b0;
     for (int waited = 0; tiles[first + 2].status == TILE_ACTIVE; waited++) begin
       wait_cycle(waited, 1500, $sformatf("loads of line %h did not complete", OVERFLOW_OTHER));
     end
-
-    // Tile C, A's lines in reverse
-    tile_c = tile_count;
-    push_tile(1'b0, line_c, -513);
-    for (int waited = 0; tiles[tile_c].requested[29:0] != '1; waited++) begin
-      wait_cycle(waited, 1500, "rows of the overflow store not taken back");
-    end
     cycles(50);
+    if (tiles[tile_b].requested != '0) begin
+      fail("bench", "a tile that is not the oldest took a reserve entry while other tiles had rows parked");
+    end
     u_l2.hold_line[line_a0] = 1'b0;
     u_l2.hold_line[line_a1] = 1'b0;
-    wait_done(3000, $sformatf("tile %0d with two rows waiting for overflow entries", tile_b));
+    wait_done(3000, $sformatf("tile %0d waiting for reserve entry 29", tile_b));
     end_limit = 2000;
   endtask
 
@@ -3563,6 +3605,11 @@ module tou_tb;
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
       "overflow_full": begin cycle_limit = 6000;  run_overflow_full(); end
+      "load_latency_rate":    run_load_latency_rate();
+      "one_set_rate":         run_one_set_rate();
+      "one_set_store_rate":   run_one_set_store_rate();
+      "scattered_store_rate": run_scattered_store_rate();
+      "scattered_mix_rate":   run_scattered_mix_rate();
       "rate_mix":      run_rate_mix();
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));

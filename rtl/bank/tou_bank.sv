@@ -124,6 +124,14 @@ module tou_bank #(
   localparam int PARK_BITS    = 2;
   localparam int PARK_ENTRIES = 1 << PARK_BITS;
 
+  // Overflow entries kept for the oldest tile. When a new or woken row of a
+  // younger tile takes an entry, every row of an older tile in the bank has
+  // passed stage 3, and those still without an entry are parked. The younger
+  // row holds a parking place or is owed one, so at most three remain.
+  localparam int OVERFLOW_RESERVE = PARK_ENTRIES - 1;
+  localparam int OVERFLOW_SHARED  = 32 - OVERFLOW_RESERVE;
+  localparam int OVERFLOW_LAST    = 31;
+
   function automatic logic [56:0] entry_word(
     input logic        valid,
     input logic [32:0] tag,
@@ -358,7 +366,6 @@ module tou_bank #(
   logic [4:0]        s3_request_index;
   logic              s3_park_hit;
   logic [PARK_BITS-1:0] s3_park_match_index;
-  logic              s3_behind_space;
   logic              s3_data_hit;
   logic [2:0]        s3_match_slot;
   logic [5:0]        s3_match_row;
@@ -666,9 +673,7 @@ module tou_bank #(
   logic [11:0]  park_select_gen;
   logic [PARK_ENTRIES-1:0] park_free;
   logic [PARK_BITS:0] park_free_count;
-  logic [PARK_ENTRIES-1:0] park_space_wait;
-  logic [6:0]   park_space_set  [PARK_ENTRIES];
-  logic [2:0]   park_space_slot [PARK_ENTRIES];
+  logic [2:0]   park_slot [PARK_ENTRIES];
   logic         space_event;
 
   tou_bank_park #(
@@ -693,15 +698,12 @@ module tou_bank #(
     .select_grant    (grant_parked),
     .free            (park_free),
     .free_count      (park_free_count),
-    .space_wait      (park_space_wait),
-    .space_set       (park_space_set),
-    .space_slot      (park_space_slot),
+    .parked_slot     (park_slot),
     .park_write      (s4_valid && s4_park_write),
     .park_new        (s4_park_new),
     .park_index      (s4_park_index),
     .park_tail       (s4_park_tail),
     .park_line       (s4_line),
-    .park_set        (s4_set),
     .park_store      (s4_store),
     .park_slot       (s4_slot),
     .park_row        (s4_row),
@@ -1061,31 +1063,6 @@ module tou_bank #(
   assign s2_overflow_hit = |s2_overflow_match;
   assign s2_request_hit  = |s2_request_match;
 
-  // A row parks instead of taking a way in a set where a row of an older
-  // tile waits for space, so the older row gets the next way that frees.
-  // Each parked row's age against every slot is kept a cycle old, so that
-  // stage 2 only selects by slot and compares the set.
-  logic [7:0] park_older [PARK_ENTRIES];
-  logic       s2_behind_space;
-
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
-      for (int index = 0; index < 8; index++) begin
-        park_older[entry][index] <= park_space_wait[entry]
-                                 && ((park_space_slot[entry] - oldest_slot_q) < (3'(index) - oldest_slot_q));
-      end
-    end
-  end
-
-  always_comb begin
-    s2_behind_space = 1'b0;
-    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
-      if (park_older[entry][s2_slot] && park_space_wait[entry] && (park_space_set[entry] == s2_set)) begin
-        s2_behind_space = 1'b1;
-      end
-    end
-  end
-
   // A row of the same line two or three cycles ahead parks after the
   // stage-1 lookup, so its place comes from stage 4 or the first last-write
   // record. It is the new tail of the line, and the nearer one wins.
@@ -1119,7 +1096,6 @@ module tou_bank #(
     s3_kind             <= s2_kind;
     s3_source           <= s2_source;
     s3_park_index       <= s2_park_index;
-    s3_behind_space     <= s2_behind_space && (s2_kind == KIND_ROW) && (s2_source != SOURCE_REPLAY);
     s3_line             <= s2_line;
     s3_set              <= s2_set;
     s3_store            <= s2_store;
@@ -1417,6 +1393,39 @@ module tou_bank #(
     held_own_tile = (held_slot == s3_slot) && (held_gen == s3_gen);
   end
 
+  // A row of a younger tile takes an overflow entry, a free one or one that
+  // holds its line, below the reserve while every reserve entry is free.
+  // While no row of another tile is parked it may go up to the last entry,
+  // which stays free. Entries fill lowest first, so the oldest tile reaches
+  // the reserve only when all entries below it are taken. A replay holds no
+  // parking place and goes back to its queue instead.
+  logic row_oldest;
+  logic other_tile_parked;
+  logic overflow_reserve_open;
+  logic overflow_last_open;
+  logic overflow_open;
+  logic overflow_held_open;
+
+  always_comb begin
+    other_tile_parked = s4_valid && s4_park_write && s4_park_new && (s4_slot != s3_slot);
+    for (int entry = 0; entry < PARK_ENTRIES; entry++) begin
+      if (!park_free[entry] && (park_slot[entry] != s3_slot)) begin
+        other_tile_parked = 1'b1;
+      end
+    end
+  end
+
+  assign row_oldest            = s3_slot == oldest_slot_q;
+  assign overflow_reserve_open = (s3_source != SOURCE_REPLAY) && (&overflow_free_masked[OVERFLOW_LAST:OVERFLOW_SHARED]);
+  assign overflow_last_open    = (s3_source != SOURCE_REPLAY) && overflow_free_masked[OVERFLOW_LAST] && !other_tile_parked;
+
+  assign overflow_open      = row_oldest
+                           || (overflow_reserve_open && (|overflow_free_masked[OVERFLOW_SHARED-1:0]))
+                           || (overflow_last_open && (|overflow_free_masked[OVERFLOW_LAST-1:0]));
+  assign overflow_held_open = row_oldest
+                           || (overflow_reserve_open && (held_location < 5'(OVERFLOW_SHARED)))
+                           || (overflow_last_open && (held_location < 5'(OVERFLOW_LAST)));
+
   // A parked row that the lookup found in stage 1 may have left its place
   // since, and a new row must not wait behind a place that another row can
   // take. Places given up in the last three cycles are therefore ignored.
@@ -1463,7 +1472,21 @@ module tou_bank #(
     end
   end
 
+  // The oldest slot can step a few cycles after a completion when it passes
+  // tiles that completed earlier, so a row of the new oldest tile that
+  // parked in between would wait for an event that may never come.
+  logic [2:0] oldest_slot_previous;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      oldest_slot_previous <= '0;
+    end else begin
+      oldest_slot_previous <= oldest_slot_q;
+    end
+  end
+
   assign space_event = (|slot_done)
+                    || (oldest_slot_q != oldest_slot_previous)
                     || completion_free
                     || (s4_valid && s4_request_change && !s4_request_busy)
                     || (s4_valid && s4_overflow_write && !s4_overflow_valid)
@@ -1666,18 +1689,18 @@ module tou_bank #(
           end else if (!request_free_any) begin
             park_row               = 1'b1;
             park_reason            = WAIT_SPACE;
+          end else if (held && held_overflow && !held_live && !overflow_held_open) begin
+            park_row               = 1'b1;
+            park_reason            = WAIT_SPACE;
           end else if (held) begin
             take_location          = 1'b1;
             take_overflow          = held_overflow;
             take_index             = held_location;
             take_clean             = s3_store && (held_state == STATE_SC);
-          end else if (s3_behind_space) begin
-            park_row               = 1'b1;
-            park_reason            = WAIT_SPACE;
           end else if (way_free_any) begin
             take_location          = 1'b1;
             take_index             = 5'(way_free_index);
-          end else if ((s3_slot == oldest_slot_q) && overflow_free_any) begin
+          end else if (overflow_open && overflow_free_any) begin
             take_location          = 1'b1;
             take_overflow          = 1'b1;
             take_index             = overflow_free_index;

@@ -29,17 +29,13 @@ module tou_bank_park #(
 
   output logic [ENTRIES-1:0]      free,
   output logic [INDEX_BITS:0]     free_count,
-
-  output logic [ENTRIES-1:0]      space_wait,
-  output logic [6:0]              space_set  [ENTRIES],
-  output logic [2:0]              space_slot [ENTRIES],
+  output logic [2:0]              parked_slot [ENTRIES],
 
   input  logic                    park_write,
   input  logic                    park_new,
   input  logic [INDEX_BITS-1:0]   park_index,
   input  logic                    park_tail,
   input  logic [41:0]             park_line,
-  input  logic [6:0]              park_set,
   input  logic                    park_store,
   input  logic [2:0]              park_slot,
   input  logic [5:0]              park_row,
@@ -74,7 +70,6 @@ module tou_bank_park #(
     logic        written;
     logic        gated_clk;
     logic [41:0] stored_line;
-    logic [6:0]  stored_set;
     logic        stored_store;
     logic [2:0]  stored_slot;
     logic [5:0]  stored_row;
@@ -96,7 +91,6 @@ module tou_bank_park #(
 
     always_ff @(posedge gated_clk) begin
       stored_line  <= park_line;
-      stored_set   <= park_set;
       stored_store <= park_store;
       stored_slot  <= park_slot;
       stored_row   <= park_row;
@@ -167,9 +161,7 @@ module tou_bank_park #(
 
     assign lookup_match[entry] = valid[entry] && tail[entry] && (line[entry] == lookup_line);
     assign free[entry]         = !valid[entry];
-    assign space_wait[entry]   = valid[entry] && (wait_kind == WAIT_SPACE);
-    assign space_set[entry]    = stored_set;
-    assign space_slot[entry]   = stored_slot;
+    assign parked_slot[entry]  = stored_slot;
   end
 
   // Lowest index first
