@@ -419,7 +419,6 @@ module tou_top
   logic       disp_ready_next;
   logic       pause;
   logic [3:0] tiles_in_flight;
-  logic       store_in_flight;
 
   tou_top_split u_split (
     .clk                (core_clk),
@@ -454,8 +453,7 @@ module tou_top
     .slot_gen           (slot_gen),
     .slot_active        (slot_active),
     .oldest_slot        (oldest_slot),
-    .tiles_in_flight    (tiles_in_flight),
-    .store_in_flight    (store_in_flight)
+    .tiles_in_flight    (tiles_in_flight)
   );
 
   // ============================================================================
@@ -744,7 +742,6 @@ module tou_top
     .slot_gen        (slot_gen),
     .slot_active     (slot_active),
     .oldest_slot     (oldest_slot),
-    .store_in_flight (store_in_flight),
     .tile_done_valid (tile_done_valid),
     .tile_done_slot  (tile_done_slot),
     .ack_valid       (ack_valid),

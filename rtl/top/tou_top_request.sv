@@ -13,7 +13,6 @@ module tou_top_request
   input  logic [SLOTS*GEN_BITS-1:0] slot_gen,
   input  logic [SLOTS-1:0]      slot_active,
   input  logic [SLOT_BITS-1:0]  oldest_slot,
-  input  logic                  store_in_flight,
   input  logic                  tile_done_valid,
   input  logic [SLOT_BITS-1:0]  tile_done_slot,
   input  logic [3:0]            ack_valid,
@@ -81,13 +80,6 @@ module tou_top_request
   // younger rows of the others.
   localparam int ACK_LIMIT  = 32;
   localparam int WB_LIMIT   = 32;
-
-  // While no store tile is in flight the lower limit applies. Load tiles
-  // alone need no more, and more would let their rows take ways further
-  // ahead, which on scattered lines crowds out rows of older tiles. A store
-  // tile's write-back completions reach l2_rdat about an L2 latency after
-  // its Comps, and the L2 must hold that much work from the rows around it.
-  localparam int ACK_LIMIT_LOADS = 15;
 
   // CompAcks of one bank still in the unit fill at most the CompAck queue
   // and both response slots. SnpResp_SC answers of one bank and channel
@@ -375,7 +367,7 @@ module tou_top_request
       wb_open  <= wb_open + 6'(wb_request) - 6'(wb_sent);
       wb_full  <= (wb_open + 6'(wb_request) - 6'(wb_sent)) >= 6'(WB_LIMIT);
       ack_open <= ack_open_next;
-      ack_full <= ack_open_next >= (store_in_flight ? OPEN_BITS'(ACK_LIMIT) : OPEN_BITS'(ACK_LIMIT_LOADS));
+      ack_full <= ack_open_next >= OPEN_BITS'(ACK_LIMIT);
     end
   end
 

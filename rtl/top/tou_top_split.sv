@@ -42,8 +42,7 @@ module tou_top_split
   output logic [SLOTS*GEN_BITS-1:0] slot_gen,
   output logic [SLOTS-1:0]          slot_active,
   output logic [SLOT_BITS-1:0]      oldest_slot,
-  output logic [3:0]                tiles_in_flight,
-  output logic                      store_in_flight
+  output logic [3:0]                tiles_in_flight
 );
 
   localparam int STRIDE_BITS = 20;
@@ -305,9 +304,6 @@ module tou_top_split
       end
     end
   end
-
-  // Store tiles in flight, for the CompAck limit
-  assign store_in_flight = (store_slot & active) != '0;
 
   // A stride-0 store tile reports only row 31, once all its beats are in
   assign pick_row  = pick_store ? mask_row : pick_count;
