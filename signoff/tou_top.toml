@@ -63,16 +63,17 @@ model = ["tb/models/fakeram_256x64.sv"]
 # Run generations is not listed, because it needs TOU_GEN_COUNT_BITS, and the
 # mutants check reads the RTL through Yosys without an extra bench's defines.
 # The probe bench is not listed either, because the mutants check flattens
-# the design that it reaches into. Run scattered_rate misses the tile rate
-# and runs in make check-probes, since coverage and mutants cannot run while
-# a listed run fails.
+# the design that it reaches into. Runs that miss the tile rate are listed in
+# signoff/pending and run in make check-probes, since coverage and mutants
+# cannot run while a listed run fails.
 [[extra_bench]]
 top      = "tou_tb"
 files    = ["tb/tou_sensor_env.sv", "tb/tou_ref_model.sv", "tb/tou_l2_model.sv", "tb/tou_dispatch_model.sv",
             "tb/tou_array_model.sv", "tb/tou_ring_master.sv", "tb/tou_tb.sv"]
 plusargs = ["+test=squash_storm", "+test=squash_race", "+test=snoop_rate", "+test=mixed_rate",
             "+test=ring_cross_reset", "+test=park_wake", "+test=request_order", "+test=reserve_bypass",
-            "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate"]
+            "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate",
+            "+test=scattered_rate", "+test=load_latency_rate", "+test=one_set_rate"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -3093,7 +3093,7 @@ module tou_tb;
 
   // ==========================================================================
   // Runs: load_latency_rate, one_set_rate, one_set_store_rate,
-  // scattered_store_rate and scattered_mix_rate (extra bench)
+  // scattered_store_rate, scattered_mix_rate and shared_set_rate
   // ==========================================================================
 
   // Each latency starts from an idle unit with 80 tiles, which keeps three
@@ -3127,6 +3127,42 @@ module tou_tb;
 
   task automatic run_scattered_mix_rate();
     rate_latencies("scattered_mix_rate", "LS", LINES_SCATTERED, '{2, 8, 14});
+  endtask
+
+  // Load tiles whose rows all fall in set 0 of bank 1, every tile on lines
+  // of its own. Tile k's base holds k in bits 35 to 27 and k ^ 1 in bits 26
+  // to 18, which fold to index 1, and row r adds r to bits 8 to 0 and 17 to
+  // 9, which cancel. Two tiles in flight need 64 entries of the set against
+  // its 2 ways and 32 overflow entries.
+  localparam int SHARED_SET_TILES = 64;
+
+  task automatic run_shared_set_rate();
+    line_t base;
+    int    latencies [2] = '{2, 22};
+    real   steady;
+    u_array.shuffle = 1'b0;
+    start_up();
+    foreach (latencies[step]) begin
+      u_l2.latency_min = latencies[step];
+      u_l2.latency_max = latencies[step];
+      done_cycles.delete();
+      for (int tile = 0; tile < SHARED_SET_TILES; tile++) begin
+        base = line_t'({9'(step * SHARED_SET_TILES + tile), 9'(step * SHARED_SET_TILES + tile) ^ 9'd1}) << 18;
+        if (line_index(row_line(base, 20'd513, 31)) != 9'd1) begin
+          fail("bench", $sformatf("tile %0d of shared_set_rate does not fold to index 1", tile));
+        end
+        push_tile(1'b0, base, 513);
+      end
+      wait_done(SHARED_SET_TILES * 400, "shared_set_rate");
+      steady = real'(done_cycles[SHARED_SET_TILES * 3 / 4] - done_cycles[SHARED_SET_TILES / 4]) / real'(SHARED_SET_TILES / 2);
+      $display("FIGURE shared_set_rate latency %0d: %0.2f cycles per tile over tiles %0d to %0d", latencies[step],
+               steady, SHARED_SET_TILES / 4, SHARED_SET_TILES * 3 / 4);
+      if (steady > 64.0) begin
+        fail("bench", $sformatf("shared_set_rate: %0.2f cycles per tile at L2 latency %0d, more than 64", steady,
+                                latencies[step]));
+      end
+    end
+    end_limit = 2000;
   endtask
 
   // ==========================================================================
@@ -3610,6 +3646,7 @@ module tou_tb;
       "one_set_store_rate":   run_one_set_store_rate();
       "scattered_store_rate": run_scattered_store_rate();
       "scattered_mix_rate":   run_scattered_mix_rate();
+      "shared_set_rate":      begin cycle_limit = 60000; run_shared_set_rate(); end
       "rate_mix":      run_rate_mix();
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
