@@ -96,8 +96,9 @@ its stage 1. The contents of the model are listed below.
    * - Part
      - Contents in the model
    * - Table
-     - one set of 2 ways shared by every line, and an overflow store of 1
-       entry
+     - one set of 2 ways (1 in shape 1) shared by every line, and an
+       overflow store of 2 entries, of which the parking places less one are
+       kept for the oldest tile
    * - Issue register
      - the arbitration winner, which is a snoop, a replay, a woken row or a
        new row in that order of priority
@@ -143,8 +144,8 @@ when that reason has gone. The waits are listed below.
      - a request for the line is in flight
      - the request completes
    * - Space
-     - no way is free, and for the oldest tile the overflow store is taken
-       as well
+     - no way is free and no overflow entry is open to the row, or its line
+       is in an overflow entry that is not open to it
      - the table shows a free place for it
    * - Behind
      - a new row finds a parked tail of its line
@@ -162,9 +163,10 @@ information. A new row is granted only while the parking space has a place
 for it and for every new row in stages 1 to 3 and in stage 4.
 
 The model runs in two shapes, set by the constant ``SHAPE``. Shape 0 gives a
-set that the oldest tile can overflow and a second way for the write that
-hides the first. Shape 1 has the fewest tiles that can leave a row of a
-younger tile in a lower place than an older row of the same line. A run
+set that both tiles can overflow and a second way for the write that hides
+the first. Shape 1 has the fewest tiles that can leave a row of a younger
+tile in a lower place than an older row of the same line, and a single way,
+so that its two lines fill the set and rows park for space. A run
 issues at most 6 rows, and one row is kept for every tile still to come. The
 shapes are listed below.
 
@@ -174,7 +176,7 @@ shapes are listed below.
 
    * - Shape
      - Run
-     - Lines
+     - Lines and ways
      - Slots
      - Tiles per run
      - Rows per tile
@@ -182,7 +184,7 @@ shapes are listed below.
      - Snoops per run
    * - 0
      - pipeline
-     - 3
+     - 3 and 2
      - 2
      - 2
      - up to 3
@@ -190,7 +192,7 @@ shapes are listed below.
      - 2
    * - 1
      - pipeline_park
-     - 2
+     - 2 and 1
      - 4
      - 5
      - up to 2
@@ -273,19 +275,26 @@ state them. The counterexamples of section 4 are named in brackets.
     behind a row of its line that parks one to three cycles ahead of it. If
     the holder of the line completes in between, the younger row takes the
     line first and the older row then waits for a younger tile (C10).
-11. A row of a younger tile that finds no free way parks and tries again. It
-    never blocks the oldest tile, which may always use the overflow store.
+11. A row of a younger tile that finds no free way takes an overflow entry
+    only under the rule of section 3.1 of the specification, and otherwise
+    parks and tries again. It never blocks the oldest tile, which may take
+    any overflow entry. A replay of a younger tile takes no new entry. In the
+    model the reserve is the parking places less one, so in shape 0 a
+    younger tile takes entry 0 while entry 1 is free, and in shape 1 only
+    while no row of another tile is parked.
 
 3. Results
 ==========
 
 The models were run with ``make model`` (which runs ``make -C model all``),
 with the generated C compiled by ``cc -std=c11 -O2 -mcx16``. The runs without
-a fault use 4 threads. The fault runs use one thread, so that each ends in
-the same error every time, and ``make`` checks that error. Pipeline faults 2
-and 3 were run by hand in shape 0 with ``FAULT`` set in a copy of the model,
-on 2 threads. Each run is stopped after 300 s, and the whole of ``make
-model`` took 6 min 15 s. The results are listed below.
+a fault were made on 3 threads (``THREADS=3``). The fault runs use one thread, so that each ends in
+the same error every time, and ``make`` checks that error. Pipeline fault 6
+was run by hand in both shapes with ``FAULT`` set in a copy of the model, on
+one thread. Faults 2 and 3 were last run before the overflow store had 2
+entries and shape 1 a single way, and have not been run since. Each run is
+stopped after 300 s, and the whole of ``make model`` took 6 min 8 s. The
+results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -299,49 +308,50 @@ model`` took 6 min 15 s. The results are listed below.
    * - protocol
      - 1,355,260
      - 7,443,372
-     - 60
+     - 53
      - no error, 14 covers hit
    * - pipeline (shape 0)
-     - 2,309,959
-     - 6,776,514
-     - 126
-     - no error, 12 covers hit and 4 left to shape 1
+     - 3,017,624
+     - 8,986,973
+     - 162
+     - no error, 12 covers hit and 5 left to shape 1
    * - pipeline_park (shape 1)
-     - 2,820,958
-     - 7,353,024
-     - 79
-     - no error, 11 covers hit and 5 left to shape 0
+     - 2,800,141
+     - 7,176,996
+     - 67
+     - no error, 12 covers hit and 5 left to shape 0
    * - protocol, faults 1 to 6
      - 221 to 415,312
      - 285 to 1,996,214
-     - 0 to 11
+     - 0 to 8
      - each ends in its error (C1 to C6)
    * - pipeline, faults 1 and 4
-     - 127,629 and 340
-     - 241,116 and 421
-     - 5 and 0
+     - 134,750 and 340
+     - 260,964 and 421
+     - 4 and 0
      - each ends in its error (C7, C8)
    * - pipeline_park, fault 5
-     - 95,031
-     - 184,596
-     - 2
+     - 92,874
+     - 181,140
+     - 1
      - ends in its error (C10)
-   * - pipeline, fault 2
-     - 2,309,959
-     - 6,776,514
-     - 157
+   * - pipeline, fault 6
+     - 3,017,624
+     - 8,986,973
+     - 296
      - no error
-   * - pipeline, fault 3
-     - 2,308,083
-     - 6,771,238
-     - 163
-     - no error
+   * - pipeline_park, fault 6
+     - 2,813,875
+     - 7,334,469
+     - 94
+     - no error but the cover of a full set, which is not hit
 
 The covers confirm that the runs reach the cases that matter: squash of a
 delivered row, final on a redelivered row, snoops meeting RD, UP, UD and WB,
 parked rows waking, rows parking behind a parked row and behind a row one,
 two and three cycles ahead, stride-0 stores, generation crossings, the
-overflow store, a full set, and each of the three bypass sources. Every
+overflow store taken by the oldest and by a younger tile, a full set, and
+each of the three bypass sources. Every
 pipeline cover is reached in one shape or the other. Times were taken on a
 shared machine and vary by about a third between runs.
 
@@ -463,6 +473,15 @@ Snoops always win the arbitration, without the turn that a waiting row takes
 after three snoops (specification, section 4.1). The request table has an
 entry for every line and never fills. The parking space has 2 or 3 places
 instead of 4.
+
+The overflow store has 2 entries instead of 32. At that size the oldest tile
+never needs an overflow entry after a row of a younger tile has taken one:
+in shape 0 the two tiles hold at most three lines, and in shape 1 there are
+two lines. The reserve of section 3.1 of the specification therefore never
+decides an outcome in the model, and its sizing rests on the argument given
+there. Fault 6, which gives a younger tile every free entry, ends in no
+error. Reaching the case needs a third tile in flight and a fourth line, and
+four lines in shape 0 alone ran past the time limit.
 
 Three further cut-downs keep the runs under the time limit. The deadlock
 check asks only that the oldest tile can always reach its completion, which

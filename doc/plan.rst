@@ -251,9 +251,31 @@ gen    12    generation of the slot when the dependent was written
 =====  ====  =================================================================
 
 Each bank also has an overflow store of 32 entries in flip-flops. It is fully
-associative and every snoop looks it up beside the ways. The oldest
-incomplete tile may always allocate in it, so that tile can finish whatever
-its stride.
+associative and every snoop looks it up beside the ways. A row whose set has
+no free way takes the lowest free entry, and the entries that it may take
+depend on the age of its tile. They are listed below.
+
+==========================  =================================================
+Row of                      Overflow entries it may take
+==========================  =================================================
+the oldest incomplete tile  any
+a younger tile, while no    0 to 30, while entry 31 is free
+row of another tile is
+parked
+a younger tile              0 to 28, while entries 29 to 31 are free
+==========================  =================================================
+
+A row that finds its line in the overflow store with a dead dependent takes
+that entry under the same rule, and otherwise parks for space. A replay takes
+an entry that it does not hold only for the oldest tile. When a new or woken
+row of a younger tile is decided, every row of an older tile in the bank has
+passed stage 3 (section 5.1), and those that still lack an entry are parked.
+The younger row holds a parking place or is owed one, so at most three such
+rows remain, and entries 29 to 31 cover them. While no row of another tile is
+parked, no older row lacks an entry, and entry 31 is kept for a replay of the
+oldest tile whose entry was lost to a double-bit error. The oldest tile can
+therefore always finish whatever its stride, and a younger tile can hold 31
+entries of a bank, which covers all 32 rows of a tile in one set.
 
 The transient states live in a request table of 32 entries per bank, indexed
 by the low five bits of the TxnID. Every snoop looks it up as well. The states
@@ -376,9 +398,10 @@ a squash that meets one on its way turns it into an ordinary beat (section 6).
 
 A row whose line is held by a live row of an older tile waits for that tile
 to complete. Waits always point from a younger tile to an older one, and the
-oldest tile never waits and can always allocate in the overflow store, so
-some tile can always finish. This rules out the dependency cycles described
-in "In-depth analysis of the CHI protocol", section 5.2.
+oldest tile never waits for a younger one and always finds an overflow entry
+in the end (section 3.1), so some tile can always finish. This rules out the
+dependency cycles described in "In-depth analysis of the CHI protocol",
+section 5.2.
 
 A row that must wait is parked beside its queue instead of blocking it. A new
 row is compared with the parked rows of its bank, and if an older parked row
@@ -467,21 +490,18 @@ oldest tile leaves first. While a row is parked or a late request of the
 oldest tile waits, a request of a younger tile leaves only with both credits
 free, so the last credit is kept for the oldest tile. Write-backs take turns
 with the other requests and never wait for that credit, because they free
-the places that parked rows wait for. A row parks for space instead of
-taking a way of a set in which a row of an older tile is parked for space,
-so the older row takes the next way that frees. The bank judges tile ages
-from registers up to two cycles old, which can change the order by a request
-when a tile completes.
+the places that parked rows wait for. The bank judges tile ages from
+registers up to two cycles old, which can change the order by a request when
+a tile completes.
 
 The top keeps a request queue of 2 entries per bank for the bank's L2 requests
 and sends the oldest row first, by the age of its tile and then its row
 number. A bank whose second request is older than its head is ranked by that
 request, so its head leaves first and the older row next. The top holds
-requests that end in a CompAck while 32 of them are open over all banks, or
-15 while no store tile is in flight (section 5.1), and WriteBackFull while 32
-write-backs are open, so the CompAck queue of the top and the write-back
-queue of the row buffer cannot overflow when the L2 withholds credits. The
-same limit bounds the routes that take CompData beats to their slot and row,
+requests that end in a CompAck while 32 of them are open over all banks
+(section 5.1), and WriteBackFull while 32 write-backs are open, so the
+CompAck queue of the top and the write-back queue of the row buffer cannot
+overflow when the L2 withholds credits. The same limit bounds the routes that take CompData beats to their slot and row,
 so 32 of them are kept. The limit is shared by the banks because a limit per
 bank would send a busy bank's older rows after younger rows of the others.
 While the write-backs are at their limit the top also holds
@@ -594,8 +614,8 @@ The rate needs an L2 latency (from request to completion, credits returned
 at once) of at most 23 cycles. Every row holds one of the N open requests
 that end in a CompAck (section 4.1) from its request until its CompAck
 leaves, 7 cycles after its completion. With load tiles alone a tile then
-takes at least 32(L + 7)/N cycles, and N = 15 gives 64 cycles at
-L = 2N - 7 = 23.
+takes at least 32(L + 7)/N cycles. The top allows N = 32, which gives
+L + 7 cycles, so the limit leaves 34 cycles of margin at L = 23.
 
 A store row sends its WriteBackFull only after its Comp, so the CompDBIDResp
 flits of a store tile reach ``l2_rdat`` about L + 5 cycles after its Comp
@@ -603,10 +623,14 @@ flits. Until they do, the store tile fills only half of ``l2_rdat``, and the
 L2 must hold that much more work from the rows of the tiles around it. A
 request in a mix of load and store tiles therefore stays open about
 2L + 12 cycles, and a tile takes at least 32(2L + 12)/N cycles, which is 64
-cycles at L = N - 6. The top allows N = 32 while a store tile is in flight,
-which holds the rate up to L = 26 and leaves 3 cycles of margin. Load tiles
-alone keep N = 15, because rows that run further ahead take ways that rows
-of older tiles on scattered lines then lack.
+cycles at L = N - 6. With N = 32 this holds the rate up to L = 26 and leaves
+3 cycles of margin.
+
+Rows that run further ahead hold table entries for longer. A load row keeps
+its way or overflow entry until its tile completes, so at the rate two to
+three tiles hold entries in each bank. On scattered lines a set then often
+holds rows of several tiles, and the rows beyond its two ways take overflow
+entries under the rule of section 3.1.
 
 Within that range the unit misses the rate for the patterns listed below.
 Each figure is the mean cycles per tile of the named testbench run, and the
@@ -742,23 +766,21 @@ then on the array takes every beat and the L2 returns every credit at once,
 the final beat of the oldest load tile is at the ``arr_out`` pins by cycle
 A + T, where L is the L2's latency from request to the last CompData beat.
 
-    T = max(L + 7, 64) + 2 * max(L + 7, 30) + L + 78
+    T = 2 * max(L + 7, 64) + 78
 
 In cycle A at most 32 requests that end in a CompAck are open (section 4.1),
 and none of them need be a refetch of the tile. The refetches, at most 32,
 take every place that frees, because the top sends the oldest row first. A
 request stays open until its CompAck leaves 7 cycles after its last CompData
 beat, and the CompData of n requests take 2n cycles of ``l2_rdat``. The
-requests open in cycle A have therefore left within max(L + 7, 64) cycles.
-The refetches then go in groups of at least 15, the limit while no store
-tile is in flight, and each group makes room for the next within
-max(L + 7, 30) cycles, so the last of three groups starts after two of these
-rounds. The last refetch then waits L for its data. The 78 cycles are the
-replay of the last squashed row through the bank and the top's request queue
-(about 5), the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins
+requests open in cycle A have therefore left within max(L + 7, 64) cycles,
+and by then every refetch has taken a place. The refetches are at most 32
+requests as well, so the last of them has its CompData within a further
+max(L + 7, 64) cycles. The 78 cycles are the replay of the last squashed row
+through the bank and the top's request queue (about 5), the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins
 (about 10) and the redelivery of the tile from row 0 (63 cycles after its
 first beat). With L = 14 (an L2 that answers 12 cycles after the request,
-with the second beat 2 cycles later), T is 216 cycles.
+with the second beat 2 cycles later), T is 206 cycles.
 
 Credits that the L2 withholds hold a refetch behind the answers and CompAcks
 owed before it (section 4.1), so the bound counts from their return.
@@ -1134,17 +1156,20 @@ out. Each counterexample becomes a bench test. The results are listed below.
 Model           Result                          Decisions and omissions
 ==============  ==============================  ===============================
 protocol model  no error in 1,355,260 states    decisions 1 to 9 of
-                (60 s), and faults 1 to 6 each  Chiredzi-TOU protocol and
+                (53 s), and faults 1 to 6 each  Chiredzi-TOU protocol and
                 end in its error                pipeline models, section 2. The
                                                 row queue, flight times, ways,
                                                 ECC and tiles of more than two
                                                 rows are left out (section 5).
-pipeline model  no error in 2,309,959 states    decisions 10 and 11 (section
-                in shape 0 (126 s) and          2). One set, load rows only,
-                2,820,958 states in shape 1     queues of one entry, deadlock
-                (79 s). Faults 1, 4 and 5 end   judged on the oldest tile, and
-                in their errors, and faults 2   no registered wake (section 5).
-                and 3 pass.
+pipeline model  no error in 3,017,624 states    decisions 10 and 11 (section
+                in shape 0 (162 s) and          2). One set, load rows only,
+                2,800,141 states in shape 1     queues of one entry, an
+                (67 s). Faults 1, 4 and 5 end   overflow store of 2 entries
+                in their errors. Fault 6, no    too small for its reserve to
+                overflow reserve, passes.       decide an outcome, deadlock
+                                                judged on the oldest tile, and
+                                                no registered wake (section
+                                                5).
 ==============  ==============================  ===============================
 
 10.3 Own checks

@@ -19,7 +19,9 @@ pipeline_OPTIONS := --deadlock-detection off
 # ----------------------------------------------------------------------------
 
 # Pipeline faults 2 and 3 each leave a cover for the other, so their runs
-# pass and are not listed here. Fault 5 runs in shape 1.
+# pass and are not listed here. Fault 6 passes as well, because neither
+# shape is large enough for the overflow reserve to decide an outcome.
+# Fault 5 runs in shape 1.
 protocol_FAULTS      := 1 2 3 4 5 6
 pipeline_FAULTS      := 1 4
 pipeline_park_FAULTS := 5

@@ -3,17 +3,18 @@
 -- ============================================================================
 
 -- The model has two shapes. Shape 0 puts three lines in one set of two ways,
--- which gives a set that the oldest tile can overflow and a second way for
--- the write that hides the first. Shape 1 puts two lines in that set and
--- lets five tiles through four slots, which is the fewest that can leave a
--- row of a younger tile in a lower parking place than an older row of the
--- same line. A cover that a shape cannot reach counts as hit in it.
+-- which gives a set that both tiles can overflow and a second way for the
+-- write that hides the first. Shape 1 puts two lines in a set of one way,
+-- so that rows park for space, and lets five tiles through four slots,
+-- which is the fewest that can leave a row of a younger tile in a lower
+-- parking place than an older row of the same line. A cover that a shape
+-- cannot reach counts as hit in it.
 const
   SHAPE      : 0;
 
   LINE_COUNT : 3 - SHAPE;
   SET_COUNT  : 1;
-  WAY_COUNT  : 2;
+  WAY_COUNT  : 2 - SHAPE;
   SLOT_COUNT : 2 + 2 * SHAPE;
   -- the bank has four places, and shape 0 fills two with younger rows
   PARK_COUNT : 2 + SHAPE;
@@ -26,10 +27,16 @@ const
   --   3 no compare with stage 4
   --   4 faults 2 and 3 together
   --   5 no bypass of rows parked one to three cycles ahead (the frozen RTL)
+  --   6 no overflow entry kept for the oldest tile
   FAULT      : 0;
 
-  -- overflow store, placed after the ways of every set
-  OVERFLOW   : SET_COUNT * WAY_COUNT;
+  -- Overflow store, placed after the ways of every set. A younger tile
+  -- leaves one entry fewer than the parking places free for the oldest,
+  -- as the bank leaves 3 of 32 with its 4 places.
+  OVERFLOW_COUNT : 2;
+  RESERVE        : PARK_COUNT - 1;
+  OVERFLOW       : SET_COUNT * WAY_COUNT;
+  LAST           : OVERFLOW + OVERFLOW_COUNT - 1;
   NO_OWNER   : SLOT_COUNT;
   NONE       : LINE_COUNT;
   NO_PARK    : PARK_COUNT;
@@ -48,8 +55,8 @@ type
   Slot      : 0..SLOT_COUNT-1;
   Owner     : 0..SLOT_COUNT;
   Rank      : 0..SLOT_COUNT-1;
-  Place     : 0..OVERFLOW;
-  ReadSlot  : 0..WAY_COUNT;
+  Place     : 0..LAST;
+  ReadSlot  : 0..WAY_COUNT + OVERFLOW_COUNT - 1;
   Choice    : 0..LINE_COUNT;
   ParkIndex : 0..PARK_COUNT-1;
   ParkRef   : 0..PARK_COUNT;
@@ -171,8 +178,8 @@ end;
 
 function place_of(s : Set; w : ReadSlot) : Place;
 begin
-  if w = WAY_COUNT then
-    return OVERFLOW;
+  if w >= WAY_COUNT then
+    return OVERFLOW + w - WAY_COUNT;
   end;
   return s * WAY_COUNT + w;
 end;
@@ -201,6 +208,36 @@ end;
 function live(e : Entry) : boolean;
 begin
   return e.owner != NO_OWNER;
+end;
+
+-- An overflow entry that no live row holds and no request reserves
+function overflow_free(p : Place) : boolean;
+begin
+  return !live(table[p]) & !reserved(p);
+end;
+
+-- A row of another tile is parked, or parks in stage 4
+function other_parked(s : Slot) : boolean;
+begin
+  return (exists p : ParkIndex do park[p].valid & park[p].slot != s end)
+       | (stage4.park.action = PK_NEW & stage4.slot != s);
+end;
+
+-- The overflow entries that a row of tile s may take. The oldest tile takes
+-- any. A new or woken row of a younger tile takes an entry below the
+-- reserve while every reserve entry is free, or one below the last entry
+-- while that is free and no row of another tile is parked.
+function overflow_open(s : Slot; kind : OpKind; p : Place) : boolean;
+begin
+  if oldest(s) | FAULT = 6 then
+    return true;
+  end;
+  if kind = OP_REPLAY then
+    return false;
+  end;
+  return (p < LAST + 1 - RESERVE
+          & forall q : Place do q <= LAST - RESERVE | overflow_free(q) end)
+       | (p < LAST & overflow_free(LAST) & !other_parked(s));
 end;
 
 function in_pipe(l : Line; k : OpKind) : boolean;
@@ -305,7 +342,9 @@ begin
             !live(table[place_of(set_of(l), w)])
             & !reserved(place_of(set_of(l), w))
           end)
-       | (oldest(s) & !live(table[OVERFLOW]) & !reserved(OVERFLOW));
+       | (exists p : Place do
+            p >= OVERFLOW & overflow_free(p) & overflow_open(s, OP_ROW, p)
+          end);
 end;
 
 function park_wake(p : ParkIndex) : boolean;
@@ -665,7 +704,8 @@ begin
     return;
   end;
 
-  -- a shared copy with no live dependent is taken over in place
+  -- a shared copy with no live dependent is taken over in place, or in an
+  -- overflow entry that the row may not take, waited for
   chosen := false;
   for r : ReadSlot do
     if !chosen & !masked(set_of(l), r)
@@ -675,6 +715,12 @@ begin
     end;
   end;
   cover "shared copy taken over in place" chosen;
+  if chosen & victim >= WAY_COUNT then
+    if !overflow_open(s, o.kind, place_of(set_of(l), victim)) then
+      park_row(o, W_SPACE, NO_OWNER, NO_PARK, k);
+      return;
+    end;
+  end;
   cover "row meets a reserved way"
     exists r : Way do reserved(place_of(set_of(l), r)) end;
 
@@ -685,15 +731,19 @@ begin
     end;
   end;
 
-  -- only the oldest tile may use the overflow store
-  if !chosen & oldest(s) & !masked(set_of(l), WAY_COUNT)
-     & !live(o.read[WAY_COUNT]) then
-    chosen := true;
-    victim := WAY_COUNT;
+  -- the lowest overflow entry that the row may take
+  for r : ReadSlot do
+    if !chosen & r >= WAY_COUNT & !masked(set_of(l), r) & !live(o.read[r])
+       & overflow_open(s, o.kind, place_of(set_of(l), r)) then
+      chosen := true;
+      victim := r;
+    end;
   end;
   cover "row uses the overflow store"
-    SHAPE = 1 | (chosen & victim = WAY_COUNT);
-  cover "row parks on a full set" SHAPE = 1 | !chosen;
+    SHAPE = 1 | (chosen & victim >= WAY_COUNT);
+  cover "row of a younger tile uses the overflow store"
+    SHAPE = 1 | (chosen & victim >= WAY_COUNT & !oldest(s));
+  cover "row parks on a full set" SHAPE = 0 | !chosen;
 
   if !chosen then
     park_row(o, W_SPACE, NO_OWNER, NO_PARK, k);
@@ -711,8 +761,12 @@ begin
   clear_park_write(k);
   if o.kind = OP_SNOOP | o.kind = OP_ROW | o.kind = OP_REPLAY then
     -- the overflow store is flip-flops, read by stage 3 itself
-    o.read[WAY_COUNT] := table[OVERFLOW];
-    reduce(o.read[WAY_COUNT], o.line);
+    for r : ReadSlot do
+      if r >= WAY_COUNT then
+        o.read[r] := table[place_of(set_of(o.line), r)];
+        reduce(o.read[r], o.line);
+      end;
+    end;
     cover "stage 3 takes an entry from the write two cycles back"
       same_set(o, last_write[2]) & FAULT != 1;
     cover "stage 3 takes an entry from the write one cycle back"
