@@ -457,7 +457,14 @@ would let younger rows take the entries that free first, and its request
 would reach the L2 far behind the rows around it. Completions do not use the
 pipeline.
 
-A bank sends its L2 requests to the top against 2 credits. Rows from the row
+A bank sends its L2 requests to the top against 2 credits. The top returns a
+credit in the cycle in which it sends the request on, and the bank registers
+it, so a credit comes round in 3 cycles. The path from the top's request
+arbiter to the bank's credit register is not registered in the top and has
+the 764 ps that the bank's port budget leaves to the top (section 9.3). A store stream needs three requests
+of one bank within 4 cycles (a WriteBackFull and two MakeUniques) where two
+consecutive rows fall in that bank, as they do at changes of bank order
+(section 3.1). Rows from the row
 queue send their requests in the order in which they took their entries,
 which is dispatch order. A replay or a woken row takes its entry after rows
 of younger tiles have taken theirs, so its request waits apart from that
@@ -493,9 +500,13 @@ SnpResp_SC must reach the L2 before the next request for its line (section
 3.3), and the L2 takes a request for a line whose CompAck is still open as a
 second request for it. Each queue entry counts the SnpResp_SC of each channel
 and the CompAcks of its bank that were in the unit when it arrived, and counts
-them down as they leave. The CompAcks of one bank leave in order, because a
-bank sends no CompAck into a response slot while another of its CompAcks waits
-in one.
+them down as they leave. A CompAck that reaches the top in the cycle in which
+a request arrives is not counted for it, because the bank sends the CompAck
+of a line two or more cycles ahead of the next request for that line.
+Counting it would cost a cycle of ``l2_req`` wherever a bank sends both
+together, as a store stream does at changes of bank order. The CompAcks of
+one bank leave in order, because a bank sends no CompAck into a response
+slot while another of its CompAcks waits in one.
 
 4.2 Stages
 ----------

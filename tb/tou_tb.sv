@@ -3092,6 +3092,76 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: store_block_rate (extra bench)
+  // ==========================================================================
+
+  // Store tiles at four L2 latencies, 64 at each from an idle unit. Each
+  // tile takes 32 consecutive lines of a 512-line block of its own. The
+  // index fold gives every block its own bank order, so the order changes
+  // at every tile, and at every second tile the last row of one tile and
+  // the first row of the next fall in one bank. Any 16 tiles in a row use
+  // different sets. The rate is taken over tiles 16 to 48 of each latency,
+  // as in the tile mixes, since a run holds at most 256 tiles.
+  localparam line_t BLOCK_BASE      = 42'h0F0_0000_0000;
+  localparam int    BLOCK_TILES     = 64;
+  localparam int    BLOCK_LATENCIES [4] = '{2, 3, 5, 7};
+
+  function automatic line_t block_tile_base(int tile);
+    return BLOCK_BASE + line_t'(tile / 32) * 42'h800_0000 + line_t'(tile % 32) * 42'h200 + line_t'(tile % 16) * 42'h20;
+  endfunction
+
+  task automatic run_store_block_rate();
+    int  tile;
+    real steady;
+    u_array.shuffle = 1'b0;
+    start_up();
+    tile = 0;
+    foreach (BLOCK_LATENCIES[step]) begin
+      u_l2.latency_min = BLOCK_LATENCIES[step];
+      u_l2.latency_max = BLOCK_LATENCIES[step];
+      done_cycles.delete();
+      for (int count = 0; count < BLOCK_TILES; count++) begin
+        push_tile(1'b1, block_tile_base(tile), 1);
+        tile++;
+      end
+      wait_done(BLOCK_TILES * 200, "store_block_rate");
+      steady = real'(done_cycles[BLOCK_TILES * 3 / 4] - done_cycles[BLOCK_TILES / 4]) / real'(BLOCK_TILES / 2);
+      $display("FIGURE store_block_rate latency %0d: %0.2f cycles per tile over tiles %0d to %0d",
+               BLOCK_LATENCIES[step], steady, BLOCK_TILES / 4, BLOCK_TILES * 3 / 4);
+      if (steady > 64.0) begin
+        fail("bench", $sformatf("store_block_rate: %0.2f cycles per tile at L2 latency %0d, more than 64", steady,
+                                BLOCK_LATENCIES[step]));
+      end
+    end
+    end_limit = 2000;
+  endtask
+
+  // Every run checks that a WriteBackFull reaches the pins after the
+  // CompAck of its row's upgrade. The L2 model accepts it either way.
+  bit         upgrade_owed [256];
+  logic [7:0] upgrade_txnid [256];
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      upgrade_owed = '{default: 1'b0};
+    end else begin
+      if (l2_req_valid && (l2_req_opcode == REQ_WRITEBACKFULL) && upgrade_owed[l2_req_txnid]) begin
+        fail("bench", $sformatf("WriteBackFull txnid %h at the pins before the CompAck of its upgrade", l2_req_txnid));
+      end
+      for (int txnid = 0; txnid < 256; txnid++) begin
+        if ((l2_rsp0_ack_valid && (upgrade_txnid[txnid] == l2_rsp0_ack_txnid)) ||
+            (l2_rsp1_ack_valid && (upgrade_txnid[txnid] == l2_rsp1_ack_txnid))) begin
+          upgrade_owed[txnid] = 1'b0;
+        end
+      end
+      if (l2_rdat_valid && (l2_rdat_opcode == DAT_COMP)) begin
+        upgrade_owed[l2_rdat_txnid]  = 1'b1;
+        upgrade_txnid[l2_rdat_txnid] = l2_rdat_dbid;
+      end
+    end
+  end
+
+  // ==========================================================================
   // Run: ring_cross_reset (extra bench)
   // ==========================================================================
 
@@ -3563,6 +3633,7 @@ module tou_tb;
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
       "overflow_full": begin cycle_limit = 6000;  run_overflow_full(); end
+      "store_block_rate": begin cycle_limit = 20000; run_store_block_rate(); end
       "rate_mix":      run_rate_mix();
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));

@@ -167,6 +167,7 @@ module tou_top_request
   logic [ACK_BITS-1:0]    acks_ahead [4][REQ_DEPTH];
   logic [ANSWER_BITS-1:0] answers_ahead [4][REQ_DEPTH][2];
   logic [3:0]             responses_clear;
+  logic [ACK_BITS-1:0]    acks_before [4];
 
   always_comb begin
     for (int b = 0; b < 4; b++) begin
@@ -175,6 +176,18 @@ module tou_top_request
         answers_held_next[b][c] = answers_held[b][c] + ANSWER_BITS'(srsp_valid[b] && (srsp_chan[b] == 1'(c)) && (srsp_resp[b] == RESP_SC))
                                 - ANSWER_BITS'(answer_left[b][c]);
       end
+    end
+  end
+
+  // A CompAck that arrives with a request is not counted for it. The bank
+  // sends the CompAck of a line two or more cycles ahead of the next request
+  // for that line, so the two are never of one line. Counting it would cost
+  // a cycle of l2_req whenever a bank sends a CompAck and a request
+  // together, which a store stream does where two consecutive rows fall in
+  // one bank. A CompAck never leaves in the cycle in which it arrives.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      acks_before[b] = acks_held[b] - ACK_BITS'(ack_left[b]);
     end
   end
 
@@ -205,7 +218,7 @@ module tou_top_request
         end
         for (int e = 0; e < REQ_DEPTH; e++) begin
           if (req_valid[b] && (write_slot[b] == REQ_PTR'(e))) begin
-            acks_ahead[b][e]       <= acks_held_next[b];
+            acks_ahead[b][e]       <= acks_before[b];
             answers_ahead[b][e][0] <= answers_held_next[b][0];
             answers_ahead[b][e][1] <= answers_held_next[b][1];
           end else begin
@@ -338,12 +351,16 @@ module tou_top_request
   assign chosen_opcode = {1'b0, chosen_code};
   assign send = (eligible != '0) && (credit != '0) && link_ok;
 
+  // A bank's credit goes back in the cycle in which its request is sent on,
+  // and the bank registers it. A credit then comes round in 3 cycles, and
+  // the 2 credits carry the three requests of one bank within 4 cycles that
+  // a store stream needs where two consecutive rows fall in that bank.
+  assign req_crd = send ? grant : '0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit  <= '0;
-      req_crd <= '0;
+      credit <= '0;
     end else begin
-      req_crd <= send ? grant : '0;
       if (!link_ok) begin
         credit <= '0;
       end else begin
