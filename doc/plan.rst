@@ -459,12 +459,13 @@ pipeline.
 
 A bank sends its L2 requests to the top against 2 credits. The top returns a
 credit in the cycle in which it sends the request on, and the bank registers
-it, so a credit comes round in 3 cycles. The path from the top's request
-arbiter to the bank's credit register is not registered in the top and has
-the 764 ps that the bank's port budget leaves to the top (section 9.3). A store stream needs three requests
-of one bank within 4 cycles (a WriteBackFull and two MakeUniques) where two
-consecutive rows fall in that bank, as they do at changes of bank order
-(section 3.1). Rows from the row
+it, so a credit comes round in 3 cycles and a bank sends at most two requests
+in any 3 cycles. The path from the top's request arbiter to the bank's credit
+register is not registered in the top and has the 764 ps that the bank's port
+budget leaves to the top (section 9.3). Where two consecutive rows of a store
+stream fall in one bank, as they can at a change of bank order (section 3.1),
+that bank has a WriteBackFull and two MakeUniques to send within 4 cycles.
+Rows from the row
 queue send their requests in the order in which they took their entries,
 which is dispatch order. A replay or a woken row takes its entry after rows
 of younger tiles have taken theirs, so its request waits apart from that

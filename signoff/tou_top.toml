@@ -72,7 +72,8 @@ files    = ["tb/tou_sensor_env.sv", "tb/tou_ref_model.sv", "tb/tou_l2_model.sv",
             "tb/tou_array_model.sv", "tb/tou_ring_master.sv", "tb/tou_tb.sv"]
 plusargs = ["+test=squash_storm", "+test=squash_race", "+test=snoop_rate", "+test=mixed_rate",
             "+test=ring_cross_reset", "+test=park_wake", "+test=request_order", "+test=reserve_bypass",
-            "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate"]
+            "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate",
+            "+test=mixed_steady"]
 
 # ----------------------------------------------------------------------------
 # Scan

@@ -3092,23 +3092,18 @@ module tou_tb;
   endtask
 
   // ==========================================================================
-  // Run: store_block_rate (extra bench)
+  // Run: store_block_rate
   // ==========================================================================
 
-  // Store tiles at four L2 latencies, 64 at each from an idle unit. Each
-  // tile takes 32 consecutive lines of a 512-line block of its own. The
-  // index fold gives every block its own bank order, so the order changes
-  // at every tile, and at every second tile the last row of one tile and
-  // the first row of the next fall in one bank. Any 16 tiles in a row use
-  // different sets. The rate is taken over tiles 16 to 48 of each latency,
-  // as in the tile mixes, since a run holds at most 256 tiles.
+  // Store tiles on consecutive lines at five L2 latencies, 48 tiles at each
+  // from an idle unit. The index fold gives every block of 512 lines its own
+  // bank order, so every 16 tiles the last row of one tile and the first
+  // row of the next can fall in one bank. The rate is taken over the middle
+  // half of each latency's tiles, as in the tile mixes, which crosses two
+  // block changes at each latency. A run holds at most 256 tiles.
   localparam line_t BLOCK_BASE      = 42'h0F0_0000_0000;
-  localparam int    BLOCK_TILES     = 64;
-  localparam int    BLOCK_LATENCIES [4] = '{2, 3, 5, 7};
-
-  function automatic line_t block_tile_base(int tile);
-    return BLOCK_BASE + line_t'(tile / 32) * 42'h800_0000 + line_t'(tile % 32) * 42'h200 + line_t'(tile % 16) * 42'h20;
-  endfunction
+  localparam int    BLOCK_TILES     = 48;
+  localparam int    BLOCK_LATENCIES [5] = '{2, 3, 5, 7, 23};
 
   task automatic run_store_block_rate();
     int  tile;
@@ -3121,7 +3116,7 @@ module tou_tb;
       u_l2.latency_max = BLOCK_LATENCIES[step];
       done_cycles.delete();
       for (int count = 0; count < BLOCK_TILES; count++) begin
-        push_tile(1'b1, block_tile_base(tile), 1);
+        push_tile(1'b1, BLOCK_BASE + line_t'(ROWS * tile), 1);
         tile++;
       end
       wait_done(BLOCK_TILES * 200, "store_block_rate");

@@ -352,9 +352,9 @@ module tou_top_request
   assign send = (eligible != '0) && (credit != '0) && link_ok;
 
   // A bank's credit goes back in the cycle in which its request is sent on,
-  // and the bank registers it. A credit then comes round in 3 cycles, and
-  // the 2 credits carry the three requests of one bank within 4 cycles that
-  // a store stream needs where two consecutive rows fall in that bank.
+  // and the bank registers it. A credit then comes round in 3 cycles rather
+  // than 4, which a store stream needs where two consecutive rows fall in
+  // one bank and that bank has three requests to send within 4 cycles.
   assign req_crd = send ? grant : '0;
 
   always_ff @(posedge clk) begin
