@@ -15,6 +15,9 @@ module tou_rowbuf_sched
   input  logic                     wdat_crd,
   input  logic                     link_up,
 
+  input  logic                     tile_valid,
+  input  logic [SLOT_BITS-1:0]     tile_slot,
+
   input  logic                     rd_valid,
   input  logic [SLOT_BITS-1:0]     rd_slot,
   input  logic [DEP_BITS-1:0]      rd_row,
@@ -106,25 +109,42 @@ module tou_rowbuf_sched
   end
 
   // ==========================================================================
+  // Tile age
+  // ==========================================================================
+
+  // Slots are taken in turn, so a slot's distance from the next one to be
+  // taken orders the tiles in flight, the oldest lowest
+  logic [SLOT_BITS-1:0] next_slot;
+  logic                 drain_older;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      next_slot <= '0;
+    end else if (tile_valid) begin
+      next_slot <= tile_slot + 1'b1;
+    end
+  end
+
+  assign drain_older = SLOT_BITS'(cand_slot - next_slot) < SLOT_BITS'(wb_slot - next_slot);
+
+  // ==========================================================================
   // Access decision
   // ==========================================================================
 
   // A transfer to l2_wdat reads half 0 in its start cycle and half 1 in the
   // next, which is then held for it. Starts are at least two cycles apart.
-  // Each half takes one access per cycle, in this order: the transfer, L2
-  // data, array data and the drain. A snoop starts ahead of L2 data. A
-  // write-back starts only on a half that L2 data, array data and the drain
-  // do not need, and ahead of array data and the drain once WB_RESERVE
-  // write-backs wait.
   // L2 data has no flow control, so a transfer starts only while its queue
   // can take the beats of the two cycles that the transfer may block.
   //
-  // At the tile rate both halves are busy in every cycle. A store beat that
-  // waited for a late write-back would delay every later request of the
-  // stream by a cycle, and that delay returns as the next late write-back,
-  // so store beats go first. The write-backs held back meanwhile are kept
-  // as a reserve that fills a half which the other users leave idle.
-  localparam int WB_RESERVE = 8;
+  // At the tile rate both halves are busy in every cycle, so a half is never
+  // left idle while a user waits for it. A store beat that waits for a
+  // write-back start delays every later request of a store stream, and the
+  // delay returns as a late write-back, so store beats go first until
+  // WB_RESERVE write-backs wait. The write-backs and the drain go by the age
+  // of their tiles, and store beats keep their place next to the
+  // write-backs, because a store tile's beats hold back the requests of
+  // every younger tile.
+  localparam int WB_RESERVE = 2;
 
   logic commit;
   logic transfer_ok;
@@ -134,32 +154,48 @@ module tou_rowbuf_sched
   logic drain_want;
   logic write_rd;
   logic write_ain;
-  logic [1:0] busy;
-  logic [1:0] used;
   logic wb_ready;
-  logic wb_first;
+  logic wb_reserve;
+  logic ain_first;
+  logic ain_before_drain;
+  logic ain_want;
+  logic drain_fits;
+  logic [1:0] free;
+  logic [1:0] used;
 
   assign transfer_ok = !commit && (credits >= 4'd2) && (rd_occupancy <= RD_COUNT_BITS'(2));
   assign drain_want  = cand_ready && (({1'b0, aout_count} + (AOUT_PTR_BITS+2)'(drain_data_valid)) < (AOUT_PTR_BITS+2)'(AOUT_DEPTH));
   assign rd_half     = rd_beat;
 
+  // Transfer, snoop data ahead of L2 data
   assign snoop_go = sdat_valid && transfer_ok;
   assign wb_ready = wb_valid && !sdat_valid && transfer_ok && !(rd_valid && !rd_half);
-  assign wb_first = wb_ready && (wb_count >= (WB_PTR_BITS+1)'(WB_RESERVE));
-  assign wb_go    = wb_first || (wb_ready && !(ain_valid && !ain_beat) && !(drain_want && !cand_beat));
-  assign start    = snoop_go || wb_go;
+  assign write_rd = rd_valid && !(rd_half ? commit : snoop_go);
 
-  // Below the reserve a write-back starts only when array data and the
-  // drain leave half 0 free, so only these starts hold it against them
-  assign busy[0]    = snoop_go || wb_first;
-  assign busy[1]    = commit;
-  assign write_rd   = rd_valid && !busy[rd_half];
-  assign write_ain  = ain_valid && !busy[ain_beat] && !(write_rd && (rd_half == ain_beat));
-  assign drain_take = drain_want && !busy[cand_beat] && !(write_rd && (rd_half == cand_beat))
-                      && !(write_ain && (ain_beat == cand_beat));
+  assign free[0] = !snoop_go && !(write_rd && !rd_half);
+  assign free[1] = !commit && !(write_rd && rd_half);
 
-  assign used[0]   = start || (write_rd && !rd_half) || (drain_take && !cand_beat);
-  assign used[1]   = busy[1] || (write_rd && rd_half) || (drain_take && cand_beat);
+  // Array data, drain and write-back start
+  assign wb_reserve       = wb_count >= (WB_PTR_BITS+1)'(WB_RESERVE);
+  assign ain_first        = !wb_reserve;
+  assign ain_before_drain = !(wb_reserve && drain_older);
+
+  assign ain_want   = ain_valid && free[ain_beat];
+  assign drain_fits = drain_want && free[cand_beat];
+
+  assign write_ain  = ain_want
+                      && !(drain_fits && (cand_beat == ain_beat) && !ain_before_drain)
+                      && !(wb_ready && !ain_beat && !ain_first);
+  assign drain_take = drain_fits
+                      && !(ain_want && (ain_beat == cand_beat) && ain_before_drain)
+                      && !(wb_ready && !cand_beat && !drain_older);
+  assign wb_go      = wb_ready
+                      && !(ain_want && !ain_beat && ain_first)
+                      && !(drain_fits && !cand_beat && drain_older);
+  assign start      = snoop_go || wb_go;
+
+  assign used[0] = start || (write_rd && !rd_half) || (drain_take && !cand_beat);
+  assign used[1] = commit || (write_rd && rd_half) || (drain_take && cand_beat);
 
   assign rd_pop   = write_rd;
   assign ain_pop  = write_ain;
