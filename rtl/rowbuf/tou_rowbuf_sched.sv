@@ -143,7 +143,8 @@ module tou_rowbuf_sched
   // WB_RESERVE write-backs wait. The write-backs and the drain go by the age
   // of their tiles, and store beats keep their place next to the
   // write-backs, because a store tile's beats hold back the requests of
-  // every younger tile.
+  // every younger tile. A write-back start also gives way to a user ahead of
+  // it that waits for half 1, which the start would take in the next cycle.
   localparam int WB_RESERVE = 2;
 
   logic commit;
@@ -191,7 +192,9 @@ module tou_rowbuf_sched
                       && !(wb_ready && !cand_beat && !drain_older);
   assign wb_go      = wb_ready
                       && !(ain_want && !ain_beat && ain_first)
-                      && !(drain_fits && !cand_beat && drain_older);
+                      && !(drain_fits && !cand_beat && drain_older)
+                      && !(ain_valid && ain_beat && !write_ain && ain_first)
+                      && !(drain_want && cand_beat && !drain_take && drain_older);
   assign start      = snoop_go || wb_go;
 
   assign used[0] = start || (write_rd && !rd_half) || (drain_take && !cand_beat);
