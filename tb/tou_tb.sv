@@ -3092,6 +3092,93 @@ module tou_tb;
   endtask
 
   // ==========================================================================
+  // Run: mixes of load and store tiles and storm_behind_stores (extra bench)
+  // ==========================================================================
+
+  // Repeating patterns of load and store tiles on consecutive lines, 256
+  // tiles at one L2 latency, +latency=N or the run's own. The row buffer
+  // halves are busy in every cycle at the rate, and the loss of a user
+  // served late shows only after about 80 tiles.
+  localparam int MIX_TILES = 256;
+
+  task automatic mix_rate(string name, string pattern, int latency);
+    int latencies [$];
+    void'($value$plusargs("latency=%d", latency));
+    latencies.push_back(latency);
+    rate_runs(name, pattern, latencies, MIX_TILES, LINES_CONSECUTIVE);
+  endtask
+
+  // A load tile on 32 lines with seven store tiles behind it. Core stores
+  // take rows of the load tile as fast as the snoop credits allow, while the
+  // array takes every beat and sends the store beats in any order. Once the
+  // last snoop is answered, the load tile must complete within the bound of
+  // its squashes, whatever the store tiles ask of the row buffer. The first
+  // CompData beat comes 13 cycles after its request and the second in the
+  // next cycle, so L is 14.
+  localparam int BEHIND_LATENCY    = 13;
+  localparam int BEHIND_BOUND      = 341;
+  localparam int BEHIND_SNOOPS [5] = '{40, 100, 180, 280, 385};
+
+  task automatic storm_behind(int snoops, int number, output int took);
+    line_t  base;
+    int     first;
+    longint answered;
+    base  = region(100 + number);
+    first = tile_count;
+    push_tile(1'b0, base, 1);
+    for (int tile = 1; tile < 8; tile++) begin
+      push_tile(1'b1, base + line_t'(ROWS * tile), 1);
+    end
+    for (int waited = 0; first >= tile_count || tiles[first].requested != '1; waited++) begin
+      wait_cycle(waited, 2000, "storm_behind_stores: load tile not requested");
+    end
+
+    for (int snoop = 0; snoop < snoops; snoop++) begin
+      u_l2.push_snoop(base + line_t'((snoop * 7) % ROWS), CORE_STORE, snoop % 2, 1'b0);
+    end
+    wait_snoops(4 * snoops + 400);
+    answered = cycle;
+
+    for (int waited = 0; tiles[first].status == TILE_ACTIVE; waited++) begin
+      wait_cycle(waited, 4 * BEHIND_BOUND, $sformatf("storm_behind_stores: load tile after %0d snoops not complete",
+                                                     snoops));
+    end
+    took = int'(tiles[first].done_cycle - answered);
+    $display("INFO storm_behind_stores: %0d snoops, final beat %0d cycles after the last answer", snoops, took);
+    wait_done(4000, "store tiles after the storm");
+  endtask
+
+  // +snoops=N runs one storm of N snoops, for measurements
+  task automatic run_storm_behind_stores();
+    int took;
+    int worst;
+    int snoops [$];
+    int count;
+    foreach (BEHIND_SNOOPS[number]) begin
+      snoops.push_back(BEHIND_SNOOPS[number]);
+    end
+    if ($value$plusargs("snoops=%d", count)) begin
+      snoops = '{count};
+    end
+    u_l2.latency_min = BEHIND_LATENCY;
+    u_l2.latency_max = BEHIND_LATENCY;
+    start_up();
+    u_l2.push_snoop(region(99), CORE_READ, -1, 1'b1);
+    wait_snoops(200);
+    worst = 0;
+    foreach (snoops[number]) begin
+      storm_behind(snoops[number], number, took);
+      worst = (took > worst) ? took : worst;
+    end
+    $display("FIGURE storm_behind_stores %0d cycles, bound %0d", worst, BEHIND_BOUND);
+    if (worst > BEHIND_BOUND) begin
+      fail("bench", $sformatf("storm_behind_stores: oldest load tile completed %0d cycles after the last answer, bound %0d",
+                              worst, BEHIND_BOUND));
+    end
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run: ring_cross_reset (extra bench)
   // ==========================================================================
 
@@ -3563,6 +3650,11 @@ module tou_tb;
       "reserve_bypass": begin cycle_limit = 8000; run_reserve_bypass(); end
       "first_inject":  begin cycle_limit = 4000;  run_first_inject();  end
       "overflow_full": begin cycle_limit = 6000;  run_overflow_full(); end
+      "mix_llls_rate":        begin cycle_limit = 60000; mix_rate(test_name, "LLLS", 8);      end
+      "mix_store_loads_rate": begin cycle_limit = 60000; mix_rate(test_name, "SLLLLLLL", 8);  end
+      "mix_load_stores_rate": begin cycle_limit = 60000; mix_rate(test_name, "LSSSSSSS", 23); end
+      "mix_lss_rate":         begin cycle_limit = 60000; mix_rate(test_name, "LSS", 2);       end
+      "storm_behind_stores":  begin cycle_limit = 40000; run_storm_behind_stores();           end
       "rate_mix":      run_rate_mix();
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
