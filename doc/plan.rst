@@ -487,7 +487,7 @@ bank would send a busy bank's older rows after younger rows of the others.
 While the write-backs are at their limit the top also holds
 ``arr_in_ready`` low, so no new store row is requested until write-back data
 has left. The data of a write-back goes ahead of store beats on the row
-buffer once 8 write-backs wait there (section 6). A request also waits until every
+buffer once 2 write-backs wait there (section 6). A request also waits until every
 SnpResp_SC and CompAck that its bank sent before it has left the unit. A
 SnpResp_SC must reach the L2 before the next request for its line (section
 3.3), and the L2 takes a request for a line whose CompAck is still open as a
@@ -737,28 +737,45 @@ a refetch returns, the tile cannot complete, and the unit bounds no
 completion for that time. Such a stream is the L2's to end, by leaving a
 gap in the core stores to the lines of a tile.
 
-Once the answer to the last such snoop is at the pins in cycle A, and from
-then on the array takes every beat and the L2 returns every credit at once,
-the final beat of the oldest load tile is at the ``arr_out`` pins by cycle
-A + T, where L is the L2's latency from request to the last CompData beat.
+Once the answer to the last such snoop is at the pins in cycle A, the final
+beat of the oldest load tile is at the ``arr_out`` pins by cycle A + T, where
+L is the L2's latency from request to the last CompData beat. This holds
+while the array takes every beat and sends the two beats of each store row in
+consecutive cycles, the L2 returns every credit at once and sends the two
+beats of each CompData in consecutive cycles, and no snoop reads data.
 
-    T = max(L + 7, 64) + 2 * max(L + 7, 30) + L + 78
+    T = max(L + 7, 103) + max(L, 96) + 15 + R
 
 In cycle A at most 32 requests that end in a CompAck are open (section 4.1),
-and none of them need be a refetch of the tile. The refetches, at most 32,
-take every place that frees, because the top sends the oldest row first. A
-request stays open until its CompAck leaves 7 cycles after its last CompData
-beat, and the CompData of n requests take 2n cycles of ``l2_rdat``. The
-requests open in cycle A have therefore left within max(L + 7, 64) cycles.
-The refetches then go in groups of at least 15, the limit while no store
-tile is in flight, and each group makes room for the next within
-max(L + 7, 30) cycles, so the last of three groups starts after two of these
-rounds. The last refetch then waits L for its data. The 78 cycles are the
+with at most 64 flits of ``l2_rdat`` due, and at most 32 write-backs, with one
+CompDBIDResp each. None of these requests need be a refetch of the tile.
+Their flits have left within max(L, 96) cycles and their CompAcks 7 cycles
+later. The refetches, at most 32, take every place that frees, because the
+top sends the oldest row first. While a store tile is in flight the limit is
+32, and with load tiles alone it is 15, whose groups of refetches follow each
+other within the same time. Ahead of the last refetch the L2 owes at most the
+other refetches (62 flits) and the CompDBIDResps of 32 write-backs, so its
+last beat comes within max(L, 96) cycles of its request. The 15 cycles are the
 replay of the last squashed row through the bank and the top's request queue
-(about 5), the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins
-(about 10) and the redelivery of the tile from row 0 (63 cycles after its
-first beat). With L = 14 (an L2 that answers 12 cycles after the request,
-with the second beat 2 cycles later), T is 216 cycles.
+(about 5) and the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins
+(about 10).
+
+R is the redelivery of the tile from row 0 through the row buffer. Its reads
+give way on their half only to the users ranked ahead of the drain in section
+6. These are L2 data, store beats while fewer than 2 write-backs wait, and the
+second read of a transfer, which does not start while the drain waits for
+half 1. L2 data and store beats each take the halves in turn. With tiles of
+one kind behind the oldest load tile, only one of them is written during the
+redelivery, so the drain gets its half at least every other cycle and R is
+127 cycles. With load and store tiles behind it, L2 data and store beats can
+take both halves at once, and the drain waits for each such beat on its half.
+At most 7 younger tiles are in flight, because the next tile needs the oldest
+tile's slot, and each writes 64 beats, so R is then at most 63 + 448 = 511
+cycles.
+
+With L = 14 (an L2 that sends the first CompData beat 13 cycles after the
+request and the second in the next cycle), T is 341 cycles with tiles of one
+kind behind the oldest load tile and 725 cycles with both kinds.
 
 Credits that the L2 withholds hold a refetch behind the answers and CompAcks
 owed before it (section 4.1), so the bound counts from their return.
@@ -777,31 +794,53 @@ half, which gives one beat in and one beat out per cycle.
 A transfer on ``l2_wdat``, snoop data or a write-back, reads half 0 in its
 first cycle and half 1 in the next, and each beat goes from the macro's
 registered output straight into the row buffer's output register. Transfers
-start at least two cycles apart. The users of each half are served in the
-order listed below.
-
-========  ============  ======================================================
-Priority  User          Notes
-========  ============  ======================================================
-1         transfer      half 1 in the cycle after the start, then a snoop data
-                        start on half 0
-2         L2 data       always taken, a beat that meets a transfer waits in an
-                        input queue of 4 beats
-3         array data    ``arr_in_ready`` is raised against 5 credits of the
-                        array data queue
-4         drain         load rows to the array, replays ahead of first
-                        deliveries
-5         write-back    a start on half 0 that L2 data, array data and the
-                        drain do not need, or ahead of array data and the
-                        drain while 8 or more write-backs wait
-========  ============  ======================================================
+start at least two cycles apart.
 
 At one tile per 64 cycles both halves are busy in every cycle, so a cycle
-that a half loses is never made up. Array data goes ahead of a write-back
-start because a store beat that waits delays every later request of a store
-stream by a cycle, and that delay comes back as a late write-back. The
-write-backs held back in this way form a reserve of up to 8, which fills a
-half that the other users leave idle, as in a mix of load and store tiles.
+that a half loses is never made up. In every cycle each half goes to one of
+the users that want it, in the order listed below.
+
+=====  ==================  ===================================================
+Rank   User                Notes
+=====  ==================  ===================================================
+1      transfer            half 1 in the cycle after the start
+2      snoop data start    half 0, for the latency of section 5.2
+3      L2 data             always taken, a beat that meets a transfer waits in
+                           an input queue of 4 beats
+4      array data, drain   in the order of the table below
+       and write-back
+       start
+=====  ==================  ===================================================
+
+The row buffer ranks the tiles in flight by their slots, which are taken in
+turn, so a slot's distance from the next slot to be taken gives the age of
+its tile. The drain and a write-back start go in the order of their tiles'
+age. Store beats from the array go ahead of both while fewer than 2
+write-backs wait, and from 2 they follow the write-back start, so that they
+pass the drain only when the write-back's tile is older. Store beats are
+taken against 5 credits of the array data queue, and the drain sends replays
+ahead of first deliveries. The order of the last three users is given below.
+
+===================  ===================  ====================================
+Write-backs waiting  Drain's tile         Order
+===================  ===================  ====================================
+0 or 1               older than the       array data, drain, write-back
+                     write-back's
+0 or 1               younger              array data, write-back, drain
+2 or more            older                drain, write-back, array data
+2 or more            younger              write-back, array data, drain
+===================  ===================  ====================================
+
+A store beat that waits for a write-back start delays every later request of
+a store stream by a cycle, and the delay comes back as a late write-back.
+Store beats also hold back the row requests of every younger tile, because
+rows are requested in dispatch order. Store beats therefore go first while
+the write-back queue is short. A second waiting write-back turns the order,
+so the write-backs of an older store tile cannot pile up behind the beats of
+younger store tiles. The drain and the write-backs go by age, so the work of
+the oldest tile is served first and each tile leaves its slot in time. A
+write-back start also waits while the drain or store beats ahead of it wait
+for half 1, because the start takes half 1 in the next cycle.
 
 L2 data has no flow control, so a transfer starts only while its input queue
 holds at most two beats, and the two cycles that a transfer may block leave it
