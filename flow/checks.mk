@@ -119,7 +119,7 @@ PROBE_RUNS := squash_race ring_cross_reset
 # than in the sign-off bench, whose coverage and mutants checks cannot run
 # while any run fails. A listed run that passes fails the check until its
 # row is removed.
-MISS_RUNS := scattered_rate mixed_steady
+MISS_RUNS := scattered_rate mixed_steady mix_store_loads_rate mix_load_stores_rate mix_lss_rate
 
 check-probes:
 	@rm -rf $(PROBES)

@@ -65,14 +65,18 @@ model = ["tb/models/fakeram_256x64.sv"]
 # The probe bench is not listed either, because the mutants check flattens
 # the design that it reaches into. Run scattered_rate misses the tile rate
 # and runs in make check-probes, since coverage and mutants cannot run while
-# a listed run fails.
+# a listed run fails. So do the mixes of load and store tiles at the L2
+# latencies where they miss the rate, which are their runs' own.
 [[extra_bench]]
 top      = "tou_tb"
 files    = ["tb/tou_sensor_env.sv", "tb/tou_ref_model.sv", "tb/tou_l2_model.sv", "tb/tou_dispatch_model.sv",
             "tb/tou_array_model.sv", "tb/tou_ring_master.sv", "tb/tou_tb.sv"]
 plusargs = ["+test=squash_storm", "+test=squash_race", "+test=snoop_rate", "+test=mixed_rate",
             "+test=ring_cross_reset", "+test=park_wake", "+test=request_order", "+test=reserve_bypass",
-            "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate"]
+            "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate",
+            "+test=mix_llls_rate +latency=2", "+test=mix_llls_rate", "+test=mix_llls_rate +latency=23",
+            "+test=mix_load_stores_rate +latency=2", "+test=mix_load_stores_rate +latency=8",
+            "+test=mix_lss_rate +latency=8", "+test=mix_lss_rate +latency=23", "+test=storm_behind_stores"]
 
 # ----------------------------------------------------------------------------
 # Scan
