@@ -839,8 +839,8 @@ the write-back queue is short. A second waiting write-back turns the order,
 so the write-backs of an older store tile cannot pile up behind the beats of
 younger store tiles. The drain and the write-backs go by age, so the work of
 the oldest tile is served first and each tile leaves its slot in time. A
-write-back start also waits while the drain or store beats ahead of it wait
-for half 1, because the start takes half 1 in the next cycle.
+write-back start also waits while the drain of an older tile waits for half
+1, because the start takes half 1 in the next cycle.
 
 L2 data has no flow control, so a transfer starts only while its input queue
 holds at most two beats, and the two cycles that a transfer may block leave it

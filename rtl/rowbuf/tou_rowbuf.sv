@@ -446,7 +446,6 @@ module tou_rowbuf
     .rst_n             (rst_n_q),
     .wdat_crd          (wdat_crd_q),
     .link_up           (link_up_q),
-    .tile_valid        (tile_start_valid_q),
     .tile_slot         (tile_start_slot_q),
     .rd_valid          (rd_head_valid),
     .rd_slot           (rd_head_slot),

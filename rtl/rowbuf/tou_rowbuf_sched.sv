@@ -15,7 +15,6 @@ module tou_rowbuf_sched
   input  logic                     wdat_crd,
   input  logic                     link_up,
 
-  input  logic                     tile_valid,
   input  logic [SLOT_BITS-1:0]     tile_slot,
 
   input  logic                     rd_valid,
@@ -113,19 +112,14 @@ module tou_rowbuf_sched
   // ==========================================================================
 
   // Slots are taken in turn, so a slot's distance from the next one to be
-  // taken orders the tiles in flight, the oldest lowest
-  logic [SLOT_BITS-1:0] next_slot;
+  // taken orders the tiles in flight, the oldest lowest. The slot of the last
+  // tile start stays on tile_slot until the next start, and adding its
+  // complement gives that distance.
+  logic [SLOT_BITS-1:0] age_offset;
   logic                 drain_older;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      next_slot <= '0;
-    end else if (tile_valid) begin
-      next_slot <= tile_slot + 1'b1;
-    end
-  end
-
-  assign drain_older = SLOT_BITS'(cand_slot - next_slot) < SLOT_BITS'(wb_slot - next_slot);
+  assign age_offset  = ~tile_slot;
+  assign drain_older = SLOT_BITS'(cand_slot + age_offset) < SLOT_BITS'(wb_slot + age_offset);
 
   // ==========================================================================
   // Access decision
@@ -143,8 +137,8 @@ module tou_rowbuf_sched
   // WB_RESERVE write-backs wait. The write-backs and the drain go by the age
   // of their tiles, and store beats keep their place next to the
   // write-backs, because a store tile's beats hold back the requests of
-  // every younger tile. A write-back start also gives way to a user ahead of
-  // it that waits for half 1, which the start would take in the next cycle.
+  // every younger tile. A write-back start also gives way to an older drain
+  // that waits for half 1, which the start would take in the next cycle.
   localparam int WB_RESERVE = 2;
 
   logic commit;
@@ -193,7 +187,6 @@ module tou_rowbuf_sched
   assign wb_go      = wb_ready
                       && !(ain_want && !ain_beat && ain_first)
                       && !(drain_fits && !cand_beat && drain_older)
-                      && !(ain_valid && ain_beat && !write_ain && ain_first)
                       && !(drain_want && cand_beat && !drain_take && drain_older);
   assign start      = snoop_go || wb_go;
 
