@@ -3117,7 +3117,7 @@ module tou_tb;
   // next cycle, so L is 14.
   localparam int BEHIND_LATENCY    = 13;
   localparam int BEHIND_BOUND      = 341;
-  localparam int BEHIND_SNOOPS [5] = '{40, 100, 180, 280, 385};
+  localparam int BEHIND_SNOOPS [5] = '{100, 40, 180, 280, 385};
 
   task automatic storm_behind(int snoops, int number, output int took);
     line_t  base;
