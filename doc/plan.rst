@@ -797,8 +797,8 @@ registered output straight into the row buffer's output register. Transfers
 start at least two cycles apart.
 
 At one tile per 64 cycles both halves are busy in every cycle, so a cycle
-that a half loses is never made up. In every cycle each half goes to one of
-the users that want it, in the order listed below.
+that a half loses is never made up. In every cycle each half goes to the
+first of the users that want it, in the order listed below.
 
 =====  ==================  ===================================================
 Rank   User                Notes

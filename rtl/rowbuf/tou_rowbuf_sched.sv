@@ -130,12 +130,11 @@ module tou_rowbuf_sched
   // L2 data has no flow control, so a transfer starts only while its queue
   // can take the beats of the two cycles that the transfer may block.
   //
-  // At the tile rate both halves are busy in every cycle, so a half is never
-  // left idle while a user waits for it. A store beat that waits for a
-  // write-back start delays every later request of a store stream, and the
-  // delay returns as a late write-back, so store beats go first until
-  // WB_RESERVE write-backs wait. The write-backs and the drain go by the age
-  // of their tiles, and store beats keep their place next to the
+  // At the tile rate both halves are busy in every cycle. A store beat that
+  // waits for a write-back start delays every later request of a store
+  // stream, and the delay returns as a late write-back, so store beats go
+  // first until WB_RESERVE write-backs wait. The write-backs and the drain go
+  // by the age of their tiles, and store beats keep their place next to the
   // write-backs, because a store tile's beats hold back the requests of
   // every younger tile. A write-back start also gives way to an older drain
   // that waits for half 1, which the start would take in the next cycle.
