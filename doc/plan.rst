@@ -766,8 +766,9 @@ give way on their half only to the users ranked ahead of the drain in section
 second read of a transfer, which does not start while the drain waits for
 half 1. L2 data and store beats each take the halves in turn. With tiles of
 one kind behind the oldest load tile, only one of them is written during the
-redelivery, so the drain gets its half at least every other cycle and R is
-127 cycles. With load and store tiles behind it, L2 data and store beats can
+redelivery, so the drain gets its half at least every other cycle and its 64
+reads take at most 127 cycles. With load and store tiles behind it, L2 data
+and store beats can
 take both halves at once, and the drain waits for each such beat on its half.
 At most 7 younger tiles are in flight, because the next tile needs the oldest
 tile's slot, and each writes 64 beats, so R is then at most 63 + 448 = 511
@@ -775,7 +776,9 @@ cycles.
 
 With L = 14 (an L2 that sends the first CompData beat 13 cycles after the
 request and the second in the next cycle), T is 341 cycles with tiles of one
-kind behind the oldest load tile and 725 cycles with both kinds.
+kind behind the oldest load tile and 725 cycles with both kinds. The
+testbench run storm_behind_stores checks the first figure with seven store
+tiles behind the load tile.
 
 Credits that the L2 withholds hold a refetch behind the answers and CompAcks
 owed before it (section 4.1), so the bound counts from their return.
