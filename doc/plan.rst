@@ -1164,9 +1164,10 @@ first_inject    double-bit inject written as soon as the table clear ends,
 generations     one slot through its whole generation count while snoops
                 keep a bank from scrubbing, core stores to the lines of the
                 slot's first tile when its generation comes round again
-overflow_full   the oldest tile needs overflow entries 30 and 31 of a bank
-                while a younger tile holds the other 30 and both ways of the
-                set
+overflow_full   a younger tile holds both ways of a set and every overflow
+                entry below the reserve, and a row of a tile that is not
+                the oldest waits for a reserve entry until its tile is the
+                oldest
 park_wake       a row parked in place 1 behind a row of its line in place 2,
                 rows of the line in tile order
 request_order   load rows behind a request table that held write-backs

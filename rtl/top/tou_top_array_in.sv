@@ -34,11 +34,10 @@ module tou_top_array_in (
     end
   end
 
-  // Store beats are held while write-backs are at their limit. The data of
-  // a write-back leaves only on a row buffer half that L2 data and the drain
-  // leave free, and store beats take half 0 ahead of the drain, so without
-  // the hold write-backs can wait for tens of cycles while those held at the
-  // limit block every bank's later requests.
+  // Store beats are held while write-backs are at their limit. The row
+  // buffer serves L2 data ahead of write-back data, so without the hold
+  // write-backs can wait for tens of cycles while those held at the limit
+  // block every bank's later requests.
   assign ain_valid  = in_valid && ready_seen;
   assign refund     = ready_seen && !in_valid;
   assign available  = credit + 3'(ain_crd) + 3'(refund);
