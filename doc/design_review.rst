@@ -13,8 +13,12 @@ The architecture was reviewed before any design work, from the requirements
 and the architecture alone. Each case below was worked step by step until it
 failed, and the architecture was then changed. Cases R1 to R10 come from the
 first review and cases S1 to S6 from a second review of the changed
-architecture. Any later change to the architecture is reviewed in the same
-way and added here.
+architecture. Cases B1 to B6 come from a review, from the requirements and
+the design specification alone, of three later changes: overflow entries for
+rows of younger tiles (section 3.1), the row buffer's order of users by tile
+age (section 6) and a bank's request credit returned in the cycle in which
+the top sends the request on (section 4.1). Any later change to the
+architecture is reviewed in the same way and added here.
 
 Each row gives the failing case, its severity, the fix now in the design
 specification (doc/plan.rst) and the test or run that covers it. Bench runs
@@ -252,3 +256,68 @@ covering test marked open does not exist yet. The cases are listed below.
        (shape 1, fault 5), and a case of run ordering that releases the
        holder's last row at ten offsets around the two rows. The frozen RTL
        hangs at offsets -4 to -1.
+   * - B1
+     - A store row's Comp moves its entry from UP to UD, and its CompAck
+       and its WriteBackFull were read as reaching the top in the same
+       cycle. A CompAck that arrives with a request is not counted for it,
+       so with the L2 withholding response credits the WriteBackFull could
+       reach the L2 before the CompAck of its own line.
+     - high if it held
+     - No change. The bank sends the CompAck in the cycle after the Comp
+       and the WriteBackFull no earlier than two cycles after the CompAck,
+       since the write-back is chosen from entries already in UD. Section
+       4.1 states the two-cycle lead.
+     - every bench run checks at the pins that a WriteBackFull follows the
+       CompAck of its row's upgrade (run backpressure withholds response
+       credits)
+   * - B2
+     - A load stream keeps ``l2_rdat`` at one flit per cycle. Three snoops
+       answered with data start transfers 3 cycles apart, and each holds an
+       L2 data beat back a cycle, so the L2 data input queue grows to 3
+       beats and stays there, because it writes one beat a cycle. A
+       transfer starts only while the queue holds at most 2 beats, so a
+       fourth snoop that meets no other snoop waits until ``l2_rdat``
+       carries a dataless flit, with no bound.
+     - medium
+     - B2_FIX
+     - B2_RUN
+   * - B3
+     - Store tiles older than the oldest load tile have write-backs waiting
+       when the last squashing snoop is answered, for example after the L2
+       withheld ``l2_wdat`` credits. Their starts go ahead of the load
+       tile's drain by age, and a model of the two halves gave the drain's
+       64 reads 350 cycles against the 128 of the bound.
+     - medium
+     - No change to the order, which serves the oldest tile first. Section
+       5.4 states that its bound holds only with no such write-back waiting
+       in cycle A, and gives the modelled figure.
+     - open: storm_behind_stores has store tiles only behind the load tile
+   * - B4
+     - The two beats of a CompData may arrive in either order (interface
+       specification, section 3.2), so L2 data can block the drain before
+       its first read as well as between reads.
+     - low
+     - The row buffer term of section 5.4 is 128 cycles, not 127, and the
+       bound is 342 and 726 cycles at L = 14.
+     - bench run storm_behind_stores, bound 342
+   * - B5
+     - A row of a younger tile finds its line in overflow entry 31 with a
+       dead dependent. It may not take that entry and parks for space. If
+       only a freed entry woke it, no entry of the bank might free and the
+       row would never wake.
+     - high if it held
+     - No change to the RTL, which wakes rows parked for space whenever a
+       way, an overflow entry or a request table entry frees, a tile
+       completes or the oldest tile changes. Section 3.4 now states this.
+       Such a row can still wait until its tile is the oldest.
+     - bench run overflow_full
+   * - B6
+     - Younger tiles hold overflow entries 0 to 30 of a bank, which is
+       allowed while no row of another tile is parked. Two rows of the
+       oldest tile then lose their entries to double-bit errors. The first
+       replay takes entry 31, the second finds no entry, and the younger
+       tiles cannot complete first, so the unit hangs.
+     - low (two double-bit errors in one bank on the oldest tile's words)
+     - No change. Entry 31 covers one lost entry, and section 3.1 says so.
+     - open: run ecc injects single and double errors but not two on the
+       oldest tile's entries of one bank with the overflow store full

@@ -272,8 +272,10 @@ row of a younger tile is decided, every row of an older tile in the bank has
 passed stage 3 (section 5.1), and those that still lack an entry are parked.
 The younger row holds a parking place or is owed one, so at most three such
 rows remain, and entries 29 to 31 cover them. While no row of another tile is
-parked, no older row lacks an entry, and entry 31 is kept for a replay of the
-oldest tile whose entry was lost to a double-bit error. The oldest tile can
+parked, no older row lacks an entry, and entry 31 is kept for one replay of
+the oldest tile whose entry was lost to a double-bit error. A second such
+loss in the same bank while younger tiles hold entries 0 to 30 finds no
+entry, and the unit hangs. The oldest tile can
 therefore always finish whatever its stride, and a younger tile can hold 31
 entries of a bank, which covers all 32 rows of a tile in one set.
 
@@ -409,7 +411,10 @@ has the same line, the new row parks behind it. Parked rows of one line wake
 in tile order. Replays and woken rows have their own queue, ahead of new rows.
 When the parking space is full the row queue stops. This is safe because the
 rows that parked rows wait for were issued earlier and never sit behind them
-in that queue.
+in that queue. A row parked for space wakes and is decided again whenever a
+way, an overflow entry or a request table entry frees, any tile completes or
+the oldest tile changes, so a row of a younger tile that may not take an
+entry takes it once its tile is the oldest.
 
 Each line has at most one parked row at its tail, and a new row of the line
 parks behind that row. The parked rows are compared in stage 1, but a row
@@ -801,16 +806,23 @@ second read of a transfer, which does not start while the drain waits for
 half 1. L2 data and store beats each take the halves in turn. With tiles of
 one kind behind the oldest load tile, only one of them is written during the
 redelivery, so the drain gets its half at least every other cycle and its 64
-reads take at most 127 cycles. With load and store tiles behind it, L2 data
-and store beats can take both halves at once, and the drain waits for each
-such beat on its half.
-At most 7 younger tiles are in flight, because the next tile needs the oldest
-tile's slot, and each writes 64 beats, so R is then at most 63 + 448 = 511
-cycles.
+reads take at most 128 cycles, since the two beats of a CompData may come
+in either order and so block the first read as well. With load and store
+tiles behind it, L2 data and store beats can take both halves at once, and
+the drain waits for each such beat on its half. At most 7 younger tiles are
+in flight, because the next tile needs the oldest tile's slot, and each
+writes 64 beats, so R is then at most 64 + 448 = 512 cycles.
+
+Write-backs of store tiles older than the oldest load tile go ahead of its
+drain. The derivation holds when none of them waits in cycle A. With such
+write-backs waiting, for example after the L2 has withheld ``l2_wdat``
+credits, each can hold the drain off its half, and a model of the two halves
+gave the 64 reads 350 cycles behind 96 waiting write-backs. That case has no
+bound here.
 
 With L = 14 (an L2 that sends the first CompData beat 13 cycles after the
-request and the second in the next cycle), T is 341 cycles with tiles of one
-kind behind the oldest load tile and 725 cycles with both kinds. The
+request and the second in the next cycle), T is 342 cycles with tiles of one
+kind behind the oldest load tile and 726 cycles with both kinds. The
 testbench run storm_behind_stores checks the first figure with seven store
 tiles behind the load tile.
 

@@ -3230,7 +3230,7 @@ module tou_tb;
   // CompData beat comes 13 cycles after its request and the second in the
   // next cycle, so L is 14.
   localparam int BEHIND_LATENCY    = 13;
-  localparam int BEHIND_BOUND      = 341;
+  localparam int BEHIND_BOUND      = 342;
   localparam int BEHIND_SNOOPS [5] = '{100, 40, 180, 280, 385};
 
   task automatic storm_behind(int snoops, int number, output int took);
