@@ -273,11 +273,11 @@ passed stage 3 (section 5.1), and those that still lack an entry are parked.
 The younger row holds a parking place or is owed one, so at most three such
 rows remain, and entries 29 to 31 cover them. While no row of another tile is
 parked, no older row lacks an entry, and entry 31 is kept for one replay of
-the oldest tile whose entry was lost to a double-bit error. A second such
-loss in the same bank while younger tiles hold entries 0 to 30 finds no
-entry, and the unit hangs. The oldest tile can
-therefore always finish whatever its stride, and a younger tile can hold 31
-entries of a bank, which covers all 32 rows of a tile in one set.
+the oldest tile whose entry was lost to a double-bit error. The oldest tile
+can therefore always finish whatever its stride, and a younger tile can hold
+31 entries of a bank, which covers all 32 rows of a tile in one set. The one
+exception is a second such loss in the same bank while younger tiles hold
+entries 0 to 30. That replay finds no entry, and the unit hangs.
 
 The transient states live in a request table of 32 entries per bank, indexed
 by the low five bits of the TxnID. Every snoop looks it up as well. The states
