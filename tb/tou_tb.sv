@@ -3160,6 +3160,12 @@ module tou_tb;
       if (steady > 64.0) begin
         fail("bench", $sformatf("shared_set_rate: %0.2f cycles per tile at L2 latency %0d, more than 64", steady,
                                 latencies[step]));
+      end
+    end
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run: store_block_rate
   // ==========================================================================
 
