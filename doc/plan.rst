@@ -480,32 +480,34 @@ would let younger rows take the entries that free first, and its request
 would reach the L2 far behind the rows around it. Completions do not use the
 pipeline.
 
-A bank sends its L2 requests to the top against 2 credits. The top returns a
+A bank sends its L2 requests to the top against 3 credits. The top returns a
 credit in the cycle in which it sends the request on, and the bank registers
-it, so a credit comes round in 3 cycles and a bank sends at most two requests
-in any 3 cycles. The path from the top's request arbiter to the bank's credit
+it, so a credit comes round in 3 cycles and a bank can send a request in
+every cycle. The path from the top's request arbiter to the bank's credit
 register is not registered in the top and has the 764 ps that the bank's port
 budget leaves to the top (section 9.3). Where two consecutive rows of a store
 stream fall in one bank, as they can at a change of bank order (section 3.1),
-that bank has a WriteBackFull and two MakeUniques to send within 4 cycles.
-Rows from the row
+that bank has a MakeUnique, a WriteBackFull and a second MakeUnique to send
+in 3 consecutive cycles, which takes all three credits. Rows from the row
 queue send their requests in the order in which they took their entries,
 which is dispatch order. A replay or a woken row takes its entry after rows
 of younger tiles have taken theirs, so its request waits apart from that
 order. It leaves after the waiting requests of older tiles and ahead of those
 of its own and younger tiles. Of several replays and woken rows, one of the
 oldest tile leaves first. While a row is parked or a late request of the
-oldest tile waits, a request of a younger tile leaves only with both credits
+oldest tile waits, a request of a younger tile leaves only with two credits
 free, so the last credit is kept for the oldest tile. Write-backs take turns
 with the other requests and never wait for that credit, because they free
 the places that parked rows wait for. The bank judges tile ages from
 registers up to two cycles old, which can change the order by a request when
 a tile completes.
 
-The top keeps a request queue of 2 entries per bank for the bank's L2 requests
-and sends the oldest row first, by the age of its tile and then its row
-number. A bank whose second request is older than its head is ranked by that
-request, so its head leaves first and the older row next. The top holds
+The top keeps a request queue of 3 entries per bank, one for each credit, and
+sends the oldest row first, by the age of its tile and then its row number.
+Each queue leaves in order. A bank with a request behind its head that is
+older than the head is ranked by the oldest such request, so its head
+leaves ahead of younger rows of other banks and the older row follows as
+soon as it reaches the head. The top holds
 requests that end in a CompAck while 32 of them are open over all banks
 (section 5.1), and WriteBackFull while 32 write-backs are open, so the
 CompAck queue of the top and the write-back queue of the row buffer cannot

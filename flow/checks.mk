@@ -119,7 +119,7 @@ PROBE_RUNS := squash_race ring_cross_reset
 # than in the sign-off bench, whose coverage and mutants checks cannot run
 # while any run fails. A listed run that passes fails the check until its
 # row is removed.
-MISS_RUNS := one_set_store_rate scattered_store_rate scattered_mix_rate shared_set_rate store_block_rate
+MISS_RUNS := one_set_store_rate scattered_store_rate scattered_mix_rate shared_set_rate
 
 check-probes:
 	@rm -rf $(PROBES)

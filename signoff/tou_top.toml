@@ -73,7 +73,8 @@ files    = ["tb/tou_sensor_env.sv", "tb/tou_ref_model.sv", "tb/tou_l2_model.sv",
 plusargs = ["+test=squash_storm", "+test=squash_race", "+test=snoop_rate", "+test=mixed_rate",
             "+test=ring_cross_reset", "+test=park_wake", "+test=request_order", "+test=reserve_bypass",
             "+test=first_inject", "+test=overflow_full", "+test=mixed_latency", "+test=store_rate",
-            "+test=scattered_rate", "+test=load_latency_rate", "+test=one_set_rate", "+test=mixed_steady"]
+            "+test=scattered_rate", "+test=load_latency_rate", "+test=one_set_rate", "+test=mixed_steady",
+            "+test=store_block_rate"]
 
 # ----------------------------------------------------------------------------
 # Scan

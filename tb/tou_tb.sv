@@ -944,10 +944,10 @@ module tou_tb;
   // in the bank pipeline, where it meets the snoop's table writes in the
   // tables and in their bypasses.
   //
-  // The store's Comp comes late, and meanwhile two load rows of its bank
+  // The store's Comp comes late, and meanwhile three load rows of its bank
   // fill the top's request queue of that bank, which has no L2 credit left,
   // so the WriteBackFull cannot leave the bank when the line reaches UD.
-  // The L2 passes four credits after each snoop, one of them for the next
+  // The L2 passes five credits after each snoop, one of them for the next
   // store.
   // Stores of one line each, from region first_region on, until the unit
   // holds one request credit
@@ -1017,7 +1017,7 @@ module tou_tb;
         wait_cycle(waited, 600, $sformatf("store row of line %h was not requested", line));
       end
       other = line;
-      for (int count = 0; count < 2; count++) begin
+      for (int count = 0; count < 3; count++) begin
         other += 4;
         while (bank_of(other) != bank_of(line)) begin
           other += 4;
@@ -1048,7 +1048,7 @@ module tou_tb;
       cycles(holder ? delay - 1 : delay);
       u_l2.push_snoop(line, CORE_READ, -1, 1'b0);
       wait_snoops(200);
-      u_l2.req_credit_passes = 4;
+      u_l2.req_credit_passes = 5;
       wait_requested(tile, 1000, $sformatf("load row %0d cycles behind a snoop on line %h", delay, line));
       u_l2.push_snoop(line, CORE_READ, -1, 1'b0);
       wait_snoops(200);

@@ -74,7 +74,7 @@ module tou_bank_request_table #(
   localparam logic [1:0] REQUEST_UP = 2'd1;
   localparam logic [1:0] REQUEST_UD = 2'd2;
   localparam logic [1:0] REQUEST_WB = 2'd3;
-  localparam int         CREDITS    = 2;
+  localparam int         CREDITS    = 3;
 
   logic [1:0]  state    [32];
   logic [31:0] snooped;
@@ -388,8 +388,8 @@ module tou_bank_request_table #(
   // Send
   // --------------------------------------------------------------------------
 
-  // A returned credit is used in the cycle it arrives, so two credits
-  // send two requests in every three cycles through the top's queue
+  // A returned credit is used in the cycle it arrives, so three credits
+  // send a request in every cycle through the top's queue
   assign credit_ready   = (credits != 3'd0) || credit_return;
 
   // Credit kept for the oldest tile

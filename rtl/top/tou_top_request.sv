@@ -66,7 +66,7 @@ module tou_top_request
   // Request opcodes fit in three bits, so the queues drop the fourth, which
   // would leave flip-flops with a constant input
   localparam int REQ_BITS   = 3 + ENTRY_BITS + LINE_BITS + SLOT_BITS + DEP_BITS + 3;
-  localparam int REQ_DEPTH  = 2;
+  localparam int REQ_DEPTH  = 3;
   localparam int REQ_PTR    = $clog2(REQ_DEPTH);
   localparam int INDEX_BITS = 7;
   localparam int ROUTE_BITS = SLOT_BITS + DEP_BITS;
@@ -161,6 +161,15 @@ module tou_top_request
   logic [3:0]             responses_clear;
   logic [ACK_BITS-1:0]    acks_before [4];
 
+  function automatic logic [REQ_PTR-1:0] slot_plus(logic [REQ_PTR-1:0] slot, int steps);
+    logic [REQ_PTR:0] sum;
+    sum = (REQ_PTR + 1)'(slot) + (REQ_PTR + 1)'(steps);
+    if (sum >= (REQ_PTR + 1)'(REQ_DEPTH)) begin
+      sum = sum - (REQ_PTR + 1)'(REQ_DEPTH);
+    end
+    return REQ_PTR'(sum);
+  endfunction
+
   always_comb begin
     for (int b = 0; b < 4; b++) begin
       acks_held_next[b] = acks_held[b] + ACK_BITS'(ack_valid[b]) - ACK_BITS'(ack_left[b]);
@@ -203,10 +212,10 @@ module tou_top_request
         answers_held[b][0] <= answers_held_next[b][0];
         answers_held[b][1] <= answers_held_next[b][1];
         if (req_valid[b]) begin
-          write_slot[b] <= write_slot[b] + 1'b1;
+          write_slot[b] <= slot_plus(write_slot[b], 1);
         end
         if (grant[b] && send) begin
-          read_slot[b] <= read_slot[b] + 1'b1;
+          read_slot[b] <= slot_plus(read_slot[b], 1);
         end
         for (int e = 0; e < REQ_DEPTH; e++) begin
           if (req_valid[b] && (write_slot[b] == REQ_PTR'(e))) begin
@@ -284,29 +293,50 @@ module tou_top_request
     end
   end
 
-  // A bank whose second request is older than its head takes that age, so
-  // the bank is served ahead of younger heads and the older row leaves
-  // next. The compare is registered, and after a pop the flag still holds
-  // the age of the request that became the head.
+  // A bank with a request behind its head that is older than the head is
+  // ranked by the oldest such request, so the bank is served ahead of
+  // younger heads and the older row leaves as soon as the rows ahead of it
+  // have. The compare is registered. A pop takes only the head, so a cycle
+  // later the age still belongs to a queued request.
   for (genvar b = 0; b < 4; b++) begin : g_age
     logic [SLOT_BITS-1:0]          head_slot;
     logic [DEP_BITS-1:0]           head_row;
     logic [SLOT_BITS+DEP_BITS-1:0] head_age;
-    logic [REQ_PTR-1:0]            behind;
+    logic [SLOT_BITS+DEP_BITS-1:0] queued_age [1:REQ_DEPTH-1];
+    logic [REQ_DEPTH-1:1]          queued_valid;
+    logic                          behind_found;
     logic [SLOT_BITS+DEP_BITS-1:0] behind_now;
 
-    assign head_row   = queue_head[b][3 +: DEP_BITS];
-    assign head_slot  = queue_head[b][3 + DEP_BITS +: SLOT_BITS];
-    assign head_age   = {head_slot - oldest_slot, head_row};
-    assign behind     = read_slot[b] + 1'b1;
-    assign behind_now = {queued_slot[b][behind] - oldest_slot, queued_row[b][behind]};
-    assign age[b]     = behind_older[b] ? behind_age[b] : head_age;
+    assign head_row  = queue_head[b][3 +: DEP_BITS];
+    assign head_slot = queue_head[b][3 + DEP_BITS +: SLOT_BITS];
+    assign head_age  = {head_slot - oldest_slot, head_row};
+    assign age[b]    = behind_older[b] ? behind_age[b] : head_age;
+
+    for (genvar place = 1; place < REQ_DEPTH; place++) begin : g_place
+      logic [REQ_PTR-1:0] entry;
+
+      assign entry               = slot_plus(read_slot[b], place);
+      assign queued_age[place]   = {queued_slot[b][entry] - oldest_slot, queued_row[b][entry]};
+      assign queued_valid[place] = queue_count[b] > (REQ_PTR + 1)'(place);
+    end
+
+    // Oldest request behind the head
+    always_comb begin
+      behind_found = 1'b0;
+      behind_now   = head_age;
+      for (int place = 1; place < REQ_DEPTH; place++) begin
+        if (queued_valid[place] && (queued_age[place] < behind_now)) begin
+          behind_found = 1'b1;
+          behind_now   = queued_age[place];
+        end
+      end
+    end
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         behind_older[b] <= 1'b0;
       end else begin
-        behind_older[b] <= (queue_count[b] == (REQ_PTR + 1)'(REQ_DEPTH)) && (behind_now < head_age);
+        behind_older[b] <= behind_found;
       end
     end
 
@@ -344,9 +374,10 @@ module tou_top_request
   assign send = (eligible != '0) && (credit != '0) && link_ok;
 
   // A bank's credit goes back in the cycle in which its request is sent on,
-  // and the bank registers it. A credit then comes round in 3 cycles rather
-  // than 4, which a store stream needs where two consecutive rows fall in
-  // one bank and that bank has three requests to send within 4 cycles.
+  // and the bank registers it. A credit then comes round in 3 cycles, so the
+  // bank's 3 credits carry a request in every cycle. A store stream needs
+  // that where two consecutive rows fall in one bank, because that bank
+  // then has three requests to send in 3 cycles.
   assign req_crd = send ? grant : '0;
 
   always_ff @(posedge clk) begin
