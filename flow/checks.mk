@@ -119,8 +119,8 @@ PROBE_RUNS := squash_race ring_cross_reset
 # than in the sign-off bench, whose coverage and mutants checks cannot run
 # while any run fails. A listed run that passes fails the check until its
 # row is removed.
-MISS_RUNS := one_set_store_rate scattered_store_rate scattered_mix_rate shared_set_rate \
-             mixed_steady mix_store_loads_rate mix_load_stores_rate mix_lss_rate
+MISS_RUNS := scattered_mix_rate shared_set_rate mix_store_loads_rate mix_load_stores_rate mix_lss_rate \
+             mix_alternate_rate
 
 check-probes:
 	@rm -rf $(PROBES)

@@ -3802,8 +3802,9 @@ module tou_tb;
       "store_block_rate": begin cycle_limit = 20000; run_store_block_rate(); end
       "mix_llls_rate":        begin cycle_limit = 60000; mix_rate(test_name, "LLLS", 8);      end
       "mix_store_loads_rate": begin cycle_limit = 60000; mix_rate(test_name, "SLLLLLLL", 8);  end
-      "mix_load_stores_rate": begin cycle_limit = 60000; mix_rate(test_name, "LSSSSSSS", 23); end
-      "mix_lss_rate":         begin cycle_limit = 60000; mix_rate(test_name, "LSS", 2);       end
+      "mix_load_stores_rate": begin cycle_limit = 60000; mix_rate(test_name, "LSSSSSSS", 22); end
+      "mix_lss_rate":         begin cycle_limit = 60000; mix_rate(test_name, "LSS", 5);       end
+      "mix_alternate_rate":   begin cycle_limit = 60000; mix_rate(test_name, "LS", 22);       end
       "storm_behind_stores":  begin cycle_limit = 40000; run_storm_behind_stores();           end
       "rate_mix":      run_rate_mix();
       default: begin
