@@ -651,20 +651,58 @@ three tiles hold entries in each bank. On scattered lines a set then often
 holds rows of several tiles, and the rows beyond its two ways take overflow
 entries under the rule of section 3.1.
 
-Within that range the unit misses the rate for the patterns listed below.
-Each figure is the mean cycles per tile of the named testbench run, and the
-latency is the L2 model's, from the request at the pins to the first
-CompData beat or the Comp.
+The testbench measures the rate with the runs listed below. Each run starts
+every L2 latency from an idle unit and gives the mean cycles per tile over
+the middle half of its tiles, or after the first 8 tiles (store_rate,
+scattered_rate, mixed_rate, mixed_latency) or the first tile (workload). The
+latency is the L2 model's, from the request
+at the pins to the first CompData beat or the Comp. Consecutive lines share
+no set between tiles in flight, and scattered tiles have random bases and odd
+strides below 2^19 in magnitude. All figures come from the RTL of e8bf8f7.
 
-===================================  =======  ===============  ======
-Tiles                                Latency  Run              Cycles
-===================================  =======  ===============  ======
-Loads, random bases and odd strides  8        scattered_rate   65.54
-Loads and stores in turn, 256 tiles  7        mixed_steady     64.01
-===================================  =======  ===============  ======
+=====================  ===========================  ======  ==========  =============
+Run                    Tiles                        Count   Latency     Cycles
+=====================  ===========================  ======  ==========  =============
+workload               workload mix                 36      4           63.37
+store_rate             stores, one 512-line block   64      2, 4, 6     64.00
+store_block_rate       stores, new block each tile  48      2 to 23     64.00
+load_latency_rate      loads                        80      2, 22, 23   64.00
+scattered_rate         loads, scattered             48      8           64.00
+scattered_store_rate   stores, scattered            80      2, 8, 23    64.00
+one_set_rate           loads, each tile in one set  80      2, 6, 22    64.00
+one_set_store_rate     stores, each tile in one     80      2, 6, 22    64.00
+                       set
+mixed_rate             loads and stores in turn     64      7           62.76
+mixed_steady           loads and stores in turn     256     7           63.94
+mixed_latency          loads and stores in turn     32      13 to 21    60.78 to 61.48
+mix_llls_rate          three loads, one store       256     2, 8, 23    64.00
+mix_lss_rate           one load, two stores         256     2, 8, 23    63.55 to 63.95
+mix_load_stores_rate   one load, seven stores       256     2, 8        64.00
+=====================  ===========================  ======  ==========  =============
 
-Other mixes, long runs at other latencies and loads with all rows in one set
-have not been measured on this RTL.
+The unit misses the rate for the patterns below. Each run is listed in
+``signoff/pending`` with its cause as far as it is known.
+
+=====================  ===========================  ======  ==========  =============
+Run                    Tiles                        Count   Latency     Cycles
+=====================  ===========================  ======  ==========  =============
+mix_store_loads_rate   one store, seven loads       256     2 to 23     66.12 to 66.70
+mix_load_stores_rate   one load, seven stores       256     18, 22      64.06, 64.22
+mix_lss_rate           one load, two stores         256     5           64.05
+mix_alternate_rate     loads and stores in turn     256     18, 22      64.04, 64.05
+scattered_mix_rate     loads and stores in turn,    80      8, 14       64.25, 64.08
+                       scattered
+shared_set_rate        loads, all tiles in one set  64      2, 22       91.00, 111.00
+=====================  ===========================  ======  ==========  =============
+
+The first row comes from the row buffer. The 32 Comps of the store tile
+reach ``l2_rdat`` in one burst, and while they pass the row buffer has only
+the drain to serve, so one half idles for about 32 cycles in every group of
+8 tiles. The last row is a limit of the tracking capacity. A load row keeps
+its entry until its tile completes, about 100 cycles after its first row, so
+tiles that put all their rows in one set need about 64 entries there, against
+2 ways and 32 overflow entries. The other misses are a few hundredths of a
+cycle and have not been traced.
 
 5.2 Snoop latency
 -----------------
