@@ -3318,6 +3318,112 @@ module tou_tb;
   end
 
   // ==========================================================================
+  // Run: snoop_data_behind_loads (extra bench)
+  // ==========================================================================
+
+  // Load tiles on consecutive lines keep l2_rdat busy in every cycle while
+  // the rows of a store tile wait in WB, so every snoop on them is answered
+  // with data. Each group sends three snoops two to four cycles apart and
+  // then two clean snoops one at a time, which must meet the snoop limit.
+  // The held write-backs are then released and must leave while the loads
+  // still run.
+  localparam int BEHIND_LOADS_TILES         = 48;
+  localparam int BEHIND_LOADS_WB_LIMIT      = 300;
+  localparam int BEHIND_LOADS_GAPS [6]      = '{3, 2, 4, 3, 4, 2};
+  localparam int BEHIND_LOADS_LATENCIES [3] = '{2, 8, 23};
+
+  function automatic bit rows_held(line_t base);
+    for (int row = 0; row < ROWS; row++) begin
+      if (!u_l2.in_writeback(base + line_t'(row))) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic behind_loads(int latency, int number, output int answer_max, output int wb_cycles);
+    line_t  stores;
+    line_t  loads;
+    int     last;
+    int     row;
+    int     copybacks;
+    longint released;
+
+    u_l2.latency_min = latency;
+    u_l2.latency_max = latency;
+
+    // Store rows held in WB
+    stores = region(120 + 2 * number);
+    for (row = 0; row < ROWS; row++) begin
+      u_l2.hold_writeback[stores + line_t'(row)] = 1'b1;
+    end
+    push_tile(1'b1, stores, 1);
+    for (int waited = 0; !rows_held(stores); waited++) begin
+      wait_cycle(waited, 2000, "snoop_data_behind_loads: store rows not in WB");
+    end
+
+    // Load stream
+    loads = region(121 + 2 * number);
+    last  = tile_count + BEHIND_LOADS_TILES - 1;
+    for (int tile = 0; tile < BEHIND_LOADS_TILES; tile++) begin
+      push_tile(1'b0, loads + line_t'(ROWS * tile), 1);
+    end
+    cycles(400);
+
+    // Snoop groups
+    u_l2.clean_latency_max = 0;
+    row = 0;
+    foreach (BEHIND_LOADS_GAPS[group]) begin
+      for (int index = 0; index < 3; index++) begin
+        u_l2.push_snoop(stores + line_t'(row), CORE_READ, -1, 1'b0);
+        row++;
+        cycles(BEHIND_LOADS_GAPS[group]);
+      end
+      wait_snoops(400);
+      for (int index = 0; index < 2; index++) begin
+        u_l2.push_snoop(stores + line_t'(row), CORE_READ, -1, 1'b1);
+        row++;
+        wait_snoops(4000);
+      end
+    end
+    answer_max = u_l2.clean_latency_max;
+
+    // Write-backs under the load stream
+    if (u_dispatch.queue.size() == 0 && (last >= tile_count || tiles[last].status != TILE_ACTIVE)) begin
+      fail("bench", $sformatf("snoop_data_behind_loads: load stream over before the write-backs at latency %0d", latency));
+    end
+    copybacks = u_l2.count_copyback_ud + u_l2.count_copyback_i;
+    u_l2.hold_writeback.delete();
+    released = cycle;
+    for (int waited = 0; u_l2.count_copyback_ud + u_l2.count_copyback_i - copybacks < ROWS; waited++) begin
+      wait_cycle(waited, 4000, "snoop_data_behind_loads: write-backs did not leave");
+    end
+    wb_cycles = int'(cycle - released);
+    if (wb_cycles > BEHIND_LOADS_WB_LIMIT) begin
+      fail("bench", $sformatf("snoop_data_behind_loads: write-backs took %0d cycles at latency %0d, limit %0d", wb_cycles,
+                              latency, BEHIND_LOADS_WB_LIMIT));
+    end
+    wait_done(4000, "snoop_data_behind_loads");
+    $display("FIGURE snoop_data_behind_loads latency %0d: clean snoops answered in %0d cycles at most, write-backs out in %0d cycles",
+             latency, answer_max, wb_cycles);
+  endtask
+
+  task automatic run_snoop_data_behind_loads();
+    int answer_max;
+    int wb_cycles;
+    int worst;
+    u_array.shuffle = 1'b0;
+    start_up();
+    worst = 0;
+    foreach (BEHIND_LOADS_LATENCIES[number]) begin
+      behind_loads(BEHIND_LOADS_LATENCIES[number], number, answer_max, wb_cycles);
+      worst = (answer_max > worst) ? answer_max : worst;
+    end
+    u_l2.clean_latency_max = worst;
+    end_limit = 2000;
+  endtask
+
+  // ==========================================================================
   // Run: ring_cross_reset (extra bench)
   // ==========================================================================
 
@@ -3805,6 +3911,7 @@ module tou_tb;
       "mix_load_stores_rate": begin cycle_limit = 60000; mix_rate(test_name, "LSSSSSSS", 23); end
       "mix_lss_rate":         begin cycle_limit = 60000; mix_rate(test_name, "LSS", 2);       end
       "storm_behind_stores":  begin cycle_limit = 40000; run_storm_behind_stores();           end
+      "snoop_data_behind_loads": begin cycle_limit = 20000; run_snoop_data_behind_loads(); end
       "rate_mix":      run_rate_mix();
       default: begin
         fail("bench", $sformatf("unknown run %s", test_name));
