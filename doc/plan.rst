@@ -710,7 +710,10 @@ Cycle     Work
 
 Snoop data goes ahead of write-back data on ``l2_wdat``. A write-back
 transfer that has already read its first half finishes first, which moves the
-first beat of the snoop data to cycle 10 at worst.
+first beat of the snoop data to cycle 10 at worst. Under a stream of L2 data
+the start can also wait one cycle for the order of the queued beats (section
+6), which gives the same worst case of cycle 10 when the beats of each line
+come in order.
 
 5.3 Snoop credits
 -----------------
@@ -841,9 +844,10 @@ first of the users that want it, in the order listed below.
 Rank   User                Notes
 =====  ==================  ===================================================
 1      transfer            half 1 in the cycle after the start
-2      snoop data start    half 0, for the latency of section 5.2
+2      snoop data start    half 0, for the latency of section 5.2, within
+                           the limit on the L2 data queue given below
 3      L2 data             always taken, a beat that meets a transfer waits in
-                           an input queue of 4 beats
+                           an input queue that holds at most 2 beats
 4      array data, drain   in the order of the table below
        and write-back
        start
@@ -879,9 +883,18 @@ the oldest tile is served first and each tile leaves its slot in time. A
 write-back start also waits while the drain of an older tile waits for half
 1, because the start takes half 1 in the next cycle.
 
-L2 data has no flow control, so a transfer starts only while its input queue
-holds at most two beats, and the two cycles that a transfer may block leave it
-within its four beats. A transfer starts only when two ``l2_wdat`` credits are
+L2 data has no flow control, and its input queue writes at most one beat per
+cycle. A beat that a transfer holds back therefore stays queued for as long as
+the L2 sends a beat in every cycle, and a start that let the queue grow would
+soon shut out every later transfer. A transfer starts only while the queue
+holds at most one beat, or two beats with beat 1 at the head and beat 0
+behind it, which the transfer does not hold back. The queue then never holds
+more than two beats, and snoop data and write-backs keep starting under any
+stream of L2 data. The queue has three entries, because the port data is
+written into the entry after the newest in every cycle. When the beats of each line come in order, a snoop that
+finds two beats waits at most one cycle for that order. When the L2
+interleaves the beats of different lines, the wait lasts until that order
+comes up. A transfer starts only when two ``l2_wdat`` credits are
 available, so its beats leave in consecutive cycles. The row buffer keeps the
 ``l2_wdat`` credit counter and a queue of 32 write-backs from the banks.
 

@@ -76,7 +76,8 @@ plusargs = ["+test=squash_storm", "+test=squash_race", "+test=snoop_rate", "+tes
             "+test=scattered_rate", "+test=load_latency_rate", "+test=one_set_rate", "+test=mixed_steady",
             "+test=mix_llls_rate +latency=2", "+test=mix_llls_rate", "+test=mix_llls_rate +latency=23",
             "+test=mix_load_stores_rate +latency=2", "+test=mix_load_stores_rate +latency=8",
-            "+test=mix_lss_rate +latency=8", "+test=mix_lss_rate +latency=23", "+test=storm_behind_stores"]
+            "+test=mix_lss_rate +latency=8", "+test=mix_lss_rate +latency=23", "+test=storm_behind_stores",
+            "+test=snoop_data_behind_loads"]
 
 # ----------------------------------------------------------------------------
 # Scan

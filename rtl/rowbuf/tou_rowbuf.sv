@@ -85,9 +85,9 @@ module tou_rowbuf
 );
 
   // Queue sizes. L2 data has no flow control, and the scheduler keeps its
-  // queue within four beats. Array data is sent against five credits. Each
+  // queue within two beats. Array data is sent against five credits. Each
   // of these two queues needs one entry more than it ever holds.
-  localparam int RD_DEPTH      = 5;
+  localparam int RD_DEPTH      = 3;
   localparam int AIN_DEPTH     = 6;
   localparam int RD_COUNT_BITS = $clog2(RD_DEPTH + 1);
   localparam int AOUT_PTR_BITS = 2;
@@ -191,13 +191,15 @@ module tou_rowbuf
   logic [SLOT_BITS-1:0]     rd_head_slot;
   logic [DEP_BITS-1:0]      rd_head_row;
   logic                     rd_head_beat;
+  logic                     rd_next_beat;
   logic [BEAT_BITS-1:0]     rd_head_data;
   logic [RD_COUNT_BITS-1:0] rd_occupancy;
   logic                     rd_pop;
 
   tou_rowbuf_inq #(
-    .WIDTH (SLOT_BITS + DEP_BITS + 1 + BEAT_BITS),
-    .DEPTH (RD_DEPTH)
+    .WIDTH    (SLOT_BITS + DEP_BITS + 1 + BEAT_BITS),
+    .DEPTH    (RD_DEPTH),
+    .NEXT_BIT (BEAT_BITS)
   ) u_rd_queue (
     .clk        (clk),
     .rst_n      (rst_n_q),
@@ -207,6 +209,7 @@ module tou_rowbuf
     .pop        (rd_pop),
     .head_valid (rd_head_valid),
     .head_data  ({rd_head_slot, rd_head_row, rd_head_beat, rd_head_data}),
+    .next_bit   (rd_next_beat),
     .occupancy  (rd_occupancy)
   );
 
@@ -229,6 +232,7 @@ module tou_rowbuf
     .pop        (ain_pop),
     .head_valid (ain_head_valid),
     .head_data  ({ain_head_slot, ain_head_row, ain_head_beat, ain_head_data}),
+    .next_bit   (),
     .occupancy  ()
   );
 
@@ -451,6 +455,7 @@ module tou_rowbuf
     .rd_slot           (rd_head_slot),
     .rd_row            (rd_head_row),
     .rd_beat           (rd_head_beat),
+    .rd_next_beat      (rd_next_beat),
     .rd_occupancy      (rd_occupancy),
     .ain_valid         (ain_head_valid),
     .ain_slot          (ain_head_slot),

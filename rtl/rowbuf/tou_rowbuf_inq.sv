@@ -3,8 +3,9 @@
 // ============================================================================
 
 module tou_rowbuf_inq #(
-  parameter int WIDTH = 8,
-  parameter int DEPTH = 5
+  parameter int WIDTH    = 8,
+  parameter int DEPTH    = 5,
+  parameter int NEXT_BIT = 0
 ) (
   input  logic                       clk,
   input  logic                       rst_n,
@@ -14,6 +15,7 @@ module tou_rowbuf_inq #(
   input  logic                       pop,
   output logic                       head_valid,
   output logic [WIDTH-1:0]           head_data,
+  output logic                       next_bit,
   output logic [$clog2(DEPTH+1)-1:0] occupancy
 );
 
@@ -76,6 +78,9 @@ module tou_rowbuf_inq #(
   assign occupancy  = count + COUNT_BITS'(valid_q);
   assign head_valid = (occupancy != '0);
   assign head_data  = entries[read_index];
+
+  // One bit of the entry behind the head, valid from two entries
+  assign next_bit = entries[next_index(read_index)][NEXT_BIT];
 
   // The checks wait for a first reset edge, because rst_n comes from a
   // flip-flop that holds any value until the reset reaches it

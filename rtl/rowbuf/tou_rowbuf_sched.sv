@@ -21,6 +21,7 @@ module tou_rowbuf_sched
   input  logic [SLOT_BITS-1:0]     rd_slot,
   input  logic [DEP_BITS-1:0]      rd_row,
   input  logic                     rd_beat,
+  input  logic                     rd_next_beat,
   input  logic [RD_COUNT_BITS-1:0] rd_occupancy,
 
   input  logic                     ain_valid,
@@ -127,8 +128,12 @@ module tou_rowbuf_sched
 
   // A transfer to l2_wdat reads half 0 in its start cycle and half 1 in the
   // next, which is then held for it. Starts are at least two cycles apart.
-  // L2 data has no flow control, so a transfer starts only while its queue
-  // can take the beats of the two cycles that the transfer may block.
+  // L2 data has no flow control and its queue is written at most once per
+  // cycle, so a beat that a transfer holds back stays queued for as long as
+  // the L2 sends in every cycle. A transfer therefore starts only while the
+  // queue holds at most one beat, or two beats that the transfer does not
+  // hold back (beat 1 at the head, beat 0 behind it). The queue then never
+  // holds more than two beats and the start stays open under any L2 stream.
   //
   // At the tile rate both halves are busy in every cycle. A store beat that
   // waits for a write-back start delays every later request of a store
@@ -142,6 +147,7 @@ module tou_rowbuf_sched
 
   logic commit;
   logic transfer_ok;
+  logic rd_room;
   logic snoop_go;
   logic wb_go;
   logic rd_half;
@@ -157,7 +163,9 @@ module tou_rowbuf_sched
   logic [1:0] free;
   logic [1:0] used;
 
-  assign transfer_ok = !commit && (credits >= 4'd2) && (rd_occupancy <= RD_COUNT_BITS'(2));
+  assign rd_room     = (rd_occupancy <= RD_COUNT_BITS'(1))
+                       || ((rd_occupancy == RD_COUNT_BITS'(2)) && rd_beat && !rd_next_beat);
+  assign transfer_ok = !commit && (credits >= 4'd2) && rd_room;
   assign drain_want  = cand_ready && (({1'b0, aout_count} + (AOUT_PTR_BITS+2)'(drain_data_valid)) < (AOUT_PTR_BITS+2)'(AOUT_DEPTH));
   assign rd_half     = rd_beat;
 
