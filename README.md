@@ -22,19 +22,17 @@ The design is not signed off.
 
 The RTL of this commit is the design. Its tile-rate and snoop-rate runs,
 listed under targets below, give the rates of the specification except
-where a miss is named there.
+for the six tile-rate misses that doc/plan.rst section 5.1 lists.
 
-No layout of this RTL exists. The last layout of every level, run F8, was
-made on commit 5ab2687, before the mends of the tile rate for store tiles
-at short L2 latencies, mixed tiles at long latencies and load tiles on
-scattered lines. On that RTL the bank passed 26 checks of `signoff run`
-(setup +21.0 ps, hold +9.8 ps) and missed its die-area goal of the time,
-the row buffer passed 26 and missed `electrical` (eight loads of one net
-at up to 325.4 ps of slew at SS against 320), and the top reached global
-routing with no overflow (runs/mended-layout.rst). Flat timing, scan
-shift, hand-off and the release have not run on either RTL. On the times
-of runs F6 and F8, `make signoff` from an empty build folder takes 6.5 to
-7.5 hours.
+No layout of this RTL exists. On the RTL of 028dbcd, whose bank is
+unchanged from 4c9e023, run F10 took the bank from its routed database
+through the ECO stage to `signoff run`, which passed 27 checks and failed
+only `record` (the recorded figures of an older run); setup +21.0 ps and
+hold +9.8 ps. The last layout of the top, run F8 on 5ab2687, reached
+global routing with no overflow (runs/mended-layout.rst). Flat timing,
+scan shift, hand-off and the release have not run on this RTL. On the
+times of runs F6 to F10, `make signoff` from an empty build folder takes
+6.5 to 7.5 hours.
 
 ## Targets and results
 
@@ -78,26 +76,30 @@ scripts under keys without a colon.
   annotated. The timing views of a level are written in a session per
   corner, since with several corners loaded the fast view took the slow
   clock-to-output.
-* Two tile-rate runs miss one tile every 64 cycles and stay in as listed
-  misses (doc/plan.rst section 5.1): scattered_rate, 65.54 cycles per tile
-  on load tiles with random bases and odd strides, and mixed_steady, 64.01
-  on 256 load and store tiles in turn. In the first, a row whose set holds
-  two live rows of an older tile or of its own waits until its tile is the
-  oldest and takes the overflow store. The second has not been traced.
-  Other mixes and long runs at other latencies have not been measured on
-  this RTL.
-* Measured on the row buffer mend alone, before the CompAck change was
-  merged (run F9): store tiles on consecutive lines lose 1 to 2 cycles
-  where the bank order changes every 512 lines, as the first MakeUnique
-  after the change leaves about 2 cycles late (64.04 at an L2 latency of 5
-  in a 64-tile run), and store tiles on random bases and odd strides read
-  63.85 to 66.30. store_rate goes round one block of 512 lines and so does
-  not see the first. The write-back reserve of 8 was chosen by
-  measurement (3 to 8 served, 2 did not).
-* Allowing 32 open CompAck requests while a store tile is in flight makes
-  the CompData route lookup search 32 entries in one cycle, on the path
-  from the input flip-flops to the row buffer. Its timing has not been
-  judged.
+* Six tile-rate runs miss one tile every 64 cycles and stay in as listed
+  misses (doc/plan.rst section 5.1). One store tile followed by seven load
+  tiles runs at 66.1 to 66.7 cycles per tile at every L2 latency, because
+  the store tile's 32 Comps pass `l2_rdat` in one burst while the row
+  buffer has only the drain to serve. Tiles that put all their rows in one
+  set of one bank run at 91 to 111, a limit of the table's capacity. Four
+  mixes miss by 0.04 to 0.25 and have not been traced.
+* The bound of doc/plan.rst section 5.4 is measured (storm_behind_stores)
+  only with store tiles behind the oldest load tile. With load and store
+  tiles behind it the bound (726 cycles at L = 14) is derived and not
+  measured, and with write-backs of older store tiles waiting when the
+  last snoop is answered it has no bound (design review case B3).
+* A second double-bit loss of the oldest tile's overflow entries in one
+  bank, while younger tiles hold entries 0 to 30, hangs the unit (design
+  review case B6). No run injects it.
+* The pipeline model does not catch a fault that removes the overflow
+  reserve (its fault 6), because at the model's size the oldest tile never
+  needs an entry after a younger one has taken one. The reserve rests on
+  the argument of doc/plan.rst section 3.1 and on run overflow_full.
+* The top returns a bank's request credit in the cycle in which it sends
+  the request on, through logic from its request arbiter to the bank's
+  credit register, and the top's request queue is 3 deep per bank. The
+  CompData route lookup searches 32 entries in one cycle. The timing of
+  these paths has not been judged beyond synthesis.
 * The unit maps to about 185,000 cells against the planned 113,000. Each
   level is within the size bar of its locked limits, and doc/plan.rst
   section 1.2 gives the cause.
@@ -160,7 +162,7 @@ generation crossings (`check-generations`), the probe bench
 (`check-probes`) and holds every own check to its bad case
 (`own-check-cases`). The probe bench runs squash_race and ring_cross_reset
 with checks inside the design, and the runs that miss a target of the
-specification (scattered_rate, mixed_steady): such a run reports MISS while
+specification (the six runs that doc/plan.rst section 5.1 lists): such a run reports MISS while
 `signoff/pending` lists it by name, and fails the check once it passes
 with its row still there. It ends with a line
 `N passed, N failed`. In run F9 a clean clone of commit 3d9863c with an
