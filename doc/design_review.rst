@@ -279,8 +279,15 @@ covering test marked open does not exist yet. The cases are listed below.
        fourth snoop that meets no other snoop waits until ``l2_rdat``
        carries a dataless flit, with no bound.
      - medium
-     - B2_FIX
-     - B2_RUN
+     - A transfer starts only while the input queue holds at most one beat,
+       or two with beat 1 at its head, so it never holds a beat back and
+       the queue never holds more than two beats (design specification,
+       section 6). The queue is cut to 3 entries. A snoop's first data beat
+       is then at the pins within 10 cycles while the L2 sends the two
+       beats of each line in order. With beats of different lines
+       interleaved the wait has no bound, which section 6 states.
+     - bench run snoop_data_behind_loads (extra bench), which took 77
+       cycles at L2 latency 23 before the change and takes 10 after
    * - B3
      - Store tiles older than the oldest load tile have write-backs waiting
        when the last squashing snoop is answered, for example after the L2

@@ -658,7 +658,7 @@ scattered_rate, mixed_rate, mixed_latency) or the first tile (workload). The
 latency is the L2 model's, from the request
 at the pins to the first CompData beat or the Comp. Consecutive lines share
 no set between tiles in flight, and scattered tiles have random bases and odd
-strides below 2^19 in magnitude. All figures come from the RTL of e8bf8f7.
+strides below 2^19 in magnitude. All figures come from the RTL of e2bdf23.
 
 =====================  ===========================  ======  ==========  =============
 Run                    Tiles                        Count   Latency     Cycles
@@ -1213,37 +1213,44 @@ ordering      load and store tiles on one line, parked rows, final flag
 ============  ================================================================
 
 More runs stand outside that list. Runs squash_storm, first_inject,
-overflow_full, park_wake, request_order and reserve_bypass are extra benches
-of the top's sign-off. Run generations needs a build that counts
+overflow_full, park_wake, request_order, reserve_bypass, storm_behind_stores,
+snoop_data_behind_loads and the passing rate runs of section 5.1 are extra
+benches of the top's sign-off. The rate runs that miss run in ``make
+check-probes``. Run generations needs a build that counts
 generations through 3 bits (define ``TOU_GEN_COUNT_BITS``) to reach slot
 crossings in a few thousand cycles. It is one of the project's own checks
 (``make check-generations``, seeds 1 and 2), apart from the sign-off, whose
 mutants check reads the RTL without the define. They are listed below.
 
-==============  ==============================================================
-Run             Stimulus and checks
-==============  ==============================================================
-first_inject    double-bit inject written as soon as the table clear ends,
-                taken by row 0 of a stride-4 tile in each bank, which then
-                answers SnpShared with SnpResp_I
-generations     one slot through its whole generation count while snoops
-                keep a bank from scrubbing, core stores to the lines of the
-                slot's first tile when its generation comes round again
-overflow_full   a younger tile holds both ways of a set and every overflow
-                entry below the reserve, and a row of a tile that is not
-                the oldest waits for a reserve entry until its tile is the
-                oldest
-park_wake       a row parked in place 1 behind a row of its line in place 2,
-                rows of the line in tile order
-request_order   load rows behind a request table that held write-backs
-                fill, ReadShared in row order
-reserve_bypass  the case of snoop_data with a load row behind a snoop on a
-                line in UD, on lines of bank 0, with the store row in way 0
-                and then in way 1
-squash_storm    invalidating snoops on the rows of the oldest load tile while
-                the array and a response channel stall, completion bound of
-                section 5.4 after the last one
-==============  ==============================================================
+========================  ======================================================
+Run                       Stimulus and checks
+========================  ======================================================
+first_inject              double-bit inject written as soon as the table clear ends,
+                          taken by row 0 of a stride-4 tile in each bank, which then
+                          answers SnpShared with SnpResp_I
+generations               one slot through its whole generation count while snoops
+                          keep a bank from scrubbing, core stores to the lines of the
+                          slot's first tile when its generation comes round again
+overflow_full             a younger tile holds both ways of a set and every overflow
+                          entry below the reserve, and a row of a tile that is not
+                          the oldest waits for a reserve entry until its tile is the
+                          oldest
+park_wake                 a row parked in place 1 behind a row of its line in place 2,
+                          rows of the line in tile order
+request_order             load rows behind a request table that held write-backs
+                          fill, ReadShared in row order
+reserve_bypass            the case of snoop_data with a load row behind a snoop on a
+                          line in UD, on lines of bank 0, with the store row in way 0
+                          and then in way 1
+squash_storm              invalidating snoops on the rows of the oldest load tile while
+                          the array and a response channel stall, completion bound of
+                          section 5.4 after the last one
+snoop_data_behind_loads   snoops answered with data while load tiles keep ``l2_rdat``
+                          busy in every cycle, answer within 10 cycles, held
+                          write-backs out within 300 cycles
+storm_behind_stores       squash storms on a load tile with seven store tiles behind
+                          it, completion bound of section 5.4
+========================  ======================================================
 
 The workload run prints ``FIGURE tile_cycles X``, the mean cycles per
 completed tile after the first. Every run that measures snoops prints

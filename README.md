@@ -41,11 +41,11 @@ was measured on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile rate, workload run | at most 64 cycles per tile | 63.17 | Verilator build of the testbench, run F9, 3d9863c |
-| Tile rate, other runs | at most 64 cycles per tile | store_rate 64.00 at L2 latencies 2, 4 and 6; mixed_latency 57.26 to 57.74 at 14 to 22; mixed_rate 61.13; missed and listed: scattered_rate 65.54 (latency 8), mixed_steady 64.01 (latency 7, 256 tiles) | Verilator build of the testbench, run F9, 3d9863c |
-| Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | Verilator build of the testbench, run F9, 3d9863c |
-| Snoop answer without contention | at most 10 cycles | 9 | Verilator build of the testbench, run F9, 3d9863c |
-| Bench runs passing | every run | the 12 runs of the design's bench and the extra runs squash_storm, squash_race, snoop_rate, mixed_rate, ring_cross_reset, park_wake, request_order, reserve_bypass, first_inject, overflow_full, mixed_latency and store_rate pass; scattered_rate and mixed_steady fail (listed) | Verilator build of the testbench, run F9, 3d9863c |
+| Tile rate, workload run | at most 64 cycles per tile | 63.37 | Verilator build of the testbench, run F10, e2bdf23 |
+| Tile rate, other runs | at most 64 cycles per tile, L2 latency 2 to 23, any mix and addresses | 64.00 or less in the 14 rate runs of doc/plan.rst section 5.1 (loads and stores alone at every latency, scattered and one-set tiles, three loads and a store, one load and two stores); missed and listed: one store then seven loads 66.12 to 66.70, all tiles in one set 91.00 and 111.00, and four mixes 64.04 to 64.25 | Verilator build of the testbench, run F10, e2bdf23 |
+| Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | Verilator build of the testbench, run F10, e2bdf23 |
+| Snoop answer without contention | at most 10 cycles | 9, and 10 while load tiles keep `l2_rdat` busy (snoop_data_behind_loads) | Verilator build of the testbench, run F10, e2bdf23 |
+| Bench runs passing | every run | the 12 runs of the design's bench and the 29 extra bench entries (24 runs, three of them at several latencies) pass; the six rate runs listed in `signoff/pending` fail | Verilator build of the testbench, run F10, e2bdf23 |
 | Coverage, lines / branches | 90% / 90% | 99.2% / 98.7% | `signoff run --only lock,design,bench,coverage,mutants` in CI, run F9, 3d9863c |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% by the design's own bench; survivors 2, 6 and 27 (runs/tile-rate.rst section 5) | `signoff run --only mutants` in CI, run F9, 3d9863c |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
@@ -161,8 +161,8 @@ every level. It also runs the four-state simulation (`check-xprop`), the
 generation crossings (`check-generations`), the probe bench
 (`check-probes`) and holds every own check to its bad case
 (`own-check-cases`). The probe bench runs squash_race and ring_cross_reset
-with checks inside the design, and the runs that miss a target of the
-specification (the six runs that doc/plan.rst section 5.1 lists): such a run reports MISS while
+with checks inside the design, and the six runs that miss a target of the
+specification (doc/plan.rst section 5.1). Such a run reports MISS while
 `signoff/pending` lists it by name, and fails the check once it passes
 with its row still there. It ends with a line
 `N passed, N failed`. In run F9 a clean clone of commit 3d9863c with an
