@@ -121,6 +121,11 @@ F8      5ab2687  tou_rowbuf  ECO 2       -0.1      --        +9.9    --        0
 F8      5ab2687  tou_rowbuf  sign-off    +0.5      0         +9.9    --        0       5,254
 F8      5ab2687  tou_top     global rt.  -480.4    -2,675    -38.3   0         --      --
 F8      4dee7fd  tou_top     global rt.  +36.1     0         +3.1    0         --      --
+F10     028dbcd  tou_bank    ECO 1       +21.0     --        +9.8    --        0       --
+F10     028dbcd  tou_bank    sign-off    +21.0     0         +9.8    --        0       5,940
+F10     028dbcd  tou_rowbuf  global rt.  +2.7      0         +3.0    0         --      --
+F10     5a918f0  tou_rowbuf  global rt.  +0.1      0         +3.5    0         --      --
+F10     e2bdf23  tou_bank    global rt.  +2.6      0         +1.4    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -188,6 +193,11 @@ The records are:
 * ``tile-rate.rst`` (F9): the top's CompAck limit for mixed tiles, the row
   buffer's write-back reserve for store tiles, the rate runs on both, and
   the bank routed again on the replaced machine before the RTL changed
+* ``tile-rate-f10.rst`` (F10): the rate matrix over mixes, addresses and
+  latencies, overflow entries for younger tiles, the row buffer's order by
+  tile age, three request credits per bank, snoop data behind L2 data, the
+  review of these changes, and the bank of 028dbcd signed off but for its
+  record
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.
