@@ -130,7 +130,31 @@ buffer of 5a918f0, before the snoop data change, reached global routing at
 setup +0.1 ps and hold +3.5 ps and was stopped in detailed routing. ``make signoff`` on the final
 RTL was started from the bank's synthesis and did not end in this run.
 
-6. Not run
+6. Bench checks
+===============
+
+CI on a clean clone of e1fb65b gave 16 passed, 0 failed in about 18
+minutes at 3 threads. The top's ``signoff run --only
+lock,design,bench,coverage,mutants`` reported:
+
+.. code-block:: text
+
+   lines:    99.339 % (at least 90), 2256 of 2271 covered
+   branches: 98.686 % (at least 90), 751 of 761 covered
+   lines: 99.0% by the design's own bench alone, which is what binds at a release
+   branches: 98.4% by the design's own bench alone, which is what binds at a release
+   all:     90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control: 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+   all: 86.7% by the design's own bench alone, which is what binds at a release
+   survivor 6 (all): rtl/bank/tou_bank_overflow.sv:108: u_bank1.u_overflow.free[10] stuck at 0
+   control: 85.0% by the design's own bench alone, which is what binds at a release
+
+Survivors 2 and 26 are those of run F9 (26 was numbered 27 there). Mutant
+6 was killed by overflow_full on one branch of this run and survives on
+the merged RTL, so the kill rested on request timing. It has not been
+traced.
+
+7. Not run
 ==========
 
 No layout of the final RTL ended, and no gate simulation, flat timing or

@@ -46,8 +46,8 @@ was measured on.
 | Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | Verilator build of the testbench, run F10, e2bdf23 |
 | Snoop answer without contention | at most 10 cycles | 9, and 10 while load tiles keep `l2_rdat` busy (snoop_data_behind_loads) | Verilator build of the testbench, run F10, e2bdf23 |
 | Bench runs passing | every run | the 12 runs of the design's bench and the 29 extra bench entries (24 runs, three of them at several latencies) pass; the six rate runs listed in `signoff/pending` fail | Verilator build of the testbench, run F10, e2bdf23 |
-| Coverage, lines / branches | 90% / 90% | 99.2% / 98.7% | `signoff run --only lock,design,bench,coverage,mutants` in CI, run F9, 3d9863c |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% by the design's own bench; survivors 2, 6 and 27 (runs/tile-rate.rst section 5) | `signoff run --only mutants` in CI, run F9, 3d9863c |
+| Coverage, lines / branches | 90% / 90% | 99.0% / 98.4% by the design's own bench (99.3% / 98.7% with the extra benches) | `signoff run --only lock,design,bench,coverage,mutants` in CI, run F10, e1fb65b |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% by the design's own bench (90% / 100% with the extra benches); survivors 2, 6 and 26 (runs/tile-rate.rst section 5) | `signoff run --only mutants` in CI, run F10, e1fb65b |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
 | SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
@@ -118,7 +118,12 @@ scripts under keys without a colon.
 * Run generations reaches slot crossings only in a build whose generation
   count is 3 bits wide (`make check-generations`), because the sign-off's
   mutants check reads the RTL without that define.
-* Three mutants of the top's draw survive (runs/tile-rate.rst section 5).
+* Three mutants of the top's draw survive the design's own bench: 2
+  (a generation bit of bank 2, which shows only after 2,048 tiles), 6 (one
+  overflow entry of bank 1 taken out of use) and 26 (where channel 1's
+  answer arbiter looks first, an order the specifications leave free).
+  Why overflow_full misses mutant 6 has not been traced (runs/tile-rate.rst
+  section 5, runs/tile-rate-f10.rst section 6).
 * The row buffer's ECO stage buffers loads of a net over the slew limit
   from its second round on (5aeaf92). That step has not ended a full run.
 * The top's detailed routing needs 28 to 29 GB, so it runs only after the
@@ -165,9 +170,9 @@ with checks inside the design, and the six runs that miss a target of the
 specification (doc/plan.rst section 5.1). Such a run reports MISS while
 `signoff/pending` lists it by name, and fails the check once it passes
 with its row still there. It ends with a line
-`N passed, N failed`. In run F9 a clean clone of commit 3d9863c with an
+`N passed, N failed`. In run F10 a clean clone of commit e1fb65b with an
 empty HOME gave 16 passed, 0 failed in about 18 minutes at 3 threads,
-beside simulations.
+beside two layout runs.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
