@@ -510,31 +510,31 @@ a tile completes.
 The top keeps a request queue of 3 entries per bank, one for each credit, and
 sends the oldest row first, by the age of its tile and then its row number.
 Each queue leaves in order. A bank with a request behind its head that is
-older than the head is ranked by the oldest such request, so its head
-leaves ahead of younger rows of other banks and the older row follows as
-soon as it reaches the head. The top holds
-requests that end in a CompAck while 32 of them are open over all banks
-(section 5.1), and WriteBackFull while 32 write-backs are open, so the
-CompAck queue of the top and the write-back queue of the row buffer cannot
-overflow when the L2 withholds credits. The same limit bounds the routes that take CompData beats to their slot and row,
-so 32 of them are kept. The limit is shared by the banks because a limit per
-bank would send a busy bank's older rows after younger rows of the others.
-While the write-backs are at their limit the top also holds
-``arr_in_ready`` low, so no new store row is requested until write-back data
-has left. The data of a write-back goes ahead of store beats on the row
-buffer once 2 write-backs wait there (section 6). A request also waits until every
-SnpResp_SC and CompAck that its bank sent before it has left the unit. A
-SnpResp_SC must reach the L2 before the next request for its line (section
-3.3), and the L2 takes a request for a line whose CompAck is still open as a
-second request for it. Each queue entry counts the SnpResp_SC of each channel
-and the CompAcks of its bank that were in the unit when it arrived, and counts
-them down as they leave. A CompAck that reaches the top in the cycle in which
-a request arrives is not counted for it, because the bank sends the CompAck
-of a line two or more cycles ahead of the next request for that line.
-Counting it would cost a cycle of ``l2_req`` wherever a bank sends both
-together, as a store stream does at changes of bank order. The CompAcks of
-one bank leave in order, because a bank sends no CompAck into a response
-slot while another of its CompAcks waits in one.
+older than the head is ranked by the oldest such request, so its head leaves
+ahead of younger rows of other banks and the older row follows as soon as it
+reaches the head. The top holds requests that end in a CompAck while 32 of
+them are open over all banks (section 5.1), and WriteBackFull while 32
+write-backs are open, so the CompAck queue of the top and the write-back queue
+of the row buffer cannot overflow when the L2 withholds credits. The same
+limit bounds the routes that take CompData beats to their slot and row, so 32
+of them are kept. The limit is shared by the banks because a limit per bank
+would send a busy bank's older rows after younger rows of the others. While
+the write-backs are at their limit the top also holds ``arr_in_ready`` low, so
+no new store row is requested until write-back data has left. The data of a
+write-back goes ahead of store beats on the row buffer once 2 write-backs wait
+there (section 6). A request also waits until every SnpResp_SC and CompAck
+that its bank sent before it has left the unit. A SnpResp_SC must reach the L2
+before the next request for its line (section 3.3), and the L2 takes a request
+for a line whose CompAck is still open as a second request for it. Each queue
+entry counts the SnpResp_SC of each channel and the CompAcks of its bank that
+were in the unit when it arrived, and counts them down as they leave. A
+CompAck that reaches the top in the cycle in which a request arrives is not
+counted for it, because the bank sends the CompAck of a line two or more
+cycles ahead of the next request for that line. Counting it would cost a cycle
+of ``l2_req`` wherever a bank sends both together, as a store stream does at
+changes of bank order. The CompAcks of one bank leave in order, because a bank
+sends no CompAck into a response slot while another of its CompAcks waits in
+one.
 
 4.2 Stages
 ----------
@@ -832,15 +832,14 @@ beats of each CompData in consecutive cycles, and no snoop reads data.
 
 In cycle A at most 32 requests that end in a CompAck are open (section 4.1),
 with at most 64 flits of ``l2_rdat`` due, and at most 32 write-backs, with one
-CompDBIDResp each. None of these requests need be a refetch of the tile.
-Their flits have left within max(L, 96) cycles and their CompAcks 7 cycles
-later. The refetches, at most 32, take every place that frees, because the
-top sends the oldest row first. Ahead of the last refetch the L2 owes at
-most the other refetches (62 flits) and the CompDBIDResps of 32 write-backs,
-so its last beat comes within max(L, 96) cycles of its request. The 15 cycles are the
-replay of the last squashed row through the bank and the top's request queue
-(about 5) and the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins
-(about 10).
+CompDBIDResp each. None of these requests need be a refetch of the tile. Their
+flits have left within max(L, 96) cycles and their CompAcks 7 cycles later.
+The refetches, at most 32, take every place that frees, because the top sends
+the oldest row first. Ahead of the last refetch the L2 owes at most the other
+refetches (62 flits) and the CompDBIDResps of 32 write-backs, so its last beat
+comes within max(L, 96) cycles of its request. The 15 cycles are the replay of
+the last squashed row through the bank and the top's request queue (about 5)
+and the CompData from the ``l2_rdat`` pins to the ``arr_out`` pins (about 10).
 
 R is the redelivery of the tile from row 0 through the row buffer. Its reads
 give way on their half only to the users ranked ahead of the drain in section
@@ -939,14 +938,14 @@ L2 data has no flow control, and its input queue writes at most one beat per
 cycle. A beat that a transfer holds back therefore stays queued for as long as
 the L2 sends a beat in every cycle, and a start that let the queue grow would
 soon shut out every later transfer. A transfer starts only while the queue
-holds at most one beat, or two beats with beat 1 at the head and beat 0
-behind it, which the transfer does not hold back. The queue then never holds
-more than two beats, and snoop data and write-backs keep starting under any
-stream of L2 data. The queue has three entries, because the port data is
-written into the entry after the newest in every cycle. When the beats of each line come in order, a snoop that
-finds two beats waits at most one cycle for that order. When the L2
-interleaves the beats of different lines, the wait lasts until that order
-comes up. A transfer starts only when two ``l2_wdat`` credits are
+holds at most one beat, or two beats with beat 1 at the head and beat 0 behind
+it, which the transfer does not hold back. The queue then never holds more
+than two beats, and snoop data and write-backs keep starting under a stream
+of L2 data. The queue has three entries, because the port data is written into
+the entry after the newest in every cycle. When the beats of each line come in
+order, a snoop that finds two beats waits at most one cycle for that order.
+When the L2 interleaves the beats of different lines, the wait lasts until
+that order comes up. A transfer starts only when two ``l2_wdat`` credits are
 available, so its beats leave in consecutive cycles. The row buffer keeps the
 ``l2_wdat`` credit counter and a queue of 32 write-backs from the banks.
 
