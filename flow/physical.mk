@@ -187,10 +187,17 @@ $(BUILD)/tou_top/5_cts.odb: \
   $(foreach p,$(PARTITIONS),$(foreach c,ss tt ff,$(BUILD)/$(p)/views_route/$(p)_$(c).lib))
 
 # The top's detailed router (28 GB in run F6) does not fit beside both
-# partitions' ECO routers (15 to 17 GB each) in 48 GB: in run F6 the bank's
-# ECO stage was killed for memory. It waits for them, without taking their
-# dates as its own.
+# partitions' ECO routers (15 to 17 GB each) in 48 GB of memory alone: in
+# run F6 the bank's ECO stage was killed for memory. On a machine with less
+# than 72 GB of memory and swap together it waits for them, without taking
+# their dates as its own; with more it runs beside them. The figure is read
+# from /proc/meminfo, and TOP_ROUTE_WAITS=1 or 0 on the command line
+# decides it by hand.
+MEMORY_AND_SWAP_KB := $(shell awk '/^(MemTotal|SwapTotal):/ {s += $$2} END {print s + 0}' /proc/meminfo 2>/dev/null)
+TOP_ROUTE_WAITS ?= $(if $(shell test "$(MEMORY_AND_SWAP_KB)" -ge 75497472 2>/dev/null && echo big),0,1)
+ifeq ($(TOP_ROUTE_WAITS),1)
 $(BUILD)/tou_top/5_route.odb: | $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/5_eco.odb)
+endif
 
 $(BUILD)/tou_top/5_eco.odb: \
   $(foreach p,$(PARTITIONS),$(BUILD)/$(p)/views/$(p).lef $(foreach c,ss tt ff,$(BUILD)/$(p)/views/$(p)_$(c).lib))
