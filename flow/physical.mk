@@ -10,10 +10,11 @@ BUILD      ?= build
 
 # Thread count of each level's layout stages, pinned, since the detailed
 # router's result depends on it. The partitions are built side by side on
-# the 15 cores (9 + 6, the bank's router being the longer), the top alone
-# after them.
+# the 15 cores. The row buffer's global routing repair takes over an hour
+# longer than the bank's, so its router starts when the bank's ends and
+# takes the larger share (10), beside the bank's ECO stage (9).
 THREADS_tou_bank   ?= 9
-THREADS_tou_rowbuf ?= 6
+THREADS_tou_rowbuf ?= 10
 THREADS_tou_top    ?= 12
 OPENROAD   ?= openroad
 PARTITIONS := tou_bank tou_rowbuf
