@@ -3010,9 +3010,10 @@ module tou_tb;
   // A pattern of load (L) and store (S) tiles repeats over the run, at each
   // L2 latency from an idle unit. Lines are consecutive (no set shared
   // between tiles in flight), scattered (random base and odd stride below
-  // 2^19 in magnitude) or all 32 rows of a tile in one set (stride 513).
-  // The rate is taken over the middle half of the tiles.
-  typedef enum int {LINES_CONSECUTIVE, LINES_SCATTERED, LINES_ONE_SET} lines_t;
+  // 2^19 in magnitude), all 32 rows of a tile in one set (stride 513), or
+  // one set per tile with every tile in bank 1. The rate is taken over the
+  // middle half of the tiles.
+  typedef enum int {LINES_CONSECUTIVE, LINES_SCATTERED, LINES_ONE_SET, LINES_ONE_BANK} lines_t;
 
   localparam line_t RATE_MIX_BASE = 42'h0E0_0000_0000;
 
@@ -3033,12 +3034,30 @@ module tou_tb;
         base   = same_set_base(1024 * rate_mix_region + tile + 1);
         stride = 513;
       end
+      LINES_ONE_BANK: begin
+        base   = one_bank_base(rate_mix_region, tile);
+        stride = 513;
+      end
       default: begin
         base   = RATE_MIX_BASE + line_t'(rate_mix_region) * 42'h0000_0100_0000 + line_t'(ROWS * tile);
         stride = 1;
       end
     endcase
     push_tile(store, base, stride);
+  endfunction
+
+  // Bits 26 to 18 of the base hold the tile's set and bank 1, and bits 35
+  // to 27 keep the tiles of each run and each group of 128 apart, with
+  // their low two bits clear so that the fold leaves the bank alone
+  function automatic line_t one_bank_base(int number, int tile);
+    line_t      base;
+    logic [8:0] index;
+    base  = line_t'({9'((2 * number + tile / 128) << 2), 9'(((tile % 128) << 2) | 1)}) << 18;
+    index = line_index(base);
+    if (index[1:0] != 2'd1) begin
+      fail("bench", $sformatf("tile %0d of run %0d does not fold to bank 1", tile, number));
+    end
+    return base;
   endfunction
 
   task automatic rate_mix(string name, string pattern, int latency, int tiles, lines_t lines, output real steady);
@@ -3071,7 +3090,7 @@ module tou_tb;
   endtask
 
   // Any pattern from the command line, for measurements:
-  // +pattern=LLLS +lines=0|1|2 +latency=FIRST +latency_last=LAST +tiles=N
+  // +pattern=LLLS +lines=0|1|2|3 +latency=FIRST +latency_last=LAST +tiles=N
   task automatic run_rate_mix();
     string  pattern = "LS";
     int     lines   = 0;
@@ -3093,7 +3112,8 @@ module tou_tb;
 
   // ==========================================================================
   // Runs: load_latency_rate, one_set_rate, one_set_store_rate,
-  // scattered_store_rate, scattered_mix_rate and shared_set_rate
+  // one_bank_set_rate and its store and mix runs, scattered_store_rate,
+  // scattered_mix_rate and shared_set_rate
   // ==========================================================================
 
   // Each latency starts from an idle unit with 80 tiles, which keeps three
@@ -3118,6 +3138,20 @@ module tou_tb;
 
   task automatic run_one_set_store_rate();
     rate_latencies("one_set_store_rate", "S", LINES_ONE_SET, '{2, 6, 22});
+  endtask
+
+  // One set per tile as above, but every tile in bank 1, so that each tile
+  // follows one of its own bank
+  task automatic run_one_bank_set_rate();
+    rate_latencies("one_bank_set_rate", "L", LINES_ONE_BANK, '{2, 6, 22});
+  endtask
+
+  task automatic run_one_bank_set_store_rate();
+    rate_latencies("one_bank_set_store_rate", "S", LINES_ONE_BANK, '{2, 6, 22});
+  endtask
+
+  task automatic run_one_bank_set_mix_rate();
+    rate_latencies("one_bank_set_mix_rate", "LS", LINES_ONE_BANK, '{2, 6, 22});
   endtask
 
   // Random bases and odd strides
@@ -3902,6 +3936,9 @@ module tou_tb;
       "load_latency_rate":    run_load_latency_rate();
       "one_set_rate":         run_one_set_rate();
       "one_set_store_rate":   run_one_set_store_rate();
+      "one_bank_set_rate":       run_one_bank_set_rate();
+      "one_bank_set_store_rate": run_one_bank_set_store_rate();
+      "one_bank_set_mix_rate":   run_one_bank_set_mix_rate();
       "scattered_store_rate": run_scattered_store_rate();
       "scattered_mix_rate":   run_scattered_mix_rate();
       "shared_set_rate":      begin cycle_limit = 60000; run_shared_set_rate(); end
