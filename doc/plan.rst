@@ -683,26 +683,45 @@ mix_load_stores_rate   one load, seven stores       256     2, 8        64.00
 The unit misses the rate for the patterns below. Each run is listed in
 ``signoff/pending`` with its cause as far as it is known.
 
-=====================  ===========================  ======  ==========  =============
-Run                    Tiles                        Count   Latency     Cycles
-=====================  ===========================  ======  ==========  =============
-mix_store_loads_rate   one store, seven loads       256     2 to 23     66.12 to 66.70
-mix_load_stores_rate   one load, seven stores       256     18, 22      64.06, 64.22
-mix_lss_rate           one load, two stores         256     5           64.05
-mix_alternate_rate     loads and stores in turn     256     18, 22      64.04, 64.05
-scattered_mix_rate     loads and stores in turn,    80      8, 14       64.25, 64.08
-                       scattered
-shared_set_rate        loads, all tiles in one set  64      2, 22       91.00, 111.00
-=====================  ===========================  ======  ==========  =============
+=======================  ===========================  ======  ==========  =============
+Run                      Tiles                        Count   Latency     Cycles
+=======================  ===========================  ======  ==========  =============
+mix_store_loads_rate     one store, seven loads       256     2 to 23     66.12 to 66.70
+mix_load_stores_rate     one load, seven stores       256     18, 22      64.06, 64.22
+mix_lss_rate             one load, two stores         256     5           64.05
+mix_alternate_rate       loads and stores in turn     256     18, 22      64.04, 64.05
+scattered_mix_rate       loads and stores in turn,    80      8, 14       64.25, 64.08
+                         scattered
+shared_set_rate          loads, all tiles in one set  64      2, 22       91.00, 111.00
+one_bank_set_rate        loads, each tile in one set  80      2, 6, 22    88.00 to 107.00
+                         of bank 1
+one_bank_set_store_rate  stores, each tile in one     80      2, 6, 22    105.00 to 134.00
+                         set of bank 1
+one_bank_set_mix_rate    loads and stores in turn,    80      2, 6, 22    121.50 to 141.00
+                         each in one set of bank 1
+=======================  ===========================  ======  ==========  =============
 
-The first row comes from the row buffer. The 32 Comps of the store tile
-reach ``l2_rdat`` in one burst, and while they pass the row buffer has only
-the drain to serve, so one half idles for about 32 cycles in every group of
-8 tiles. The last row is a limit of the tracking capacity. A load row keeps
-its entry until its tile completes, about 100 cycles after its first row, so
-tiles that put all their rows in one set need about 64 entries there, against
-2 ways and 32 overflow entries. The other misses are a few hundredths of a
-cycle and have not been traced.
+The first row comes from the row buffer. The 32 Comps of the store tile reach
+``l2_rdat`` in one burst, and while they pass the row buffer has only the
+drain to serve, so one half idles for about 32 cycles in every group of 8
+tiles. The misses of the next four rows are a few hundredths of a cycle and
+have not been traced.
+
+The last four rows are a limit of the tracking capacity. A tile whose rows all
+fall in one set takes both ways and 30 overflow entries of its bank as its
+rows are decided, and keeps them until it completes (section 3.1). A load tile
+completes 13 cycles after its last CompData reaches the bank, and a store tile
+12 cycles after its last CompDBIDResp. The next tile of that bank finds one
+overflow entry free at most, so all but its first few rows park for space
+until then and send their requests only after it. At L2 latency 6 the
+``l2_rdat`` flits of the bank then stop for 24 cycles in every tile, which
+gives 88 cycles per tile. For a full ``l2_rdat`` the rows of the next tile up
+to row 14 at latency 6, and up to row 22 at latency 22, would need an entry
+before the tile ahead completes, that is 12 to 20 more overflow entries. At
+about 25 um2 of cells each, that is 300 to 500 um2, several times the 104 um2
+by which the bank's die stays under its goal of 10,000 um2. one_set_rate and
+one_set_store_rate meet the rate only because consecutive tiles there fall in
+different banks.
 
 5.2 Snoop latency
 -----------------
