@@ -716,12 +716,16 @@ overflow entry free at most, so all but its first few rows park for space
 until then and send their requests only after it. At L2 latency 6 the
 ``l2_rdat`` flits of the bank then stop for 24 cycles in every tile, which
 gives 88 cycles per tile. For a full ``l2_rdat`` the rows of the next tile up
-to row 14 at latency 6, and up to row 22 at latency 22, would need an entry
-before the tile ahead completes, that is 12 to 20 more overflow entries. At
-about 25 um2 of cells each, that is 300 to 500 um2, several times the 104 um2
-by which the bank's die stays under its goal of 10,000 um2. one_set_rate and
-one_set_store_rate meet the rate only because consecutive tiles there fall in
-different banks.
+to row 14 at latency 6, and up to row 24 at latency 22, would need an entry
+before the tile ahead completes, that is 12 to 22 more overflow entries. The
+32 entries take 942 um2 of cells at synthesis, so that is 350 to 650 um2,
+several times the 104 um2 by which the bank's die stays under its goal of
+10,000 um2. A trial in which such a load row sent its request with its request
+table entry alone, and held its line there until an overflow entry freed, gave
+68.50 to 84.60 cycles per tile for one_bank_set_rate and added about 250 um2
+of cells. The 32 request table entries then bound the rows between their
+decision and their move. one_set_rate and one_set_store_rate meet the rate
+only because consecutive tiles there fall in different banks.
 
 5.2 Snoop latency
 -----------------
