@@ -10,7 +10,7 @@ package tou_ref_model;
   // Sizes and bounds
   // ==========================================================================
 
-  localparam int MAX_TILES    = 256;
+  localparam int MAX_TILES    = 1024;
   localparam int MAX_MESSAGES = 20;
   localparam int ROWS         = 32;
 

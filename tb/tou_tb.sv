@@ -3060,12 +3060,24 @@ module tou_tb;
     return base;
   endfunction
 
+  // Pattern R<n> draws each tile as a load or a store with equal chance,
+  // from draw n of a fixed sequence
+  function automatic bit rate_tile_store(string pattern, int tile);
+    token_t draw;
+    if (pattern.len() > 0 && pattern[0] == "R") begin
+      draw = mix(64'h5A17_D0C5_0000_0000 + token_t'(pattern.substr(1, pattern.len() - 1).atoi()) * 64'h1_0000
+                 + token_t'(tile));
+      return draw[40];
+    end
+    return pattern[tile % pattern.len()] == "S";
+  endfunction
+
   task automatic rate_mix(string name, string pattern, int latency, int tiles, lines_t lines, output real steady);
     u_l2.latency_min = latency;
     u_l2.latency_max = latency;
     done_cycles.delete();
     for (int tile = 0; tile < tiles; tile++) begin
-      push_rate_tile(pattern[tile % pattern.len()] == "S", lines, tile);
+      push_rate_tile(rate_tile_store(pattern, tile), lines, tile);
     end
     wait_done(tiles * 200, name);
     rate_mix_region++;
@@ -3090,7 +3102,7 @@ module tou_tb;
   endtask
 
   // Any pattern from the command line, for measurements:
-  // +pattern=LLLS +lines=0|1|2|3 +latency=FIRST +latency_last=LAST +tiles=N
+  // +pattern=LLLS|R<n> +lines=0|1|2|3 +latency=FIRST +latency_last=LAST +tiles=N
   task automatic run_rate_mix();
     string  pattern = "LS";
     int     lines   = 0;
@@ -3208,7 +3220,7 @@ module tou_tb;
   // bank order, so every 16 tiles the last row of one tile and the first
   // row of the next can fall in one bank. The rate is taken over the middle
   // half of each latency's tiles, as in the tile mixes, which crosses two
-  // block changes at each latency. A run holds at most 256 tiles.
+  // block changes at each latency. A run holds at most 1024 tiles.
   localparam line_t BLOCK_BASE      = 42'h0F0_0000_0000;
   localparam int    BLOCK_TILES     = 48;
   localparam int    BLOCK_LATENCIES [5] = '{2, 3, 5, 7, 23};
@@ -3254,6 +3266,25 @@ module tou_tb;
     void'($value$plusargs("latency=%d", latency));
     latencies.push_back(latency);
     rate_runs(name, pattern, latencies, MIX_TILES, LINES_CONSECUTIVE);
+  endtask
+
+  // Loads and stores drawn at random with equal chance, four draws of 256
+  // tiles, two on consecutive lines and two on scattered ones. Runs of
+  // loads with a lone store among them leave the row buffer without store
+  // beats while the store's Comps pass.
+  localparam int    RANDOM_MIX_TILES         = 256;
+  localparam string RANDOM_MIX_DRAWS     [4] = '{"R1", "R2", "R3", "R4"};
+  localparam int    RANDOM_MIX_LATENCIES [4] = '{5, 14, 8, 23};
+
+  task automatic run_random_mix_rate();
+    real steady;
+    u_array.shuffle = 1'b0;
+    start_up();
+    foreach (RANDOM_MIX_DRAWS[step]) begin
+      rate_mix("random_mix_rate", RANDOM_MIX_DRAWS[step], RANDOM_MIX_LATENCIES[step], RANDOM_MIX_TILES,
+               (step < 2) ? LINES_CONSECUTIVE : LINES_SCATTERED, steady);
+    end
+    end_limit = 2000;
   endtask
 
   // A load tile on 32 lines with seven store tiles behind it. Core stores
@@ -3948,6 +3979,7 @@ module tou_tb;
       "mix_load_stores_rate": begin cycle_limit = 60000; mix_rate(test_name, "LSSSSSSS", 22); end
       "mix_lss_rate":         begin cycle_limit = 60000; mix_rate(test_name, "LSS", 5);       end
       "mix_alternate_rate":   begin cycle_limit = 60000; mix_rate(test_name, "LS", 22);       end
+      "random_mix_rate":      begin cycle_limit = 240000; run_random_mix_rate();              end
       "storm_behind_stores":  begin cycle_limit = 40000; run_storm_behind_stores();           end
       "snoop_data_behind_loads": begin cycle_limit = 20000; run_snoop_data_behind_loads(); end
       "rate_mix":      run_rate_mix();
