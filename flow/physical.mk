@@ -101,6 +101,14 @@ $(foreach stage,$(TOP_ROUTE_VIEW_STAGES),$(eval ENV_tou_top_$(stage) := PARTITIO
 # settings.tcl.
 ENV_tou_top_5_grt += GRT_ARGS="-critical_nets_percentage 10 -resistance_aware" GRT_REPAIR_ROUNDS=3
 
+# The row buffer routes globally without repair, which its ECO stage does
+# on the routed database. In run F11 the incremental global routing after
+# the first repair round (824 slew buffers in 347 nets) was still in maze
+# routing after 1 h 45 min, with the stage at 2 h 40 min; in run F10 it
+# also ran on for hours. Its routing before repair took 25 minutes, with
+# no overflow left and setup at -18.9 ps.
+ENV_tou_rowbuf_5_grt := GRT_REPAIR=0
+
 # Variables that make or the machine set for every stage are not overrides
 MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME PARTITION_VIEWS VIEW_SOURCE ECO_ROUND
 
