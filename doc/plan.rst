@@ -683,29 +683,59 @@ mix_load_stores_rate   one load, seven stores       256     2, 8        64.00
 The unit misses the rate for the patterns below. Each run is listed in
 ``signoff/pending`` with its cause as far as it is known.
 
-=======================  ===========================  ======  ==========  =============
-Run                      Tiles                        Count   Latency     Cycles
-=======================  ===========================  ======  ==========  =============
-mix_store_loads_rate     one store, seven loads       256     2 to 23     66.12 to 66.70
-mix_load_stores_rate     one load, seven stores       256     18, 22      64.06, 64.22
-mix_lss_rate             one load, two stores         256     5           64.05
-mix_alternate_rate       loads and stores in turn     256     18, 22      64.04, 64.05
-scattered_mix_rate       loads and stores in turn,    80      8, 14       64.25, 64.08
-                         scattered
-shared_set_rate          loads, all tiles in one set  64      2, 22       91.00, 111.00
-one_bank_set_rate        loads, each tile in one set  80      2, 6, 22    88.00 to 107.00
-                         of bank 1
-one_bank_set_store_rate  stores, each tile in one     80      2, 6, 22    105.00 to 134.00
-                         set of bank 1
-one_bank_set_mix_rate    loads and stores in turn,    80      2, 6, 22    121.50 to 141.00
-                         each in one set of bank 1
-=======================  ===========================  ======  ==========  =============
+==============================  ===========================  ======  ==========  =============
+Run                             Tiles                        Count   Latency     Cycles
+==============================  ===========================  ======  ==========  =============
+mix_store_loads_rate            one store, seven loads       256     2 to 23     66.12 to 66.70
+mix_load_stores_rate            one load, seven stores       256     18, 22      64.06, 64.22
+mix_lss_rate                    one load, two stores         256     5           64.05
+mix_alternate_rate              loads and stores in turn     256     18, 22      64.04, 64.05
+scattered_mix_rate              loads and stores in turn,    80      8, 14       64.25, 64.08
+                                scattered
+shared_set_rate                 loads, all tiles in one set  64      2, 22       91.00, 111.00
+one_bank_set_rate               loads, each tile in one set  80      2, 6, 22    88.00 to 107.00
+                                of bank 1
+one_bank_set_store_rate         stores, each tile in one     80      2, 6, 22    105.00 to 134.00
+                                set of bank 1
+one_bank_set_mix_rate           loads and stores in turn,    80      2, 6, 22    121.50 to 141.00
+                                each in one set of bank 1
+mix_two_loads_rate              two loads, six stores        256     18          65.39
+mix_two_loads_low_latency_rate  two loads, six stores        256     8           65.06
+random_mix_rate                 each tile a load or a store  256     5, 14, 8,   66.01, 65.10,
+                                at random, four draws, two           23          65.89, 66.05
+                                of them scattered
+==============================  ===========================  ======  ==========  =============
 
-The first row comes from the row buffer. The 32 Comps of the store tile reach
-``l2_rdat`` in one burst, and while they pass the row buffer has only the
-drain to serve, so one half idles for about 32 cycles in every group of 8
-tiles. The misses of the next four rows are a few hundredths of a cycle and
-have not been traced.
+A tile of either kind takes 64 flits of ``l2_rdat`` and 64 accesses of each
+half of the row buffer. At the rate these are busy in every cycle, so a cycle
+lost in any of them is not made up.
+
+The first row loses its cycles in the Comp burst of the store tile. A store
+row is requested only after both of its beats are in, and rows are requested
+in dispatch order, so the 32 Comps of the store tile pass ``l2_rdat`` back to
+back after every beat of that tile is in, and its WriteBackFull requests wait
+for the Comps. One half of the row buffer then has nothing to do. In a trace
+at L2 latency 8, 38 half-cycles idle in each group of 8 tiles, 30 of them in
+Comp cycles. Only another request order removes the burst, for example
+younger load rows that pass a store tile waiting for its beats, which the
+ordering rules of section 3 do not allow. A store beat that waits behind an
+older drain made random mixes slower (66.55 to 69.12). The random mixes lose
+most of their cycles the same way: at latency 14, 234 of 342 idle half-cycles
+fall in Comp cycles.
+
+mix_load_stores_rate and the two rows of two loads and six stores lose their
+cycles at the limit of 32 open write-backs (section 4.1). At L2 latencies of 18
+to 23 a store stream keeps about 15 write-backs in flight and 10 to 18 waiting
+in the row buffer for ``l2_wdat``. The top then holds ``arr_in_ready`` low,
+and a CompDBIDResp cycle finds no store beat for the free half.
+
+In mix_lss_rate, mix_alternate_rate and scattered_mix_rate neither
+``l2_rdat`` nor a half of the row buffer idles in any cycle of the window.
+The figure above 64 comes from the work in flight at the two ends of the
+window, which moves the time of 24 consecutive tiles by up to 15 cycles.
+
+The traces above come from a copy of the testbench with a cycle monitor
+added, on the RTL of e2bdf23.
 
 The last four rows are a limit of the tracking capacity. A tile whose rows all
 fall in one set takes both ways and 30 overflow entries of its bank as its

@@ -121,7 +121,7 @@ PROBE_RUNS := squash_race ring_cross_reset
 # row is removed.
 MISS_RUNS := scattered_mix_rate shared_set_rate mix_store_loads_rate mix_load_stores_rate mix_lss_rate \
              mix_alternate_rate one_bank_set_rate one_bank_set_store_rate one_bank_set_mix_rate \
-             random_mix_rate
+             random_mix_rate mix_two_loads_rate mix_two_loads_low_latency_rate
 
 check-probes:
 	@rm -rf $(PROBES)

@@ -3979,6 +3979,8 @@ module tou_tb;
       "mix_load_stores_rate": begin cycle_limit = 60000; mix_rate(test_name, "LSSSSSSS", 22); end
       "mix_lss_rate":         begin cycle_limit = 60000; mix_rate(test_name, "LSS", 5);       end
       "mix_alternate_rate":   begin cycle_limit = 60000; mix_rate(test_name, "LS", 22);       end
+      "mix_two_loads_rate":   begin cycle_limit = 60000; mix_rate(test_name, "LLSSSSSS", 18); end
+      "mix_two_loads_low_latency_rate": begin cycle_limit = 60000; mix_rate(test_name, "LLSSSSSS", 8); end
       "random_mix_rate":      begin cycle_limit = 240000; run_random_mix_rate();              end
       "storm_behind_stores":  begin cycle_limit = 40000; run_storm_behind_stores();           end
       "snoop_data_behind_loads": begin cycle_limit = 20000; run_snoop_data_behind_loads(); end
