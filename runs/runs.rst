@@ -126,6 +126,10 @@ F10     028dbcd  tou_bank    sign-off    +21.0     0         +9.8    --        0
 F10     028dbcd  tou_rowbuf  global rt.  +2.7      0         +3.0    0         --      --
 F10     5a918f0  tou_rowbuf  global rt.  +0.1      0         +3.5    0         --      --
 F10     e2bdf23  tou_bank    global rt.  +2.6      0         +1.4    0         --      --
+F11     bac1692  tou_bank    det. route  +1.1      --        +0.9    --        0       --
+F11     bac1692  tou_bank    ECO 1       +23.4     --        +7.0    --        0       --
+F11     bac1692  tou_bank    sign-off    +23.4     0         +7.0    --        0       5,874
+F11     bac1692  tou_rowbuf  global rt.  -18.9     -117      +1.0    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -198,6 +202,9 @@ The records are:
   tile age, three request credits per bank, snoop data behind L2 data, the
   review of these changes, and the bank of 028dbcd signed off but for its
   record
+* ``layout-f11.rst`` (F11): every level from an empty build folder on the
+  RTL of e2bdf23, the top routed beside the partitions' ECO stages, the row
+  buffer's global routing without repair, and the bank's SIGNOFF PASS
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

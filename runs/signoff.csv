@@ -1,18 +1,18 @@
 name,figure,value
 tou_bank,bench_snoop_cycles,9
-tou_bank,bench_tile_cycles,62.11
-tou_bank,cell_area_um2,5752.04
-tou_bank,core_area_um2,9439.97
-tou_bank,die_area_um2,9651.79
+tou_bank,bench_tile_cycles,63.37
+tou_bank,cell_area_um2,5873.71
+tou_bank,core_area_um2,9661.73
+tou_bank,die_area_um2,9876.05
 tou_bank,excepted_endpoints,0
 tou_bank,exceptions,1
-tou_bank,hold_slack_ns,0.009907
+tou_bank,hold_slack_ns,0.007047
 tou_bank,period_ns,1.176
-tou_bank,power_mw,18.897
-tou_bank,setup_slack_ns,0.03168
-tou_bank,synth_cells,31198
-tou_bank,timed_endpoints,30658
-tou_bank,wire_length_um,276208
+tou_bank,power_mw,19.0023
+tou_bank,setup_slack_ns,0.023371
+tou_bank,synth_cells,32240
+tou_bank,timed_endpoints,30886
+tou_bank,wire_length_um,281627
 tou_rowbuf,bench_snoop_cycles,9
 tou_rowbuf,bench_tile_cycles,62.11
 tou_rowbuf,cell_area_um2,5249.92

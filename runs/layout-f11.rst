@@ -1,0 +1,113 @@
+.. ============================================================================
+.. layout-f11.rst : Run F11, layout of the RTL of e2bdf23 from an empty build
+.. ============================================================================
+
+====================================================
+Run F11: layout of the final RTL from an empty build
+====================================================
+
+Run F11 laid out the RTL of e2bdf23, which holds the squash order behind
+the event merge, the ring crossing under a core reset and the rate mends of
+run F10. The build folder of F10 was gone, so every level started from
+synthesis. The machine had 15 cores and 48 GB of memory, and 40 GB of swap
+were added for the run. The stages ran through ``make`` in clones of the
+repository at the commits named below, with the thread counts of
+``flow/physical.mk`` (bank 9, row buffer 10, top 12).
+
+1. Changes to the flow
+======================
+
+================  =========================================================
+Commit            Change
+================  =========================================================
+bac1692           The top's detailed routing no longer waits for the
+                  partitions' ECO stages where memory and swap reach
+                  72 GB (``TOP_ROUTE_WAITS``). In run F6 that wait put the
+                  chain at 6.5 to 7.5 hours.
+edbcceb           The row buffer routes on 10 threads instead of 6, since
+                  its router now starts when the bank's has ended.
+db9ae35           The row buffer's global routing leaves timing repair to
+                  its ECO stage (``GRT_REPAIR=0`` in its stage
+                  environment).
+================  =========================================================
+
+The bank's stage keys did not change with these commits, so its stages
+ran once.
+
+2. Row buffer global routing
+============================
+
+The row buffer's global routing with repair ran for 2 h 40 min without an
+end. Its first routing took 25 minutes, with three rounds of extra
+iterations against overflow, and left none:
+
+.. code-block:: text
+
+   M2              145305         88635           61.00%             0 /  0 /  0
+   M3              245494        145382           59.22%             0 /  0 /  0
+   M4              253681        145011           57.16%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 433293 um
+   [INFO GRT-0303] Global routing runtime = 00:24:54
+   setup wns     -18.9 ps
+   hold wns        1.0 ps
+
+The first repair round inserted 824 buffers in 347 nets for 350 slew and
+25 capacitance violations, and its setup repair reached +30.1 ps on the
+estimate. The incremental routing of the touched nets then stayed in maze
+routing from 00:57 to 02:40, when it was stopped:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::mazeRouteMSMD(...)
+   #2  grt::FastRouteCore::run()
+   #3  grt::GlobalRouter::findRouting(...)
+   #4  grt::GlobalRouter::updateDirtyRoutes(bool)
+   #5  grt::GlobalRouter::endIncremental(bool)
+
+Run F10 had met the same stage on the same RTL and had not seen it end
+either. The stage now leaves the repair to the ECO stage, which repairs
+slew, setup and hold on the routed database with extracted wires
+(db9ae35). The rerun of the stage took 25 minutes and ended at -18.9 ps
+setup and +1.0 ps hold on the estimate.
+
+3. Bank
+=======
+
+The bank's stages from synthesis to global routing took 15 minutes, and
+global routing ended at setup +2.6 ps and hold +1.4 ps with no overflow, as
+in run F10. Detailed routing ended clean after 12 iterations in 1 h 41 min
+(11 h 17 min of CPU time, peak 18.8 GB):
+
+.. code-block:: text
+
+   violations after each iteration:
+   13033 2093 1484 82 17 14 12 10 6 6 6 0
+
+The ECO stage needed one round (1 h 10 min):
+
+==================  ========  ========  ==========  ================
+Point               Setup     Hold      Slew pins   Clock pin slew
+==================  ========  ========  ==========  ================
+routed, extracted   +1.1      +0.9      2           46.3 ps
+after round 1       +23.4     +7.0      0           46.3 ps
+==================  ========  ========  ==========  ================
+
+Round 1 inserted 375 hold delay cells and touched 953 nets, and the router
+ended with no violation. ``signoff run`` then passed:
+
+.. code-block:: text
+
+   PASS  goals        1 of 1 items passed, 0 s
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   figures: bench_tile_cycles=63.37 bench_snoop_cycles=9 synth_cells=32240
+     die_area_um2=9876.1 core_area_um2=9661.7 cell_area_um2=5873.7
+     wire_length_um=2.8163e+05 power_mw=19.002 period_ns=1.176
+     setup_slack_ns=0.023371 hold_slack_ns=0.007047
+   SIGNOFF PASS tou_bank: 27 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults, record
+
+The run was made in a clone without the locked limits beside it, so
+``lock`` was not applicable. Its mutants check left four survivors of its
+own draw (12, 14, 15 and 18), within the check's limit.
+
+The final layout, drawn by the final stage, is in ``bank_final_F11.png``.
