@@ -128,8 +128,8 @@ F10     5a918f0  tou_rowbuf  global rt.  +0.1      0         +3.5    0         -
 F10     e2bdf23  tou_bank    global rt.  +2.6      0         +1.4    0         --      --
 F11     bac1692  tou_bank    det. route  +1.1      --        +0.9    --        0       --
 F11     bac1692  tou_bank    ECO 1       +23.4     --        +7.0    --        0       --
-F11     bac1692  tou_bank    sign-off    +23.4     0         +7.0    --        0       5,874
-F11     bac1692  tou_rowbuf  global rt.  -18.9     -117      +1.0    0         --      --
+F11     1bb4163  tou_bank    sign-off    +23.4     0         +7.0    --        0       5,874
+F11     db9ae35  tou_rowbuf  global rt.  -18.9     -117      +1.0    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
