@@ -111,3 +111,55 @@ The run was made in a clone without the locked limits beside it, so
 own draw (12, 14, 15 and 18), within the check's limit.
 
 The final layout, drawn by the final stage, is in ``bank_final_F11.png``.
+
+4. Tile-rate runs
+=================
+
+Beside the layout, the tile-rate misses of mixed and one-set tiles were
+traced on the RTL of e2bdf23. No RTL change came out of it, since the
+layout of this RTL was under way, and every finding is a listed miss with
+its run. The bench of 1bb4163 gives:
+
+===============================  ======================================  ===========
+Run                              Figure (cycles per tile)                Result
+===============================  ======================================  ===========
+the design's 12 runs, the 29     64.00 or less where a rate is taken     pass
+extra bench entries,
+snoop_order and park_order
+one_bank_set_rate                88.00, 88.00, 107.00 (L 2, 6, 22)       listed miss
+one_bank_set_store_rate          105.00, 113.00, 134.00                  listed miss
+one_bank_set_mix_rate            121.50, 125.50, 141.00                  listed miss
+random_mix_rate                  66.01, 65.10, 65.89, 66.05              listed miss
+mix_two_loads_rate               65.39 (L 18)                            listed miss
+mix_two_loads_low_latency_rate   65.06 (L 8)                             listed miss
+===============================  ======================================  ===========
+
+The traces were taken with a cycle monitor added to a copy of the bench.
+
+* **Tiles in one set of one bank.** A one-set tile takes both ways and 30
+  overflow entries as its rows are decided and keeps them until it
+  completes, 13 cycles after its last CompData reaches the bank. The next
+  tile of that bank parks from its row 3 on, and ``l2_rdat`` stops for 24
+  cycles per tile at latency 6. The rows up to 14 (latency 6) or 24
+  (latency 22) would need an entry earlier. At 29 um2 of cells an entry at
+  synthesis, 12 to 22 more entries are 350 to 650 um2, against 104 um2 of
+  die margin. A trial in which such a row sent its request with its request
+  table entry alone read 68.50 to 84.60 and added 246 um2; it is not in
+  the RTL.
+* **One store and seven loads, random mixes.** Every tile takes 64 cycles
+  of ``l2_rdat`` and of each row buffer half. The store tile's 32 Comps pass
+  ``l2_rdat`` back to back after all its beats are in, and one half then
+  idles: at latency 8, 38 half-cycles per 8 tiles, 30 of them in Comp
+  cycles. In random draw 2 at latency 14, 234 of 342 idle half-cycles fall
+  in Comp cycles. Store beats held behind an older drain read 66.55 to 69.12
+  on random mixes.
+* **Store-heavy mixes at latency 18 to 23.** The row buffer idles while the
+  top holds ``arr_in_ready`` low at the limit of 32 open write-backs. A limit
+  of 34, with a write-back queue of 34 entries, read 64.00 for one load and
+  seven stores at 22 and for two loads and six stores at 18 and 23, and
+  64.59 to 64.80 for the latter at 2 to 14. A limit of 35 or more moved one
+  load and seven stores at latency 8 to 64.03. The bank's choice of write-back
+  entry was not the cause (oldest tile first read 64.30 against 64.22).
+* **mix_lss_rate, mix_alternate_rate, scattered_mix_rate.** No cycle of
+  ``l2_rdat`` or of a row buffer half idles in their windows. The figures
+  of 64.04 to 64.25 come from the work in flight at the window's ends.

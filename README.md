@@ -20,19 +20,24 @@ macros) and a black-box droop and thermal sensor (`tou_sensor`).
 
 The design is not signed off.
 
-The RTL of this commit is the design. Its tile-rate and snoop-rate runs,
-listed under targets below, give the rates of the specification except
-for the six tile-rate misses that doc/plan.rst section 5.1 lists.
+The RTL of this commit is the design, unchanged since e2bdf23. Its tile-rate
+and snoop-rate runs, listed under targets below, give the rates of the
+specification except for the thirteen tile-rate misses that doc/plan.rst
+section 5.1 lists.
 
-No layout of this RTL exists. On the RTL of 028dbcd, whose bank is
-unchanged from 4c9e023, run F10 took the bank from its routed database
-through the ECO stage to `signoff run`, which passed 27 checks and failed
-only `record` (the recorded figures of an older run); setup +21.0 ps and
-hold +9.8 ps. The last layout of the top, run F8 on 5ab2687, reached
-global routing with no overflow (runs/mended-layout.rst). Flat timing,
-scan shift, hand-off and the release have not run on this RTL. On the
-times of runs F6 to F10, `make signoff` from an empty build folder takes
-6.5 to 7.5 hours.
+Run F11 laid this RTL out from an empty build folder
+(runs/layout-f11.rst). The bank passed `signoff run` (SIGNOFF PASS, 27
+checks; setup +23.4 ps, hold +7.0 ps). The row buffer's global routing ended
+at setup -18.9 ps and hold +1.0 ps on the estimate, without repair, and its
+detailed routing had not ended when this was written. The top starts from
+the routed partitions' views and had not started. Flat timing,
+scan shift, hand-off and the release have not run on this RTL.
+
+The last finished layouts of the other two levels are of older RTL. The row
+buffer of 5ab2687 (run F8) failed sign-off only on slew at one net. The top
+of c8fbbc4 (run F5) has the last verdict, FAIL, and the top of 3149eed (run
+F6) the last detailed routing, with 1 violation left. Neither holds the
+squash order behind the event merge.
 
 ## Targets and results
 
@@ -41,27 +46,27 @@ was measured on.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile rate, workload run | at most 64 cycles per tile | 63.37 | Verilator build of the testbench, run F10, e2bdf23 |
-| Tile rate, other runs | at most 64 cycles per tile, L2 latency 2 to 23, any mix and addresses | 64.00 or less in the 14 rate runs of doc/plan.rst section 5.1 (loads and stores alone at every latency, scattered and one-set tiles, three loads and a store, one load and two stores); missed and listed: one store then seven loads 66.12 to 66.70, all tiles in one set 91.00 and 111.00, and four mixes 64.04 to 64.25 | Verilator build of the testbench, run F10, e2bdf23 |
-| Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | Verilator build of the testbench, run F10, e2bdf23 |
-| Snoop answer without contention | at most 10 cycles | 9, and 10 while load tiles keep `l2_rdat` busy (snoop_data_behind_loads) | Verilator build of the testbench, run F10, e2bdf23 |
-| Bench runs passing | every run | the 12 runs of the design's bench and the 29 extra bench entries (24 runs, three of them at several latencies) pass; the six rate runs listed in `signoff/pending` fail | Verilator build of the testbench, run F10, e2bdf23 |
-| Coverage, lines / branches | 90% / 90% | 99.0% / 98.4% by the design's own bench (99.3% / 98.7% with the extra benches) | `signoff run --only lock,design,bench,coverage,mutants` in CI, run F10, e1fb65b |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% by the design's own bench (90% / 100% with the extra benches); survivors 2, 6 and 26 (runs/tile-rate.rst section 5) | `signoff run --only mutants` in CI, run F10, e1fb65b |
+| Tile rate, workload run | at most 64 cycles per tile | 63.37 | Verilator build of the testbench, run F11, 1bb4163 (RTL of e2bdf23) |
+| Tile rate, other runs | at most 64 cycles per tile, L2 latency 2 to 23, any mix and addresses | 64.00 or less in the 14 rate runs of doc/plan.rst section 5.1 (loads and stores alone at every latency, scattered and one-set tiles, three loads and a store, one load and two stores); missed and listed: one store then seven loads 66.12 to 66.70, random mixes 65.10 to 66.05, two loads then six stores 65.06 and 65.39, tiles each in one set of one bank 88.00 to 141.00, all tiles in one set 91.00 and 111.00, and four mixes 64.04 to 64.25 | Verilator build of the testbench, run F11, 1bb4163 (RTL of e2bdf23) |
+| Snoops a cycle, one bank | 1 a channel, 2 in all | snoop_rate passes | Verilator build of the testbench, run F11, 1bb4163 |
+| Snoop answer without contention | at most 10 cycles | 9, and 10 while load tiles keep `l2_rdat` busy (snoop_data_behind_loads) | Verilator build of the testbench, run F11, 1bb4163 |
+| Bench runs passing | every run | the 12 runs of the design's bench and the 29 extra bench entries (24 runs, three of them at several latencies) pass; the 13 rate runs listed in `signoff/pending` fail | Verilator build of the testbench, run F11, 1bb4163 |
+| Coverage, lines / branches | 90% / 90% | 99.0% / 98.4% by the design's own bench (99.3% / 98.7% with the extra benches) | `signoff run --only lock,design,bench,coverage,mutants` in CI, run F11, de7eeda |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | 86.7% / 85.0% by the design's own bench (90% / 100% with the extra benches); survivors 2, 6 and 26 (runs/tile-rate.rst section 5) | `signoff run --only mutants` in CI, run F11, de7eeda |
 | Cells, whole unit | about 113,000 | 185,577 (missed, see doc/plan.rst section 1.2) | synthesis S1, f609d7a |
 | SLVT share of cells | at most 35% | 13.63% (bank) and 7.87% (row buffer) when routed | `check_slvt.tcl` on the final databases of run R1, 8afede9 |
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 417.02 x 208.51 um, widest channel 11.63 um | `check_floorplan.tcl` on the final top of run F5, c8fbbc4 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +21.0 ps, row buffer +0.5 ps (F8); top +27.8 ps (F5, before the mends) | sign-off F8: bank and row buffer on 5ab2687; top F5, c8fbbc4 |
-| Hold slack, routed, worst corner | 0 ps or better | bank +9.8 ps, row buffer +9.9 ps (F8); top +6.2 ps (F5) | sign-off F8 (as above); top F5, c8fbbc4 |
+| Setup slack at SS, routed | 0 ps or better | bank +23.4 ps (F11); row buffer +0.5 ps (F8, 5ab2687); top +27.8 ps (F5, before the mends) | sign-off F11: bank on the RTL of e2bdf23; row buffer F8; top F5, c8fbbc4 |
+| Hold slack, routed, worst corner | 0 ps or better | bank +7.0 ps (F11); row buffer +9.9 ps (F8); top +6.2 ps (F5) | as above |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank none after 1 h 22 min on 9 threads (F8), row buffer none after 1 h 51 min on 6 threads (F7), and none after each ECO round; top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6 to F8 |
-| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.53%, row buffer 0.53% (VDD) and 0.51% (VSS); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F6; the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
-| Clock pin slew at TT | at most 60 ps | bank 35.1 ps, row buffer 43.9 ps; top 55.8 ps (F5) | sign-off F6; top F5, c8fbbc4 |
-| Power at TT | none set | bank 18.9 mW, row buffer 53.2 mW; unit 138.2 mW (routed top before its ECO stage) | sign-off F6 |
+| Detailed routing | no violation | bank none after 1 h 41 min on 9 threads (F11) and none after its ECO round; row buffer none after 1 h 51 min on 6 threads (F7); top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6, F7 and F11 |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.54% (F11), row buffer 0.53% (VDD) and 0.51% (VSS) (F6); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F11 (bank) and F6; the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
+| Clock pin slew at TT | at most 60 ps | bank 38.4 ps (F11), row buffer 43.9 ps (F6); top 55.8 ps (F5) | sign-off F11 and F6; top F5, c8fbbc4 |
+| Power at TT | none set | bank 19.0 mW (F11), row buffer 53.2 mW (F6); unit 138.2 mW (routed top before its ECO stage, F6) | sign-off F11 and F6 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank FAIL on its die area goal of the time (26 checks passed; 9,989.1 um2 against 9,700, now locked at 10,000), row buffer FAIL on slew at one net (26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F8 on 5ab2687 |
+| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, F11 on the RTL of e2bdf23); row buffer FAIL on slew at one net (F8, 5ab2687, 26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F11, 1bb4163; F8, 5ab2687 |
 
 ## Open items
 
@@ -69,20 +74,26 @@ The misses and the checks that have not run are listed below. Those that
 the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
-* No level of this RTL has been laid out or signed off, and no
+* The row buffer and the top of this RTL have not been signed off, and no
   `make signoff` run has ended with every level signed off.
 * Flat timing last ran in run R1 (8afede9): setup -63.1 ps at SS inside the
   row buffer and hold -40.5 ps at FF inside the top, with 4,099 drivers not
   annotated. The timing views of a level are written in a session per
   corner, since with several corners loaded the fast view took the slow
   clock-to-output.
-* Six tile-rate runs miss one tile every 64 cycles and stay in as listed
-  misses (doc/plan.rst section 5.1). One store tile followed by seven load
-  tiles runs at 66.1 to 66.7 cycles per tile at every L2 latency, because
-  the store tile's 32 Comps pass `l2_rdat` in one burst while the row
-  buffer has only the drain to serve. Tiles that put all their rows in one
-  set of one bank run at 91 to 111, a limit of the table's capacity. Four
-  mixes miss by 0.04 to 0.25 and have not been traced.
+* Thirteen tile-rate runs miss one tile every 64 cycles and stay in as
+  listed misses (doc/plan.rst section 5.1). Every tile takes all 64 cycles
+  of `l2_rdat` and of each row buffer half at the rate, so no lost cycle is
+  made up. One store tile followed by seven load tiles runs at 66.1 to 66.7
+  cycles per tile, and random mixes at 65.1 to 66.1, because the store
+  tile's 32 Comps pass `l2_rdat` in one burst after all its beats are in;
+  only another request order would remove the burst. Store-heavy mixes at
+  L2 latencies of 18 to 23 lose cycles at the limit of 32 open write-backs
+  (two loads and six stores 65.4). Tiles that put all their rows in one set
+  of one bank run at 88 to 141, a limit of the tracking capacity that more
+  overflow entries would lift at 350 to 650 um2 of cells against about
+  100 um2 of die margin. Three mixes read 64.04 to 64.25 with no idle cycle
+  in their windows, from the work in flight at the window's ends.
 * The bound of doc/plan.rst section 5.4 is measured (storm_behind_stores)
   only with store tiles behind the oldest load tile. With load and store
   tiles behind it the bound (726 cycles at L = 14) is derived and not
@@ -126,8 +137,10 @@ scripts under keys without a colon.
   section 5, runs/tile-rate-f10.rst section 6).
 * The row buffer's ECO stage buffers loads of a net over the slew limit
   from its second round on (5aeaf92). That step has not ended a full run.
-* The top's detailed routing needs 28 to 29 GB, so it runs only after the
-  partitions' ECO stages.
+* The top's detailed routing needs 28 to 29 GB and runs beside the
+  partitions' ECO stages only where memory and swap reach 72 GB (run F11
+  had 48 GB and 40 GB of swap). With less it waits for them, which adds
+  about 1 h 45 min to the chain.
 
 ## Layout of the repository
 
@@ -151,6 +164,9 @@ The project needs the tools of the `chip` machine image: OpenROAD-flow-scripts
 with the ASAP7 platform, Yosys with `read_slang`, OpenROAD, Verilator 5,
 Icarus Verilog, KLayout, and the installed `signoff` command, which is the
 project's sign-off. `make model` also needs the Debian package `rumur`.
+The layout takes 48 GB of memory; with 32 GB of swap or more beside it
+(for example a swap file made with `mkswap` and `swapon`) the top routes
+beside the partitions' ECO stages.
 
 ## Use
 
@@ -170,9 +186,9 @@ with checks inside the design, and the six runs that miss a target of the
 specification (doc/plan.rst section 5.1). Such a run reports MISS while
 `signoff/pending` lists it by name, and fails the check once it passes
 with its row still there. It ends with a line
-`N passed, N failed`. In run F10 a clean clone of commit e1fb65b with an
-empty HOME gave 16 passed, 0 failed in about 18 minutes at 3 threads,
-beside two layout runs.
+`N passed, N failed`. In run F11 a clean clone of commit de7eeda with an
+empty HOME gave 16 passed, 0 failed in about 20 minutes at 3 threads,
+beside the row buffer's detailed routing.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
