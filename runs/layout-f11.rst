@@ -112,7 +112,91 @@ own draw (12, 14, 15 and 18), within the check's limit.
 
 The final layout, drawn by the final stage, is in ``bank_final_F11.png``.
 
-4. Tile-rate runs
+4. Row buffer
+=============
+
+Detailed routing of the row buffer, on 10 threads, ended clean after 8
+iterations in 1 h 18 min (8 h 00 min of CPU time, peak 14.3 GB):
+
+.. code-block:: text
+
+   violations after each iteration:
+   16856 3645 3434 341 15 3 3 0
+
+Without the repair at global routing, the extracted routed database read:
+
+.. code-block:: text
+
+   [INFO FLW-0110] Routed: setup WNS -85.4 ps, hold WNS -4.2 ps,
+     2025 slew violations, clock pin slew up to 63.5 ps.
+
+Round 1 of the ECO stage resized 158 cells and inserted 240 buffers for 341
+nets over the slew limit, took setup from -37.9 to +30.7 ps on its estimate,
+and inserted 707 and 31 hold delay cells. Its global routing of the touched
+nets, which detaches every untouched wire and routes with 20 congestion
+iterations, was still in maze routing in its seventh extra iteration after
+about 40 minutes when this record was written:
+
+.. code-block:: text
+
+   #1  grt::FastRouteCore::mazeRouteMSMD(...)
+   #3  grt::GlobalRouter::findRouting(...)
+   #4  grt::GlobalRouter::globalRoute(bool)
+
+The row buffer's first global routing already needed three rounds of
+extra iterations to clear its overflow, where the bank's and the top's
+needed none. In runs F10 and F11, on the RTL of e2bdf23, no routing of the
+row buffer after a repair has been seen to end. That congestion is the
+likely cause, and the row buffer's placement is the next thing to examine.
+
+5. Top
+======
+
+The top started at 04:28 from the routed partitions' views, beside the row
+buffer's ECO stage. Its stages up to global routing took 47 minutes, and
+global routing, with three repair rounds, ended with no overflow:
+
+.. code-block:: text
+
+   M2              875057        193784           22.15%             0 /  0 /  0
+   M3             1147428        299560           26.11%             0 /  0 /  0
+   [INFO FLW-0096] Repair round 1: setup WNS -1.1 ps.
+   [INFO FLW-0096] Repair round 2: setup WNS 30.1 ps.
+   setup wns      30.1 ps
+   hold wns        3.0 ps
+
+Pins over the slew limit remained on the scan enable net of the dispatch
+registers (``disp_desc_q[*]/SE``, 609.7 ps against 320), behind a hold
+buffer; the ECO stage repairs slew after hold. Detailed routing started at
+05:11 on 12 threads beside the row buffer's ECO stage, with 40 GB of swap
+unused at its start.
+
+6. Time line
+============
+
+The table below gives the elapsed time of the chain in this run.
+
+=====  =========================================================
+Time   Event
+=====  =========================================================
+23:53  synthesis of every level
+00:08  bank detailed routing starts
+01:49  bank ECO stage starts
+02:44  row buffer global routing restarted without repair
+02:59  bank ECO stage ends
+03:09  row buffer detailed routing starts
+03:35  bank SIGNOFF PASS
+04:28  row buffer's routed views written; row buffer ECO stage and top
+       floorplan start
+05:11  top detailed routing starts
+=====  =========================================================
+
+The 2 h 40 min lost in the row buffer's first global routing put the top
+out of reach of this session. Had that stage taken its 25 minutes, the
+top's detailed routing would have started at about 02:35 (estimate from the
+stage times above).
+
+7. Tile-rate runs
 =================
 
 Beside the layout, the tile-rate misses of mixed and one-set tiles were
@@ -163,3 +247,11 @@ The traces were taken with a cycle monitor added to a copy of the bench.
 * **mix_lss_rate, mix_alternate_rate, scattered_mix_rate.** No cycle of
   ``l2_rdat`` or of a row buffer half idles in their windows. The figures
   of 64.04 to 64.25 come from the work in flight at the window's ends.
+
+8. Not run
+==========
+
+The row buffer's ECO stage, final layout and sign-off, the top's
+detailed routing, ECO stage and sign-off, flat timing, scan shift,
+hand-off and the release had not ended when this record was written. The
+stages go on from the build folder with ``make signoff``.

@@ -130,6 +130,8 @@ F11     bac1692  tou_bank    det. route  +1.1      --        +0.9    --        0
 F11     bac1692  tou_bank    ECO 1       +23.4     --        +7.0    --        0       --
 F11     1bb4163  tou_bank    sign-off    +23.4     0         +7.0    --        0       5,874
 F11     db9ae35  tou_rowbuf  global rt.  -18.9     -117      +1.0    0         --      --
+F11     db9ae35  tou_rowbuf  det. route  -85.4     --        -4.2    --        0       --
+F11     db9ae35  tou_top     global rt.  +30.1     0         +3.0    0         --      --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -204,7 +206,8 @@ The records are:
   record
 * ``layout-f11.rst`` (F11): every level from an empty build folder on the
   RTL of e2bdf23, the top routed beside the partitions' ECO stages, the row
-  buffer's global routing without repair, and the bank's SIGNOFF PASS
+  buffer's global routing without repair, the bank's SIGNOFF PASS, the row
+  buffer's slow routing after repair, and the tile-rate misses traced
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

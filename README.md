@@ -28,10 +28,12 @@ section 5.1 lists.
 Run F11 laid this RTL out from an empty build folder
 (runs/layout-f11.rst). The bank passed `signoff run` (SIGNOFF PASS, 27
 checks; setup +23.4 ps, hold +7.0 ps). The row buffer's global routing ended
-at setup -18.9 ps and hold +1.0 ps on the estimate, without repair, and its
-detailed routing had not ended when this was written. The top starts from
-the routed partitions' views and had not started. Flat timing,
-scan shift, hand-off and the release have not run on this RTL.
+at setup -18.9 ps and hold +1.0 ps on the estimate, without repair, and
+detailed routing left no violation (setup -85.4 ps, hold -4.2 ps and 2,025
+slew pins when extracted). Its ECO stage was in the global routing of its
+first round when this was written. The top reached global routing with no
+overflow (setup +30.1 ps, hold +3.0 ps) and was in detailed routing. Flat
+timing, scan shift, hand-off and the release have not run on this RTL.
 
 The last finished layouts of the other two levels are of older RTL. The row
 buffer of 5ab2687 (run F8) failed sign-off only on slew at one net. The top
@@ -61,7 +63,7 @@ was measured on.
 | Setup slack at SS, routed | 0 ps or better | bank +23.4 ps (F11); row buffer +0.5 ps (F8, 5ab2687); top +27.8 ps (F5, before the mends) | sign-off F11: bank on the RTL of e2bdf23; row buffer F8; top F5, c8fbbc4 |
 | Hold slack, routed, worst corner | 0 ps or better | bank +7.0 ps (F11); row buffer +9.9 ps (F8); top +6.2 ps (F5) | as above |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank none after 1 h 41 min on 9 threads (F11) and none after its ECO round; row buffer none after 1 h 51 min on 6 threads (F7); top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6, F7 and F11 |
+| Detailed routing | no violation | bank none after 1 h 41 min on 9 threads (F11) and none after its ECO round; row buffer none after 1 h 18 min on 10 threads (F11, before its ECO stage); top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6, F7 and F11 |
 | IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.54% (F11), row buffer 0.53% (VDD) and 0.51% (VSS) (F6); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F11 (bank) and F6; the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
 | Clock pin slew at TT | at most 60 ps | bank 38.4 ps (F11), row buffer 43.9 ps (F6); top 55.8 ps (F5) | sign-off F11 and F6; top F5, c8fbbc4 |
 | Power at TT | none set | bank 19.0 mW (F11), row buffer 53.2 mW (F6); unit 138.2 mW (routed top before its ECO stage, F6) | sign-off F11 and F6 |
@@ -137,6 +139,12 @@ scripts under keys without a colon.
   section 5, runs/tile-rate-f10.rst section 6).
 * The row buffer's ECO stage buffers loads of a net over the slew limit
   from its second round on (5aeaf92). That step has not ended a full run.
+* The row buffer's global routing after a repair has not been seen to end
+  on this RTL (runs F10 and F11): in its global routing stage, which now
+  leaves the repair to the ECO stage, and in the ECO stage's first round of
+  run F11. Its first global routing already needs three rounds of extra
+  iterations against overflow, and the bank and the top none
+  (runs/layout-f11.rst sections 2 and 4).
 * The top's detailed routing needs 28 to 29 GB and runs beside the
   partitions' ECO stages only where memory and swap reach 72 GB (run F11
   had 48 GB and 40 GB of swap). With less it waits for them, which adds
