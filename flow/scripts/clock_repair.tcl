@@ -547,3 +547,160 @@ proc repair_port_skew {limit guard reach_um} {
     [dict size $arrivals] $mean $moved [llength $left] $window [lrange $left 0 3]]
   return [dict keys $changed]
 }
+
+# ----------------------------------------------------------------------------
+# Port register balance by branch
+# ----------------------------------------------------------------------------
+
+# Sign-off holds every register on a port path within 5% of the period
+# (58.8 ps) of the mean clock arrival of all such registers. The tree
+# builder balances each branch behind a clock gate on its own, and in the
+# row buffer's placement estimate the branch of u_wdat.u_data_gate came 30
+# to 57 ps ahead of the mean, while the latest port registers lay 51 ps
+# after it: 119 ps apart, against 117.6 allowed. A branch whose port
+# registers all lie more than span ps ahead of the latest one gets a delay
+# buffer in front of its driver, a clock gate or a tree buffer, one a pass,
+# as long as another step ps would keep its own latest port register at
+# least guard ps ahead of the latest one. Branches are tried from the root
+# down, and none below a branch that takes a buffer in the same pass. The
+# latest arrival is taken once, so that the branches are raised towards
+# it and do not follow the mean as it moves. Returns the number of buffers
+# added.
+
+# The input clock pin of a tree buffer or clock gate, or NULL
+proc clock_node_input {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^BUF} $master]} {
+    return [$inst findITerm A]
+  }
+  if {[regexp {^ICG} $master]} {
+    return [$inst findITerm CLK]
+  }
+  return NULL
+}
+
+# The tree buffers and clock gates above a register, from its own driver up
+proc clock_ancestors {inst} {
+  set chain {}
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL" && [llength $chain] < 32} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        break
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [clock_node_input $driver]
+    if {$input eq "NULL"} {
+      break
+    }
+    lappend chain $driver
+    set net [$input getNet]
+  }
+  return $chain
+}
+
+# Port register clock arrivals (ps), by instance name
+proc port_arrivals {registers} {
+  set arrivals {}
+  foreach name $registers {
+    set arrival [clock_arrival $name]
+    if {$arrival ne {}} {
+      dict set arrivals $name $arrival
+    }
+  }
+  return $arrivals
+}
+
+proc balance_port_branches {span guard step max_passes buffer_cell} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $buffer_cell]
+  set registers [port_registers]
+  set arrivals [port_arrivals $registers]
+  if {[dict size $arrivals] == 0} {
+    return 0
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+  set added 0
+  for {set pass 1} {$pass <= $max_passes} {incr pass} {
+    if {$pass > 1} {
+      set arrivals [port_arrivals $registers]
+    }
+
+    # Earliest and latest port register below each branch (ps before the
+    # latest of all), its depth from the root and the branches above it
+    set nodes {}
+    dict for {name arrival} $arrivals {
+      set offset [expr {$arrival - $latest}]
+      set chain [clock_ancestors [$block findInst $name]]
+      set count [llength $chain]
+      for {set i 0} {$i < $count} {incr i} {
+        set key [[lindex $chain $i] getName]
+        if {[dict exists $nodes $key]} {
+          lassign [dict get $nodes $key] depth lo hi above
+          dict set nodes $key [list $depth [expr {min($lo, $offset)}] [expr {max($hi, $offset)}] $above]
+        } else {
+          set above {}
+          foreach upper [lrange $chain [expr {$i + 1}] end] {
+            lappend above [$upper getName]
+          }
+          dict set nodes $key [list [expr {$count - 1 - $i}] $offset $offset $above]
+        }
+      }
+    }
+
+    set order {}
+    dict for {key record} $nodes {
+      lappend order [list [lindex $record 0] $key]
+    }
+    set chosen {}
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $order]] {
+      set key [lindex $entry 1]
+      lassign [dict get $nodes $key] depth lo hi above
+      if {$lo >= -$span || $hi + $step > -$guard} {
+        continue
+      }
+      set covered 0
+      foreach upper $above {
+        if {[dict exists $chosen $upper]} {
+          set covered 1
+          break
+        }
+      }
+      if {!$covered} {
+        dict set chosen $key [list $lo $hi]
+      }
+    }
+    if {[dict size $chosen] == 0} {
+      break
+    }
+
+    dict for {key span_now} $chosen {
+      set node  [$block findInst $key]
+      set input [clock_node_input $node]
+      set net   [$input getNet]
+      set buffer_name "clkdelay_${::clock_fix_serial}_$key"
+      set net_name    "clkdelaynet_${::clock_fix_serial}_$key"
+      incr ::clock_fix_serial
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      lassign [iterm_xy $input] x y
+      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $buffer setPlacementStatus PLACED
+      set new_net [odb::dbNet_create $block $net_name]
+      $new_net setSigType CLOCK
+      $input disconnect
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $new_net
+      $input connect $new_net
+      incr added
+      utl::info FLW 150 [format "Pass %d: branch of %s, port registers %.1f to %.1f ps before the latest (%.1f ps), takes a delay buffer." \
+        $pass $key [expr {-[lindex $span_now 0]}] [expr {-[lindex $span_now 1]}] $latest]
+    }
+    estimate_parasitics -placement
+  }
+  return $added
+}

@@ -188,6 +188,20 @@ set_propagated_clock [all_clocks]
 set_wire_parasitics
 estimate_parasitics -placement
 
+# Branches whose port registers all lie early take delay buffers where the
+# level asks for it (clock_repair.tcl), and the SDC measures the mean
+# arrival again
+if {[info exists settings($level,port_branch_balance)]} {
+  set added [balance_port_branches {*}$settings($level,port_branch_balance)]
+  utl::info FLW 151 "$added delay buffers in front of early port register branches."
+  if {$added > 0} {
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    set_wire_parasitics
+    estimate_parasitics -placement
+  }
+}
+
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $level_dir/reports/5_cts_skew.rpt

@@ -146,6 +146,15 @@ set settings(tou_top,grt_cover_layer)  M8
 # layers (clock_repair.tcl)
 set settings(tou_top,clock_isolate_registers) 1
 
+# Port register branches of the row buffer that lie early take delay
+# buffers after the tree is built (clock_repair.tcl): span, guard and step
+# (ps), passes, and the buffer. In the placement estimate of the row
+# buffer's tree the port registers lay from 60 ps ahead of their mean to
+# 59 ps after it, against 58.8 ps allowed on each side; the branch of
+# u_wdat.u_data_gate was the earliest. Three buffers brought them within
+# 30 ps ahead and 40 ps after the mean (run F12, placement estimate).
+set settings(tou_rowbuf,port_branch_balance) {55 15 15 8 BUFx4_ASAP7_75t_L}
+
 # The stock tree left the port registers up to 62 ps after the mean arrival
 # at SS in its own estimate (76 of 1,372 over the 58.8 ps rule), because
 # long branches to the die's edges were buffered after the tree was
