@@ -564,8 +564,9 @@ proc repair_port_skew {limit guard reach_um} {
 # least guard ps ahead of the latest one. Branches are tried from the root
 # down, and none below a branch that takes a buffer in the same pass. The
 # latest arrival is taken once, so that the branches are raised towards
-# it and do not follow the mean as it moves. Returns the number of buffers
-# added.
+# it and do not follow the mean as it moves. After each pass the command
+# refresh updates the parasitics. Returns the clock nets that changed, and
+# leaves the number of buffers added in ::port_branch_buffers.
 
 # The input clock pin of a tree buffer or clock gate, or NULL
 proc clock_node_input {inst} {
@@ -616,16 +617,17 @@ proc port_arrivals {registers} {
   return $arrivals
 }
 
-proc balance_port_branches {span guard step max_passes buffer_cell} {
+proc balance_port_branches {span guard step max_passes buffer_cell {refresh {estimate_parasitics -placement}}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_cell]
   set registers [port_registers]
   set arrivals [port_arrivals $registers]
+  set ::port_branch_buffers 0
+  set changed {}
   if {[dict size $arrivals] == 0} {
-    return 0
+    return {}
   }
   set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-  set added 0
   for {set pass 1} {$pass <= $max_passes} {incr pass} {
     if {$pass > 1} {
       set arrivals [port_arrivals $registers]
@@ -683,6 +685,12 @@ proc balance_port_branches {span guard step max_passes buffer_cell} {
       set node  [$block findInst $key]
       set input [clock_node_input $node]
       set net   [$input getNet]
+      # The serial starts at 0 in each session, and the clock tree stage
+      # leaves names of this kind in the database
+      while {[$block findInst "clkdelay_${::clock_fix_serial}_$key"] ne "NULL"
+             || [$block findNet "clkdelaynet_${::clock_fix_serial}_$key"] ne "NULL"} {
+        incr ::clock_fix_serial
+      }
       set buffer_name "clkdelay_${::clock_fix_serial}_$key"
       set net_name    "clkdelaynet_${::clock_fix_serial}_$key"
       incr ::clock_fix_serial
@@ -696,11 +704,13 @@ proc balance_port_branches {span guard step max_passes buffer_cell} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm Y] connect $new_net
       $input connect $new_net
-      incr added
+      incr ::port_branch_buffers
+      dict set changed [$net getName] 1
+      dict set changed $net_name 1
       utl::info FLW 150 [format "Pass %d: branch of %s, port registers %.1f to %.1f ps before the latest (%.1f ps), takes a delay buffer." \
         $pass $key [expr {-[lindex $span_now 0]}] [expr {-[lindex $span_now 1]}] $latest]
     }
-    estimate_parasitics -placement
+    uplevel #0 $refresh
   }
-  return $added
+  return [dict keys $changed]
 }

@@ -192,9 +192,9 @@ estimate_parasitics -placement
 # level asks for it (clock_repair.tcl), and the SDC measures the mean
 # arrival again
 if {[info exists settings($level,port_branch_balance)]} {
-  set added [balance_port_branches {*}$settings($level,port_branch_balance)]
-  utl::info FLW 151 "$added delay buffers in front of early port register branches."
-  if {$added > 0} {
+  balance_port_branches {*}$settings($level,port_branch_balance)
+  utl::info FLW 151 "$::port_branch_buffers delay buffers in front of early port register branches."
+  if {$::port_branch_buffers > 0} {
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
     set_wire_parasitics

@@ -450,9 +450,22 @@ for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round}
   # they, like the new nets, are estimated from the placement. The new
   # clock buffers stand at their sinks' centre, which may lie on an SRAM,
   # and are legalized first.
-  # Port registers first, on the extracted clock tree, and in the first
-  # round the clock nets to be taken up to the clock layers
-  set clock_nets [repair_port_skew $port_skew_limit $port_skew_guard $port_skew_reach]
+  # Port registers first, on the extracted clock tree: in the first round,
+  # delay buffers in front of branches whose port registers all lie early,
+  # where the level asks for it (clock_repair.tcl), each pass judged on the
+  # block extracted again; then single registers. In the first round also
+  # the clock nets to be taken up to the clock layers.
+  set clock_nets {}
+  if {$round == 1 && [info exists settings($level,eco_port_branch_balance)]} {
+    set clock_nets [balance_port_branches {*}$settings($level,eco_port_branch_balance) \
+      [list annotate_routed $level_dir/5_eco_branch.spef]]
+    utl::info FLW 152 "$::port_branch_buffers delay buffers in front of early port register branches."
+  }
+  foreach name [repair_port_skew $port_skew_limit $port_skew_guard $port_skew_reach] {
+    if {[lsearch -exact $clock_nets $name] < 0} {
+      lappend clock_nets $name
+    }
+  }
   if {$round == 1} {
     foreach name $low_clock_nets {
       if {[lsearch -exact $clock_nets $name] < 0} {

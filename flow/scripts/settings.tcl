@@ -147,13 +147,19 @@ set settings(tou_top,grt_cover_layer)  M8
 set settings(tou_top,clock_isolate_registers) 1
 
 # Port register branches of the row buffer that lie early take delay
-# buffers after the tree is built (clock_repair.tcl): span, guard and step
-# (ps), passes, and the buffer. In the placement estimate of the row
-# buffer's tree the port registers lay from 60 ps ahead of their mean to
-# 59 ps after it, against 58.8 ps allowed on each side; the branch of
-# u_wdat.u_data_gate was the earliest. Three buffers brought them within
-# 30 ps ahead and 40 ps after the mean (run F12, placement estimate).
-set settings(tou_rowbuf,port_branch_balance) {55 15 15 8 BUFx4_ASAP7_75t_L}
+# buffers (clock_repair.tcl): span, guard and step (ps), passes, and the
+# buffer; after the tree is built on the placement estimate, and in the
+# first round of the ECO stage on the extracted tree. After the stock tree
+# and its timing repair, the row buffer's port registers lay from 60 ps
+# ahead of their mean to 59 ps after it in the placement estimate, against
+# 58.8 ps allowed on each side, and the branch of u_wdat.u_data_gate was
+# the earliest; with two delay buffers they lie from 44.9 ps ahead to
+# 37.9 ps after it (run F12). A span of 55 ps there gave 35.5 ps and
+# 33.1 ps with five buffers, but the global routing of that tree ended with
+# overflow and setup at -799.9 ps, where that of the tree with two buffers
+# ended with none and -68.1 ps (run F12).
+set settings(tou_rowbuf,port_branch_balance)     {70 15 15 8 BUFx4_ASAP7_75t_L}
+set settings(tou_rowbuf,eco_port_branch_balance) {55 15 15 6 BUFx4_ASAP7_75t_L}
 
 # The stock tree left the port registers up to 62 ps after the mean arrival
 # at SS in its own estimate (76 of 1,372 over the 58.8 ps rule), because
