@@ -109,6 +109,13 @@ ENV_tou_top_5_grt += GRT_ARGS="-critical_nets_percentage 10 -resistance_aware" G
 # no overflow left and setup at -18.9 ps.
 ENV_tou_rowbuf_5_grt := GRT_REPAIR=0
 
+# The row buffer's ECO rounds route globally without the non-default rules
+# of the nets whose global routes they do not keep (eco.tcl). With the
+# rules, the global routing of round 1 dropped them one net at a time and
+# restarted its 20 overflow iterations after each (GRT-0273), about
+# 2.5 minutes a net, with 116 nets that have one.
+ENV_tou_rowbuf_5_eco := ECO_GRT_KEEP_NDR=0
+
 # Variables that make or the machine set for every stage are not overrides
 MAKE_ENV := LEVEL BUILD THREADS CORNER CORNERS FLOW_HOME PARTITION_VIEWS VIEW_SOURCE ECO_ROUND
 
@@ -166,11 +173,11 @@ $(BUILD)/%/5_route.odb: $(BUILD)/%/5_grt.odb $(BUILD)/%/5_route.key
 # logs/5_eco_roundN.log.
 $(BUILD)/%/5_eco.odb: $(BUILD)/%/5_route.odb $(BUILD)/%/5_eco.key
 	@rm -f $(BUILD)/$*/5_eco.next
-	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco))
+	$(call run_stage,eco.tcl,$*,5_eco,$(ENV_5_eco) $(ENV_$*_5_eco))
 	@while test -f $(BUILD)/$*/5_eco.next; do \
 	  round=$$(cat $(BUILD)/$*/5_eco.next); rm -f $(BUILD)/$*/5_eco.next; \
 	  echo "$*: 5_eco round $$round"; \
-	  env LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS_$*) QT_QPA_PLATFORM=offscreen $(ENV_5_eco) ECO_ROUND=$$round \
+	  env LEVEL=$* BUILD=$(BUILD) THREADS=$(THREADS_$*) QT_QPA_PLATFORM=offscreen $(ENV_5_eco) $(ENV_$*_5_eco) ECO_ROUND=$$round \
 	    $(OPENROAD) -no_init -exit -threads $(THREADS_$*) flow/scripts/eco.tcl \
 	    > $(BUILD)/$*/logs/5_eco_round$$round.log 2>&1 \
 	    || { tail -n 40 $(BUILD)/$*/logs/5_eco_round$$round.log; rm -f $(BUILD)/$*/5_eco.odb; exit 1; }; \

@@ -232,6 +232,30 @@ proc routed_figures {} {
   return "setup WNS [sta::format_time $::setup_before 1] ps, hold WNS [sta::format_time $::hold_before 1] ps, $::slew_before slew violations, clock pin slew up to [format %.1f $::clock_before] ps"
 }
 
+# The global router restarts its overflow iterations each time it drops
+# the non-default rule of one clock net, and the tree stage gives such a
+# rule to 116 nets of the row buffer. ECO_GRT_KEEP_NDR=0 takes the rule off
+# every net whose global route the round does not keep (all but the
+# touched nets) for the call, and puts it back after it.
+set eco_grt_keep_ndr [expr {[info exists ::env(ECO_GRT_KEEP_NDR)] ? $::env(ECO_GRT_KEEP_NDR) : 1}]
+proc eco_global_route {kept} {
+  set dropped {}
+  if {!$::eco_grt_keep_ndr} {
+    foreach net [[ord::get_db_block] getNets] {
+      set rule [$net getNonDefaultRule]
+      if {$rule ne "NULL" && ![dict exists $kept [$net getName]]} {
+        $net setNonDefaultRule NULL
+        lappend dropped $net $rule
+      }
+    }
+    utl::info FLW 153 "[expr {[llength $dropped] / 2}] nets routed globally without their non-default rule."
+  }
+  global_route -allow_congestion -congestion_iterations 20 -verbose
+  foreach {net rule} $dropped {
+    $net setNonDefaultRule $rule
+  }
+}
+
 # A later round's session starts with global routes of every net. Its
 # repair_timing takes a routed design's changed nets to the incremental
 # global router, and the guides that the round before it left in the
@@ -249,7 +273,7 @@ if {$eco_round > 1} {
     }
   }
   set_global_routing_layers
-  global_route -allow_congestion -congestion_iterations 20 -verbose
+  eco_global_route {}
   foreach {net wire} $parked {
     $wire attach $net
   }
@@ -587,7 +611,7 @@ for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round}
     }
   }
   set_global_routing_layers
-  global_route -allow_congestion -congestion_iterations 20 -verbose
+  eco_global_route $touched
   foreach {net wire} $parked {
     $wire attach $net
   }
