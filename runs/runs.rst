@@ -132,6 +132,12 @@ F11     1bb4163  tou_bank    sign-off    +23.4     0         +7.0    --        0
 F11     db9ae35  tou_rowbuf  global rt.  -18.9     -117      +1.0    0         --      --
 F11     db9ae35  tou_rowbuf  det. route  -85.4     --        -4.2    --        0       --
 F11     db9ae35  tou_top     global rt.  +30.1     0         +3.0    0         --      --
+F12     a4b3e15  tou_rowbuf  global rt.  -799.9    -135,423  -208.9  1         --      --
+F12     7d6f700  tou_rowbuf  global rt.  -68.1     -631      -1.5    0         --      --
+F12     7d6f700  tou_rowbuf  det. route  -110.1    --        -1.9    --        0       --
+F12     78c05b4  tou_rowbuf  ECO 1       -569.2    --        -31.5   --        0       --
+F12     78c05b4  tou_rowbuf  ECO 2       -51.4     --        +8.5    --        0       --
+F12     78c05b4  tou_rowbuf  sign-off    -51.4     -1,986    +8.5    --        0       4,784
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -208,6 +214,10 @@ The records are:
   RTL of e2bdf23, the top routed beside the partitions' ECO stages, the row
   buffer's global routing without repair, the bank's SIGNOFF PASS, the row
   buffer's slow routing after repair, and the tile-rate misses traced
+* ``layout-f12.rst`` (F12): the row buffer's port register skew, delay
+  buffers in front of its early clock branches, its global routing over
+  trees that differ by three buffers, the ECO stage's global routing
+  without non-default rules, and its sign-off with ``--record``
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

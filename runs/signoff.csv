@@ -14,19 +14,19 @@ tou_bank,synth_cells,32240
 tou_bank,timed_endpoints,30886
 tou_bank,wire_length_um,281627
 tou_rowbuf,bench_snoop_cycles,9
-tou_rowbuf,bench_tile_cycles,62.11
-tou_rowbuf,cell_area_um2,5249.92
-tou_rowbuf,core_area_um2,14559.2
-tou_rowbuf,die_area_um2,14840.2
+tou_rowbuf,bench_tile_cycles,63.37
+tou_rowbuf,cell_area_um2,4783.61
+tou_rowbuf,core_area_um2,14081.8
+tou_rowbuf,die_area_um2,14359.9
 tou_rowbuf,excepted_endpoints,0
 tou_rowbuf,exceptions,1
-tou_rowbuf,hold_slack_ns,0.006602
+tou_rowbuf,hold_slack_ns,0.008542
 tou_rowbuf,period_ns,1.176
-tou_rowbuf,power_mw,53.2122
-tou_rowbuf,setup_slack_ns,0.008448
-tou_rowbuf,synth_cells,28840
-tou_rowbuf,timed_endpoints,29192
-tou_rowbuf,wire_length_um,360749
+tou_rowbuf,power_mw,52.8744
+tou_rowbuf,setup_slack_ns,-0.051388
+tou_rowbuf,synth_cells,26753
+tou_rowbuf,timed_endpoints,27048
+tou_rowbuf,wire_length_um,346784
 tou_top,bench_snoop_cycles,9
 tou_top,bench_tile_cycles,62.11
 tou_top,cell_area_um2,6441.21

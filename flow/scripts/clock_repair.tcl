@@ -141,6 +141,19 @@ proc clock_leaves_below {net} {
   return $leaves
 }
 
+# A clock buffer of the given master centred on (x, y), placed, driving a
+# new clock net; returns the buffer and the net
+proc place_clock_buffer {master buffer_name net_name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $buffer_name]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  set net [odb::dbNet_create $block $net_name]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return [list $inst $net]
+}
+
 # Moves the sinks of one clock net to new buffers: its flops and SRAMs
 # (what = all), its flops only (flops) or its SRAMs only (macros); returns
 # the names of the nets that changed: the net and the net that drives its
@@ -244,14 +257,9 @@ proc rehang_clock_sinks {net {what all} {to_leaves 0}} {
     set net_name "clkfixnet_${::clock_fix_serial}_$name"
     incr ::clock_fix_serial
     incr index
-    set inst [odb::dbInst_create $block $master $buffer_name]
     lassign [group_center $group] gx gy
-    $inst setLocation [expr {$gx - [$master getWidth] / 2}] [expr {$gy - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    set new_net [odb::dbNet_create $block $net_name]
-    $new_net setSigType CLOCK
+    lassign [place_clock_buffer $master $buffer_name $net_name $gx $gy] inst new_net
     [$inst findITerm A] connect $parent
-    [$inst findITerm Y] connect $new_net
     foreach sink $group {
       set iterm [lindex $sink 0]
       $iterm disconnect
@@ -556,8 +564,8 @@ proc repair_port_skew {limit guard reach_um} {
 # (58.8 ps) of the mean clock arrival of all such registers. The tree
 # builder balances each branch behind a clock gate on its own, and in the
 # row buffer's placement estimate the branch of u_wdat.u_data_gate came 30
-# to 57 ps ahead of the mean, while the latest port registers lay 51 ps
-# after it: 119 ps apart, against 117.6 allowed. A branch whose port
+# to 57 ps ahead of the mean and the latest port registers 51 ps after it,
+# and routing took the write data to 67 ps ahead. A branch whose port
 # registers all lie more than span ps ahead of the latest one gets a delay
 # buffer in front of its driver, a clock gate or a tree buffer, one a pass,
 # as long as another step ps would keep its own latest port register at
@@ -694,15 +702,10 @@ proc balance_port_branches {span guard step max_passes buffer_cell {refresh {est
       set buffer_name "clkdelay_${::clock_fix_serial}_$key"
       set net_name    "clkdelaynet_${::clock_fix_serial}_$key"
       incr ::clock_fix_serial
-      set buffer [odb::dbInst_create $block $master $buffer_name]
       lassign [iterm_xy $input] x y
-      $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-      $buffer setPlacementStatus PLACED
-      set new_net [odb::dbNet_create $block $net_name]
-      $new_net setSigType CLOCK
+      lassign [place_clock_buffer $master $buffer_name $net_name $x $y] buffer new_net
       $input disconnect
       [$buffer findITerm A] connect $net
-      [$buffer findITerm Y] connect $new_net
       $input connect $new_net
       incr ::port_branch_buffers
       dict set changed [$net getName] 1

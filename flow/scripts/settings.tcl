@@ -150,8 +150,8 @@ set settings(tou_top,clock_isolate_registers) 1
 # buffers (clock_repair.tcl): span, guard and step (ps), passes, and the
 # buffer; after the tree is built on the placement estimate, and in the
 # first round of the ECO stage on the extracted tree. After the stock tree
-# and its timing repair, the row buffer's port registers lay from 60 ps
-# ahead of their mean to 59 ps after it in the placement estimate, against
+# and its timing repair, the row buffer's port registers lay from 57.3 ps
+# ahead of their mean to 51.0 ps after it in the placement estimate, against
 # 58.8 ps allowed on each side, and the branch of u_wdat.u_data_gate was
 # the earliest; with two delay buffers they lie from 44.9 ps ahead to
 # 37.9 ps after it (run F12). A span of 55 ps there gave 35.5 ps and

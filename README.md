@@ -27,19 +27,22 @@ section 5.1 lists.
 
 Run F11 laid this RTL out from an empty build folder
 (runs/layout-f11.rst). The bank passed `signoff run` (SIGNOFF PASS, 27
-checks; setup +23.4 ps, hold +7.0 ps). The row buffer's global routing ended
-at setup -18.9 ps and hold +1.0 ps on the estimate, without repair, and
-detailed routing left no violation (setup -85.4 ps, hold -4.2 ps and 2,025
-slew pins when extracted). Its ECO stage was in the global routing of its
-first round when this was written. The top reached global routing with no
-overflow (setup +30.1 ps, hold +3.0 ps) and was in detailed routing. Flat
-timing, scan shift, hand-off and the release have not run on this RTL.
+checks; setup +23.4 ps, hold +7.0 ps). The top reached detailed routing.
 
-The last finished layouts of the other two levels are of older RTL. The row
-buffer of 5ab2687 (run F8) failed sign-off only on slew at one net. The top
-of c8fbbc4 (run F5) has the last verdict, FAIL, and the top of 3149eed (run
-F6) the last detailed routing, with 1 violation left. Neither holds the
-squash order behind the event merge.
+Run F12 laid the row buffer out again from synthesis with delay buffers in
+front of its early port register branches (runs/layout-f12.rst). Its port
+registers now lie within 33.8 ps of their mean clock arrival at SS
+(58.8 ps allowed), where the layout of db2a5d3 left 128 of them over, and
+`signoff run --record` wrote its figures to `runs/signoff.csv`. The row
+buffer is not signed off: setup misses by 51.4 ps at SS (61 endpoints) and
+66 pins at SS exceed the slew limit; the worst path and the worst pins run
+through the buffers that the ECO stage's second round puts in to split wide
+nets. Both misses stand in `signoff/pending`. Flat timing, scan shift, hand-off and the release have
+not run on this RTL.
+
+The top of c8fbbc4 (run F5) has the last verdict, FAIL, and the top of
+3149eed (run F6) the last detailed routing, with 1 violation left. Neither
+holds the squash order behind the event merge.
 
 ## Targets and results
 
@@ -60,15 +63,16 @@ was measured on.
 | Starting utilization, bank / row buffer | 53% / 52% | 53.06% / 51.93% | `check_floorplan.tcl` on the globally placed partitions of bc4c9a7 |
 | Top outline | 2:1, channels at most 12 um | 417.02 x 208.51 um, widest channel 11.63 um | `check_floorplan.tcl` on the final top of run F5, c8fbbc4 |
 | No control output unknown after reset | none | 16 of 16 known | `make check-xprop`, 83c882b |
-| Setup slack at SS, routed | 0 ps or better | bank +23.4 ps (F11); row buffer +0.5 ps (F8, 5ab2687); top +27.8 ps (F5, before the mends) | sign-off F11: bank on the RTL of e2bdf23; row buffer F8; top F5, c8fbbc4 |
-| Hold slack, routed, worst corner | 0 ps or better | bank +7.0 ps (F11); row buffer +9.9 ps (F8); top +6.2 ps (F5) | as above |
+| Setup slack at SS, routed | 0 ps or better | bank +23.4 ps (F11); row buffer -51.4 ps (F12, missed, 61 endpoints); top +27.8 ps (F5, before the mends) | sign-off F11 and F12 on the RTL of e2bdf23; top F5, c8fbbc4 |
+| Hold slack, routed, worst corner | 0 ps or better | bank +7.0 ps (F11); row buffer +8.5 ps (F12); top +6.2 ps (F5) | as above |
+| Port register clock skew, every corner | 5% of the period (58.8 ps) from the mean | bank passes (F11); row buffer 33.8 ps at SS, 28.5 ps at TT, 25.3 ps at FF (F12) | sign-off F11 and F12 |
 | Flat timing, func and shift, SS and FF | 0 ps or better | setup -63.1 ps (SS), hold -40.5 ps (FF) | flat timing of run R1, 8afede9 |
-| Detailed routing | no violation | bank none after 1 h 41 min on 9 threads (F11) and none after its ECO round; row buffer none after 1 h 18 min on 10 threads (F11, before its ECO stage); top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6, F7 and F11 |
-| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.54% (F11), row buffer 0.53% (VDD) and 0.51% (VSS) (F6); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F11 (bank) and F6; the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
-| Clock pin slew at TT | at most 60 ps | bank 38.4 ps (F11), row buffer 43.9 ps (F6); top 55.8 ps (F5) | sign-off F11 and F6; top F5, c8fbbc4 |
-| Power at TT | none set | bank 19.0 mW (F11), row buffer 53.2 mW (F6); unit 138.2 mW (routed top before its ECO stage, F6) | sign-off F11 and F6 |
+| Detailed routing | no violation | bank none after 1 h 41 min on 9 threads (F11) and none after its ECO round; row buffer none after 57 min on 10 threads (F12) and none after each of its two ECO rounds; top 1 violation left after 1 h 45 min on 12 threads (F6, before the mends) | runs F6, F11 and F12 |
+| IR drop | 1% in a partition, 2% at the top, 3% a rail in all | bank 0.54% (F11), row buffer 0.52% (VDD) and 0.50% (VSS) (F12); top 1.04% (VDD) and 1.62% (VSS) on its routed layout before the ECO stage; the rails with the partitions 1.57% (VDD) and 2.13% (VSS) | sign-off F11 (bank) and F12 (row buffer); the top by `signoff run --only power,ir` on a copy of its configuration pointed at `5_route` (runs/one-run.rst section 3) |
+| Clock pin slew at TT | at most 60 ps | bank 38.4 ps (F11), row buffer 55.0 ps (F12); top 55.8 ps (F5) | sign-off F11 and F12; top F5, c8fbbc4 |
+| Power at TT | none set | bank 19.0 mW (F11), row buffer 52.9 mW (F12); unit 138.2 mW (routed top before its ECO stage, F6) | sign-off F11 and F12; top F6 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, F11 on the RTL of e2bdf23); row buffer FAIL on slew at one net (F8, 5ab2687, 26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F11, 1bb4163; F8, 5ab2687 |
+| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, F11 on the RTL of e2bdf23); row buffer FAIL on setup at SS, with slew open (F12 on the same RTL, 26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F11, 1bb4163; F12 |
 
 ## Open items
 
@@ -77,7 +81,10 @@ the `signoff` command judges also stand in `signoff/pending`, and the own
 scripts under keys without a colon.
 
 * The row buffer and the top of this RTL have not been signed off, and no
-  `make signoff` run has ended with every level signed off.
+  `make signoff` run has ended with every level signed off. The row
+  buffer of run F12 misses setup at SS by 51.4 ps and has 66 pins over the
+  slew limit at SS (worst 815.8 ps), both at the split buffers of its ECO
+  stage's second round (runs/layout-f12.rst sections 5 and 6).
 * Flat timing last ran in run R1 (8afede9): setup -63.1 ps at SS inside the
   row buffer and hold -40.5 ps at FF inside the top, with 4,099 drivers not
   annotated. The timing views of a level are written in a session per
@@ -137,14 +144,21 @@ scripts under keys without a colon.
   answer arbiter looks first, an order the specifications leave free).
   Why overflow_full misses mutant 6 has not been traced (runs/tile-rate.rst
   section 5, runs/tile-rate-f10.rst section 6).
-* The row buffer's ECO stage buffers loads of a net over the slew limit
-  from its second round on (5aeaf92). That step has not ended a full run.
-* The row buffer's global routing after a repair has not been seen to end
-  on this RTL (runs F10 and F11): in its global routing stage, which now
-  leaves the repair to the ECO stage, and in the ECO stage's first round of
-  run F11. Its first global routing already needs three rounds of extra
-  iterations against overflow, and the bank and the top none
-  (runs/layout-f11.rst sections 2 and 4).
+* The row buffer's ECO stage splits the loads of a net over the slew limit
+  from its second round on (5aeaf92) and places each new buffer at the
+  centre of its loads. In run F12 that left the driver of such a buffer
+  with up to 49.3 fF and its input at up to 815.8 ps of slew; the row
+  buffer's worst setup path and worst slew pins run through such buffers. Its first round's routed
+  result was worse than its estimate by 599 ps of setup, through one net
+  whose routed wire reaches far beyond its pins; that was not traced.
+* The row buffer's global routing is not smooth in small changes: a clock
+  tree with three more delay buffers ended global routing with overflow and
+  setup at -799.9 ps, against none and -68.1 ps (runs/layout-f12.rst
+  section 3). Its global routing stage leaves the repair to the ECO stage,
+  since the routing after a repair had not been seen to end (runs F10 and
+  F11). The ECO stage's global routing drops the non-default rules of the
+  nets whose routes it does not keep, since the router restarted its
+  overflow iterations after each rule it dropped itself.
 * The top's detailed routing needs 28 to 29 GB and runs beside the
   partitions' ECO stages only where memory and swap reach 72 GB (run F11
   had 48 GB and 40 GB of swap). With less it waits for them, which adds
@@ -242,7 +256,7 @@ derived from the top's timing, and lists every file with its checksum in
 or outdated view. `make handoff-check` compares the views with that manifest,
 for example after a flat run that reads them. Other targets: `make synth`,
 `make cells`, `make model`. The layout stages of each level run on a
-pinned thread count, `THREADS_tou_bank` (9), `THREADS_tou_rowbuf` (6) and
+pinned thread count, `THREADS_tou_bank` (9), `THREADS_tou_rowbuf` (10) and
 `THREADS_tou_top` (12), which is also the `-j` of that level's `signoff
 run`; the detailed router's result depends on it, so the keys of detailed
 routing and the ECO stage hold it. `THREADS` sets the thread count of the
@@ -254,7 +268,9 @@ the partitions and 0 at the top. `GRT_REPAIR=0` leaves out the timing repair
 after global routing. `GRT_ARGS`, `GRT_ADJUSTMENT` (one value, or layer and
 value pairs), `GRT_REPAIR_ROUNDS`, `SETUP_MARGIN`, `SLEW_MARGIN`,
 `CAP_MARGIN`, `SHIFT_HOLD_MARGIN` and `CLOCK_SLEW_LIMIT` override the
-level's settings for an experiment, and `ECO_SOURCE` starts the ECO stage
+level's settings for an experiment, `ECO_GRT_KEEP_NDR=0` (the row buffer's
+ECO stage) routes globally without the non-default rules of the nets whose
+routes a round does not keep, and `ECO_SOURCE` starts the ECO stage
 from another routed database (by hand, for a further round).
 
 The `signoff` command is the project's sign-off and is not part of the
