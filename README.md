@@ -72,7 +72,7 @@ was measured on.
 | Clock pin slew at TT | at most 60 ps | bank 38.4 ps (F11), row buffer 55.0 ps (F12); top 55.8 ps (F5) | sign-off F11 and F12; top F5, c8fbbc4 |
 | Power at TT | none set | bank 19.0 mW (F11), row buffer 52.9 mW (F12); unit 138.2 mW (routed top before its ECO stage, F6) | sign-off F11 and F12; top F6 |
 | Scan shift of every chain, final netlists | all chains | 33 of 33 (4, 4 and 25 at the top, flat) | `scripts/scan_shift.sh`, run R1, 8afede9 |
-| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, F11 on the RTL of e2bdf23); row buffer FAIL on setup at SS, with slew open (F12 on the same RTL, 26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F11, 1bb4163; F12 |
+| Sign-off verdict | SIGNOFF PASS | bank SIGNOFF PASS (27 checks, F11 on the RTL of e2bdf23); row buffer FAIL on setup at SS, with slew open (F12 on the same RTL, 26 passed); top: no verdict since F5 (FAIL on rtl, IR drop, electrical and levels) | sign-off F11, 1bb4163; F12, layout of 78c05b4 |
 
 ## Open items
 
