@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/guides.tcl
 
 read_db $level_dir/5_grt.odb
 
@@ -21,6 +22,9 @@ set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 6
 # Clock nets keep to the level's clock layers where it names them
 set clock_layers [expr {[info exists settings($level,clock_layers)] ? $settings($level,clock_layers) : "$min_signal_layer-$top_layer"}]
 set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
+
+# Guides that stray far beyond their pins are replaced (guides.tcl)
+confine_guides $guide_reach
 
 utl::info FLW 97 "Detailed routing, at most $end_iter iterations."
 detailed_route \

@@ -6,6 +6,7 @@ source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/checks.tcl
 source [file dirname [info script]]/repair.tcl
 source [file dirname [info script]]/clock_repair.tcl
+source [file dirname [info script]]/guides.tcl
 
 # A level may add repairs of its own in eco_LEVEL.tcl beside this script,
 # by defining level_eco_repair, which each round calls before its timing
@@ -255,6 +256,7 @@ proc eco_global_route {kept} {
     $net setNonDefaultRule $rule
   }
 }
+
 
 # A later round's session starts with global routes of every net. Its
 # repair_timing takes a routed design's changed nets to the incremental
@@ -616,6 +618,8 @@ for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round}
     $wire attach $net
   }
   set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
+  # Guides that stray far beyond their pins are replaced (guides.tcl)
+  confine_guides $guide_reach
 
   set removed_by_router 0
   set removed_here 0
