@@ -12,15 +12,19 @@
 # at SS.
 #
 # confine_guides gives every net whose guides reach more than reach um
-# beyond the box of its pins guides over that box instead, one gcell wider
-# on each side, on each layer that it may use, and on the layers below them
-# at its pins' gcells, as the global router gives them. A clock net gets the
-# box on the level's clock layers. The detailed router then routes the net
-# within its pins' box. It reads ::min_signal_layer, ::clock_layers and the
-# level's top layer.
+# beyond the box of its pins guides over that box widened by reach on each
+# side, on each layer that it may use, and on the layers below them at its
+# pins' gcells, as the global router gives them. A clock net gets the box
+# on the level's clock layers. The detailed router then routes the net
+# within reach of its pins' box. The margin spreads the nets that run
+# between the row buffer's two strips: with one gcell (0.57 um) the
+# detailed router crowded them into columns a few um wide and left 7,062
+# violations after five iterations, 5,300 of them in one 20 by 20 um
+# window. It reads ::min_signal_layer, ::clock_layers and the level's top
+# layer.
 
-# A route without a detour stays within a gcell or two of its pins' box
-set guide_reach 5.0
+# Detour allowed beyond a net's pins' box, um
+set guide_reach 10.0
 
 proc confine_guides {reach} {
   set block [ord::get_db_block]
@@ -30,6 +34,10 @@ proc confine_guides {reach} {
   set grid_x [[$block getGCellGrid] getGridX]
   set grid_y [[$block getGCellGrid] getGridY]
   set die [$block getDieArea]
+  # Margin in whole gcells, so that the new guides stay within reach of the
+  # pins' box after it is put on the grid
+  set margin_x [expr {max(1, $limit / ([lindex $grid_x 1] - [lindex $grid_x 0]) - 1)}]
+  set margin_y [expr {max(1, $limit / ([lindex $grid_y 1] - [lindex $grid_y 0]) - 1)}]
   set signal_first [[$tech findLayer $::min_signal_layer] getRoutingLevel]
   set signal_last [[$tech findLayer $::settings($::level,top_layer)] getRoutingLevel]
   lassign [split $::clock_layers -] clock_bottom clock_top
@@ -86,9 +94,9 @@ proc confine_guides {reach} {
     foreach guide $guides {
       odb::dbGuide_destroy $guide
     }
-    # Pins' box on the gcell grid, one gcell wider on each side
-    lassign [gcell_span $grid_x $x0 $x1 [$die xMin] [$die xMax]] gx0 gx1
-    lassign [gcell_span $grid_y $y0 $y1 [$die yMin] [$die yMax]] gy0 gy1
+    # Pins' box on the gcell grid, reach wider on each side
+    lassign [gcell_span $grid_x $x0 $x1 [$die xMin] [$die xMax] $margin_x] gx0 gx1
+    lassign [gcell_span $grid_y $y0 $y1 [$die yMin] [$die yMax] $margin_y] gy0 gy1
     for {set level $first} {$level <= $last} {incr level} {
       set layer [$tech findRoutingLayer $level]
       odb::dbGuide_create $net $layer $layer [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
@@ -115,7 +123,7 @@ proc confine_guides {reach} {
 
 # Gcell boundaries around lo..hi, widened by extra gcells on each side and
 # kept inside the die
-proc gcell_span {grid lo hi die_lo die_hi {extra 1}} {
+proc gcell_span {grid lo hi die_lo die_hi extra} {
   set count [llength $grid]
   set first 0
   while {$first + 1 < $count && [lindex $grid [expr {$first + 1}]] <= $lo} {
