@@ -23,7 +23,8 @@ set end_iter [expr {[info exists ::env(DRT_END_ITER)] ? $::env(DRT_END_ITER) : 6
 set clock_layers [expr {[info exists settings($level,clock_layers)] ? $settings($level,clock_layers) : "$min_signal_layer-$top_layer"}]
 set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
 
-# Guides that stray far beyond their pins are replaced (guides.tcl)
+# Guides that stray far beyond their pins are replaced where GUIDE_REACH
+# is set (guides.tcl)
 confine_guides $guide_reach
 
 utl::info FLW 97 "Detailed routing, at most $end_iter iterations."

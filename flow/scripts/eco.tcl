@@ -618,7 +618,8 @@ for {set round $eco_round} {$round <= min($eco_round, $eco_rounds)} {incr round}
     $wire attach $net
   }
   set_routing_layers -signal $min_signal_layer-$top_layer -clock $clock_layers
-  # Guides that stray far beyond their pins are replaced (guides.tcl)
+  # Guides that stray far beyond their pins are replaced where GUIDE_REACH
+  # is set (guides.tcl)
   confine_guides $guide_reach
 
   set removed_by_router 0

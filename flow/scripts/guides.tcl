@@ -23,10 +23,16 @@
 # window. It reads ::min_signal_layer, ::clock_layers and the level's top
 # layer.
 
-# Detour allowed beyond a net's pins' box, um
-set guide_reach 10.0
+# Detour allowed beyond a net's pins' box, in um, from GUIDE_REACH. Without
+# it the guides stay as the global router gives them: no level sets it,
+# since no layout with confined guides has yet been routed clean (run F13).
+set guide_reach [expr {[info exists ::env(GUIDE_REACH)] ? $::env(GUIDE_REACH) : ""}]
 
 proc confine_guides {reach} {
+  if {$reach eq ""} {
+    utl::info FLW 155 "Guides as the global router gives them (GUIDE_REACH unset)."
+    return 0
+  }
   set block [ord::get_db_block]
   set tech [[ord::get_db] getTech]
   set dbu [$block getDbUnitsPerMicron]
