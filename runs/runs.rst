@@ -12,7 +12,8 @@ FF. From C1 on the clocks are propagated. The routed figures stay empty until
 a level has been routed. Area is the standard-cell area that OpenROAD
 reports after detailed placement, or sign-off's cell area for R1 and later
 sign-off runs. DRV is the detailed router's count of violations left (R4
-and G2: after iteration 0). G2 ran the scripts of a2de8e7 on a scratch
+and G2: after iteration 0; F13's two routings with confined guides: when
+stopped, after 5 and 7 iterations). G2 ran the scripts of a2de8e7 on a scratch
 copy with cell padding added. ECO rows are the stage's own extracted figures; the
 runs of E2 and T4 to R4 ran the stage scripts by hand, with the scripts of
 the commit named or, for ECO round 1, of the versions that
@@ -138,6 +139,9 @@ F12     7d6f700  tou_rowbuf  det. route  -110.1    --        -1.9    --        0
 F12     78c05b4  tou_rowbuf  ECO 1       -569.2    --        -31.5   --        0       --
 F12     78c05b4  tou_rowbuf  ECO 2       -51.4     --        +8.5    --        0       --
 F12     78c05b4  tou_rowbuf  sign-off    -51.4     -1,986    +8.5    --        0       4,784
+F13     4ad7301  tou_rowbuf  global rt.  -813.0    -218,459  -145.6  16        --      --
+F13     221b457  tou_rowbuf  det. route  --        --        --      --        7,062   --
+F13     25cd76d  tou_rowbuf  det. route  --        --        --      --        2,041   --
 ======  =======  ==========  ==========  ========  ========  ======  ========  ======  ==========
 
 The records are:
@@ -218,6 +222,9 @@ The records are:
   buffers in front of its early clock branches, its global routing over
   trees that differ by three buffers, the ECO stage's global routing
   without non-default rules, and its sign-off with ``--record``
+* ``layout-f13.rst`` (F13): the row buffer's long wires traced to guides
+  that reach far beyond their nets' pins, its global routing from a clean
+  checkout, and detailed routing with guides confined near the pins
 
 The Murphi model runs are recorded in the protocol models document
 (``doc/models.rst``), section 3.

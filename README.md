@@ -35,10 +35,22 @@ registers now lie within 33.8 ps of their mean clock arrival at SS
 (58.8 ps allowed), where the layout of db2a5d3 left 128 of them over, and
 `signoff run --record` wrote its figures to `runs/signoff.csv`. The row
 buffer is not signed off: setup misses by 51.4 ps at SS (61 endpoints) and
-66 pins at SS exceed the slew limit; the worst path and the worst pins run
-through the buffers that the ECO stage's second round puts in to split wide
-nets. Both misses stand in `signoff/pending`. Flat timing, scan shift, hand-off and the release have
+66 pins at SS exceed the slew limit. Both misses stand in
+`signoff/pending`. Flat timing, scan shift, hand-off and the release have
 not run on this RTL.
+
+Run F13 (runs/layout-f13.rst) traced those misses to long wires: the
+global router's guides, which the detailed router follows, take about 700
+of the row buffer's nets more than 5 um beyond their pins and up to 90 um,
+and the worst path's net holds 48.3 fF of wire between pins 29 um apart.
+F12's layout took its global routing from a scratch run; the stage itself,
+from a clean checkout of 4ad7301, ends with overflow 16 and setup at
+-813.0 ps on its estimate. Guides confined near the pins (`GUIDE_REACH`)
+slowed the detailed router, which had not converged when stopped, so no
+level uses them. The row buffer of this commit was being laid out
+again from a clean checkout by `make` when this was written; its detailed
+routing had 11 violations left after eight iterations, and it has no ECO
+result or verdict yet.
 
 The top of c8fbbc4 (run F5) has the last verdict, FAIL, and the top of
 3149eed (run F6) the last detailed routing, with 1 violation left. Neither
@@ -83,8 +95,11 @@ scripts under keys without a colon.
 * The row buffer and the top of this RTL have not been signed off, and no
   `make signoff` run has ended with every level signed off. The row
   buffer of run F12 misses setup at SS by 51.4 ps and has 66 pins over the
-  slew limit at SS (worst 815.8 ps), both at the split buffers of its ECO
-  stage's second round (runs/layout-f12.rst sections 5 and 6).
+  slew limit at SS (worst 815.8 ps), both on wires that the router's
+  guides lead far beyond their pins (runs/layout-f12.rst sections 5 and 6,
+  runs/layout-f13.rst section 1). No layout of the current flow has
+  reached sign-off; F12's layout does not follow from its commit by
+  `make`, since its global routing came from a scratch run.
 * Flat timing last ran in run R1 (8afede9): setup -63.1 ps at SS inside the
   row buffer and hold -40.5 ps at FF inside the top, with 4,099 drivers not
   annotated. The timing views of a level are written in a session per
@@ -144,17 +159,24 @@ scripts under keys without a colon.
   answer arbiter looks first, an order the specifications leave free).
   Why overflow_full misses mutant 6 has not been traced (runs/tile-rate.rst
   section 5, runs/tile-rate-f10.rst section 6).
-* The row buffer's ECO stage splits the loads of a net over the slew limit
-  from its second round on (5aeaf92) and places each new buffer at the
-  centre of its loads. In run F12 that left the driver of such a buffer
-  with up to 49.3 fF and its input at up to 815.8 ps of slew; the row
-  buffer's worst setup path and worst slew pins run through such buffers. Its first round's routed
-  result was worse than its estimate by 599 ps of setup, through one net
-  whose routed wire reaches far beyond its pins; that was not traced.
+* The row buffer's long wires: about 700 of its nets, many of them
+  crossing its SRAM row near x = 60 to 80 um, get global routes that reach
+  more than 5 um beyond their pins, up to 90 um, and the detailed router
+  follows them. In run F12 the worst setup path and the worst slew pins lie on
+  such nets (48.3 fF for 29 um between pins). Guides confined within 10 um
+  of the pins crowded that crossing: the detailed router left 2,041
+  violations after seven iterations, against 3,713 after two with the
+  global router's guides (runs/layout-f13.rst section 4). The crossing
+  comes from the placement, which puts the tracker's registers and the
+  drain logic they feed on either side of the SRAM row; neither the
+  placement nor the floorplan has been changed for it.
 * The row buffer's global routing is not smooth in small changes: a clock
   tree with three more delay buffers ended global routing with overflow and
   setup at -799.9 ps, against none and -68.1 ps (runs/layout-f12.rst
-  section 3). Its global routing stage leaves the repair to the ECO stage,
+  section 3), and the tree of F12's layout, routed by the stage on its 10
+  threads from a clean checkout, ended with overflow 16 and -813.0 ps,
+  where the scratch run on 2 threads that F12's layout took gave none and
+  -68.1 ps (runs/layout-f13.rst section 2). Its global routing stage leaves the repair to the ECO stage,
   since the routing after a repair had not been seen to end (runs F10 and
   F11). The ECO stage's global routing drops the non-default rules of the
   nets whose routes it does not keep, since the router restarted its
@@ -208,9 +230,9 @@ with checks inside the design, and the six runs that miss a target of the
 specification (doc/plan.rst section 5.1). Such a run reports MISS while
 `signoff/pending` lists it by name, and fails the check once it passes
 with its row still there. It ends with a line
-`N passed, N failed`. In run F11 a clean clone of commit de7eeda with an
-empty HOME gave 16 passed, 0 failed in about 20 minutes at 3 threads,
-beside the row buffer's detailed routing.
+`N passed, N failed`. In run F13 a clean clone of commit 25cd76d with an
+empty HOME gave 16 passed, 0 failed in 17.5 minutes at 3 threads, beside
+the row buffer's detailed routing.
 
 The layout stages run per level: `make place-LEVEL`, `cts-LEVEL`, `grt-LEVEL`,
 `route-LEVEL`, `eco-LEVEL`, `final-LEVEL` and `gds-LEVEL`, and `views-LEVEL`
@@ -272,6 +294,11 @@ level's settings for an experiment, `ECO_GRT_KEEP_NDR=0` (the row buffer's
 ECO stage) routes globally without the non-default rules of the nets whose
 routes a round does not keep, and `ECO_SOURCE` starts the ECO stage
 from another routed database (by hand, for a further round).
+`GUIDE_REACH` (um, unset by default and by every level) gives each net whose
+global route reaches more than that beyond its pins' box guides over that
+box, widened by the same distance, before detailed routing and before each
+ECO round's detailed routing (`flow/scripts/guides.tcl`); no layout with it
+has been routed clean (runs/layout-f13.rst).
 
 The `signoff` command is the project's sign-off and is not part of the
 repository. Where it cannot judge an item, the item stays open in
